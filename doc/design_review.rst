@@ -1,0 +1,233 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pad counts against the floorplan, timing budgets across
+clock boundaries and corners, the clock and power plans, and the design's own
+hazards. Each fault below was shown with a failing case, and the plan was
+fixed. A second review of the fixed plan found five more faults, listed after
+the first fifteen.
+
+The last column names the bench run or sign-off check that covers each fault.
+Bench runs are named by their plusargs. None of these runs has been made yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The phase compensation stopped at the laser-code register. The board
+       captures one pulse later, and the output pad (about 4 ns at 10 pF)
+       and the ``mir_sync`` synchronizer add more, 29.5 ns in all. At
+       A = 572 that is 1.7 px per direction, so forward and reversed lines
+       landed 3.4 px apart at the centre.
+     - serious
+     - Signed ``PHASE_OFFSET`` register whose default covers the pipeline,
+       the capture edge, the pad and the synchronizer. The mirror period is
+       averaged.
+     - Bench runs ``test=lines_centre`` and ``test=lines_edges``, which
+       compare forward and reversed lines with the reference model, and
+       ``test=offset``.
+   * - R2
+     - The output frame started on a whole mirror line. Its offset from the
+       input then drifted and, at 100 ppm, wrapped every 19 frames, which
+       moved the picture by one line against a slow axis locked to
+       ``vid_vsync``.
+     - serious
+     - y follows the input line timing, from the measured input line period
+       and a programmable lag. Rows change mid-line without a stall, because
+       the incoming row's weight is zero in the first fraction bin.
+     - Bench runs ``test=mirror_fast`` and ``test=mirror_slow``, with the
+       mirror 0.1% fast and 0.1% slow. They check the row crossings against
+       the rows image and ``MISSED_COUNT`` = 0.
+   * - R3
+     - At 0.1% drift the preload of a reversed line ran about 900 clocks
+       before its bottom line was complete. It read the old line still in
+       that slot while a write hit the same bank.
+     - minor
+     - Fills read only lines whose complete flag is set. The lag is measured
+       to the first read.
+     - Bench runs ``test=mirror_fast`` and ``test=mirror_slow`` at the
+       minimum lag. They check that ``ROW_LATE`` stays clear.
+   * - R4
+     - A 0 shifting through a reset synchronizer's stage reset about 8,000
+       flops in mid-shift, which cleared every chain.
+     - serious
+     - Every synchronized reset is bypassed to ``rst_n`` in test mode. The
+       reset crossing is declared for func, and test mode has its own entry.
+     - Own scan shift simulation through every chain. Sign-off
+       ``crossings``.
+   * - R5
+     - The macro forbids any access in the cycle before and after
+       ``A_BIST_EN`` changes, and neither its Liberty nor its Verilog model
+       checks it. A BIST start during video met a fill.
+     - serious
+     - The arbiter idles every bank around the change, video writes are
+       dropped during BIST, and the output recovers at the next frame.
+     - Assertion on every bank's enables around each ``A_BIST_EN`` change,
+       in every bench run. Bench run ``test=bist`` starts BIST in
+       mid-traffic.
+   * - R6
+     - With ``spi_sck`` stopped, the SPI reset synchronizer released only
+       after two SPI edges. The first frame after reset lost two bits and
+       wrote the wrong register.
+     - serious
+     - The SPI shift state is reset asynchronously while ``spi_cs_n`` is
+       high. The register file is in ``clk``.
+     - Bench runs ``test=registers`` and ``test=resets``, with an SPI
+       access in the first frame after each reset ends.
+   * - R7
+     - Writing the amplitude mid-line moved x by 37 pairs, so every cache
+       slot missed, and left the line's last pulse placed for the old
+       amplitude. The line was cut or drawn with clamped pixels.
+     - serious
+     - Geometry takes effect from shadow copies loaded after a frame start.
+       Reset values lie in range and writes are clamped.
+     - Bench runs ``test=lines_centre`` and ``test=lines_edges``, which
+       write amplitude and centre mid-frame and at the ends of their
+       ranges.
+   * - R8
+     - At A = 424 the arcsine of 1 put the last pulse of one line and the
+       first of the next 2 clocks apart, too short for the preload.
+     - minor
+     - Pixel-centre convention, and A limited to 426 .. 572, which keeps at
+       least 268 clocks of turnaround.
+     - Bench runs ``test=lines_centre`` (A = 426) and ``test=lines_edges``
+       (A = 572).
+   * - R9
+     - No output pad of the kit meets its own Liberty limits at 10 pF. The
+       30 mA pad is characterised to 2.63 pF and 1.2 ns, and its edge at
+       10 pF is 2.44 ns. The plan had chosen none.
+     - serious
+     - ``sg13g2_IOPadOut30mA`` on every east output, with the outside pins
+       listed under ``[[timing.macro_pin]]``.
+     - Sign-off ``electrical`` and ``slack`` in func and shift.
+   * - R10
+     - One IOVDD and IOVSS pair served 32 outputs that switch 10 pF on one
+       edge, about 750 mA at the fast corner.
+     - serious
+     - The east row gets 2 IOVDD and 2 IOVSS pads, and its core supply pair
+       moves west (3 VDD and 3 VSS there).
+     - Own IR-drop and current-density scripts. Sign-off ``ir``.
+   * - R11
+     - A falling-edge launch of ``spi_miso`` left 3.5 ns for the input pad,
+       the clock tree, clock to output and a 2.7 ns output pad, 0.4 ns short
+       at 1 pF.
+     - serious
+     - ``spi_miso`` is launched on the rising edge, which leaves about
+       28 ns.
+     - Sign-off ``slack`` in func. Bench run ``test=registers`` reads back
+       every register.
+   * - R12
+     - The pads' rise and fall asymmetry under OCV left hold against the
+       launching edge of ``las_clk`` about 0.47 ns short at the fast corner
+       and 0.18 ns at the slow corner.
+     - minor
+     - Delay cells on all 31 data outputs. Setup keeps about 5 ns.
+     - Sign-off ``slack`` items ``output_hold/func`` at both corners.
+   * - R13
+     - With the stock 40 um macro halo the 7 channels had no rows left for
+       the bank registers, and channel flops were 298 um from any spare
+       cell.
+     - minor
+     - Pin-edge halo of at most 10 um, backs of the macro pairs abutted, and
+       two spare-cell groups in each channel.
+     - Floorplan check in CI. Own spare-distance script.
+   * - R14
+     - With the divider's phase free after reset, the latency was 17 or 18
+       clocks. The picture moved by 0.4 px between line directions from one
+       reset to the next.
+     - minor
+     - The pulse cadence is taken from the divider, and the transfer into
+       ``clk_half`` counts as 2 clocks.
+     - Latency assertion (18 edges) in every bench run. Bench runs
+       ``test=latency`` and ``test=resets`` repeat it after several
+       resets.
+   * - R15
+     - ``A_DOUT`` arrives up to 5.57 ns after the clock and the inputs need
+       up to 1.38 ns of hold at the slow corner. The clock pad's duty-cycle
+       loss cuts the falling-edge setup to about 1.4 ns.
+     - minor
+     - Figures corrected in the plan. The constraints carry the duty-cycle
+       tolerance.
+     - Sign-off ``slack`` at the slow corner on the routed layout.
+
+The review found these parts sound: the slot lookahead against the fill
+latency, the seven-slot buffer across drift, the falling-edge SRAM input
+paths, video input hold at the slow corner, the shared write and BIST buses
+in half a cycle, the area and pad counts, and the static drop with TopMetal
+straps.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - S1
+     - Nothing tied the phase accumulator to ``mir_sync`` after start-up.
+       An average period just 7/16 clock short makes the step 50 units per
+       sample too large, and the phase then slips by a pulse about every
+       five mirror periods without limit.
+     - serious
+     - The averaged period stays. At each ``mir_sync`` edge 1/16 of the
+       measured phase error is added to the accumulator, and the first edge
+       after start-up aligns it fully. With a step error of delta per
+       sample the error settles at 16 N delta (N = 4340.28 samples per
+       period), which is at most 7 clocks.
+     - Bench runs ``test=mirror_fast`` and ``test=mirror_slow``, which
+       check LOCKED and the sample positions against the reference model.
+   * - S2
+     - Raising ``spi_cs_n`` right after the 32nd bit reset the SPI front
+       end before ``clk`` had taken the write, so the write was lost.
+     - serious
+     - ``spi_cs_n`` resets only the bit counter and the shift state. The
+       completed address, data and request stay in registers that only
+       ``rst_n`` clears, until ``clk`` has taken them.
+     - Bench run ``test=registers`` with ``spi_cs_n`` raised 10 ns after
+       edge 32.
+   * - S3
+     - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) was never timed. In
+       that mode every clock is ``clk``, so a hold failure between former
+       clock domains would corrupt the capture and still pass sign-off.
+     - serious
+     - A capture timing check with ``clk`` at 40 ns and no asynchronous
+       clock groups, at both corners, with hold repaired there too. It joins
+       the sign-off runs of the full layout.
+     - Own capture timing script until the full layout's sign-off includes
+       the capture mode, then sign-off ``slack`` in capture.
+   * - S4
+     - Separate limits on amplitude and centre allowed A = 426 with
+       C = 279. The line then ends at x = 705, the mirror never reaches the
+       right edge of the picture, and the line window has no end.
+     - serious
+     - At the shadow load the centre is clamped to 424 - d .. 424 + d, with
+       d = max(A - 427, 0). Both line ends then lie at least 2 px outside
+       the picture.
+     - Bench run ``test=lines_centre`` with A = 426 and C = 560, which the
+       load clamps to 424.
+   * - S5
+     - The plan said both that a fill never reads an incomplete line and
+       that a status flag reports a line read before it is complete, so the
+       drawn content of an incomplete line was undefined.
+     - minor
+     - A fill replaces an incomplete row with the newest complete row,
+       keeps its normal timing and sets ``ROW_LATE``. With no line complete
+       the window row is black.
+     - Bench run ``test=resets``, which checks ``ROW_LATE`` after a video
+       reset in mid-traffic.

@@ -1,0 +1,1261 @@
+==========================
+Serenje-PXR specification
+==========================
+
+Serenje-PXR (``pxr_chip``) is a pico-projector controller. It takes an
+848x480, 60 Hz RGB raster and resamples it along the path of a MEMS mirror.
+The mirror's fast axis is resonant and sinusoidal at 15.84 kHz, and the chip
+draws it in both directions. The slow axis is a linear ramp that the board
+locks to the input's vertical sync. For every laser pulse the chip computes
+the source position under the beam and filters the 4x4 source pixels around
+it with a bicubic kernel. It sends three 10-bit laser codes and a valid flag
+to the laser drivers on a forwarded half-rate clock.
+
+The chip is built in IHP SG13G2 as one flat level. It contains the 89-pad
+ring, the logic and 14 single-port SRAM macros of 256 words by 48 bits. It
+runs at 137.5 MHz and produces one sample every two clocks.
+
+Ports, registers and the SPI frame are specified in the interface
+document. The faults found in the plan's review, and the fixes, are listed in
+the design review.
+
+
+Data flow
+=========
+
+Video enters on the west side. ``vid_in`` captures it on ``vid_clk``, pairs
+adjacent pixels and passes the pairs through an asynchronous FIFO into the
+core clock. The line writer stores each source line in one of seven buffer
+slots. A slot is two banks, one for the even pairs and one for the odd pairs.
+
+The position generator ``pos_gen`` tracks the mirror phase from ``mir_sync``
+and, for each pulse, computes the source column through an interpolated
+cosine and the source row through a ramp that follows the input line timing.
+``tile_fetch`` keeps the pixels around that position in ``tile_cache``, a
+flop cache of 4 rows by 8 columns. It fills the cache from the line buffer
+through the bank arbiter ``lbuf_arb``, which gives fills priority over video
+writes. ``coef_gen`` turns the position's fractions into Catmull-Rom weights.
+The vertical lanes ``vfilt_lane`` and the horizontal filter ``hfilt`` apply
+them. ``las_out`` registers the codes on the half-rate clock ``clk_half`` and
+forwards that clock as ``las_clk``.
+
+``spi_regs`` holds the registers behind an SPI target. ``mbist`` tests the
+14 macros through their BIST ports.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Module
+     - Function
+     - Clock
+   * - ``pxr_chip``
+     - Pad ring and ``pxr_core``
+     - all
+   * - ``pxr_core``
+     - Logic top, clock divider, test clock multiplexers, reset synchronizers
+       and their test bypass
+     - all
+   * - ``vid_in``
+     - Capture registers, pixel pairing, line and frame tracking,
+       line-complete flags, asynchronous FIFO, line writer
+     - vid_clk, clk
+   * - ``lbuf_arb``
+     - Bank arbiter
+     - clk
+   * - ``lbuf_bank`` (x14)
+     - Port registers beside the macro, read-data capture register, BIST
+       compare, ``sram_256x48``
+     - clk
+   * - ``pos_gen``
+     - Mirror period and phase, per-pulse phase, cosine, amplitude multiply,
+       slow-axis ramp, line window
+     - clk
+   * - ``tile_fetch``
+     - Fill scheduler, row selection, row change at a source-line crossing
+     - clk
+   * - ``tile_cache``
+     - 4 rows by 8 columns of 24-bit pixels, held as four 2-column slots
+     - clk
+   * - ``coef_gen``
+     - Catmull-Rom weights from the 6-bit x and y fractions
+     - clk
+   * - ``vfilt_lane`` (x LANES)
+     - One 4-tap vertical column per clock, three colours
+     - clk
+   * - ``hfilt``
+     - 4-tap horizontal filter, rounding and clamp to 10 bits
+     - clk
+   * - ``las_out``
+     - Laser-code registers, scan-out multiplexers, ``las_clk`` forwarding
+     - clk_half
+   * - ``spi_regs``
+     - SPI target, register file, handshake into clk
+     - spi_sck, clk
+   * - ``mbist``
+     - March test of all 14 macros in parallel
+     - clk
+
+``LANES`` (2 to 4) sets the number of vertical lanes. Each lane filters one
+4-tap column per clock in all three colours, and a sample needs four columns,
+so L lanes give L/4 samples per clock against the pulse rate of 1/2. With
+2 lanes the filter has no spare issue slot. Lanes beyond two serve only to
+recover after a stall. ``LANES`` is fixed after the first synthesis.
+
+
+Rates and sizes
+===============
+
+The main rates follow from the 137.5 MHz core clock, the 15.84 kHz mirror and
+the 60 Hz input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Core clock ``clk``
+     - 7.2727 ns
+     - 1 / 137.5 MHz
+   * - Pulse rate
+     - 68.75 MHz, 14.545 ns
+     - one sample every 2 clocks
+   * - Mirror period
+     - 8680.56 clocks, 4340.28 pulses
+     - 137.5 MHz / 15.84 kHz
+   * - Mirror lines
+     - 31,680 per second, 528 per frame
+     - two directions per period, 60 frames per second
+   * - Input line period
+     - 4340.28 clocks, 1051.1 pixel clocks
+     - 137.5 MHz / (60 x 528), and 33.3 MHz / (60 x 528)
+   * - Buffer writes
+     - one pair every 8.26 clocks
+     - two pixels per word at 33.3 MHz
+   * - Line write time
+     - 3501 clocks of the 4340
+     - 424 pairs x 8.26 clocks
+   * - Pairs per line
+     - 424, 212 per bank
+     - 848 pixels in even and odd banks, 212 of 256 words used
+   * - Peak source step
+     - 0.83 px per pulse
+     - 2 pi A / 4340.28 at A = 572 (0.62 px at A = 426)
+   * - Shortest turnaround
+     - 268 clocks
+     - 2 acos(424 / 426) / 2 pi of a period, at A = 426
+
+The input line period equals the time of one mirror line, so each source row
+is drawn by about one mirror line.
+
+Source coordinates
+------------------
+
+Source x is measured in pixels. Pixel i spans i to i + 1 and has its centre
+at i + 0.5. Filter taps are placed in tap coordinates, in which the pixel
+centres lie on integers (u = x - 0.5). The row coordinate v is a tap
+coordinate as well, with row centres on integers.
+
+The amplitude A and centre C are given in pixels. The beam reaches
+x = C - A at the left extreme and x = C + A at the right. A line is drawn
+while 0 <= x < 848.
+
+Turnaround
+----------
+
+At A = 426 the centre is held at 424, so each line end overshoots the
+picture by 2 px. The beam stays outside for 2 acos(424 / 426) = 0.194 rad of
+phase, which is 268 clocks. Every other allowed pair of A and C gives a longer
+turnaround (see the joint centre rule under Geometry shadows). That is far
+more than the 9 clocks that the line-end preload of four pairs takes. At
+A = 424 the turnaround would shrink to 2 clocks.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 16 24
+
+   * - Clock
+     - Source
+     - func
+     - shift and capture
+     - Use
+   * - ``clk``
+     - pad, north
+     - 7.2727 ns
+     - 40 ns
+     - all core logic
+   * - ``clk_half``
+     - divider flop ``pulse_phase`` through a clock multiplexer
+     - 14.5455 ns
+     - ``clk``
+     - laser-code registers
+   * - ``las_clk``
+     - output port, copy of ``clk_half``
+     - 14.5455 ns
+     - ``clk``
+     - forwarded clock
+   * - ``vid_clk``
+     - pad, west, through a clock multiplexer
+     - 30.03 ns
+     - ``clk``
+     - video capture, FIFO write side
+   * - ``spi_sck``
+     - pad, south, through a clock multiplexer
+     - 50 ns
+     - ``clk``
+     - SPI front end
+
+``vid_clk``, ``spi_sck`` and ``clk`` are asynchronous to each other. Setup
+uncertainty is 3% of each period and hold uncertainty is 50 ps.
+
+Divider and pulse cadence
+-------------------------
+
+``pulse_phase`` toggles on every ``clk`` edge and is cleared by the core
+reset. ``clk_half`` is ``pulse_phase`` in func mode and ``clk`` in test mode,
+through a ``clock_mux``. It rises on the ``clk`` edge at which
+``pulse_phase`` becomes 1. That edge is a sample start. The position
+generator loads a new sample there, and every later stage moves one stage per
+``clk`` edge. Because the cadence and ``clk_half`` come from the same flop,
+the transfer into the laser-code register takes the same number of clocks
+after every reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Timing
+   * - func
+     - 0
+     - 0
+     - All clocks at their func periods. Memory BIST runs at speed in this
+       mode.
+   * - shift
+     - 1
+     - 1
+     - ``clk`` at 40 ns (25 MHz). Every scan flop shifts on ``clk``.
+   * - capture
+     - 1
+     - 0
+     - ``clk`` at 40 ns. Every clock multiplexer selects ``clk``, so all
+       domains are one clock and no clock groups are declared.
+
+Setup and hold are closed in all three modes at the slow and the fast
+corner, and hold is repaired in capture as in the other two. The capture
+check is needed because paths between the func domains are real in test
+mode. A hold failure there would corrupt the captured response while the
+func and shift checks still pass. The ``func`` and ``shift`` names are used by
+the locked sign-off limits and are kept.
+
+Duty cycle
+----------
+
+The ``clk`` pad distorts the duty cycle (rise 0.13 ns, fall 0.68 ns at the
+slow corner). The SRAM port registers launch on the falling edge, so the
+constraints carry the board's duty-cycle tolerance for those half-cycle
+paths.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - From, to
+     - Data
+     - Scheme
+   * - vid_clk to clk
+     - pixel pairs
+     - Asynchronous FIFO of 16 words with Gray pointers, each pointer through
+       a ``cdc_sync``
+   * - spi_sck to clk
+     - address, write data, request
+     - Holding registers that stay still while a request toggle crosses
+       through a ``cdc_sync``
+   * - clk to spi_sck
+     - read data
+     - Held still in clk from the read request until the SPI front end has
+       shifted it out
+   * - pad to clk
+     - ``mir_sync``
+     - ``cdc_sync`` and an edge flop
+   * - pad to each domain
+     - ``rst_n``
+     - ``reset_sync`` in each domain
+   * - clk to clk_half
+     - laser codes, valid
+     - Synchronous. Same source, two ``clk`` periods.
+
+Every crossing and asynchronous input is bounded by one ``clk`` period
+(7.27 ns).
+
+
+Sample pipeline
+===============
+
+The pipeline runs from the per-pulse phase register ``phase_q`` to the
+laser-code register. Its latency is 18 ``clk`` edges, the most that the
+specification allows. The transfer into the ``clk_half`` register counts as
+2, because the last ``clk`` stage is loaded on a sample start edge and the
+laser-code register loads on the next rising edge of ``clk_half``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 20 30
+
+   * - Edge
+     - Stage
+     - Unit
+     - Result
+   * - 0
+     - Phase register
+     - ``pos_gen``
+     - ``phase_q``
+   * - 1
+     - Sine index and fraction
+     - ``pos_gen``
+     - i, f
+   * - 2
+     - Table read
+     - ``pos_gen``
+     - T[i], T[i+1]
+   * - 3
+     - Interpolation multiply
+     - ``pos_gen``
+     - (T[i+1] - T[i]) f
+   * - 4
+     - Add
+     - ``pos_gen``
+     - c
+   * - 5, 6
+     - Amplitude multiply (two stages)
+     - ``pos_gen``
+     - A c
+   * - 7
+     - x and y
+     - ``pos_gen``
+     - ``xy_*`` outputs
+   * - 8
+     - Window select and coefficients
+     - ``tile_fetch``, ``coef_gen``
+     - window rows and slots, Wx, Wy
+   * - 9 to 12
+     - Vertical lanes (two clocks for four columns, two stages deep)
+     - ``tile_cache``, ``vfilt_lane``
+     - V' for columns 0 to 3
+   * - 13 to 15
+     - Horizontal multiply and adder tree
+     - ``hfilt``
+     - H
+   * - 16
+     - Round and clamp
+     - ``hfilt``
+     - codes
+   * - 17, 18
+     - Transfer into the laser-code register
+     - ``las_out``
+     - ``las_r/g/b``, ``las_valid``
+
+An assertion in the RTL checks that a sample loaded into ``phase_q`` reaches
+the laser-code register exactly 18 edges later, after every reset.
+
+The board captures the codes on the next rising edge of ``las_clk``, two
+clocks after the laser-code register. Add the output pad (about 4 ns at
+10 pF, 0.55 clock) and the 2 clocks by which the ``mir_sync`` synchronizer
+delays the phase, and a sample's phase is 22.55 clocks old when its code
+reaches the laser. The default of ``PHASE_OFFSET`` moves every sample that
+far ahead. Without it, forward and
+reversed lines would be drawn about 3.4 px apart at the centre.
+
+
+Position generator
+==================
+
+This section is normative. The reference model and the RTL follow it bit for
+bit. All of it runs on ``clk`` and is cleared by the core reset. Numbers are
+two's complement, and ``>>>`` is an arithmetic shift (a floor). Phase is a
+32-bit unsigned number, and one mirror period is 2^32.
+
+Mirror sync
+-----------
+
+``mir_sync`` passes a ``cdc_sync`` (two flops) and one more flop. A ``clk``
+cycle in which the synchronizer output is 1 and the extra flop is 0 is an
+edge cycle. A rising edge of ``mir_sync`` marks mirror phase 0, where the
+mirror is at its left extreme (x = C - A).
+
+Period
+------
+
+A 16-bit counter counts ``clk`` cycles from each edge cycle. P_meas is the
+number of cycles from one edge cycle to the next, so edge cycles n cycles
+apart give P_meas = n. P16 is the averaged period times 16:
+
+.. code-block:: text
+
+   at the 2nd edge after reset:   P16 = 16 * P_meas
+   at every later edge:           P16 = P16 + ((16 * P_meas - P16) >>> 3)
+   MIRROR_PERIOD                  = P16 >> 4
+
+The average is not re-phased at each edge. Its time constant is 8 periods.
+
+Step
+----
+
+.. code-block:: text
+
+   step = floor(2^37 / P16)        20-bit quotient
+
+A sequential divider starts in the edge cycle. The new step is used from the
+first sample start after the divider finishes, less than 60 cycles after the
+edge cycle. At the nominal period P16 = 138,889 and step = 989,560, which is
+2^32 divided by 4340.28 pulses.
+
+Phase accumulator
+-----------------
+
+``phase_acc`` (32 bits) changes only at sample start edges. At a sample
+start edge, from the values before the edge:
+
+.. code-block:: text
+
+   phase_q   <= phase_acc + (sign_extend(PHASE_OFFSET) << 10)
+   phase_acc <= phase_acc + step + correction
+
+``correction`` is zero except at the first sample start edge at or after the
+end of an edge cycle. There it is computed from
+
+.. code-block:: text
+
+   error = -(phase_acc during the edge cycle)        signed, 32 bits
+
+The generator is running once the first step is known, when the divider
+finishes after the 2nd edge. Until then ``phase_acc`` is 0 and no sample is
+active. The first edge while running is the alignment edge, with
+``correction = error``. Every later edge uses ``correction = error >>> 4``.
+The accumulator is therefore locked to ``mir_sync`` through a first-order
+loop with a gain of 1/16 per mirror period, while the step comes from the
+averaged period.
+
+Loop error
+----------
+
+Let e_n be the accumulator's phase at edge n (so e_n = -error), and let the
+step be off by delta phase units per sample. Between two edges the
+accumulator takes N = P/2 = 4340.28 steps, so it gains N delta on the
+mirror. The correction removes e_n/16 once per period:
+
+.. code-block:: text
+
+   e(n+1) = (15/16) e(n) + N delta
+   e(inf) = 16 N delta
+
+The error settles with a time constant of 16 periods (1.0 ms).
+
+The step error delta has two sources. The floor in the division makes the
+step up to one unit short, which gives at most 16 x 4340 = 69,445 units
+(0.14 clock). The
+average P16 also differs from 16 P. A relative period error of
+(16P - P16) / 16P makes the accumulator slip by (16P - P16) / 16 clocks per
+period, so the loop settles at an error of (16P - P16) clocks. The floor in
+the average's update leaves P16 up to 7 below 16P after the period rises,
+because a difference of 1 to 7 no longer moves it. The largest locked error
+is therefore 7 clocks (3.5 pulses, 0.0008 period), which moves x by up to
+2.9 px at the line centre at A = 572, forward lines one way and reversed
+lines the other. Single readings of the error scatter about this value by up
+to one pulse, because the edge is seen to within a clock and the accumulator
+moves once per pulse.
+
+Lock
+----
+
+LOCKED (``STATUS[0]``) is set after two consecutive edges after the
+alignment edge with ``|error| < 2^22`` (8.5 clocks). Any edge with
+``|error| >= 2^24`` (33.9 clocks) clears it. So does a gap of more than
+``2 * (P16 >> 4)`` cycles without an edge. The generator then keeps running,
+and LOCKED stays 0 until two good edges again.
+
+From reset the sequence is as follows. The 1st edge starts the period count.
+The 2nd gives P16 and starts the divider. The 3rd is the alignment edge. The
+4th and 5th set LOCKED, four mirror periods (0.25 ms) after the 1st edge.
+
+Sample phase and phase offset
+-----------------------------
+
+``PHASE_OFFSET`` is a signed 16-bit number in units of 2^-22 of a period,
+which covers plus and minus 67.8 clocks. Its default covers the pipeline, the
+board's capture edge, the output pad and the synchronizer:
+
+.. code-block:: text
+
+   PHASE_OFFSET_DEFAULT = round((LATENCY + 4.55) / 8680.56 * 2^22)
+                        = 10896 (0x2A90) for LATENCY = 18
+
+Cosine and x
+------------
+
+The table holds 257 entries of 18 bits, signed:
+
+.. code-block:: text
+
+   T[k] = round(65536 * cos(2 pi k / 256)),      k = 0 .. 256
+
+For each sample:
+
+.. code-block:: text
+
+   i      = phase_q[31:24]
+   f      = phase_q[23:14]
+   c      = T[i] + (((T[i+1] - T[i]) * f) >>> 10)
+   x16    = (C << 16) - A * c              x in pixels, 16 fraction bits
+   u16    = x16 - 32768                    tap coordinate
+   u6     = u16 >>> 10
+   column = u6 >>> 6                       signed
+   tx     = u6 & 63
+
+Linear interpolation between 256 table points is accurate to
+(2 pi / 256)^2 / 8 of A, which is 0.043 px at A = 572. The x fraction has a
+resolution of 1/64 px.
+
+Line window
+-----------
+
+The arcsine places each line's first and last pulse. For the shadow
+geometry, ``theta_left`` is the smallest phase in [0, 2^31) whose x16 is at
+least 0, and ``theta_right`` the smallest whose x16 is at least 848 << 16.
+Both use the cosine arithmetic above, applied to the phase itself without
+the offset. Over [0, 2^31) x16 never decreases, so a bisection finds them.
+x16 depends only on bits 31 to 14 of the phase, so both are multiples of
+2^14 and 17 bisection steps suffice.
+
+.. code-block:: text
+
+   forward line:   theta_left <= phase_q < theta_right
+   reversed line:  2^32 - theta_right < phase_q <= 2^32 - theta_left
+   reverse       = phase_q[31]
+
+A sample is x-active when its ``phase_q`` lies in one of the two windows.
+The window is computed in the background from the pending geometry each time
+it changes, and it is loaded with the shadows.
+
+Geometry shadows
+----------------
+
+``AMPLITUDE``, ``CENTRE``, ``PHASE_OFFSET`` and ``FRAME_LAG`` hold pending
+values, already clamped to each register's range when written. The datapath
+uses shadow copies. The shadows load from the pending values at the first
+mirror turnaround after ``frame_start``, which is the first sample start at
+which ``phase_acc`` wraps through 0 or passes 2^31. If the window for the
+pending values is still being computed, the load waits for the next
+turnaround at which it is finished. A core reset sets the shadows to the
+reset values.
+
+The load also applies the joint centre rule. With n = A - 426 and
+d = max(n - 1, 0), C is clamped to 424 - d .. 424 + d. Both line ends then
+lie at least 2 px outside the picture (3 px for A > 426), so the mirror
+always turns outside it and the turnaround is never shorter than at A = 426.
+With the registers' own limits alone, A = 426 and C = 279 would end every
+forward line at x = 705, and the right end of the window would not exist.
+
+Slow axis
+---------
+
+v is the source row in tap coordinates, a signed fixed-point number with 22
+fraction bits. Ly is the number of cycles between the last two
+``line_done`` events of consecutive lines in one frame (``LINE_PERIOD``).
+
+.. code-block:: text
+
+   vstep = floor(2^23 / Ly)
+
+   on line_done of line k:
+       v = ((k - 2) << 22) - (FRAME_LAG << 16)
+   at each sample start:
+       v = v + vstep
+       while k < 479, v is held at most ((k - 1) << 22) - 1
+
+   y-active  iff  -(1 << 21) <= v < (479 << 22) + (1 << 21)
+   row = v >>> 22
+   ty  = v[21:16]
+
+Once v reaches (479 << 22) + (1 << 21) (row 479.5), the frame's output ends.
+y-active stays 0 until the next frame's line 0 event. After reset y-active
+is 0 until the first ``line_done`` of line 0. vstep advances v by one row per
+input line (Ly/2 sample starts of 2^23 / Ly). The floor makes it up to 0.05%
+short, and the next ``line_done`` corrects that.
+
+Position outputs
+----------------
+
+``pos_gen`` registers its result at edge 7, valid in one cycle of every two
+(``xy_sample`` = 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``xy_sample``
+     - 1
+     - the fields below are valid
+   * - ``xy_active``
+     - 1
+     - x-active, y-active and LOCKED
+   * - ``xy_reverse``
+     - 1
+     - reversed line
+   * - ``xy_column``
+     - 11, signed
+     - column
+   * - ``xy_tx``
+     - 6
+     - x fraction
+   * - ``xy_row``
+     - 10, signed
+     - row
+   * - ``xy_ty``
+     - 6
+     - y fraction
+   * - ``xy_line_end``
+     - 1
+     - first sample past the end of the line's x-active window, in either
+       direction, whatever y-active and LOCKED are
+
+``locked``, ``mirror_period`` and ``line_period`` go to the registers.
+
+
+Frame lock
+==========
+
+The slow axis follows the input, not the mirror. At each ``line_done`` the
+row ramp is set from the line number and the frame lag, and between lines it
+advances one row per measured input line period. A mirror that runs fast or
+slow against the input therefore moves no line.
+
+A source line arrives when its last pair is written (``line_done``). It is
+drawn when it first becomes the centre row (``row``). At the ``line_done`` of
+line L, v = L - 2 - lag, where lag = ``FRAME_LAG`` / 64 input lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Event for line L
+     - Input lines after arrival
+     - With lag 0.5 to 1.5
+   * - First read, as the bottom tap (v = L - 2)
+     - lag
+     - 0.5 to 1.5
+   * - Drawn, as the centre row (v = L)
+     - 2 + lag
+     - 2.5 to 3.5
+   * - Last read, as the top tap (v reaches L + 2)
+     - 4 + lag
+     - 4.5 to 5.5
+   * - Slot rewritten by line L + 7
+     - 6.19
+     - 6 lines and the 0.19-line blanking
+
+The lag register accepts 32 to 96 (0.5 to 1.5 lines). At the lower limit a
+line is first read half a line after its complete flag is set. At the upper
+limit every line is still drawn within 3.5 input lines of arrival, inside
+the four allowed, and its slot is free at least 0.69 line (3000 clocks)
+before line L + 7 overwrites it. When the input runs late, the hold on v
+keeps the bottom tap on a complete line.
+
+
+Video input and line buffer
+===========================
+
+Capture and pairing
+-------------------
+
+``vid_in`` captures the colours and syncs on rising edges of ``vid_clk``.
+Syncs are active high. The line counter is cleared by a rising edge of
+``vid_vsync`` and counts the lines in which ``vid_de`` is high. Lines 0 to
+479 are stored and later lines of the frame are ignored. The first pixel of
+a line with ``vid_de`` high is column 0, and pixels beyond column 847 are
+ignored.
+
+Pixels 2p and 2p + 1 form pair p (0 to 423). A pixel is
+{R[7:0], G[7:0], B[7:0]} with R in bits 23 to 16. The pair's word holds
+pixel 2p in bits 23 to 0 and pixel 2p + 1 in bits 47 to 24.
+
+The pairs cross into ``clk`` through an asynchronous FIFO of 16 words with
+Gray pointers. Each word carries the pair, its pair index and its line
+number. A pair that finds the FIFO full is dropped and sets
+``FIFO_OVERFLOW``.
+
+Line writer and slots
+---------------------
+
+Line k is written into slot k mod 7. Pair p of line k goes to bank
+2 (k mod 7) + (p & 1) at address p >> 1. Each slot has a line number and a
+complete flag. Writing pair 0 of line k into slot s clears the slot's flag
+and sets its line number to k. Writing pair 423 sets the flag. A video reset
+or a BIST run clears every flag, and a flag is set only for a line whose
+pair 0 was written after the last clear.
+
+The writer reports two events, each a one-cycle pulse in ``clk``.
+``frame_start`` marks the write of the first pair of line 0.
+``line_done`` marks the write of pair 423 of line k and carries k.
+
+Bank arbiter
+------------
+
+In each cycle and for each bank a fill wins and a write waits. The grant
+and the bank's address multiplexer are registered in the cycle before the
+access. The arbiter idles every bank in the cycle before and the cycle after
+a change of ``A_BIST_EN``. While BIST runs, fills are ignored and FIFO words
+are popped and dropped.
+
+Fills and writes rarely meet on one bank. A fill reads only lines whose
+complete flag is set, and the line being written has its flag clear.
+
+Fill timing
+-----------
+
+``tile_fetch`` registers a fill request with a parity (even or odd pairs),
+an address (the pair index shifted right by one) and one buffer slot for
+each of the four window rows. The fill reads the four banks of that parity
+at that address, one per window row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - t
+     - Request registered at ``tile_fetch``
+   * - t + 1
+     - Grant registered in ``lbuf_arb``
+   * - t + 1.5
+     - Falling-edge port registers beside each bank
+   * - t + 2
+     - SRAM clock edge
+   * - t + 3
+     - Capture registers beside each bank. The data stays until the next
+       capture of that bank.
+   * - t + 4
+     - ``tile_cache`` registers the row select
+
+The fill latency, from the request register to the capture register, is 3
+edges. From the sample that asks for a pair to the cache it is 5 clocks.
+
+A write uses the same path. A FIFO word is popped, its request is granted in
+the cycle before its access, and the shared falling-edge write-data register
+drives every bank's data input.
+
+Slot lookahead
+--------------
+
+The cache holds four pairs and a window needs four columns, which span at
+most three pairs. The fourth pair is the lookahead. On a forward line a slot
+is freed when the window's left column leaves its pair, and the pair loaded
+into it is needed when the right column reaches it, 3 pixels later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - Distance from freeing a slot to needing its new pair
+     - 3 px
+   * - Same, in pulses at the peak step (0.83 px)
+     - 3.6 pulses, 7.2 clocks
+   * - Fewest whole pulses, since the freeing sample may lie up to one step
+       past the pair boundary
+     - 3 pulses, 6 clocks
+   * - Fill, from the sample's position to the cache
+     - 5 clocks
+
+A fill therefore lands at least one clock before its first reader. Reversed
+lines work the same way from the other end.
+
+FIFO depth
+----------
+
+A write waits only while fills take its bank. ``tile_fetch`` issues at most
+one fill per clock, and its longest run of fills is a line-end preload of
+four pairs followed by a row refill of four slots, 8 clocks. During 8 clocks
+at most one new pair arrives.
+
+The write side sees the read pointer through a synchronizer, about two words
+late. The 16 words therefore cover a wait of (16 - 2) x 8.26 = 115 clocks,
+fourteen times the longest run of fills.
+
+
+Tile fetch and cache
+====================
+
+Residency
+---------
+
+Forward lines keep pairs p to p + 3 resident, where p is the lowest pair of
+the window. Reversed lines keep p - 3 to p, where p is the highest pair. A
+pair uses cache slot ``pair & 3``. Window columns run from ``column - 1`` to
+``column + 2`` and are clamped to 0 .. 847, so pair indices are clamped to
+0 .. 423.
+
+Window rows
+-----------
+
+The window rows are ``row - 1`` to ``row + 2``, clamped to 0 .. 479. For a
+window row r a fill reads slot r mod 7 when that slot holds line r and its
+complete flag is set. Otherwise the fill reads the newest complete line,
+the one completed last, keeps its normal timing and marks the row as
+substituted. When no line is complete the window row is black (zero), which
+is a substitution too. An active sample drawn from a substituted row sets
+``ROW_LATE``.
+
+Row change at a source-line crossing
+------------------------------------
+
+v crosses a row boundary once per input line, at any point of a mirror line.
+In the first fraction bin after the crossing (``ty`` = 0) the Catmull-Rom
+weights of the top and bottom rows are both zero, so such a sample uses only
+its centre row. That bin lasts Ly / 128 = 33.9 sample starts.
+
+Each cache slot records the row for which it was filled. While ``ty`` is 0,
+a slot filled for ``row - 1`` is read one row down. Its rows ``row - 1`` to
+``row + 1`` are then in place, and only the bottom row is stale, which has a
+zero weight. ``tile_fetch`` refills all four slots with the new window rows
+within 32 sample starts, before ``ty`` leaves 0, so a row change costs no
+stall. A slot still filled for the old row after the bin is not resident.
+
+Line end
+--------
+
+``xy_line_end`` starts the preload of the next line's first four pairs
+(pairs 0 to 3 before a forward line, 423 down to 420 before a reversed
+line). The preload completes within the turnaround, which is at least
+268 clocks.
+
+Missed pulses
+-------------
+
+An active sample whose window is not fully resident when it is read, because
+a pair is stale or still pending, is a missed pulse. It adds one to
+``MISSED_COUNT`` and sets ``STATUS.MISSED``. The sample is still drawn from
+what the cache holds. With 4 lanes a sample's vertical stage can issue in
+either clock of its pulse slot, so a window that becomes resident one clock
+late is not a missed pulse.
+
+
+Filter
+======
+
+Weights
+-------
+
+``coef_gen`` gives Catmull-Rom weights with a scale of 1024 for a fraction
+t = n/64:
+
+.. code-block:: text
+
+   w0 = (-t^3 + 2t^2 - t) / 2
+   w1 = (3t^3 - 5t^2 + 2) / 2
+   w2 = (-3t^3 + 4t^2 + t) / 2
+   w3 = (t^3 - t^2) / 2
+
+   W[n][k] = round_half_away(1024 * w_k)     for k = 0, 2, 3
+   W[n][1] = 1024 - W[n][0] - W[n][2] - W[n][3]
+
+The weights are 12-bit signed and range from -76 to 1024. Each set sums to
+1024. At n = 0 the set is (0, 1024, 0, 0). Wx comes from ``tx`` and Wy from
+``ty``.
+
+Vertical and horizontal passes
+------------------------------
+
+Rows 0 to 3 of the window are ``row - 1`` to ``row + 2``, and columns 0 to 3
+are ``column - 1`` to ``column + 2``. For each column and colour, with p the
+unsigned 8-bit pixel:
+
+.. code-block:: text
+
+   V  = sum over k of Wy[k] * p[k]
+   V' = (V + 32) >>> 6                            14 bits, signed
+   H  = sum over k of Wx[k] * V'[k]
+   code = clamp((H + 2048) >>> 12, 0, 1023)
+
+V' lies between -510 and 4590. A constant pixel value p gives code 4p.
+
+
+Output
+======
+
+``las_out`` loads the codes and ``las_valid`` into the laser-code registers
+on rising edges of ``clk_half``. ``las_valid`` is the sample's ``xy_active``.
+An inactive sample gives codes of 0. While ``CTRL.OUT_EN`` is 0, the codes
+and ``las_valid`` are 0. The codes and ``las_clk`` change on the same edge,
+and the board captures them on the next rising edge of ``las_clk``.
+
+Every data output has delay cells before its pad. The pads' rise and fall
+asymmetry under OCV would otherwise leave hold against the launching edge
+about 0.5 ns short at the fast corner. Setup keeps about 5 ns.
+
+
+Memory BIST
+===========
+
+``mbist`` runs March C- on all 14 banks in parallel through the macros' BIST
+ports, at 137.5 MHz in func mode. A run is started by writing 1 to
+``BIST_CTRL.START`` and is ignored while one is busy.
+
+.. code-block:: text
+
+   up or down (w0)
+   up   (r0, w1)
+   up   (r1, w0)
+   down (r0, w1)
+   down (r1, w0)
+   up or down (r0)
+
+The march covers all 256 words of each macro, including the 44 that the
+video does not use. It takes 10 operations per word, 2560 clocks, for each
+data background. Two backgrounds (solid and checkerboard) take 5120 clocks,
+37 us, far less than a 16.7 ms frame. The captured read data is compared in
+the bank, and any mismatch sets that bank's ``BIST_FAIL`` flag.
+
+Sequencing of A_BIST_EN
+-----------------------
+
+The macro forbids any access in the cycle before and after ``A_BIST_EN``
+changes. The Liberty and Verilog models do not check this, so an assertion in
+the RTL does. At a start the sequence is:
+
+1. The arbiter stops granting and lets granted accesses finish.
+2. Every bank idles one cycle with ``A_MEN`` and ``A_BIST_MEN`` low.
+3. ``A_BIST_EN`` rises and every bank idles one more cycle.
+4. The march runs. Fills are ignored and video words are dropped.
+5. Every bank idles one cycle, ``A_BIST_EN`` falls, and every bank idles one
+   more cycle.
+6. The arbiter resumes.
+
+The run clears every line-complete flag, so after it the window rows fall
+back to the newest complete line or to black, and ``ROW_LATE`` is set. The
+output is correct again from the next input frame.
+
+``BIST_STATUS`` shows BUSY during the run and DONE after it. PASS is set when
+DONE is set and no bank failed. ``BIST_FAIL`` holds the per-bank result of
+the last run.
+
+
+Resets
+======
+
+``rst_n`` resets every domain. It is asserted asynchronously and released
+through a ``reset_sync`` in each domain. Two register bits reset parts of the
+design alone. ``spi_cs_n`` resets the SPI shift state. In test mode every
+synchronized reset is taken straight from ``rst_n``, so that no scan flop
+drives a reset during shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 36 24
+
+   * - Reset
+     - Internal resets
+     - Clears
+     - Minimum length
+   * - ``rst_n`` low
+     - all
+     - Every flop in every domain. The line buffer's contents are kept but
+       no line is complete.
+     - 30 ns
+   * - ``CTRL.VID_RESET``
+     - ``rst_video_n``, ``rst_video_pix_n``
+     - Capture registers, FIFO on both sides, line writer, line-complete
+       flags
+     - none beyond the SPI write that sets it
+   * - ``CTRL.CORE_RESET``
+     - ``rst_core_n``, ``rst_half_n``
+     - ``pos_gen``, ``tile_fetch``, ``tile_cache``, ``coef_gen``, the
+       filters, ``las_out``, the pulse divider, the geometry shadows
+     - none beyond the SPI write that sets it
+   * - ``spi_cs_n`` high
+     - none
+     - SPI bit counter and shift state only
+     - 1 ``spi_sck`` period (50 ns)
+
+Every reset is asserted asynchronously, so it clears its flops without a
+running clock, and no pipeline or handshake needs a longer pulse. The 30 ns
+minimum of ``rst_n`` is a margin for the pad and the reset tree, not a count
+of clock edges. The soft resets last from the SPI write that
+sets the bit to the one that clears it, at least one 32-bit frame (1.6 us).
+
+While the logic behind a port is in reset the port accepts no transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Port
+     - Closed while
+     - Behaviour
+   * - Video input
+     - ``rst_n``, ``VID_RESET``
+     - Nothing is captured or written. After the release no line is stored
+       until the next rising edge of ``vid_vsync``.
+   * - ``mir_sync``
+     - ``rst_n``, ``CORE_RESET``
+     - Edges are ignored. After the release the lock starts again from the
+       1st edge.
+   * - Laser output
+     - ``rst_n``, ``CORE_RESET``
+     - Codes and ``las_valid`` are 0. ``las_clk`` stops low, because the
+       divider is held.
+   * - SPI
+     - ``rst_n``, and until the ``clk`` domain has left reset
+     - A frame during ``rst_n`` is ignored. A frame that completes while
+       the register file is in reset writes nothing and reads 0.
+
+The register file is not touched by the soft resets, so SPI works while
+either is set.
+
+Release
+-------
+
+After ``rst_n`` rises, each domain leaves reset two edges of its own clock
+later. The pulse divider starts with the core, and the laser-code registers
+leave reset two ``clk_half`` edges after that. The SPI holding registers
+leave reset two ``spi_sck`` edges after ``rst_n``. They load only at the
+32nd bit of a frame, so the first frame after reset is complete. The SPI
+shift state is reset asynchronously by ``rst_n`` and by ``spi_cs_n``, so a
+frame never waits for ``spi_sck`` edges to release it.
+
+``spi_cs_n`` clears only the bit counter and the shift state. A frame's
+address, data and request are held in registers that only ``rst_n`` clears,
+until ``clk`` has taken them. Raising ``spi_cs_n`` right after the 32nd bit
+cannot lose the write.
+
+After a core reset the output stays dark until the lock is regained, four
+mirror periods after the 1st ``mir_sync`` edge. The geometry shadows hold
+the reset values until the first turnaround after the next frame start.
+
+An asynchronous reset during a BIST run can change ``A_BIST_EN`` next to an
+access. The bank contents are then undefined until video rewrites them, and
+the BIST result is lost. The assertion on ``A_BIST_EN`` does not apply while
+a reset is asserted.
+
+
+Test
+====
+
+Scan
+----
+
+The flow inserts 24 scan chains of mux-D flops. Each chain enters at the
+core side of a video input pad and leaves through the test multiplexer in
+``las_out`` onto a laser output pad. Only bits 9 to 2 of the laser codes are
+switched to the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chain i
+     - Scan in
+     - Scan out (``scan_out[i]``)
+   * - 0 to 7
+     - ``vid_r[i]``
+     - ``las_r[i + 2]``
+   * - 8 to 15
+     - ``vid_g[i - 8]``
+     - ``las_g[i - 6]``
+   * - 16 to 23
+     - ``vid_b[i - 16]``
+     - ``las_b[i - 14]``
+
+In test mode every clock multiplexer selects ``clk``, every synchronized
+reset is bypassed to ``rst_n``, and during shift every clock gate is held
+open through its test enable. Falling-edge flops are placed at the head of
+their chains, and no chain ends on the first stage of a synchronizer.
+
+Shift runs at 25 MHz. The capture mode is timed like the other two modes, at
+both corners with hold repaired, once the full layout's sign-off includes it.
+Until then the project's own capture timing script checks it.
+
+
+Pad ring
+========
+
+The ring has 89 pads: 69 signal pads and 20 supply pads. Inputs use
+``sg13g2_IOPadIn``. Every east output, ``las_clk`` included, uses
+``sg13g2_IOPadOut30mA``, and ``spi_miso`` uses ``sg13g2_IOPadOut4mA``.
+Supplies use ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``,
+``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss`` on the nets VDD, VSS, IOVDD
+and IOVSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 12 14 14 28
+
+   * - Side
+     - Signal pads
+     - VDD, VSS
+     - IOVDD, IOVSS
+     - Total
+     - Clock pad in the group
+   * - West
+     - 28 video
+     - 3, 3
+     - 1, 1
+     - 36
+     - ``vid_clk``
+   * - East
+     - 32 laser
+     - none
+     - 2, 2
+     - 36
+     - ``las_clk``
+   * - North
+     - 5 control and test
+     - 1, 1
+     - 1, 1
+     - 9
+     - ``clk``
+   * - South
+     - 4 SPI
+     - 1, 1
+     - 1, 1
+     - 8
+     - ``spi_sck``
+
+The east row carries two I/O supply pairs for its 32 outputs, which switch
+10 pF each. One pair would carry about 750 mA at the fast corner. The five
+core VDD and five VSS pads feed the grid.
+
+Pad order
+---------
+
+Pads run bottom to top on the west and east sides and left to right on the
+north and south. Each interface's signal pads sit in the middle of their side
+with the clock pad in the middle of the group. An I/O filler separates each
+supply pad from its neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Side
+     - Order
+   * - West
+     - vdd_west_0, vss_west_0, iovss_west_0, vdd_west_1, vid_b_0 .. vid_b_7,
+       vid_g_0 .. vid_g_5, vid_clk, vid_g_6, vid_g_7, vid_r_0 .. vid_r_7,
+       vid_hsync, vid_vsync, vid_de, vss_west_1, iovdd_west_0, vdd_west_2,
+       vss_west_2
+   * - East
+     - iovdd_east_0, iovss_east_0, las_b_0 .. las_b_9, las_g_0 .. las_g_5,
+       las_clk, las_g_6 .. las_g_9, las_r_0 .. las_r_9, las_valid,
+       iovdd_east_1, iovss_east_1
+   * - North
+     - vdd_north_0, iovss_north_0, test_mode, rst_n, clk, mir_sync, scan_en,
+       iovdd_north_0, vss_north_0
+   * - South
+     - vdd_south_0, iovss_south_0, spi_cs_n, spi_sck, spi_mosi, spi_miso,
+       iovdd_south_0, vss_south_0
+
+Signal pads are named ``u_pad_<port>`` for a scalar and
+``u_pad_<port>_<bit>`` for a bus bit (``u_pad_vid_r_3``). Supply pads are
+named ``u_pad_<kind>_<side>_<n>`` with kind vdd, vss, iovdd or iovss and n
+counted from 0 along the side (``u_pad_iovss_east_1``).
+
+
+Floorplan
+=========
+
+Die
+---
+
+Pads are 80 um wide and 180 um deep, behind 70 um bond pads and a 70 um
+seal-ring offset, so the ring takes 320 um from each die edge. The west and
+east rows set the height. 36 pads of 80 um are 2880 um, and the ten I/O
+fillers beside the west supply pads add about 100 um. With the two 320 um
+ring depths the die is at least 3.62 mm tall. It is planned at 3.7 mm, which
+leaves a 3.0 mm core inside the core ring.
+
+Utilization is the area of the standard cells and macros divided by the
+core area. It starts at 52%. The 14 macros are 596.48 x 118.78 um, 0.99 mm2
+together. The planned 33,000 cells are estimated at 0.55 to 0.65 mm2. The
+core is then (0.60 + 0.99) / 0.52 = 3.06 mm2, about 1,020 um wide under a
+3,000 um core, and the die is about 1.7 x 3.7 mm. The outline is fixed at
+RTL freeze from the synthesized netlist.
+
+Macro column
+------------
+
+The macros form one column of 14 horizontal strips in the west half of the
+core. They are flipped in pairs (R0 and MX), so that two pin edges face each
+of 7 channels and the backs of neighbouring pairs abut with only the gap that
+the grid needs. The halo on a pin edge is at most 10 um, and each channel
+keeps 50 um of rows (13 rows of 3.78 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Part
+     - Height
+   * - 14 macros of 118.78 um
+     - 1663 um
+   * - 7 channels of 50 um rows and two 10 um halos
+     - 490 um
+   * - Column
+     - about 2150 um, centred in the 3000 um core
+
+A channel serves two banks. It holds their falling-edge port registers,
+their 48-bit capture registers, their BIST compare and two spare-cell
+groups. That is about 150 scan flops of 69 um2, some 10,000 um2, which fills
+a third of the channel's 30,000 um2 of rows and leaves the rest for the
+compare logic, buffers and spare cells. Its 96 read bits leave eastward
+and the 48-bit write bus arrives from the west. Metal3 and Metal5 give
+about 119 horizontal tracks each in 50 um, which carries these buses beside
+the control and clock nets. With the stock 40 um halo no rows would remain.
+
+Placement
+---------
+
+``vid_in`` sits against the west edge near the video pads, and its write
+data fans out along the west side of the column into the channels. The read
+data converges on ``tile_cache``, placed east of the column at its vertical
+centre. The filter lanes, ``hfilt`` and ``las_out`` lie between it and the
+laser pads. ``pos_gen`` and ``coef_gen`` sit beside ``tile_cache``.
+``spi_regs`` and ``mbist`` use the free space south and north of the
+column, about 420 um at each end.
+
+Power grid
+----------
+
+The core ring and straps are on TopMetal1 and TopMetal2 and are fed from the
+5 VDD and 5 VSS pads. Metal1 carries the rails. Metal5 straps cross each
+macro's upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+Signals use Metal1 to Metal5.
+
+The static drop is limited to 2% per rail at 1.25 times the workload's
+power. Static drop is linear in current, so the limit at the workload's power
+is 1.6%. The workload is a Nyquist checkerboard at the full pulse rate with
+continuous writes. The DC current density stays under 70% of the LEF limit
+at the same load.
+
+Decap fills at least 4% of the row area. Spare-cell groups lie within
+150 um of every flop and make up about 1.5% of the instances. Fill is
+inserted by the kit's scripts to its density rules.

@@ -1,0 +1,102 @@
+# pxr_chip flow settings
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = pxr_chip
+export DESIGN_NICKNAME = pxr_chip
+export PLATFORM = ihp-sg13g2
+
+# Sources
+RTL_FILES ?= $(PROJECT_DIR)/rtl/pxr_pkg.sv $(filter-out %/pxr_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/sdc/pxr_chip_func.sdc
+export FUNC_SDC = $(FLOW_DIR)/sdc/pxr_chip_func.sdc
+
+# Line buffer macro, with the timing views that the build copies
+SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(WORK_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(WORK_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Corners: map and size at slow, repair at slow and fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.05
+
+# Synthesis
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7273
+export CLOCK_GATE_MIN_REGISTERS = 8
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# Pad ring, in the pad table's order: west and east from bottom to top, north and south from left to right
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export IO_WEST_PINS = \
+  u_pad_vdd_west_0 u_pad_vss_west_0 u_pad_iovss_west_0 u_pad_vdd_west_1 \
+  u_pad_vid_b_0 u_pad_vid_b_1 u_pad_vid_b_2 u_pad_vid_b_3 \
+  u_pad_vid_b_4 u_pad_vid_b_5 u_pad_vid_b_6 u_pad_vid_b_7 \
+  u_pad_vid_g_0 u_pad_vid_g_1 u_pad_vid_g_2 u_pad_vid_g_3 u_pad_vid_g_4 u_pad_vid_g_5 \
+  u_pad_vid_clk u_pad_vid_g_6 u_pad_vid_g_7 \
+  u_pad_vid_r_0 u_pad_vid_r_1 u_pad_vid_r_2 u_pad_vid_r_3 \
+  u_pad_vid_r_4 u_pad_vid_r_5 u_pad_vid_r_6 u_pad_vid_r_7 \
+  u_pad_vid_hsync u_pad_vid_vsync u_pad_vid_de \
+  u_pad_vss_west_1 u_pad_iovdd_west_0 u_pad_vdd_west_2 u_pad_vss_west_2
+export IO_EAST_PINS = \
+  u_pad_iovdd_east_0 u_pad_iovss_east_0 \
+  u_pad_las_b_0 u_pad_las_b_1 u_pad_las_b_2 u_pad_las_b_3 u_pad_las_b_4 \
+  u_pad_las_b_5 u_pad_las_b_6 u_pad_las_b_7 u_pad_las_b_8 u_pad_las_b_9 \
+  u_pad_las_g_0 u_pad_las_g_1 u_pad_las_g_2 u_pad_las_g_3 u_pad_las_g_4 u_pad_las_g_5 \
+  u_pad_las_clk u_pad_las_g_6 u_pad_las_g_7 u_pad_las_g_8 u_pad_las_g_9 \
+  u_pad_las_r_0 u_pad_las_r_1 u_pad_las_r_2 u_pad_las_r_3 u_pad_las_r_4 \
+  u_pad_las_r_5 u_pad_las_r_6 u_pad_las_r_7 u_pad_las_r_8 u_pad_las_r_9 \
+  u_pad_las_valid u_pad_iovdd_east_1 u_pad_iovss_east_1
+export IO_NORTH_PINS = \
+  u_pad_vdd_north_0 u_pad_iovss_north_0 \
+  u_pad_test_mode u_pad_rst_n u_pad_clk u_pad_mir_sync u_pad_scan_en \
+  u_pad_iovdd_north_0 u_pad_vss_north_0
+export IO_SOUTH_PINS = \
+  u_pad_vdd_south_0 u_pad_iovss_south_0 \
+  u_pad_spi_cs_n u_pad_spi_sck u_pad_spi_mosi u_pad_spi_miso \
+  u_pad_iovdd_south_0 u_pad_vss_south_0
+export IO_PAD_GAP = 5
+export DONT_BUFFER_PORTS = 1
+
+# Floorplan: outline from the synthesized netlist, core ring between pads and rows
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export CORE_UTILIZATION_TARGET = 52
+export PAD_TO_CORE = 35
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Macro column
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_column.tcl
+export MACRO_PIN_HALO = 10
+export MACRO_SIDE_HALO = 10
+export MACRO_COLUMN_WEST = 60
+export CHANNEL_ROWS = 13
+
+# Rows, decap and spare reservations
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export DECAP_PERCENT = 4
+export SPARE_REACH = 150
+export SPARE_GROUP_WIDTH = 12
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 24
+export SCAN_BAND = 50
+
+# Routing layers: signals on Metal1 to Metal5
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,1 @@
+# Serenje-PXR reference model

@@ -1,0 +1,332 @@
+// Tile fill scheduler
+
+module tile_fetch
+  import pxr_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // sample position, x and y stage
+  input  logic               xy_sample,
+  input  logic               xy_reverse,
+  input  logic               xy_line_end,
+  input  logic signed [10:0] xy_column,
+  input  logic signed [9:0]  xy_row,
+
+  // line buffer state
+  input  logic [8:0]         slot_line [SLOTS],
+  input  logic [SLOTS-1:0]   slot_complete,
+  input  logic               line_done,
+  input  logic [8:0]         line_done_index,
+
+  // fill port
+  output logic               fill_valid,
+  output logic               fill_parity,
+  output logic [7:0]         fill_address,
+  output logic [2:0]         fill_slot [4],
+
+  // cache load, valid while the capture registers hold the fill
+  output logic               load_valid,
+  output logic [1:0]         load_slot,
+  output logic [8:0]         load_pair,
+  output logic signed [9:0]  load_row,
+  output logic [3:0]         load_bank [4],
+  output logic [3:0]         load_black,
+  output logic               load_late
+);
+
+  localparam int LAST_PAIR = PAIRS_PER_LINE - 1;
+  localparam int LAST_LINE = IMAGE_HEIGHT - 1;
+
+  typedef struct packed {
+    logic [8:0]        pair;
+    logic signed [9:0] row;
+    logic [15:0]       bank;
+    logic [3:0]        black;
+    logic              late;
+  } fill_request_t;
+
+  // buffer slot, black and late flag of each window row
+  typedef struct packed {
+    logic [11:0] buffer_slot;
+    logic [3:0]  black;
+    logic [3:0]  late;
+  } row_plan_t;
+
+  // Clamp a column to the image and return its pair.
+  function automatic logic [8:0] pair_of(input logic signed [11:0] column);
+    if (column < 0) begin
+      return '0;
+    end else if (column > 12'(IMAGE_WIDTH - 1)) begin
+      return 9'(LAST_PAIR);
+    end
+    return 9'(column >>> 1);
+  endfunction
+
+  // Reduce a line number modulo 7 by summing its octal digits.
+  function automatic logic [2:0] slot_of(input logic [8:0] line);
+    logic [4:0] digit_sum;
+    logic [3:0] folded;
+    digit_sum = 5'(line[8:6]) + 5'(line[5:3]) + 5'(line[2:0]);
+    folded = 4'(digit_sum[4:3]) + 4'(digit_sum[2:0]);
+    if (folded >= 4'd7) begin
+      folded = folded - 4'd7;
+    end
+    return folded[2:0];
+  endfunction
+
+  logic               preload_hold;
+  logic               preload_reverse;
+  logic               target_update;
+  logic signed [9:0]  target_row;
+  logic [8:0]         need_pair [4];
+  logic               need_valid [4];
+  logic [8:0]         next_need_pair [4];
+  logic               next_need_valid [4];
+
+  logic signed [9:0]  plan_row_lines;
+  logic [8:0]         next_plan_line [4];
+  logic [8:0]         plan_line [4];
+  logic signed [9:0]  plan_row_home;
+  logic [8:0]         plan_home_line [4];
+  logic [2:0]         plan_home [4];
+  logic signed [9:0]  plan_row;
+  row_plan_t          plan;
+  row_plan_t          next_plan;
+  logic [2:0]         newest_slot;
+  logic               newest_seen;
+  logic               newest_valid;
+
+  logic               cache_valid [4];
+  logic [8:0]         cache_pair [4];
+  logic signed [9:0]  cache_row [4];
+  row_plan_t          cache_plan [4];
+  logic               pair_stale [4];
+  logic               plan_stale [4];
+  logic               request;
+  logic [8:0]         request_pair;
+  logic [1:0]         request_slot;
+
+  fill_request_t      issued;
+  logic               delay_valid [FILL_LATENCY];
+  fill_request_t      delay_request [FILL_LATENCY];
+
+  // Find the pairs to hold for this sample
+  // At a line end the target jumps to the first four pairs of the next line
+  // and stays there until the samples run in the new direction.
+  always_comb begin
+    logic signed [11:0] low_column;
+    logic signed [11:0] high_column;
+    logic               reverse;
+    logic [8:0]         base;
+    low_column = 12'(xy_column) - 12'sd1;
+    high_column = 12'(xy_column) + 12'sd2;
+    if (xy_line_end) begin
+      reverse = !xy_reverse;
+      base = xy_reverse ? 9'd0 : 9'(LAST_PAIR);
+    end else begin
+      reverse = xy_reverse;
+      base = xy_reverse ? pair_of(high_column) : pair_of(low_column);
+    end
+    target_update = xy_sample && (xy_line_end || !preload_hold || xy_reverse == preload_reverse);
+    for (int k = 0; k < 4; k++) begin
+      if (reverse) begin
+        next_need_pair[k] = base - 9'(k);
+        next_need_valid[k] = base >= 9'(k);
+      end else begin
+        next_need_pair[k] = base + 9'(k);
+        next_need_valid[k] = base <= 9'(LAST_PAIR - k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preload_hold <= 1'b0;
+      preload_reverse <= 1'b0;
+      target_row <= '0;
+      for (int k = 0; k < 4; k++) begin
+        need_pair[k] <= '0;
+        need_valid[k] <= 1'b0;
+      end
+    end else begin
+      if (xy_sample) begin
+        target_row <= xy_row;
+      end
+      if (target_update) begin
+        preload_hold <= xy_line_end;
+        preload_reverse <= !xy_reverse;
+        need_pair <= next_need_pair;
+        need_valid <= next_need_valid;
+      end
+    end
+  end
+
+  // Track the newest complete line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_slot <= '0;
+      newest_seen <= 1'b0;
+    end else if (line_done) begin
+      newest_slot <= slot_of(line_done_index);
+      newest_seen <= 1'b1;
+    end
+  end
+
+  assign newest_valid = newest_seen && slot_complete[newest_slot];
+
+  // Plan the buffer slot of each window row
+  // The plan trails the target row by three clocks. A row crossing falls in
+  // the first fraction bin, where the cache can still serve the old rows.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic signed [10:0] line;
+      line = 11'(target_row) + 11'(j - 1);
+      if (line < 0) begin
+        next_plan_line[j] = '0;
+      end else if (line > 11'(LAST_LINE)) begin
+        next_plan_line[j] = 9'(LAST_LINE);
+      end else begin
+        next_plan_line[j] = 9'(line);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [8:0] line;
+      logic       present;
+      line = plan_home_line[j];
+      present = slot_complete[plan_home[j]] && slot_line[plan_home[j]] == line;
+      if (present) begin
+        next_plan.buffer_slot[3 * j +: 3] = plan_home[j];
+        next_plan.black[j] = 1'b0;
+        next_plan.late[j] = 1'b0;
+      end else if (newest_valid) begin
+        next_plan.buffer_slot[3 * j +: 3] = newest_slot;
+        next_plan.black[j] = 1'b0;
+        next_plan.late[j] = 1'b1;
+      end else begin
+        next_plan.buffer_slot[3 * j +: 3] = '0;
+        next_plan.black[j] = 1'b1;
+        next_plan.late[j] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_row_lines <= '0;
+      plan_row_home <= '0;
+      plan_row <= '0;
+      plan <= '0;
+      for (int j = 0; j < 4; j++) begin
+        plan_line[j] <= '0;
+        plan_home_line[j] <= '0;
+        plan_home[j] <= '0;
+      end
+    end else begin
+      plan_row_lines <= target_row;
+      plan_line <= next_plan_line;
+      plan_row_home <= plan_row_lines;
+      for (int j = 0; j < 4; j++) begin
+        plan_home_line[j] <= plan_line[j];
+        plan_home[j] <= slot_of(plan_line[j]);
+      end
+      plan_row <= plan_row_home;
+      plan <= next_plan;
+    end
+  end
+
+  // Pick the nearest stale pair first, then the nearest pair with old rows
+  always_comb begin
+    request = 1'b0;
+    request_pair = '0;
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] slot;
+      slot = need_pair[k][1:0];
+      pair_stale[k] = need_valid[k] && (!cache_valid[slot] || cache_pair[slot] != need_pair[k]);
+      plan_stale[k] = need_valid[k] && (cache_row[slot] != plan_row || cache_plan[slot] != plan);
+    end
+    for (int k = 3; k >= 0; k--) begin
+      if (plan_stale[k]) begin
+        request = 1'b1;
+        request_pair = need_pair[k];
+      end
+    end
+    for (int k = 3; k >= 0; k--) begin
+      if (pair_stale[k]) begin
+        request = 1'b1;
+        request_pair = need_pair[k];
+      end
+    end
+    request_slot = request_pair[1:0];
+  end
+
+  // Issue the fill and record what the cache slot will hold
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+      fill_parity <= 1'b0;
+      fill_address <= '0;
+      issued <= '0;
+      for (int j = 0; j < 4; j++) begin
+        fill_slot[j] <= '0;
+      end
+      for (int s = 0; s < 4; s++) begin
+        cache_valid[s] <= 1'b0;
+        cache_pair[s] <= '0;
+        cache_row[s] <= '0;
+        cache_plan[s] <= '0;
+      end
+    end else begin
+      fill_valid <= request;
+      if (request) begin
+        fill_parity <= request_pair[0];
+        fill_address <= request_pair[8:1];
+        for (int j = 0; j < 4; j++) begin
+          fill_slot[j] <= plan.buffer_slot[3 * j +: 3];
+          issued.bank[4 * j +: 4] <= {plan.buffer_slot[3 * j +: 3], request_pair[0]};
+        end
+        issued.pair <= request_pair;
+        issued.row <= plan_row;
+        issued.black <= plan.black;
+        issued.late <= |plan.late;
+        cache_valid[request_slot] <= 1'b1;
+        cache_pair[request_slot] <= request_pair;
+        cache_row[request_slot] <= plan_row;
+        cache_plan[request_slot] <= plan;
+      end
+    end
+  end
+
+  // Delay the load until the capture registers hold the fill
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < FILL_LATENCY; i++) begin
+        delay_valid[i] <= 1'b0;
+        delay_request[i] <= '0;
+      end
+    end else begin
+      delay_valid[0] <= fill_valid;
+      delay_request[0] <= issued;
+      for (int i = 1; i < FILL_LATENCY; i++) begin
+        delay_valid[i] <= delay_valid[i - 1];
+        delay_request[i] <= delay_request[i - 1];
+      end
+    end
+  end
+
+  always_comb begin
+    load_valid = delay_valid[FILL_LATENCY - 1];
+    load_pair = delay_request[FILL_LATENCY - 1].pair;
+    load_slot = delay_request[FILL_LATENCY - 1].pair[1:0];
+    load_row = delay_request[FILL_LATENCY - 1].row;
+    load_black = delay_request[FILL_LATENCY - 1].black;
+    load_late = delay_request[FILL_LATENCY - 1].late;
+    for (int j = 0; j < 4; j++) begin
+      load_bank[j] = delay_request[FILL_LATENCY - 1].bank[4 * j +: 4];
+    end
+  end
+
+endmodule

@@ -1,0 +1,1038 @@
+// Serenje-PXR chip testbench
+
+module pxr_chip_tb;
+
+  import pxr_tb_pkg::*;
+
+  localparam real VID_PERIOD_NS = 30.03;
+  localparam int LINE_PIXELS = 1051;
+
+  // rst_n is held low for one vid_clk period at least
+  localparam real RESET_MIN_NS = 30.03;
+
+  // a soft reset ends at most this many clk cycles after the last rising spi_sck edge of the CTRL write
+  localparam int SOFT_RELEASE_CLOCKS = 6;
+
+  // frames of the bench end on a line that is 6 modulo 7: the rows read at a frame's end then never
+  // share a slot with the next frame's line 0, at any lag
+  localparam int FRAME_LINES = 28;
+
+  // first mirror rise after edge 0 and the nominal period pair, as in the vector scenarios
+  localparam int MIRROR_FIRST = 1000;
+
+  // video line starts are placed this far into a mirror line
+  localparam int LINE_START_PLACE = 1085;
+
+  // the phase loop settles with up to 7.3 clk cycles of error, since the period average is floored
+  localparam int PLACE_TOLERANCE = 10;
+
+  // after a frame starts, rows are drawn again within this many clk edges at any lag
+  localparam int DRAWN_AFTER_VSYNC = 19530;
+
+  localparam int WATCHDOG_EDGES = 600000;
+
+  // clocks and pins
+  real clk_period_ns = 7.2727;
+  logic clk = 1'b0;
+  logic vid_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] vid_r;
+  logic [7:0] vid_g;
+  logic [7:0] vid_b;
+  logic vid_hsync;
+  logic vid_vsync;
+  logic vid_de;
+  logic [9:0] las_r;
+  logic [9:0] las_g;
+  logic [9:0] las_b;
+  logic las_valid;
+  logic las_clk;
+  logic mir_sync;
+  logic spi_sck;
+  logic spi_cs_n;
+  logic spi_mosi;
+  logic spi_miso;
+
+  // run state
+  string test_name = "";
+  int seed = 1;
+  int errors = 0;
+  int latency = LATENCY_MAX;
+  int lanes = 2;
+  logic [15:0] offset_default = 16'h2A90;
+  longint release_edge = 0;
+
+  pxr_chip dut (
+    .vid_r     (vid_r),
+    .vid_g     (vid_g),
+    .vid_b     (vid_b),
+    .vid_hsync (vid_hsync),
+    .vid_vsync (vid_vsync),
+    .vid_de    (vid_de),
+    .vid_clk   (vid_clk),
+    .las_r     (las_r),
+    .las_g     (las_g),
+    .las_b     (las_b),
+    .las_valid (las_valid),
+    .las_clk   (las_clk),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .mir_sync  (mir_sync),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .spi_sck   (spi_sck),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso)
+  );
+
+  video_source u_video (
+    .vid_clk   (vid_clk),
+    .vid_r     (vid_r),
+    .vid_g     (vid_g),
+    .vid_b     (vid_b),
+    .vid_hsync (vid_hsync),
+    .vid_vsync (vid_vsync),
+    .vid_de    (vid_de)
+  );
+
+  mirror_source u_mirror (
+    .clk      (clk),
+    .mir_sync (mir_sync)
+  );
+
+  spi_master u_spi (
+    .spi_sck  (spi_sck),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  laser_monitor u_monitor (
+    .clk       (clk),
+    .las_r     (las_r),
+    .las_g     (las_g),
+    .las_b     (las_b),
+    .las_valid (las_valid),
+    .las_clk   (las_clk)
+  );
+
+  code_vectors u_vectors (
+    .clk       (clk),
+    .las_r     (las_r),
+    .las_g     (las_g),
+    .las_b     (las_b),
+    .las_valid (las_valid)
+  );
+
+  row_checker u_rows (
+    .clk       (clk),
+    .las_r     (las_r),
+    .las_g     (las_g),
+    .las_b     (las_b),
+    .las_valid (las_valid),
+    .las_clk   (las_clk)
+  );
+
+  // core clock from +period_ns
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 7.2727;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // assert rst_n before the first clock edge
+  initial begin
+    #0.5;
+    rst_n = 1'b0;
+  end
+
+  // pixel clock, its phase to clk drawn from the seed
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    #(1.0 + real'($urandom_range(0, 29000)) / 1000.0);
+    forever #(VID_PERIOD_NS / 2.0) vid_clk = ~vid_clk;
+  end
+
+  // hand each captured line to the row reference
+  int lines_forwarded = 0;
+  int frames_seen = 0;
+  longint last_vsync_edge = -1;
+
+  always @(posedge clk) begin
+    while (lines_forwarded < u_video.lines_captured) begin
+      u_rows.line_captured(u_video.line_number[lines_forwarded % 4096], u_video.line_image[lines_forwarded % 4096]);
+      lines_forwarded++;
+    end
+    if (frames_seen != u_video.frames) begin
+      frames_seen = u_video.frames;
+      last_vsync_edge = edges();
+    end
+  end
+
+  // watchdog
+  initial begin
+    #1.0;
+    #(real'(WATCHDOG_EDGES) * clk_period_ns);
+    fail("watchdog: the test did not finish");
+    finish_run();
+  end
+
+  // -------------------------------------------------------------------------
+  // common steps
+
+  function automatic longint edges();
+    return u_mirror.edge_count;
+  endfunction
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 30) $display("BENCH FAIL: %t edge %0d: %s", $realtime, edges(), text);
+  endtask
+
+  // wait until the given clk rising edge has passed
+  task automatic wait_edge(input longint target);
+    while (edges() < target) @(negedge clk);
+  endtask
+
+  task automatic wait_edges(input longint count);
+    wait_edge(edges() + count);
+  endtask
+
+  task automatic write_register(input logic [6:0] address, input logic [15:0] data);
+    u_spi.write(address, data);
+  endtask
+
+  task automatic read_register(input logic [6:0] address, output logic [15:0] data);
+    u_spi.read(address, data);
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [15:0] expected, input string label);
+    logic [15:0] data;
+    u_spi.read(address, data);
+    if (data !== expected) fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h", label, address, data, expected));
+  endtask
+
+  task automatic expect_field(input logic [6:0] address, input logic [15:0] mask, input logic [15:0] expected, input string label);
+    logic [15:0] data;
+    u_spi.read(address, data);
+    if ((data & mask) !== expected) begin
+      fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h under mask 0x%04h", label, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic expect_range(input logic [6:0] address, input int low, input int high, input string label);
+    logic [15:0] data;
+    u_spi.read(address, data);
+    if (int'(data) < low || int'(data) > high) begin
+      fail($sformatf("%s: register 0x%02h reads %0d, expected %0d to %0d", label, address, data, low, high));
+    end
+  endtask
+
+  // take a sample start edge after every reset has ended
+  task automatic find_edge_zero(output longint edge_zero);
+    do @(negedge clk); while (las_clk !== 1'b1);
+    edge_zero = edges();
+  endtask
+
+  // hold rst_n low for its minimum length, released at a random phase of every clock
+  task automatic pulse_rst_n();
+    #(real'($urandom_range(0, 60000)) / 1000.0);
+    rst_n = 1'b0;
+    u_monitor.expect_dark = 1;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    release_edge = edges();
+  endtask
+
+  // input line period in clk cycles
+  function automatic real line_clocks();
+    return real'(LINE_PIXELS) * VID_PERIOD_NS / clk_period_ns;
+  endfunction
+
+  function automatic real mean_period(input int periods [8], input int count);
+    real total;
+    total = 0.0;
+    for (int i = 0; i < count; i++) total += real'(periods[i]);
+    return total / real'(count);
+  endfunction
+
+  // derive the latency from the reset value of PHASE_OFFSET
+  task automatic take_latency(input logic [15:0] offset);
+    bit found;
+    found = 0;
+    for (int candidate = 1; candidate <= LATENCY_MAX; candidate++) begin
+      if (int'(offset) == int'($floor((real'(candidate) + OFFSET_EXTRA_CLOCKS) / NOMINAL_PERIOD_CLOCKS * 4194304.0 + 0.5))) begin
+        latency = candidate;
+        found = 1;
+      end
+    end
+    if (!found) fail($sformatf("PHASE_OFFSET reset value 0x%04h fits no latency of 1 to %0d clocks", offset, LATENCY_MAX));
+    if (latency % 2 != 0) fail($sformatf("latency %0d is not a whole number of pulses", latency));
+    offset_default = offset;
+    u_rows.latency = latency;
+  endtask
+
+  // start a frame whose line 0 begins a fixed distance into a mirror line
+  task automatic place_frame(input image_t image, input int lines, input longint first_rise, input real period);
+    longint target;
+    longint half;
+    int pixel_clocks;
+    int frames;
+    half = longint'(period / 2.0);
+    target = first_rise + 2 + LINE_START_PLACE;
+    while (target < edges() + 1200) target += half;
+    u_video.stop();
+    u_video.image = image;
+    u_video.active_lines = lines;
+    pixel_clocks = int'(real'(target - edges()) * clk_period_ns / VID_PERIOD_NS) - 204;
+    frames = u_video.frames;
+    u_video.start_frame(pixel_clocks);
+    while (!(u_video.frames > frames)) @(negedge clk);
+  endtask
+
+  // wait for LOCKED, polling STATUS
+  task automatic wait_locked(input longint limit);
+    logic [15:0] status;
+    status = '0;
+    while (!status[0] && edges() < limit) begin
+      wait_edges(2000);
+      read_register(ADDRESS_STATUS, status);
+    end
+    if (!status[0]) fail("LOCKED never set");
+  endtask
+
+  // switch the outputs on or off
+  task automatic set_control(input logic [15:0] value);
+    u_monitor.allow_changes = 1;
+    write_register(ADDRESS_CTRL, value);
+    wait_edges(16);
+    u_monitor.allow_changes = 0;
+    u_monitor.expect_dark = !value[0];
+  endtask
+
+  // -------------------------------------------------------------------------
+  // drawn lines against the geometry: length, gap and place of every run of valid samples
+
+  int runs_checked = 0;
+
+  task automatic check_runs(input longint from_edge, input longint to_edge, input int amplitude, input int centre,
+                            input logic [15:0] offset, input real period);
+    longint left;
+    longint right;
+    real step;
+    real width;
+    real offset_phase;
+    real expected_first;
+    real phase;
+    longint rise;
+    longint first;
+    longint last;
+    int length;
+    int centre_used;
+    centre_used = joint_centre(amplitude, centre);
+    left = window_edge(amplitude, centre_used, 0);
+    right = window_edge(amplitude, centre_used, longint'(IMAGE_WIDTH) << 16);
+    step = 8589934592.0 / period;
+    width = real'(right - left) / step;
+    offset_phase = real'($signed(offset)) * 1024.0;
+
+    for (int r = 0; r < u_monitor.runs; r++) begin
+      first = u_monitor.run_first_edge[r % 8192];
+      last = u_monitor.run_last_edge[r % 8192];
+      length = u_monitor.run_length[r % 8192];
+      if (first < from_edge || last > to_edge) continue;
+
+      // the last mirror rise before the sample started
+      rise = -1;
+      foreach (u_mirror.rise_edges[i]) begin
+        if (u_mirror.rise_edges[i] <= first - latency) rise = u_mirror.rise_edges[i];
+      end
+      if (rise < 0) continue;
+      runs_checked++;
+
+      if (real'(length) < width - 1.0 || real'(length) > width + 1.0) begin
+        fail($sformatf("line from edge %0d has %0d valid samples, expected %.1f for A %0d C %0d", first, length, width, amplitude, centre_used));
+      end
+
+      phase = real'(first - latency - rise) - 2.5;
+      phase = phase * step / 2.0 + offset_phase;
+      if (phase < 2147483648.0) begin
+        expected_first = real'(rise) + 3.5 + real'(latency) + 2.0 * (real'(left) - offset_phase) / step;
+      end else begin
+        expected_first = real'(rise) + 3.5 + real'(latency) + 2.0 * (4294967296.0 - real'(right) - offset_phase) / step;
+      end
+      if (real'(first) < expected_first - real'(PLACE_TOLERANCE) || real'(first) > expected_first + real'(PLACE_TOLERANCE)) begin
+        fail($sformatf("line starts at edge %0d, expected %.1f (mirror rise %0d, A %0d C %0d offset 0x%04h)",
+                       first, expected_first, rise, amplitude, centre_used, offset));
+      end
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // vector scenarios
+
+  typedef struct {
+    int amplitude;
+    int centre;
+    logic [15:0] offset;
+    int lag;
+    int periods [8];
+    int period_count;
+  } scenario_t;
+
+  function automatic scenario_t scenario(input string name);
+    scenario_t s;
+    s.amplitude = AMPLITUDE_RESET;
+    s.centre = CENTRE_RESET;
+    s.offset = offset_default;
+    s.lag = FRAME_LAG_RESET;
+    s.periods = '{8680, 8681, 0, 0, 0, 0, 0, 0};
+    s.period_count = 2;
+    case (name)
+      "steady_a426": begin
+        s.amplitude = 426;
+        s.centre = 560;
+      end
+      "steady_a572_c279": begin
+        s.amplitude = 572;
+        s.centre = 279;
+        s.lag = 32;
+      end
+      "steady_a572_c569": begin
+        s.amplitude = 572;
+        s.centre = 569;
+        s.lag = 96;
+      end
+      "mirror_fast": begin
+        s.periods = '{8672, 8672, 8672, 8672, 8671, 0, 0, 0};
+        s.period_count = 5;
+      end
+      "mirror_slow": begin
+        s.periods = '{8689, 8689, 8689, 8689, 8690, 0, 0, 0};
+        s.period_count = 5;
+      end
+      default: ;
+    endcase
+    return s;
+  endfunction
+
+  longint scenario_edge_zero = 0;
+
+  // registers, mirror and first frame of a scenario; edge 0 follows the last reset
+  task automatic start_scenario(input string name, input image_t image, input int lag);
+    scenario_t s;
+    s = scenario(name);
+    find_edge_zero(scenario_edge_zero);
+    u_vectors.load(name);
+    u_mirror.start(scenario_edge_zero + MIRROR_FIRST, s.periods, s.period_count);
+    u_vectors.arm(scenario_edge_zero);
+    $display("bench: scenario %s from clk edge %0d", name, scenario_edge_zero);
+
+    write_register(ADDRESS_AMPLITUDE, 16'(s.amplitude));
+    write_register(ADDRESS_CENTRE, 16'(s.centre));
+    write_register(ADDRESS_PHASE_OFFSET, s.offset);
+    write_register(ADDRESS_FRAME_LAG, 16'(lag));
+    write_register(ADDRESS_STATUS, STATUS_STICKY);
+    set_control(CTRL_OUT_EN);
+    u_rows.lag = lag;
+    place_frame(image, FRAME_LINES, scenario_edge_zero + MIRROR_FIRST, mean_period(s.periods, s.period_count));
+  endtask
+
+  // check span of a scenario, then its status
+  task automatic finish_scenario(input string name, input int lag);
+    scenario_t s;
+    longint span_first;
+    s = scenario(name);
+    span_first = scenario_edge_zero + u_vectors.next_edge();
+    if (last_vsync_edge < 0 || last_vsync_edge > scenario_edge_zero + 40000) begin
+      fail($sformatf("%s: the frame did not start before edge 40000", name));
+    end
+    wait_edge(span_first - 6000);
+    expect_field(ADDRESS_STATUS, STATUS_LOCKED, STATUS_LOCKED, {name, " before the span"});
+    while (!(u_vectors.finished)) @(negedge clk);
+    if (last_vsync_edge > span_first) fail($sformatf("%s: a frame started inside the check span", name));
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, {name, " after the span"});
+    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, name);
+    check_runs(span_first - 8000, edges(), s.amplitude, s.centre, s.offset, mean_period(s.periods, s.period_count));
+  endtask
+
+  // hold the core datapath in reset for the shortest time, mirror stopped
+  task automatic pulse_core_reset();
+    write_register(ADDRESS_CTRL, CTRL_OUT_EN | CTRL_CORE_RESET);
+    u_mirror.stop();
+    u_vectors.armed = 0;
+    write_register(ADDRESS_CTRL, CTRL_OUT_EN);
+    u_rows.reset_state();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // tests
+
+  task automatic test_workload();
+    longint edge_zero;
+    longint measure_start;
+    longint measure_end;
+    logic [15:0] missed;
+    int per_kclk;
+    int periods [8];
+    periods = '{8680, 8681, 0, 0, 0, 0, 0, 0};
+    pulse_rst_n();
+    u_monitor.enabled = 1;
+    find_edge_zero(edge_zero);
+    u_mirror.start(edge_zero + MIRROR_FIRST, periods, 2);
+    read_register(ADDRESS_PHASE_OFFSET, offset_default);
+    take_latency(offset_default);
+    place_frame(IMAGE_CHECKER, FRAME_LINES, edge_zero + MIRROR_FIRST, 8680.5);
+    wait_locked(edge_zero + 80000);
+
+    // dark until OUT_EN
+    wait_edges(4000);
+    set_control(CTRL_OUT_EN);
+    write_register(ADDRESS_STATUS, STATUS_STICKY);
+    wait_edge(edge_zero + 64000);
+
+    measure_start = edges();
+    $display("FIGURE load_start_ns %0d", longint'($realtime));
+    u_monitor.measuring = 1;
+    wait_edges(14 * 4340);
+    u_monitor.measuring = 0;
+    measure_end = edges();
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
+
+    read_register(ADDRESS_MISSED_COUNT, missed);
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "workload status");
+    per_kclk = u_monitor.measured_clocks > 0 ? int'(1000 * u_monitor.measured_samples / u_monitor.measured_clocks) : 0;
+    $display("bench: %0d lines, %0d valid samples in %0d clocks", u_monitor.measured_runs, u_monitor.measured_samples,
+             u_monitor.measured_clocks);
+    $display("FIGURE samples_per_kclk %0d", per_kclk);
+    $display("FIGURE missed_pulses %0d", missed);
+    if (u_monitor.measured_runs < 24) fail($sformatf("only %0d lines drawn in the workload", u_monitor.measured_runs));
+    if (per_kclk < 500) fail($sformatf("samples_per_kclk %0d below 500", per_kclk));
+    if (missed != 0) fail($sformatf("%0d missed pulses", missed));
+    check_runs(measure_start, measure_end, AMPLITUDE_RESET, CENTRE_RESET, offset_default, 8680.5);
+    $display("FIGURE cycles %0d", edges());
+  endtask
+
+  task automatic test_lines(input string first_name, input string second_name);
+    scenario_t next;
+    longint vsync_edge;
+    longint write_edge;
+    logic [15:0] offset;
+    pulse_rst_n();
+    u_monitor.enabled = 1;
+    read_register(ADDRESS_PHASE_OFFSET, offset);
+    take_latency(offset);
+
+    start_scenario(first_name, IMAGE_COLUMNS, scenario(first_name).lag);
+    finish_scenario(first_name, scenario(first_name).lag);
+
+    // write the next geometry mid-frame; it waits for the next frame
+    next = scenario(second_name);
+    write_edge = edges();
+    write_register(ADDRESS_AMPLITUDE, 16'(next.amplitude));
+    write_register(ADDRESS_CENTRE, 16'(next.centre));
+    wait_edges(3 * 4340);
+    u_video.request_next_frame();
+    while (!(last_vsync_edge > write_edge)) @(negedge clk);
+    vsync_edge = last_vsync_edge;
+    wait_edges(6 * 4340);
+    check_runs(write_edge, vsync_edge + 700, scenario(first_name).amplitude, scenario(first_name).centre,
+               offset_default, 8680.5);
+    check_runs(vsync_edge + DRAWN_AFTER_VSYNC, edges(), next.amplitude, next.centre, offset_default, 8680.5);
+
+    // the same geometry from a core reset against its own vectors
+    pulse_core_reset();
+    start_scenario(second_name, IMAGE_COLUMNS, next.lag);
+    finish_scenario(second_name, next.lag);
+  endtask
+
+  task automatic test_mirror(input string name);
+    scenario_t s;
+    longint span_end;
+    longint vsync_edge;
+    logic [15:0] offset;
+    s = scenario(name);
+    pulse_rst_n();
+    u_monitor.enabled = 1;
+    read_register(ADDRESS_PHASE_OFFSET, offset);
+    take_latency(offset);
+
+    // least lag, columns image for the vectors
+    start_scenario(name, IMAGE_COLUMNS, FRAME_LAG_MIN);
+    u_video.image = IMAGE_ROWS;
+    finish_scenario(name, FRAME_LAG_MIN);
+    span_end = edges();
+
+    // rows image from the next frame: row crossings mid-line, rows against the reference
+    u_video.request_next_frame();
+    while (!(last_vsync_edge > span_end)) @(negedge clk);
+    vsync_edge = last_vsync_edge;
+    wait_edge(vsync_edge + 2 * 4340);
+    u_rows.checking = 1;
+    wait_edge(vsync_edge + 8 * 4340);
+    u_rows.checking = 0;
+    if (u_rows.checked < 3000) fail($sformatf("only %0d samples checked against the rows image", u_rows.checked));
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, {name, " rows"});
+    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, {name, " rows"});
+    check_runs(vsync_edge + DRAWN_AFTER_VSYNC, edges(), s.amplitude, s.centre, s.offset, mean_period(s.periods, s.period_count));
+    expect_range(ADDRESS_MIRROR_PERIOD, s.periods[s.period_count - 1] - 1, s.periods[0] + 1, name);
+    expect_range(ADDRESS_LINE_PERIOD, int'($floor(line_clocks())) - 1, int'($floor(line_clocks())) + 2, name);
+  endtask
+
+  task automatic test_offset();
+    longint write_edge;
+    longint vsync_edge;
+    logic [15:0] offset;
+    pulse_rst_n();
+    u_monitor.enabled = 1;
+    read_register(ADDRESS_PHASE_OFFSET, offset);
+    take_latency(offset);
+
+    start_scenario("offset_change", IMAGE_COLUMNS, FRAME_LAG_RESET);
+
+    // first window with the default offset
+    wait_edge(scenario_edge_zero + 88000);
+    write_edge = edges();
+    write_register(ADDRESS_PHASE_OFFSET, 16'hE890);
+
+    // the next frame starts at the end of this one and brings the new offset
+    while (!(last_vsync_edge > write_edge)) @(negedge clk);
+    vsync_edge = last_vsync_edge;
+    if (vsync_edge > scenario_edge_zero + 179000) fail("offset_change: the second frame started after edge 180000");
+    check_runs(write_edge, vsync_edge + 700, AMPLITUDE_RESET, CENTRE_RESET, offset_default, 8680.5);
+    while (!(u_vectors.finished)) @(negedge clk);
+    check_runs(vsync_edge + DRAWN_AFTER_VSYNC, edges(), AMPLITUDE_RESET, CENTRE_RESET, 16'hE890, 8680.5);
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "offset_change status");
+    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "offset_change");
+  endtask
+
+  task automatic test_bist();
+    longint edge_zero;
+    longint start_edge;
+    longint vsync_edge;
+    logic [15:0] status;
+    logic [15:0] missed;
+    int periods [8];
+    periods = '{8680, 8681, 0, 0, 0, 0, 0, 0};
+    pulse_rst_n();
+    u_monitor.enabled = 1;
+    read_register(ADDRESS_PHASE_OFFSET, offset_default);
+    take_latency(offset_default);
+
+    // BIST alone, before any traffic
+    write_register(ADDRESS_BIST_CTRL, BIST_START);
+    expect_register(ADDRESS_BIST_STATUS, BIST_BUSY, "BIST running");
+    do read_register(ADDRESS_BIST_STATUS, status); while (status[0] && edges() < release_edge + 60000);
+    expect_register(ADDRESS_BIST_STATUS, BIST_DONE | BIST_PASS, "BIST at rest");
+    expect_register(ADDRESS_BIST_FAIL, 16'h0000, "BIST at rest");
+
+    // traffic: rows image, mirror locked, drawing
+    find_edge_zero(edge_zero);
+    u_mirror.start(edge_zero + MIRROR_FIRST, periods, 2);
+    place_frame(IMAGE_ROWS, FRAME_LINES, edge_zero + MIRROR_FIRST, 8680.5);
+    set_control(CTRL_OUT_EN);
+    wait_locked(edge_zero + 80000);
+    wait_edge(edge_zero + 62000);
+    u_rows.checking = 1;
+    wait_edges(4340 + $urandom_range(0, 4340));
+    u_rows.checking = 0;
+
+    // BIST in mid-traffic; a second start while busy is ignored
+    start_edge = edges();
+    write_register(ADDRESS_BIST_CTRL, BIST_START);
+    expect_register(ADDRESS_BIST_STATUS, BIST_BUSY, "BIST in traffic, running");
+    write_register(ADDRESS_BIST_CTRL, BIST_START);
+    do read_register(ADDRESS_BIST_STATUS, status); while (status[0] && edges() < start_edge + 60000);
+    $display("bench: BIST in traffic took about %0d clk cycles", edges() - start_edge);
+    expect_register(ADDRESS_BIST_STATUS, BIST_DONE | BIST_PASS, "BIST in traffic");
+    expect_register(ADDRESS_BIST_FAIL, 16'h0000, "BIST in traffic");
+    read_register(ADDRESS_MISSED_COUNT, missed);
+    $display("bench: %0d missed pulses around BIST", missed);
+
+    // re-lock at the next input frame
+    u_video.request_next_frame();
+    while (!(last_vsync_edge > start_edge)) @(negedge clk);
+    vsync_edge = last_vsync_edge;
+    wait_edge(vsync_edge + 1500);
+    write_register(ADDRESS_STATUS, STATUS_STICKY);
+    write_register(ADDRESS_MISSED_COUNT, 16'h0000);
+    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "MISSED_COUNT after a write");
+    wait_edge(vsync_edge + 2 * 4340);
+    u_rows.checking = 1;
+    wait_edges(4 * 4340);
+    u_rows.checking = 0;
+    if (u_rows.checked < 3000) fail($sformatf("only %0d samples checked against the rows image", u_rows.checked));
+    check_runs(vsync_edge + DRAWN_AFTER_VSYNC, edges(), AMPLITUDE_RESET, CENTRE_RESET, offset_default, 8680.5);
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "after BIST");
+    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "after BIST");
+
+    // a frame cut where its last rows share slot 0 with the next line 0 must raise ROW_LATE
+    u_video.cut_residue = 3;
+    u_video.request_next_frame();
+    start_edge = edges();
+    while (!(last_vsync_edge > start_edge)) @(negedge clk);
+    vsync_edge = last_vsync_edge;
+    u_video.cut_residue = 6;
+    wait_edge(vsync_edge + 4340);
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED | STATUS_ROW_LATE, "frame cut onto slot 0");
+    write_register(ADDRESS_STATUS, 16'h0000);
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED | STATUS_ROW_LATE, "ROW_LATE after writing 0");
+    wait_edge(vsync_edge + 2 * 4340);
+    write_register(ADDRESS_STATUS, STATUS_ROW_LATE);
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "ROW_LATE after writing 1");
+    wait_edge(vsync_edge + DRAWN_AFTER_VSYNC + 4340);
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "frame after the cut");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // registers
+
+  task automatic expect_write(input logic [6:0] address, input logic [15:0] data, input logic [15:0] expected);
+    write_register(address, data);
+    expect_register(address, expected, $sformatf("write 0x%04h", data));
+  endtask
+
+  task automatic test_registers();
+    logic [15:0] data;
+    logic [15:0] ignored;
+    int bits;
+    logic [6:0] unlisted [6];
+    logic [6:0] read_only [9];
+    int short_lengths [7];
+    unlisted = '{7'h06, 7'h07, 7'h10, 7'h2A, 7'h55, 7'h7F};
+    read_only = '{ADDRESS_ID, ADDRESS_CONFIG, ADDRESS_BIST_STATUS, ADDRESS_BIST_FAIL, ADDRESS_MIRROR_PERIOD,
+                  ADDRESS_LINE_PERIOD, ADDRESS_MISSED_COUNT, 7'h06, 7'h7F};
+    short_lengths = '{1, 8, 9, 16, 17, 24, 31};
+
+    // first transfer after rst_n
+    pulse_rst_n();
+    u_monitor.enabled = 1;
+    expect_register(ADDRESS_ID, ID_VALUE, "first transfer after rst_n");
+
+    // reset values
+    read_register(ADDRESS_CONFIG, data);
+    lanes = int'(data[3:0]);
+    if (data[15:4] !== 12'h010 || lanes < 2 || lanes > 4) fail($sformatf("CONFIG reads 0x%04h", data));
+    expect_register(ADDRESS_CTRL, 16'h0000, "reset");
+    expect_register(ADDRESS_BIST_CTRL, 16'h0000, "reset");
+    expect_register(ADDRESS_BIST_STATUS, 16'h0000, "reset");
+    expect_register(ADDRESS_BIST_FAIL, 16'h0000, "reset");
+    expect_register(ADDRESS_AMPLITUDE, 16'(AMPLITUDE_RESET), "reset");
+    expect_register(ADDRESS_CENTRE, 16'(CENTRE_RESET), "reset");
+    read_register(ADDRESS_PHASE_OFFSET, data);
+    take_latency(data);
+    expect_register(ADDRESS_FRAME_LAG, 16'(FRAME_LAG_RESET), "reset");
+    expect_register(ADDRESS_STATUS, 16'h0000, "reset");
+    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "reset");
+    expect_register(ADDRESS_MIRROR_PERIOD, 16'h0000, "reset");
+    expect_register(ADDRESS_LINE_PERIOD, 16'h0000, "reset");
+    foreach (unlisted[i]) begin
+      expect_register(unlisted[i], 16'h0000, "unlisted");
+    end
+    $display("bench: reset values read, %0d lanes, latency %0d", lanes, latency);
+
+    // clamps at both ends of each range
+    expect_write(ADDRESS_AMPLITUDE, 16'd0, 16'd426);
+    expect_write(ADDRESS_AMPLITUDE, 16'd425, 16'd426);
+    expect_write(ADDRESS_AMPLITUDE, 16'd426, 16'd426);
+    expect_write(ADDRESS_AMPLITUDE, 16'd501, 16'd501);
+    expect_write(ADDRESS_AMPLITUDE, 16'd572, 16'd572);
+    expect_write(ADDRESS_AMPLITUDE, 16'd573, 16'd572);
+    expect_write(ADDRESS_AMPLITUDE, 16'd1023, 16'd572);
+    expect_write(ADDRESS_CENTRE, 16'd0, 16'd279);
+    expect_write(ADDRESS_CENTRE, 16'd278, 16'd279);
+    expect_write(ADDRESS_CENTRE, 16'd279, 16'd279);
+    expect_write(ADDRESS_CENTRE, 16'd569, 16'd569);
+    expect_write(ADDRESS_CENTRE, 16'd570, 16'd569);
+    expect_write(ADDRESS_CENTRE, 16'd1023, 16'd569);
+    expect_write(ADDRESS_CENTRE, 16'd425, 16'd425);
+    expect_write(ADDRESS_FRAME_LAG, 16'd0, 16'd32);
+    expect_write(ADDRESS_FRAME_LAG, 16'd31, 16'd32);
+    expect_write(ADDRESS_FRAME_LAG, 16'd32, 16'd32);
+    expect_write(ADDRESS_FRAME_LAG, 16'd96, 16'd96);
+    expect_write(ADDRESS_FRAME_LAG, 16'd97, 16'd96);
+    expect_write(ADDRESS_FRAME_LAG, 16'd127, 16'd96);
+    expect_write(ADDRESS_FRAME_LAG, 16'd65, 16'd65);
+    expect_write(ADDRESS_PHASE_OFFSET, 16'h8000, 16'h8000);
+    expect_write(ADDRESS_PHASE_OFFSET, 16'h7FFF, 16'h7FFF);
+    expect_write(ADDRESS_PHASE_OFFSET, 16'hA5C3, 16'hA5C3);
+    expect_write(ADDRESS_PHASE_OFFSET, 16'h0000, 16'h0000);
+    expect_write(ADDRESS_CTRL, 16'h0007, 16'h0007);
+    expect_write(ADDRESS_CTRL, 16'h0005, 16'h0005);
+    expect_write(ADDRESS_CTRL, 16'h0000, 16'h0000);
+    $display("bench: clamps checked");
+
+    // read-only registers keep their values
+    foreach (read_only[i]) begin
+      write_register(read_only[i], 16'hFFFF);
+    end
+    expect_register(ADDRESS_ID, ID_VALUE, "after writes to read-only registers");
+    expect_field(ADDRESS_CONFIG, 16'hFFFF, {12'h010, 4'(lanes)}, "after writes to read-only registers");
+    expect_register(ADDRESS_BIST_STATUS, 16'h0000, "after writes to read-only registers");
+    expect_register(ADDRESS_BIST_FAIL, 16'h0000, "after writes to read-only registers");
+    expect_register(ADDRESS_MIRROR_PERIOD, 16'h0000, "after writes to read-only registers");
+    expect_register(ADDRESS_LINE_PERIOD, 16'h0000, "after writes to read-only registers");
+    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "after writes to read-only registers");
+    expect_register(7'h06, 16'h0000, "after writes to unlisted registers");
+    expect_register(7'h7F, 16'h0000, "after writes to unlisted registers");
+    expect_register(ADDRESS_AMPLITUDE, 16'd572, "after writes to read-only registers");
+    expect_register(ADDRESS_STATUS, 16'h0000, "after writes");
+    write_register(ADDRESS_BIST_CTRL, 16'h0000);
+    expect_register(ADDRESS_BIST_STATUS, 16'h0000, "BIST_CTRL written with 0");
+
+    // frames shorter than 32 bits do nothing; bits after the 32nd are ignored
+    foreach (short_lengths[i]) begin
+      bits = short_lengths[i];
+      u_spi.transfer(1'b0, ADDRESS_AMPLITUDE, 16'd430, bits, ignored);
+      expect_register(ADDRESS_AMPLITUDE, 16'd572, $sformatf("write of %0d bits", bits));
+    end
+    u_spi.transfer(1'b0, ADDRESS_AMPLITUDE, 16'd431, 40, ignored);
+    expect_register(ADDRESS_AMPLITUDE, 16'd431, "write of 40 bits");
+    u_spi.transfer(1'b1, ADDRESS_CENTRE, 16'h0000, 40, data);
+    if (data !== 16'd425) fail($sformatf("read of 40 bits gives 0x%04h", data));
+
+    // a short read followed at once by a full write and read: the cs_n reset alone
+    for (int i = 0; i < 6; i++) begin
+      bits = 1 + $urandom_range(0, 30);
+      u_spi.transfer(1'b1, ADDRESS_ID, 16'h0000, bits, ignored);
+      expect_write(ADDRESS_CENTRE, 16'(300 + i), 16'(300 + i));
+    end
+
+    // spi_cs_n rising 10 ns after the last falling edge, and 10 ns after the last rising edge
+    u_spi.select_hold_ns = 10.0;
+    write_register(ADDRESS_AMPLITUDE, 16'd444);
+    u_spi.select_hold_ns = 25.0;
+    expect_register(ADDRESS_AMPLITUDE, 16'd444, "cs_n 10 ns after the last falling edge");
+    u_spi.early_deselect_ns = 10.0;
+    write_register(ADDRESS_AMPLITUDE, 16'd555);
+    u_spi.early_deselect_ns = -1.0;
+    expect_register(ADDRESS_AMPLITUDE, 16'd555, "cs_n 10 ns after the last rising edge");
+
+    // another target's transfer on the shared clock changes nothing
+    u_spi.clock_deselected(40);
+    expect_register(ADDRESS_AMPLITUDE, 16'd555, "after clocks while deselected");
+
+    // rst_n in the middle of a transfer, then the first transfer after it
+    fork
+      u_spi.transfer(1'b0, ADDRESS_AMPLITUDE, 16'd480, 32, ignored);
+      begin
+        #(real'($urandom_range(100, 1500)));
+        pulse_rst_n();
+      end
+    join
+    expect_register(ADDRESS_AMPLITUDE, 16'(AMPLITUDE_RESET), "first transfer after rst_n in a transfer");
+    expect_register(ADDRESS_CENTRE, 16'(CENTRE_RESET), "after rst_n in a transfer");
+    expect_register(ADDRESS_PHASE_OFFSET, offset_default, "after rst_n in a transfer");
+
+    // rst_n with the next transfer starting right after its release
+    fork
+      pulse_rst_n();
+      begin
+        #(RESET_MIN_NS + 61.0);
+        write_register(ADDRESS_FRAME_LAG, 16'd77);
+      end
+    join
+    expect_register(ADDRESS_FRAME_LAG, 16'd77, "write right after rst_n");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // resets
+
+  // first accesses after rst_n: a transfer, a mirror rise and a frame in the first cycle of each
+  task automatic accesses_after_rst_n(input logic [15:0] amplitude);
+    int periods [8];
+    periods = '{8680, 8681, 0, 0, 0, 0, 0, 0};
+    u_rows.checking = 0;
+    #(real'($urandom_range(0, 60000)) / 1000.0);
+    rst_n = 1'b0;
+    u_monitor.expect_dark = 1;
+    u_mirror.stop();
+    u_video.stop();
+    u_rows.reset_state();
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    release_edge = edges();
+    u_mirror.start(release_edge + 3, periods, 2);
+    u_video.image = IMAGE_ROWS;
+    u_video.active_lines = FRAME_LINES;
+    u_video.start_frame(2);
+    write_register(ADDRESS_AMPLITUDE, amplitude);
+    expect_register(ADDRESS_AMPLITUDE, amplitude, "first transfer after rst_n");
+    expect_register(ADDRESS_CTRL, 16'h0000, "after rst_n");
+    expect_register(ADDRESS_STATUS, 16'h0000, "after rst_n");
+    check_first_periods(release_edge + 3);
+  endtask
+
+  // the first measured periods prove that the first mirror rise and line 0 were taken
+  task automatic check_first_periods(input longint first_rise);
+    int lines_before;
+    int last;
+    lines_before = u_video.lines_captured;
+    wait_edge(first_rise + 8680 + 40);
+    expect_register(ADDRESS_MIRROR_PERIOD, 16'd8680, "first mirror period after a reset");
+    do begin
+      @(negedge clk);
+      last = u_video.lines_captured - 1;
+    end while (last < lines_before + 1 || u_video.line_number[last % 4096] != u_video.line_number[(last - 1) % 4096] + 1);
+    wait_edges(200);
+    expect_range(ADDRESS_LINE_PERIOD, int'($floor(line_clocks())) - 1, int'($floor(line_clocks())) + 2,
+                 "first line period after a reset");
+  endtask
+
+  task automatic test_resets();
+    longint edge_zero;
+    longint vsync_edge;
+    longint reset_edge;
+    realtime release_time;
+    int periods [8];
+    int lag;
+    logic [15:0] offset;
+    periods = '{8680, 8681, 0, 0, 0, 0, 0, 0};
+    lag = FRAME_LAG_MIN + $urandom_range(0, FRAME_LAG_MAX - FRAME_LAG_MIN);
+
+    // rst_n from the random start state
+    u_monitor.enabled = 1;
+    accesses_after_rst_n(16'(AMPLITUDE_RESET));
+    read_register(ADDRESS_PHASE_OFFSET, offset);
+    take_latency(offset);
+    $display("bench: rst_n done, lag %0d", lag);
+
+    // CORE_RESET alone, in mid-traffic, then a mirror rise in the first cycle after it
+    wait_edges($urandom_range(0, 4340));
+    pulse_core_reset();
+    u_monitor.expect_dark = 0;
+    find_edge_zero(edge_zero);
+    u_mirror.start(edge_zero + 1, periods, 2);
+    expect_register(ADDRESS_MIRROR_PERIOD, 16'h0000, "first transfer after CORE_RESET");
+    expect_register(ADDRESS_LINE_PERIOD, 16'h0000, "after CORE_RESET");
+    expect_register(ADDRESS_STATUS, 16'h0000, "after CORE_RESET");
+    expect_register(ADDRESS_AMPLITUDE, 16'(AMPLITUDE_RESET), "after CORE_RESET");
+    check_first_periods(edge_zero + 1);
+    $display("bench: CORE_RESET done");
+
+    // lock and draw the rows image
+    write_register(ADDRESS_FRAME_LAG, 16'(lag));
+    u_rows.lag = lag;
+    set_control(CTRL_OUT_EN);
+    wait_locked(edge_zero + 80000);
+    while (!(last_vsync_edge >= 0 && last_vsync_edge + 3 * 4340 < edges())) @(negedge clk);
+    write_register(ADDRESS_STATUS, STATUS_STICKY);
+    u_rows.checking = 1;
+    wait_edges(2 * 4340 + $urandom_range(0, 4340));
+    u_rows.checking = 0;
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "before VID_RESET");
+
+    // VID_RESET alone in mid-traffic, then a frame in the first cycle after it
+    reset_edge = edges();
+    write_register(ADDRESS_CTRL, CTRL_OUT_EN | CTRL_VID_RESET);
+    write_register(ADDRESS_CTRL, CTRL_OUT_EN);
+    release_time = u_spi.last_edge_time + real'(SOFT_RELEASE_CLOCKS) * clk_period_ns;
+    if ($realtime < release_time) #(release_time - $realtime);
+    u_video.stop();
+    u_video.start_frame(2);
+    while (!(last_vsync_edge > reset_edge)) @(negedge clk);
+    vsync_edge = last_vsync_edge;
+    expect_field(ADDRESS_STATUS, STATUS_LOCKED, STATUS_LOCKED, "first transfer after VID_RESET");
+    expect_register(ADDRESS_MIRROR_PERIOD, 16'd8680, "after VID_RESET");
+    wait_edge(vsync_edge + 2 * 4340);
+    write_register(ADDRESS_STATUS, STATUS_STICKY);
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "after the frame that follows VID_RESET");
+    wait_edge(vsync_edge + 3 * 4340);
+    u_rows.checking = 1;
+    wait_edges(3 * 4340);
+    u_rows.checking = 0;
+    if (u_rows.checked < 2000) fail($sformatf("only %0d samples checked against the rows image", u_rows.checked));
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "after the frame that follows VID_RESET");
+    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "after VID_RESET");
+    check_runs(vsync_edge + DRAWN_AFTER_VSYNC, edges(), AMPLITUDE_RESET, CENTRE_RESET, offset_default, 8680.5);
+    $display("bench: VID_RESET done");
+
+    // rst_n alone in mid-traffic, a transfer in flight
+    fork
+      begin
+        logic [15:0] ignored;
+        u_spi.transfer(1'b0, ADDRESS_CENTRE, 16'd301, 32, ignored);
+      end
+      begin
+        #(real'($urandom_range(100, 1400)));
+        accesses_after_rst_n(16'd433);
+      end
+    join
+    expect_register(ADDRESS_CENTRE, 16'(CENTRE_RESET), "after rst_n in a transfer");
+    $display("bench: rst_n in traffic done");
+
+    // both soft resets together, then rst_n while they are held
+    wait_edges($urandom_range(0, 4340));
+    write_register(ADDRESS_CTRL, CTRL_OUT_EN | CTRL_VID_RESET | CTRL_CORE_RESET);
+    u_mirror.stop();
+    write_register(ADDRESS_CTRL, CTRL_OUT_EN);
+    u_rows.reset_state();
+    expect_register(ADDRESS_MIRROR_PERIOD, 16'h0000, "after both soft resets");
+    expect_register(ADDRESS_STATUS, 16'h0000, "after both soft resets");
+    write_register(ADDRESS_CTRL, CTRL_OUT_EN | CTRL_VID_RESET | CTRL_CORE_RESET);
+    accesses_after_rst_n(16'd470);
+    $display("bench: resets together done");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // latency: the codes against the vectors after several core resets
+
+  task automatic test_latency();
+    int repeats;
+    logic [15:0] offset;
+    if (!$value$plusargs("repeats=%d", repeats)) repeats = 3;
+    pulse_rst_n();
+    u_monitor.enabled = 1;
+    read_register(ADDRESS_PHASE_OFFSET, offset);
+    take_latency(offset);
+    for (int i = 0; i < repeats; i++) begin
+      if (i > 0) begin
+        wait_edges($urandom_range(0, 2000));
+        pulse_core_reset();
+      end
+      start_scenario("steady_default", IMAGE_COLUMNS, FRAME_LAG_RESET);
+      finish_scenario("steady_default", FRAME_LAG_RESET);
+      $display("bench: codes checked after %0d core resets", i);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // run
+
+  task automatic finish_run();
+    int total;
+    total = errors + u_spi.miso_faults + u_monitor.faults + u_vectors.mismatches + u_rows.faults;
+    $display("bench: %0d clk edges, %0d samples, %0d runs checked, %0d rows samples checked", edges(), u_monitor.samples,
+             runs_checked, u_rows.checked);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
+    $display("bench: test %s, seed %0d, clk period %.4f ns", test_name, seed, clk_period_ns);
+    #1;
+    case (test_name)
+      "workload": test_workload();
+      "lines_centre": test_lines("steady_default", "steady_a426");
+      "lines_edges": test_lines("steady_a572_c279", "steady_a572_c569");
+      "mirror_fast": test_mirror("mirror_fast");
+      "mirror_slow": test_mirror("mirror_slow");
+      "offset": test_offset();
+      "bist": test_bist();
+      "registers": test_registers();
+      "resets": test_resets();
+      "latency": test_latency();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule

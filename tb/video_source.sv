@@ -1,0 +1,143 @@
+// Video source
+
+module video_source (
+  input  logic       vid_clk,
+  output logic [7:0] vid_r,
+  output logic [7:0] vid_g,
+  output logic [7:0] vid_b,
+  output logic       vid_hsync,
+  output logic       vid_vsync,
+  output logic       vid_de
+);
+
+  import pxr_tb_pkg::*;
+
+  localparam int LINE_PIXELS = 1051;
+  localparam int HSYNC_START = 896;
+  localparam int HSYNC_END = 928;
+  localparam int VSYNC_START = 848;
+  localparam real INPUT_DELAY_NS = 3.0;
+  localparam int LINE_RECORDS = 4096;
+
+  // settings, taken at each frame start
+  image_t image = IMAGE_COLUMNS;
+  int active_lines = 20;
+  int cut_residue = 6;
+
+  // frame control
+  int start_countdown = 0;
+  bit running = 0;
+  bit next_frame_requested = 0;
+
+  // frame and line record
+  int frames = 0;
+  int lines_sent = 0;
+  int lines_captured = 0;
+  image_t frame_image = IMAGE_COLUMNS;
+  int frame_lines = 0;
+  int line_in_frame = 0;
+  int pixel_index = 0;
+  bit capture_pending = 0;
+  int line_frame [LINE_RECORDS];
+  int line_number [LINE_RECORDS];
+  image_t line_image [LINE_RECORDS];
+  realtime line_capture_time [LINE_RECORDS];
+  realtime frame_start_time = 0;
+
+  // start from rest with vsync rising, captured at the given vid_clk edge from now
+  task automatic start_frame(input int edges);
+    start_countdown = edges;
+  endtask
+
+  // end the current frame after its current line
+  task automatic request_next_frame();
+    next_frame_requested = 1;
+  endtask
+
+  // stop at once and hold every input low
+  task automatic stop();
+    running = 0;
+    start_countdown = 0;
+    next_frame_requested = 0;
+    capture_pending = 0;
+  endtask
+
+  task automatic drive_idle();
+    vid_r = '0;
+    vid_g = '0;
+    vid_b = '0;
+    vid_hsync = 1'b0;
+    vid_vsync = 1'b0;
+    vid_de = 1'b0;
+  endtask
+
+  initial begin
+    drive_idle();
+  end
+
+  // advance one pixel clock; line 0 of a frame is the blank line that carries vsync
+  always @(posedge vid_clk) begin
+    logic [23:0] value;
+
+    // record the edge that captured the last pixel of a line
+    if (capture_pending) begin
+      capture_pending = 0;
+      line_capture_time[lines_captured % LINE_RECORDS] = $realtime;
+      lines_captured++;
+    end
+
+    if (start_countdown > 0) begin
+      start_countdown--;
+      if (start_countdown == 0) begin
+        running = 1;
+        line_in_frame = 0;
+        pixel_index = VSYNC_START;
+      end
+    end
+
+    // cut the frame in the blanking after an active line of the chosen residue modulo 7
+    if (running && next_frame_requested && line_in_frame > 0 && (line_in_frame - 1) % 7 == cut_residue
+        && pixel_index == VSYNC_START) begin
+      next_frame_requested = 0;
+      line_in_frame = 0;
+    end
+
+    if (running) begin
+      if (line_in_frame == 0 && pixel_index == VSYNC_START) begin
+        frame_image = image;
+        frame_lines = active_lines;
+        frames++;
+        frame_start_time = $realtime;
+      end
+
+      #(INPUT_DELAY_NS);
+      vid_hsync = pixel_index >= HSYNC_START && pixel_index < HSYNC_END;
+      vid_vsync = line_in_frame == 0 && pixel_index >= VSYNC_START;
+      vid_de = line_in_frame > 0 && pixel_index < IMAGE_WIDTH;
+      value = pixel(frame_image, pixel_index, line_in_frame - 1);
+      vid_r = vid_de ? value[23:16] : 8'd0;
+      vid_g = vid_de ? value[15:8] : 8'd0;
+      vid_b = vid_de ? value[7:0] : 8'd0;
+
+      if (vid_de && pixel_index == IMAGE_WIDTH - 1) begin
+        line_frame[lines_sent % LINE_RECORDS] = frames;
+        line_number[lines_sent % LINE_RECORDS] = line_in_frame - 1;
+        line_image[lines_sent % LINE_RECORDS] = frame_image;
+        lines_sent++;
+        capture_pending = 1;
+      end
+
+      pixel_index++;
+      if (pixel_index == LINE_PIXELS) begin
+        pixel_index = 0;
+        line_in_frame++;
+        if (line_in_frame > frame_lines) begin
+          line_in_frame = 0;
+        end
+      end
+    end else begin
+      drive_idle();
+    end
+  end
+
+endmodule
