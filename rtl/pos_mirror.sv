@@ -11,36 +11,47 @@ module pos_mirror (
   output logic [15:0] mirror_period
 );
 
-  localparam logic signed [31:0] LOCK_LIMIT = 32'sd4194304;
-  localparam logic signed [31:0] UNLOCK_LIMIT = 32'sd16777216;
+  localparam logic signed [20:0] MOVE_LIMIT = 21'sd64;
 
   logic        mirror_synced;
   logic        mirror_last;
   logic        edge_cycle;
+  logic        edge_last;
   logic [15:0] period_count;
-  logic [1:0]  edges_seen;
-  logic [19:0] period16;
-  logic [19:0] measured16;
+  logic        count_full;
   logic signed [20:0] period_change;
-  logic [19:0] period_average;
+  logic        period_moved;
+  logic [1:0]  edges_seen;
+  logic        history_full;
+  logic        history_fill;
+  logic        history_shift;
+  logic [15:0][15:0] period_history;
+  logic [15:0] history_slot;
+  logic [15:0] oldest_period;
+  logic [19:0] period16;
+  logic [19:0] period_sum;
   logic        step_start;
   logic        step_finish;
   logic [19:0] quotient;
   logic [19:0] step;
+  logic        running;
   logic        edge_running;
+  logic        period_step;
+  logic        timeout;
   logic        edge_late;
   logic        correct;
   logic        aligned;
-  logic signed [31:0] correction;
-  logic [31:0] corrected;
-  logic [31:0] plain_sum;
-  logic [31:0] corrected_sum;
-  logic [31:0] phase_next;
+  logic        realign;
+  logic [31:0] edge_phase;
+  logic [31:0] phase_advanced;
+  logic [19:0] align_phase;
   logic        error_small;
   logic        error_large;
+  logic [31:0] error_quarter;
+  logic        error_round;
+  logic [31:0] corrected_sum;
+  logic [31:0] phase_next;
   logic [1:0]  good_edges;
-  logic        running;
-  logic        timeout;
 
   // synchronize mir_sync and find its rising edge
   cdc_sync u_mirror_sync (
@@ -53,45 +64,104 @@ module pos_mirror (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mirror_last <= 1'b0;
+      edge_last <= 1'b0;
     end else begin
       mirror_last <= mirror_synced;
+      edge_last <= edge_cycle;
     end
   end
 
   assign edge_cycle = mirror_synced && !mirror_last;
 
   // count cycles since the last edge
+  assign count_full = period_count == 16'hFFFF;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       period_count <= '0;
     end else if (edge_cycle) begin
       period_count <= 16'd1;
-    end else if (period_count != 16'hFFFF) begin
+    end else if (!count_full) begin
       period_count <= period_count + 16'd1;
     end
   end
 
-  // average the period, in sixteenths of a cycle
-  assign measured16 = {period_count, 4'b0};
-  assign period_change = $signed({1'b0, measured16}) - $signed({1'b0, period16});
-  assign period_average = period16 + 20'(period_change >>> 3);
+  // track sixteen times the count less the average
+  // The difference is rebuilt in the cycle after an edge and then moves with the count, which keeps the
+  // subtraction away from the edge. Edges are at least two cycles apart, so it is current in every edge cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_change <= '0;
+    end else if (edge_last) begin
+      period_change <= 21'sd32 - $signed({1'b0, period16});
+    end else if (!count_full) begin
+      period_change <= period_change + 21'sd16;
+    end
+  end
 
+  assign period_moved = period_change > MOVE_LIMIT || period_change < -MOVE_LIMIT;
+
+  // classify the edge
+  assign history_full = edges_seen == 2'd2;
+  assign edge_running = edge_cycle && running && edges_seen != 2'd0;
+  assign period_step = edge_running && history_full && period_moved;
+  assign history_fill = edge_cycle && (edges_seen == 2'd1 || period_step);
+  assign history_shift = edge_cycle && history_full && !period_step;
+  assign timeout = history_full && !edge_cycle && {1'b0, period_count} >= {period16[19:4], 1'b0};
+
+  // restart the edge count after a timeout
+  // The first edge after a timeout only restarts the counter, because the gap before it is no period.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edges_seen <= '0;
+    end else if (timeout) begin
+      edges_seen <= '0;
+    end else if (edge_cycle && !history_full) begin
+      edges_seen <= edges_seen + 2'd1;
+    end
+  end
+
+  // keep the last sixteen periods, or fill every entry with the new one
+  // A one-hot slot picks the entry to replace, so that an ordinary edge loads only sixteen flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_history <= '0;
+      history_slot <= 16'd1;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (history_fill || (history_shift && history_slot[i])) begin
+          period_history[i] <= period_count;
+        end
+      end
+      if (history_shift) begin
+        history_slot <= {history_slot[14:0], history_slot[15]};
+      end
+    end
+  end
+
+  // read the entry due to be replaced
+  always_comb begin
+    oldest_period = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (history_slot[i]) begin
+        oldest_period = oldest_period | period_history[i];
+      end
+    end
+  end
+
+  // sum the last sixteen periods
+  assign period_sum = period16 - {4'b0, oldest_period} + {4'b0, period_count};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       period16 <= '0;
       step_start <= 1'b0;
     end else begin
       step_start <= edge_cycle && edges_seen != 2'd0;
-      if (edge_cycle) begin
-        if (edges_seen == 2'd1) begin
-          period16 <= measured16;
-        end else if (edges_seen == 2'd2) begin
-          period16 <= period_average;
-        end
-        if (edges_seen != 2'd2) begin
-          edges_seen <= edges_seen + 2'd1;
-        end
+      if (history_fill) begin
+        period16 <= {period_count, 4'b0};
+      end else if (history_shift) begin
+        period16 <= period_sum;
       end
     end
   end
@@ -122,9 +192,34 @@ module pos_mirror (
     end
   end
 
-  // apply the correction at the first sample start at or after the edge cycle
-  assign edge_running = edge_cycle && running;
+  // prepare the next sample start in the cycle before it
+  // phase_acc only moves at sample starts, so these registers are current in every sample start cycle.
+  // It also moves only every two clocks, so an edge in the second clock of a slot is taken half a step on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_advanced <= '0;
+      edge_phase <= '0;
+      align_phase <= '0;
+    end else begin
+      phase_advanced <= phase_acc + {12'b0, step};
+      if (edge_cycle) begin
+        edge_phase <= phase_acc;
+        align_phase <= step;
+      end else begin
+        edge_phase <= phase_acc + {13'b0, step[19:1]};
+        align_phase <= step - {1'b0, step[19:1]};
+      end
+    end
+  end
+
+  // test the error magnitude
+  // The error is the negated edge phase and its bounds are symmetric, so the edge phase is tested instead.
+  assign error_small = edge_phase[31:22] == '0 || (edge_phase[31:22] == '1 && edge_phase[21:0] != '0);
+  assign error_large = !(edge_phase[31:24] == '0 || (edge_phase[31:24] == '1 && edge_phase[23:0] != '0));
+
+  // correct at the first sample start at or after the edge cycle
   assign correct = sample_start && (edge_running || edge_late);
+  assign realign = !aligned || error_large || period_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,66 +229,56 @@ module pos_mirror (
     end
   end
 
-  // precompute the corrected phase one cycle ahead
-  // phase_acc only moves at sample starts, so the value registered in the cycle before a sample start is current.
-  assign correction = -$signed(phase_acc) >>> 4;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      corrected <= '0;
-    end else begin
-      corrected <= phase_acc + correction;
-    end
-  end
+  // add a quarter of the error, which is the negated edge phase
+  // Inverting the phase gives the error minus one, and the carry restores the floor of a quarter.
+  assign error_quarter = {{2{~edge_phase[31]}}, ~edge_phase[31:2]};
+  assign error_round = edge_phase[1:0] == 2'b00;
+  assign corrected_sum = phase_advanced + error_quarter + {31'b0, error_round};
 
   // advance the accumulator at each sample start
-  // Both sums start from registers and the choice comes last, which keeps the correction off the adder's path.
-  // The alignment edge takes the whole error, which leaves the step alone.
-  assign plain_sum = phase_acc + {12'b0, step};
-  assign corrected_sum = corrected + {12'b0, step};
-
+  // An alignment takes the whole error, which leaves the step less the half step.
   always_comb begin
-    if (!running) begin
-      phase_next = '0;
-    end else if (!correct) begin
-      phase_next = plain_sum;
-    end else if (aligned) begin
-      phase_next = corrected_sum;
+    if (!correct) begin
+      phase_next = phase_advanced;
+    end else if (realign) begin
+      phase_next = {12'b0, align_phase};
     end else begin
-      phase_next = {12'b0, step};
+      phase_next = corrected_sum;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_acc <= '0;
-      aligned <= 1'b0;
       crossed <= 1'b0;
     end else begin
       crossed <= sample_start && phase_next[31] != phase_acc[31];
       if (sample_start) begin
         phase_acc <= phase_next;
-        if (correct) begin
-          aligned <= 1'b1;
-        end
       end
     end
   end
 
-  // judge the lock from the error at each edge
-  // The error is the negated phase, so its magnitude is tested on the phase itself.
-  assign error_small = $signed(phase_acc) > -LOCK_LIMIT && $signed(phase_acc) < LOCK_LIMIT;
-  assign error_large = $signed(phase_acc) <= -UNLOCK_LIMIT || $signed(phase_acc) >= UNLOCK_LIMIT;
-  assign timeout = !edge_cycle && {1'b0, period_count} >= {period16[19:4], 1'b0};
+  // realign at the first correction and after a timeout or a period step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+    end else if (timeout) begin
+      aligned <= 1'b0;
+    end else if (correct) begin
+      aligned <= 1'b1;
+    end else if (period_step) begin
+      aligned <= 1'b0;
+    end
+  end
 
+  // judge the lock at each correction
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked <= 1'b0;
       good_edges <= '0;
-    end else if (edge_running) begin
-      if (!aligned) begin
-        good_edges <= '0;
-      end else if (error_large) begin
+    end else if (correct) begin
+      if (realign) begin
         locked <= 1'b0;
         good_edges <= '0;
       end else if (error_small) begin
