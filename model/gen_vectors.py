@@ -41,14 +41,14 @@ def simulate(scenario, frame_starts):
     return mirror, generator
 
 
-def active_runs(samples, positions, start, end):
+def active_runs(samples, start, end):
     # Return (first, last) sample indices of each run of x-active samples starting in [start, end)
     runs = []
     index = 0
     while index < len(samples):
-        if positions[index].active and start <= samples[index].edge < end:
+        if samples[index].x_active and start <= samples[index].edge < end:
             last = index
-            while last + 1 < len(samples) and positions[last + 1].active:
+            while last + 1 < len(samples) and samples[last + 1].x_active:
                 last += 1
             runs.append((index, last))
             index = last + 1
@@ -67,10 +67,15 @@ def check_indices(runs):
     return sorted(set(indices))
 
 
+def lock_steady(generator, first_edge, last_edge):
+    # Return whether LOCKED holds 1 in every cycle from first_edge to last_edge
+    return generator.locked_during(first_edge) and all(
+        not first_edge <= edge < last_edge for edge, _ in generator.loop.lock_changes)
+
+
 def vector_words(scenario, frame_starts):
     mirror, generator = simulate(scenario, frame_starts)
     samples = generator.samples
-    positions = [position.decode(sample) for sample in samples]
     image = images.IMAGES[scenario.image]
     registers = dict(position.RESET_REGISTERS)
     words = []
@@ -80,28 +85,28 @@ def vector_words(scenario, frame_starts):
         geometry = position.make_geometry(registers)
         indices = []
         for k in window.periods:
-            runs = active_runs(samples, positions, mirror.rise(k), mirror.rise(k + 1))
-            if len(runs) != 2 or positions[runs[0][0]].reverse or not positions[runs[1][0]].reverse:
+            runs = active_runs(samples, mirror.rise(k), mirror.rise(k + 1))
+            if len(runs) != 2 or samples[runs[0][0]].reverse or not samples[runs[1][0]].reverse:
                 raise AssertionError(f"{scenario.name}: period {k} has no forward and reversed line")
             indices += check_indices(runs)
             lines += [[(samples[i].edge, True) for i in range(first, last + 1)] for first, last in runs]
 
         # Require steady LOCKED and the window's own shadows
-        last_change, locked = generator.lock_changes[-1]
-        if not locked or last_change > samples[indices[0]].edge - LOCK_MARGIN:
-            raise AssertionError(f"{scenario.name}: LOCKED not steady before the window")
+        first_edge = samples[indices[0]].edge - LOCK_MARGIN
+        last_edge = samples[indices[-1]].edge + position.XY_STAGE
+        if not lock_steady(generator, first_edge, last_edge):
+            raise AssertionError(f"{scenario.name}: LOCKED not steady around the window")
         for index in indices:
             if samples[index].geometry != geometry:
                 raise AssertionError(f"{scenario.name}: sample at edge {samples[index].edge} has other shadows")
 
-        # Encode each sample
+        # Encode each sample, with y active as the bench provides
         for index in indices:
             sample = samples[index]
-            where = positions[index]
-            valid = where.active and generator.sample_locked(sample)
+            valid = sample.x_active and sample.locked
             codes = (0, 0, 0)
             if valid:
-                codes = resample.sample_codes(image, where.column, where.tx, FIXED_ROW, FIXED_TY)
+                codes = resample.sample_codes(image, sample.column, sample.tx, FIXED_ROW, FIXED_TY)
             edge = sample.edge + position.LATENCY
             words.append((edge << 32) | (int(valid) << 30) | (codes[0] << 20) | (codes[1] << 10) | codes[2])
     return words, lines

@@ -10,6 +10,13 @@ from model.tables import COSINE, WEIGHTS, catmull_rom
 
 failures = []
 
+# Timing of the pos_gen RTL, typed in here so that a changed model constant shows
+EDGE_DELAY = 2
+STEP_WRITE_CYCLES = 21
+VSTEP_WRITE_CYCLES = 17
+SEARCH_DONE_CYCLES = 272
+COLUMN_LIMITS = (-1024, 1023)
+
 
 def expect(condition, message):
     if not condition:
@@ -78,7 +85,11 @@ def check_registers():
 def check_divider():
     divisors = list(range(131073, 131200)) + list(range(138000, 140000, 7)) + [(1 << 20) - 1]
     for divisor in divisors:
-        expect(position.divide_step(divisor) == (1 << 37) // divisor, f"divider wrong for {divisor}")
+        expect(position.divide_step(divisor) == (1 << 37) // divisor, f"step divider wrong for {divisor}")
+    expect(position.divide_step(1 << 17) == (1 << 20) - 1, "step divider saturates at P16 = 2^17")
+    for divisor in list(range(129, 300)) + list(range(4000, 4700, 3)) + [65535]:
+        expect(position.divide_vstep(divisor) == (1 << 23) // divisor, f"line step divider wrong for {divisor}")
+    expect(position.divide_vstep(128) == 65535, "line step divider saturates at 128")
 
 
 def check_line_window():
@@ -103,26 +114,132 @@ def check_line_window():
                 expect(error <= limit, f"window {amplitude},{centre} at {target} off by {error:.2e} turns")
 
 
-def steady_run(registers, periods=scenarios.NOMINAL_PERIODS, last_edge=120000):
-    mirror = position.MirrorSync(scenarios.FIRST_RISE, periods)
+def steady_run(registers, periods=scenarios.NOMINAL_PERIODS, last_edge=120000, count=None, first=scenarios.FIRST_RISE):
+    mirror = position.MirrorSync(first, periods, count)
     generator = position.PositionGenerator()
     writes = [(0, name, value) for name, value in registers.items()]
     generator.run(mirror, last_edge, writes, [0])
     return mirror, generator
 
 
+def correction_after(loop, cycle):
+    return next(correction for correction in loop.corrections if correction.cycle >= cycle)
+
+
 def check_lock():
     mirror, generator = steady_run({})
-    expect(generator.lock_changes[1:] == [(generator.mirror_edges[4].edge, True)], "LOCKED at the fifth edge only")
-    expect(generator.mirror_edges[-1].average >> 4 == 8680, "MIRROR_PERIOD reads 8680")
+    loop = generator.loop
+    kinds = [edge.kind for edge in loop.edges[:4]]
+    expect(kinds == ["restart", "fill", "shift", "shift"], f"edge sequence from reset {kinds}")
+
+    # Expect the alignment at the third edge and LOCKED at the fifth edge's correction
+    third = correction_after(loop, loop.edges[2].cycle)
+    expect(third.realign and third.cycle == loop.edges[2].cycle + 1, f"third edge corrected at {third}")
+    fifth = correction_after(loop, loop.edges[4].cycle)
+    expect(loop.lock_changes[1:] == [(fifth.cycle, True)], f"LOCKED changes {loop.lock_changes[1:]}")
+    expect(loop.mirror_period() == 8680, f"MIRROR_PERIOD reads {loop.mirror_period()}")
+    periods = [loop.edges[1].measured] * 16 + [edge.measured for edge in loop.edges[2:]]
+    expect(loop.period16 == sum(periods[-16:]), f"P16 is {loop.period16}, not the sum of the last 16 periods")
+
+    # Expect the step written at the end of the edge cycle + 21 and used from the slot after it
+    # The first slot whose pulse cycle follows the write advances phase_acc, which the next phase_q shows
+    for first_rise in (scenarios.FIRST_RISE, scenarios.FIRST_RISE + 1):
+        mirror, generator = steady_run({}, last_edge=20000, first=first_rise)
+        fill = generator.loop.edges[1].cycle
+        samples = generator.samples
+        first = next(sample.edge for sample in samples if sample.phase_q != samples[0].phase_q)
+        advance = fill + STEP_WRITE_CYCLES + 2
+        advance += advance % 2
+        expect(first == advance + 2, f"first moving phase_q at edge {first}, not {advance + 2} (fill at {fill})")
 
     # Stop the mirror after ten edges and expect LOCKED to drop two periods later
-    mirror = position.MirrorSync(scenarios.FIRST_RISE, scenarios.NOMINAL_PERIODS, count=10)
-    generator = position.PositionGenerator()
-    generator.run(mirror, 140000)
-    last = generator.mirror_edges[-1]
-    expected = last.edge + 2 * (last.average >> 4)
-    expect(generator.lock_changes[-1] == (expected, False), f"timeout at {generator.lock_changes[-1]}, not {expected}")
+    mirror, generator = steady_run({}, last_edge=140000, count=10)
+    loop = generator.loop
+    last = loop.edges[-1]
+    expected = last.cycle + 2 * (last.period16 >> 4)
+    expect(loop.lock_changes[-1] == (expected, False), f"timeout at {loop.lock_changes[-1]}, not {expected}")
+
+
+def mirror_rise(periods, k):
+    return scenarios.FIRST_RISE + sum(periods[:k])
+
+
+def check_period_step():
+    # Move the period by 9 clocks after 12 edges and back after 28
+    periods = [8680] * 12 + [8689] * 16 + [8680] * 30
+    mirror, generator = steady_run({}, periods, mirror_rise(periods, 50))
+    loop = generator.loop
+    kinds = [edge.kind for edge in loop.edges]
+    steps = [i for i, kind in enumerate(kinds) if kind == "step"]
+    expect(steps == [13, 29], f"period steps at edges {steps}, not 13 and 29")
+    expect(loop.edges[13].period16 == 16 * 8689, f"P16 after the step is {loop.edges[13].period16}")
+    step = correction_after(loop, loop.edges[13].cycle)
+    expect(step.realign and not step.locked, "period step edge realigns and clears LOCKED")
+    relock = correction_after(loop, loop.edges[15].cycle)
+    expect(relock.locked and not correction_after(loop, loop.edges[14].cycle).locked,
+           "LOCKED again at the second edge after the step")
+    print(f"  LOCKED changes {loop.lock_changes[1:]}")
+
+    # A move of 4 clocks is no step
+    periods = [8680] * 12 + [8684] * 30
+    mirror, generator = steady_run({}, periods, mirror_rise(periods, 40))
+    kinds = [edge.kind for edge in generator.loop.edges]
+    expect("step" not in kinds, "a 4-clock move is taken as a period step")
+
+
+def check_timeout_restart():
+    # Stop the mirror for two periods after 12 edges
+    periods = [8680] * 12 + [3 * 8680] + [8680] * 20
+    mirror, generator = steady_run({}, periods, mirror_rise(periods, 30))
+    loop = generator.loop
+    before = loop.edges[12]
+    timeout = before.cycle + 2 * (before.period16 >> 4)
+    expect((timeout, False) in loop.lock_changes, f"no timeout at {timeout}")
+    expect(loop.edges[13].kind == "restart" and loop.edges[13].period16 == before.period16,
+           "first edge after the timeout only restarts the counter")
+    expect(loop.edges[14].kind == "fill" and loop.edges[14].period16 == 16 * 8680, "second edge fills the history")
+    expect(correction_after(loop, loop.edges[14].cycle).realign, "second edge after the timeout realigns")
+    corrected = {correction.cycle for correction in loop.corrections}
+    expect(loop.edges[13].cycle not in corrected and loop.edges[13].cycle + 1 not in corrected,
+           "first edge after the timeout corrected the phase")
+    relock = [change for change in loop.lock_changes if change[0] > timeout]
+    expected = correction_after(loop, loop.edges[16].cycle).cycle
+    expect(relock == [(expected, True)], f"LOCKED after the timeout {relock}, expected at {expected}")
+
+
+def check_shadow_load():
+    # Find the first two turnarounds after a frame start at 40000 from the accumulator alone
+    frame_start = 40000
+    registers = {"AMPLITUDE": 572, "CENTRE": 300, "PHASE_OFFSET": 0xE890}
+    mirror, generator = steady_run({}, last_edge=60000)
+    accumulator = [(sample.edge, (sample.phase_q - position.offset_phase(sample.phase_offset)) & position.PHASE_MASK)
+                   for sample in generator.samples]
+    crossings = [edge for (edge, acc), (_, after) in zip(accumulator, accumulator[1:])
+                 if edge >= frame_start and (acc ^ after) & position.HALF_TURN]
+
+    # Write early, at the last even edge that lets the search finish, one slot later, and in the load cycle
+    # A write held from cycle w changes the operands at the end of w + 1, so done is 1 from w + 274.
+    new = position.make_geometry(dict(position.RESET_REGISTERS, **registers))
+    old = position.make_geometry(position.RESET_REGISTERS)
+    mixed = position.Geometry(old.amplitude, old.centre, 0xE890, old.frame_lag, old.theta_left, old.theta_right)
+    latest = crossings[0] + 1 - SEARCH_DONE_CYCLES - 2
+    latest -= latest % 2
+    cases = ((frame_start - 5000, crossings[0], new), (latest, crossings[0], new), (latest + 2, crossings[1], new),
+             (crossings[0] + 1, crossings[0], mixed))
+    for write_edge, turnaround, loaded in cases:
+        mirror = position.MirrorSync(scenarios.FIRST_RISE, scenarios.NOMINAL_PERIODS)
+        generator = position.PositionGenerator()
+        writes = [(write_edge, name, value) for name, value in registers.items()]
+        generator.run(mirror, 60000, writes, [frame_start])
+
+        # Expect the load in the cycle after the turnaround, seen from the next sample in every stage
+        loads = [edge for edge, _ in generator.shadow_loads]
+        expect(loads == [turnaround + 1], f"write at {write_edge}: loads at {loads}, not {turnaround + 1}")
+        samples = {sample.edge: sample for sample in generator.samples}
+        expect(samples[turnaround].geometry == old, f"write at {write_edge}: turnaround sample has new shadows")
+        expect(samples[turnaround + 2].geometry == loaded,
+               f"write at {write_edge}: next sample has {samples[turnaround + 2].geometry}")
+    print(f"  turnarounds at edges {crossings[:2]}, latest write for the first at edge {latest}")
 
 
 def check_columns_positions():
@@ -134,8 +251,8 @@ def check_columns_positions():
         checked = 0
         worst_code = 0.0
         for sample in generator.samples[50000 // 2:]:
-            where = position.decode(sample)
-            if not (where.active and generator.sample_locked(sample)):
+            where = sample
+            if not (sample.x_active and sample.locked):
                 continue
             geometry = sample.geometry
             theta = sample.phase_q / 2 ** 32
@@ -155,13 +272,21 @@ def check_columns_positions():
             decoded = (red / 4 + 256 * ((7 * taps[0]) >> 8)) / 7
             worst_code = max(worst_code, abs(decoded - (exact - 0.5)))
             checked += 1
+        # Expect the column range of every sample, saturated to the xy_column limits
+        geometry = generator.samples[-1].geometry
+        columns = [sample.column for sample in generator.samples[50000 // 2:]]
+        low = max(COLUMN_LIMITS[0], geometry.centre - geometry.amplitude - 1)
+        high = min(COLUMN_LIMITS[1], geometry.centre + geometry.amplitude - 1)
+        expect((min(columns), max(columns)) == (low, high),
+               f"columns {min(columns)}..{max(columns)}, not {low}..{high}")
+
         expect(checked > 1000, f"only {checked} samples decoded for {registers}")
         expect(worst_code <= 0.1, f"decoded position off by {worst_code:.3f} px for {registers}")
         print(f"  {registers or 'default'}: {checked} samples decoded, worst {worst_code:.3f} px")
 
 
 def check_phase_tracking():
-    # Compare phase_q with the time since the last mir_sync rise, in clocks
+    # Compare phase_q with the time since the last mir_sync rise, in clocks; the edge cycle ends 2 edges after it
     for periods in (scenarios.NOMINAL_PERIODS, scenarios.FAST_PERIODS, scenarios.SLOW_PERIODS):
         mirror, generator = steady_run({}, periods, 200000)
         offset = position.offset_phase(position.PHASE_OFFSET_DEFAULT)
@@ -177,8 +302,8 @@ def check_phase_tracking():
             elapsed = sample.edge - mirror.rise(k)
             lag = (elapsed - phase * period) % period
             lag = lag - period if lag > period / 2 else lag
-            worst = max(worst, abs(lag - position.SYNC_FLOPS))
-        expect(worst <= 10, f"phase tracking off by {worst:.1f} clocks for periods {periods}")
+            worst = max(worst, abs(lag - EDGE_DELAY))
+        expect(worst <= 2.5, f"phase tracking off by {worst:.1f} clocks for periods {periods}")
         print(f"  periods {periods}: phase within {worst:.1f} clocks of the synchronized edge")
 
 
@@ -190,6 +315,16 @@ def check_slow_axis():
     first_frame = [1001 + line_period * k for k in range(480)]
     second_frame = [1001 + frame + line_period * k + (delay if k >= 10 else 0) for k in range(480)]
     events = [(edge, k) for k, edge in enumerate(first_frame)] + [(edge, k) for k, edge in enumerate(second_frame)]
+
+    # Expect the line step written at the end of the 17th cycle after the line_done of line 1
+    axis = position.SlowAxis()
+    lines = dict(events)
+    for cycle in range(first_frame[1] + VSTEP_WRITE_CYCLES + 1):
+        expect(axis.vstep == 0, f"line step written early, in cycle {cycle}")
+        axis.clock(cycle, cycle % 2 == 0, lines.get(cycle), 64)
+    expect(axis.vstep == (1 << 23) // line_period, f"line step {axis.vstep} after line 1")
+    expect(axis.line_period == line_period, f"LINE_PERIOD {axis.line_period}")
+
     for lag in (32, 64, 96):
         results = position.slow_axis_samples(events, 1001 + 2 * frame, lag)
         active = [edge for edge, flag, _, _ in results if flag and edge < 1001 + frame]
@@ -238,7 +373,10 @@ CHECKS = (
     ("register clamps and joint rule", check_registers),
     ("step divider", check_divider),
     ("arcsine line window", check_line_window),
-    ("LOCKED", check_lock),
+    ("LOCKED and step timing", check_lock),
+    ("period step", check_period_step),
+    ("timeout restart", check_timeout_restart),
+    ("shadow load and window search timing", check_shadow_load),
     ("columns image positions", check_columns_positions),
     ("phase tracking", check_phase_tracking),
     ("slow axis", check_slow_axis),
