@@ -33,11 +33,27 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "vid_clk", "period_ns": 30.03, "target_ns": 30.03},
-    {"port": "spi_sck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "vid_clk",
+      "period_ns": 30.03,
+      "target_ns": 30.03
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "pxr_chip_tb",
     "files": [
@@ -51,7 +67,9 @@
       "tb/pxr_chip_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -60,18 +78,32 @@
       "+test=mirror_fast",
       "+test=mirror_slow",
       "+test=offset",
-      "+test=bist",
-      "+test=registers",
-      "+test=resets +seed=1",
-      "+test=latency"
+      "+test=bist +seed=5",
+      "+test=registers +seed=2",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=latency +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/position.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/pxr_chip_func.sdc"]},
-  "goal": {"figure": "bench_samples_per_kclk", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/pxr_chip_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_kclk",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -123,8 +123,9 @@ module lbuf_bank
 
   // check that no access meets a change of A_BIST_EN
   // The port registers copy their inputs on every falling edge, so the inputs are the next
-  // cycle's pins: a mode change needs both cycles idle.
-  assert property (@(negedge clk) !((bist_mode != bist_mode_port)
+  // cycle's pins: a mode change needs both cycles idle. A reset clears the port registers at
+  // once, whatever the macro is doing, so the rule is not checked while reset is asserted.
+  assert property (@(negedge clk) disable iff (!rst_n) !((bist_mode != bist_mode_port)
     && (enable_port || bist_enable_port || grant_read || grant_write || bist_enable)));
 
 endmodule

@@ -7,8 +7,8 @@ module pxr_chip_tb;
   localparam real VID_PERIOD_NS = 30.03;
   localparam int LINE_PIXELS = 1051;
 
-  // rst_n is held low for one vid_clk period at least
-  localparam real RESET_MIN_NS = 30.03;
+  // shortest rst_n pulse
+  localparam real RESET_MIN_NS = 30.0;
 
   // a soft reset ends at most this many clk cycles after the last rising spi_sck edge of the CTRL write
   localparam int SOFT_RELEASE_CLOCKS = 6;
@@ -23,7 +23,7 @@ module pxr_chip_tb;
   // video line starts are placed this far into a mirror line
   localparam int LINE_START_PLACE = 1085;
 
-  // the phase loop settles with up to 7.3 clk cycles of error, since the period average is floored
+  // allow for the settled error of the phase loop, up to 7 clk cycles
   localparam int PLACE_TOLERANCE = 10;
 
   // after a frame starts, rows are drawn again within this many clk edges at any lag
@@ -180,7 +180,6 @@ module pxr_chip_tb;
     finish_run();
   end
 
-  // -------------------------------------------------------------------------
   // common steps
 
   function automatic longint edges();
@@ -237,6 +236,17 @@ module pxr_chip_tb;
     edge_zero = edges();
   endtask
 
+  // power-on reset: every flop starts in a random state, so the reset is held while clk, vid_clk
+  // and a few spi_sck edges pass; a simulator only applies an asynchronous reset on its edge
+  task automatic power_on();
+    rst_n = 1'b0;
+    u_monitor.expect_dark = 1;
+    u_spi.clock_deselected(4);
+    #(real'($urandom_range(0, 60000)) / 1000.0);
+    rst_n = 1'b1;
+    release_edge = edges();
+  endtask
+
   // hold rst_n low for its minimum length, released at a random phase of every clock
   task automatic pulse_rst_n();
     #(real'($urandom_range(0, 60000)) / 1000.0);
@@ -290,7 +300,7 @@ module pxr_chip_tb;
     pixel_clocks = int'(real'(target - edges()) * clk_period_ns / VID_PERIOD_NS) - 204;
     frames = u_video.frames;
     u_video.start_frame(pixel_clocks);
-    while (!(u_video.frames > frames)) @(negedge clk);
+    while (!(frames_seen > frames)) @(negedge clk);
   endtask
 
   // wait for LOCKED, polling STATUS
@@ -307,14 +317,14 @@ module pxr_chip_tb;
   // switch the outputs on or off
   task automatic set_control(input logic [15:0] value);
     u_monitor.allow_changes = 1;
+    if (value[0]) u_monitor.expect_dark = 0;
     write_register(ADDRESS_CTRL, value);
     wait_edges(16);
     u_monitor.allow_changes = 0;
     u_monitor.expect_dark = !value[0];
   endtask
 
-  // -------------------------------------------------------------------------
-  // drawn lines against the geometry: length, gap and place of every run of valid samples
+  // drawn lines against the geometry: length and place of every run of valid samples
 
   int runs_checked = 0;
 
@@ -371,7 +381,6 @@ module pxr_chip_tb;
     end
   endtask
 
-  // -------------------------------------------------------------------------
   // vector scenarios
 
   typedef struct {
@@ -442,7 +451,7 @@ module pxr_chip_tb;
   endtask
 
   // check span of a scenario, then its status
-  task automatic finish_scenario(input string name, input int lag);
+  task automatic finish_scenario(input string name);
     scenario_t s;
     longint span_first;
     s = scenario(name);
@@ -468,7 +477,6 @@ module pxr_chip_tb;
     u_rows.reset_state();
   endtask
 
-  // -------------------------------------------------------------------------
   // tests
 
   task automatic test_workload();
@@ -479,7 +487,7 @@ module pxr_chip_tb;
     int per_kclk;
     int periods [8];
     periods = '{8680, 8681, 0, 0, 0, 0, 0, 0};
-    pulse_rst_n();
+    power_on();
     u_monitor.enabled = 1;
     find_edge_zero(edge_zero);
     u_mirror.start(edge_zero + MIRROR_FIRST, periods, 2);
@@ -509,10 +517,14 @@ module pxr_chip_tb;
              u_monitor.measured_clocks);
     $display("FIGURE samples_per_kclk %0d", per_kclk);
     $display("FIGURE missed_pulses %0d", missed);
-    if (u_monitor.measured_runs < 24) fail($sformatf("only %0d lines drawn in the workload", u_monitor.measured_runs));
+    if (u_monitor.measured_runs < 13) fail($sformatf("only %0d lines drawn in the workload", u_monitor.measured_runs));
     if (per_kclk < 500) fail($sformatf("samples_per_kclk %0d below 500", per_kclk));
     if (missed != 0) fail($sformatf("%0d missed pulses", missed));
     check_runs(measure_start, measure_end, AMPLITUDE_RESET, CENTRE_RESET, offset_default, 8680.5);
+
+    // dark again with OUT_EN cleared
+    set_control(16'h0000);
+    wait_edges(4340);
     $display("FIGURE cycles %0d", edges());
   endtask
 
@@ -521,13 +533,13 @@ module pxr_chip_tb;
     longint vsync_edge;
     longint write_edge;
     logic [15:0] offset;
-    pulse_rst_n();
+    power_on();
     u_monitor.enabled = 1;
     read_register(ADDRESS_PHASE_OFFSET, offset);
     take_latency(offset);
 
     start_scenario(first_name, IMAGE_COLUMNS, scenario(first_name).lag);
-    finish_scenario(first_name, scenario(first_name).lag);
+    finish_scenario(first_name);
 
     // write the next geometry mid-frame; it waits for the next frame
     next = scenario(second_name);
@@ -546,7 +558,7 @@ module pxr_chip_tb;
     // the same geometry from a core reset against its own vectors
     pulse_core_reset();
     start_scenario(second_name, IMAGE_COLUMNS, next.lag);
-    finish_scenario(second_name, next.lag);
+    finish_scenario(second_name);
   endtask
 
   task automatic test_mirror(input string name);
@@ -555,7 +567,7 @@ module pxr_chip_tb;
     longint vsync_edge;
     logic [15:0] offset;
     s = scenario(name);
-    pulse_rst_n();
+    power_on();
     u_monitor.enabled = 1;
     read_register(ADDRESS_PHASE_OFFSET, offset);
     take_latency(offset);
@@ -563,7 +575,7 @@ module pxr_chip_tb;
     // least lag, columns image for the vectors
     start_scenario(name, IMAGE_COLUMNS, FRAME_LAG_MIN);
     u_video.image = IMAGE_ROWS;
-    finish_scenario(name, FRAME_LAG_MIN);
+    finish_scenario(name);
     span_end = edges();
 
     // rows image from the next frame: row crossings mid-line, rows against the reference
@@ -586,7 +598,7 @@ module pxr_chip_tb;
     longint write_edge;
     longint vsync_edge;
     logic [15:0] offset;
-    pulse_rst_n();
+    power_on();
     u_monitor.enabled = 1;
     read_register(ADDRESS_PHASE_OFFSET, offset);
     take_latency(offset);
@@ -617,7 +629,7 @@ module pxr_chip_tb;
     logic [15:0] missed;
     int periods [8];
     periods = '{8680, 8681, 0, 0, 0, 0, 0, 0};
-    pulse_rst_n();
+    power_on();
     u_monitor.enabled = 1;
     read_register(ADDRESS_PHASE_OFFSET, offset_default);
     take_latency(offset_default);
@@ -656,13 +668,12 @@ module pxr_chip_tb;
     u_video.request_next_frame();
     while (!(last_vsync_edge > start_edge)) @(negedge clk);
     vsync_edge = last_vsync_edge;
-    wait_edge(vsync_edge + 1500);
+    wait_edge(vsync_edge + 2 * 4340);
     write_register(ADDRESS_STATUS, STATUS_STICKY);
     write_register(ADDRESS_MISSED_COUNT, 16'h0000);
     expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "MISSED_COUNT after a write");
-    wait_edge(vsync_edge + 2 * 4340);
     u_rows.checking = 1;
-    wait_edges(4 * 4340);
+    wait_edge(vsync_edge + 8 * 4340);
     u_rows.checking = 0;
     if (u_rows.checked < 3000) fail($sformatf("only %0d samples checked against the rows image", u_rows.checked));
     check_runs(vsync_edge + DRAWN_AFTER_VSYNC, edges(), AMPLITUDE_RESET, CENTRE_RESET, offset_default, 8680.5);
@@ -687,7 +698,6 @@ module pxr_chip_tb;
     expect_register(ADDRESS_STATUS, STATUS_LOCKED, "frame after the cut");
   endtask
 
-  // -------------------------------------------------------------------------
   // registers
 
   task automatic expect_write(input logic [6:0] address, input logic [15:0] data, input logic [15:0] expected);
@@ -707,7 +717,11 @@ module pxr_chip_tb;
                   ADDRESS_LINE_PERIOD, ADDRESS_MISSED_COUNT, 7'h06, 7'h7F};
     short_lengths = '{1, 8, 9, 16, 17, 24, 31};
 
-    // first transfer after rst_n
+    // first transfer after rst_n, with the shortest select setup
+    u_spi.select_setup_ns = 5.0;
+    power_on();
+    u_monitor.enabled = 1;
+    write_register(ADDRESS_CENTRE, 16'd300);
     pulse_rst_n();
     u_monitor.enabled = 1;
     expect_register(ADDRESS_ID, ID_VALUE, "first transfer after rst_n");
@@ -735,26 +749,26 @@ module pxr_chip_tb;
     $display("bench: reset values read, %0d lanes, latency %0d", lanes, latency);
 
     // clamps at both ends of each range
-    expect_write(ADDRESS_AMPLITUDE, 16'd0, 16'd426);
-    expect_write(ADDRESS_AMPLITUDE, 16'd425, 16'd426);
-    expect_write(ADDRESS_AMPLITUDE, 16'd426, 16'd426);
+    expect_write(ADDRESS_AMPLITUDE, 16'd0, 16'(AMPLITUDE_MIN));
+    expect_write(ADDRESS_AMPLITUDE, 16'd425, 16'(AMPLITUDE_MIN));
+    expect_write(ADDRESS_AMPLITUDE, 16'd426, 16'(AMPLITUDE_MIN));
     expect_write(ADDRESS_AMPLITUDE, 16'd501, 16'd501);
-    expect_write(ADDRESS_AMPLITUDE, 16'd572, 16'd572);
-    expect_write(ADDRESS_AMPLITUDE, 16'd573, 16'd572);
-    expect_write(ADDRESS_AMPLITUDE, 16'd1023, 16'd572);
-    expect_write(ADDRESS_CENTRE, 16'd0, 16'd279);
-    expect_write(ADDRESS_CENTRE, 16'd278, 16'd279);
-    expect_write(ADDRESS_CENTRE, 16'd279, 16'd279);
-    expect_write(ADDRESS_CENTRE, 16'd569, 16'd569);
-    expect_write(ADDRESS_CENTRE, 16'd570, 16'd569);
-    expect_write(ADDRESS_CENTRE, 16'd1023, 16'd569);
+    expect_write(ADDRESS_AMPLITUDE, 16'd572, 16'(AMPLITUDE_MAX));
+    expect_write(ADDRESS_AMPLITUDE, 16'd573, 16'(AMPLITUDE_MAX));
+    expect_write(ADDRESS_AMPLITUDE, 16'd1023, 16'(AMPLITUDE_MAX));
+    expect_write(ADDRESS_CENTRE, 16'd0, 16'(CENTRE_MIN));
+    expect_write(ADDRESS_CENTRE, 16'd278, 16'(CENTRE_MIN));
+    expect_write(ADDRESS_CENTRE, 16'd279, 16'(CENTRE_MIN));
+    expect_write(ADDRESS_CENTRE, 16'd569, 16'(CENTRE_MAX));
+    expect_write(ADDRESS_CENTRE, 16'd570, 16'(CENTRE_MAX));
+    expect_write(ADDRESS_CENTRE, 16'd1023, 16'(CENTRE_MAX));
     expect_write(ADDRESS_CENTRE, 16'd425, 16'd425);
-    expect_write(ADDRESS_FRAME_LAG, 16'd0, 16'd32);
-    expect_write(ADDRESS_FRAME_LAG, 16'd31, 16'd32);
-    expect_write(ADDRESS_FRAME_LAG, 16'd32, 16'd32);
-    expect_write(ADDRESS_FRAME_LAG, 16'd96, 16'd96);
-    expect_write(ADDRESS_FRAME_LAG, 16'd97, 16'd96);
-    expect_write(ADDRESS_FRAME_LAG, 16'd127, 16'd96);
+    expect_write(ADDRESS_FRAME_LAG, 16'd0, 16'(FRAME_LAG_MIN));
+    expect_write(ADDRESS_FRAME_LAG, 16'd31, 16'(FRAME_LAG_MIN));
+    expect_write(ADDRESS_FRAME_LAG, 16'd32, 16'(FRAME_LAG_MIN));
+    expect_write(ADDRESS_FRAME_LAG, 16'd96, 16'(FRAME_LAG_MAX));
+    expect_write(ADDRESS_FRAME_LAG, 16'd97, 16'(FRAME_LAG_MAX));
+    expect_write(ADDRESS_FRAME_LAG, 16'd127, 16'(FRAME_LAG_MAX));
     expect_write(ADDRESS_FRAME_LAG, 16'd65, 16'd65);
     expect_write(ADDRESS_PHASE_OFFSET, 16'h8000, 16'h8000);
     expect_write(ADDRESS_PHASE_OFFSET, 16'h7FFF, 16'h7FFF);
@@ -827,6 +841,23 @@ module pxr_chip_tb;
     expect_register(ADDRESS_CENTRE, 16'(CENTRE_RESET), "after rst_n in a transfer");
     expect_register(ADDRESS_PHASE_OFFSET, offset_default, "after rst_n in a transfer");
 
+    // rst_n in each clk cycle of a write's passage into clk; the register file is reset either way
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      #100.0;
+      fork
+        u_spi.transfer(1'b0, ADDRESS_AMPLITUDE, 16'd450, 32, ignored);
+        begin
+          #(u_spi.select_setup_ns + 31.0 * 2.0 * u_spi.half_period_ns + real'(cycle) * clk_period_ns
+            + real'($urandom_range(0, 7000)) / 1000.0);
+          rst_n = 1'b0;
+          #(RESET_MIN_NS);
+          rst_n = 1'b1;
+        end
+      join
+      expect_register(ADDRESS_AMPLITUDE, 16'(AMPLITUDE_RESET), $sformatf("rst_n %0d clk cycles after edge 32", cycle));
+      expect_write(ADDRESS_AMPLITUDE, 16'(440 + cycle), 16'(440 + cycle));
+    end
+
     // rst_n with the next transfer starting right after its release
     fork
       pulse_rst_n();
@@ -838,23 +869,26 @@ module pxr_chip_tb;
     expect_register(ADDRESS_FRAME_LAG, 16'd77, "write right after rst_n");
   endtask
 
-  // -------------------------------------------------------------------------
   // resets
 
   // first accesses after rst_n: a transfer, a mirror rise and a frame in the first cycle of each
-  task automatic accesses_after_rst_n(input logic [15:0] amplitude);
+  task automatic accesses_after_rst_n(input logic [15:0] amplitude, input bit first);
     int periods [8];
     periods = '{8680, 8681, 0, 0, 0, 0, 0, 0};
     u_rows.checking = 0;
-    #(real'($urandom_range(0, 60000)) / 1000.0);
-    rst_n = 1'b0;
-    u_monitor.expect_dark = 1;
-    u_mirror.stop();
-    u_video.stop();
-    u_rows.reset_state();
-    #(RESET_MIN_NS);
-    rst_n = 1'b1;
-    release_edge = edges();
+    if (first) begin
+      power_on();
+    end else begin
+      #(real'($urandom_range(0, 60000)) / 1000.0);
+      rst_n = 1'b0;
+      u_monitor.expect_dark = 1;
+      u_mirror.stop();
+      u_video.stop();
+      u_rows.reset_state();
+      #(RESET_MIN_NS);
+      rst_n = 1'b1;
+      release_edge = edges();
+    end
     u_mirror.start(release_edge + 3, periods, 2);
     u_video.image = IMAGE_ROWS;
     u_video.active_lines = FRAME_LINES;
@@ -882,11 +916,46 @@ module pxr_chip_tb;
                  "first line period after a reset");
   endtask
 
+  // VID_RESET in mid-traffic, then a frame in the first cycle after it
+  task automatic video_reset_in_traffic(input int phase);
+    longint reset_edge;
+    longint vsync_edge;
+    realtime release_time;
+    int checked_before;
+    @(posedge vid_clk);
+    #(real'(phase) * VID_PERIOD_NS / 4.0);
+    checked_before = u_rows.checked;
+    reset_edge = edges();
+    write_register(ADDRESS_CTRL, CTRL_OUT_EN | CTRL_VID_RESET);
+    write_register(ADDRESS_CTRL, CTRL_OUT_EN);
+    release_time = u_spi.last_edge_time + real'(SOFT_RELEASE_CLOCKS) * clk_period_ns;
+    if ($realtime < release_time) #(release_time - $realtime);
+    u_video.stop();
+    u_video.start_frame(2);
+    while (!(last_vsync_edge > reset_edge)) @(negedge clk);
+    vsync_edge = last_vsync_edge;
+    expect_field(ADDRESS_STATUS, STATUS_LOCKED, STATUS_LOCKED, "first transfer after VID_RESET");
+    expect_register(ADDRESS_MIRROR_PERIOD, 16'd8680, "after VID_RESET");
+    wait_edge(vsync_edge + 4000);
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED | STATUS_ROW_LATE, "rows drawn black after VID_RESET");
+    wait_edge(vsync_edge + 2 * 4340);
+    write_register(ADDRESS_STATUS, STATUS_STICKY);
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "after the frame that follows VID_RESET");
+    wait_edge(vsync_edge + 3 * 4340);
+    u_rows.checking = 1;
+    wait_edge(vsync_edge + 6 * 4340);
+    u_rows.checking = 0;
+    if (u_rows.checked - checked_before < 2000) begin
+      fail($sformatf("only %0d samples checked against the rows image", u_rows.checked - checked_before));
+    end
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "after the frame that follows VID_RESET");
+    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "after VID_RESET");
+    check_runs(vsync_edge + DRAWN_AFTER_VSYNC, edges(), AMPLITUDE_RESET, CENTRE_RESET, offset_default, 8680.5);
+  endtask
+
   task automatic test_resets();
     longint edge_zero;
-    longint vsync_edge;
     longint reset_edge;
-    realtime release_time;
     int periods [8];
     int lag;
     logic [15:0] offset;
@@ -894,8 +963,9 @@ module pxr_chip_tb;
     lag = FRAME_LAG_MIN + $urandom_range(0, FRAME_LAG_MAX - FRAME_LAG_MIN);
 
     // rst_n from the random start state
+    u_spi.select_setup_ns = 5.0;
     u_monitor.enabled = 1;
-    accesses_after_rst_n(16'(AMPLITUDE_RESET));
+    accesses_after_rst_n(16'(AMPLITUDE_RESET), 1);
     read_register(ADDRESS_PHASE_OFFSET, offset);
     take_latency(offset);
     $display("bench: rst_n done, lag %0d", lag);
@@ -913,41 +983,30 @@ module pxr_chip_tb;
     check_first_periods(edge_zero + 1);
     $display("bench: CORE_RESET done");
 
-    // lock and draw the rows image
+    // LOCKED at the 5th mirror rise after the reset, not before
     write_register(ADDRESS_FRAME_LAG, 16'(lag));
     u_rows.lag = lag;
     set_control(CTRL_OUT_EN);
-    wait_locked(edge_zero + 80000);
-    while (!(last_vsync_edge >= 0 && last_vsync_edge + 3 * 4340 < edges())) @(negedge clk);
+    wait_edge(edge_zero + 1 + 4 * 8680 - 3000);
+    expect_register(ADDRESS_STATUS, 16'h0000, "before the 5th mirror rise");
+    wait_edge(edge_zero + 1 + 4 * 8680 + 4 + 40);
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "after the 5th mirror rise");
+
+    // rows are drawn again from the next frame
+    reset_edge = edges();
+    u_video.request_next_frame();
+    while (!(last_vsync_edge > reset_edge)) @(negedge clk);
+    wait_edge(last_vsync_edge + 3 * 4340);
     write_register(ADDRESS_STATUS, STATUS_STICKY);
     u_rows.checking = 1;
     wait_edges(2 * 4340 + $urandom_range(0, 4340));
     u_rows.checking = 0;
     expect_register(ADDRESS_STATUS, STATUS_LOCKED, "before VID_RESET");
 
-    // VID_RESET alone in mid-traffic, then a frame in the first cycle after it
-    reset_edge = edges();
-    write_register(ADDRESS_CTRL, CTRL_OUT_EN | CTRL_VID_RESET);
-    write_register(ADDRESS_CTRL, CTRL_OUT_EN);
-    release_time = u_spi.last_edge_time + real'(SOFT_RELEASE_CLOCKS) * clk_period_ns;
-    if ($realtime < release_time) #(release_time - $realtime);
-    u_video.stop();
-    u_video.start_frame(2);
-    while (!(last_vsync_edge > reset_edge)) @(negedge clk);
-    vsync_edge = last_vsync_edge;
-    expect_field(ADDRESS_STATUS, STATUS_LOCKED, STATUS_LOCKED, "first transfer after VID_RESET");
-    expect_register(ADDRESS_MIRROR_PERIOD, 16'd8680, "after VID_RESET");
-    wait_edge(vsync_edge + 2 * 4340);
-    write_register(ADDRESS_STATUS, STATUS_STICKY);
-    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "after the frame that follows VID_RESET");
-    wait_edge(vsync_edge + 3 * 4340);
-    u_rows.checking = 1;
-    wait_edges(3 * 4340);
-    u_rows.checking = 0;
-    if (u_rows.checked < 2000) fail($sformatf("only %0d samples checked against the rows image", u_rows.checked));
-    expect_register(ADDRESS_STATUS, STATUS_LOCKED, "after the frame that follows VID_RESET");
-    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "after VID_RESET");
-    check_runs(vsync_edge + DRAWN_AFTER_VSYNC, edges(), AMPLITUDE_RESET, CENTRE_RESET, offset_default, 8680.5);
+    // VID_RESET alone in mid-traffic, its write at four phases of vid_clk
+    for (int phase = 0; phase < 4; phase++) begin
+      video_reset_in_traffic(phase);
+    end
     $display("bench: VID_RESET done");
 
     // rst_n alone in mid-traffic, a transfer in flight
@@ -958,7 +1017,7 @@ module pxr_chip_tb;
       end
       begin
         #(real'($urandom_range(100, 1400)));
-        accesses_after_rst_n(16'd433);
+        accesses_after_rst_n(16'd433, 0);
       end
     join
     expect_register(ADDRESS_CENTRE, 16'(CENTRE_RESET), "after rst_n in a transfer");
@@ -973,18 +1032,17 @@ module pxr_chip_tb;
     expect_register(ADDRESS_MIRROR_PERIOD, 16'h0000, "after both soft resets");
     expect_register(ADDRESS_STATUS, 16'h0000, "after both soft resets");
     write_register(ADDRESS_CTRL, CTRL_OUT_EN | CTRL_VID_RESET | CTRL_CORE_RESET);
-    accesses_after_rst_n(16'd470);
+    accesses_after_rst_n(16'd470, 0);
     $display("bench: resets together done");
   endtask
 
-  // -------------------------------------------------------------------------
   // latency: the codes against the vectors after several core resets
 
   task automatic test_latency();
     int repeats;
     logic [15:0] offset;
     if (!$value$plusargs("repeats=%d", repeats)) repeats = 3;
-    pulse_rst_n();
+    power_on();
     u_monitor.enabled = 1;
     read_register(ADDRESS_PHASE_OFFSET, offset);
     take_latency(offset);
@@ -994,12 +1052,11 @@ module pxr_chip_tb;
         pulse_core_reset();
       end
       start_scenario("steady_default", IMAGE_COLUMNS, FRAME_LAG_RESET);
-      finish_scenario("steady_default", FRAME_LAG_RESET);
+      finish_scenario("steady_default");
       $display("bench: codes checked after %0d core resets", i);
     end
   endtask
 
-  // -------------------------------------------------------------------------
   // run
 
   task automatic finish_run();

@@ -48,7 +48,6 @@ module row_checker (
   bit step_known [2];
   bit ended [2];
   image_t image [2];
-  longint previous_event [2];
   longint v_history [2][HISTORY];
   int frame_history [2][HISTORY];
   bit usable_history [2][HISTORY];
@@ -112,6 +111,8 @@ module row_checker (
   end
 
   task automatic apply_line(input int b, input int number, input image_t line_image);
+    // after a reset the rows start with the next frame's line 0
+    if (!known[b] && number != 0) return;
     if (number > 0 && known[b] && line[b] == number - 1) step_known[b] = 1;
     v[b] = (longint'(number - 2) << 22) - (longint'(lag) << 16);
     line[b] = number;

@@ -72,16 +72,14 @@ module spi_master (
       spi_sck = 1'b1;
       last_edge_time = $realtime;
 
-      // take the bit launched by this edge
+      // take the bit launched by this edge; MISO is 0 outside the read data and in a write
       #2.0;
-      if (edge_number < 16) begin
+      if (edge_number < 16 || edge_number >= 32 || !read) begin
         launched = 1'b0;
         if (spi_miso !== 1'b0) miso_fault(edge_number, spi_miso, 1'b0);
-      end else if (read && edge_number <= 31) begin
-        launched = spi_miso;
-        read_data[31 - edge_number] = spi_miso;
       end else begin
         launched = spi_miso;
+        read_data[31 - edge_number] = spi_miso;
       end
 
       if (edge_number == bits && early_deselect_ns >= 0.0) begin

@@ -38,11 +38,8 @@ module video_source (
   int line_in_frame = 0;
   int pixel_index = 0;
   bit capture_pending = 0;
-  int line_frame [LINE_RECORDS];
   int line_number [LINE_RECORDS];
   image_t line_image [LINE_RECORDS];
-  realtime line_capture_time [LINE_RECORDS];
-  realtime frame_start_time = 0;
 
   // start from rest with vsync rising, captured at the given vid_clk edge from now
   task automatic start_frame(input int edges);
@@ -79,10 +76,9 @@ module video_source (
   always @(posedge vid_clk) begin
     logic [23:0] value;
 
-    // record the edge that captured the last pixel of a line
+    // count the line whose last pixel this edge captured
     if (capture_pending) begin
       capture_pending = 0;
-      line_capture_time[lines_captured % LINE_RECORDS] = $realtime;
       lines_captured++;
     end
 
@@ -107,7 +103,6 @@ module video_source (
         frame_image = image;
         frame_lines = active_lines;
         frames++;
-        frame_start_time = $realtime;
       end
 
       #(INPUT_DELAY_NS);
@@ -120,7 +115,6 @@ module video_source (
       vid_b = vid_de ? value[7:0] : 8'd0;
 
       if (vid_de && pixel_index == IMAGE_WIDTH - 1) begin
-        line_frame[lines_sent % LINE_RECORDS] = frames;
         line_number[lines_sent % LINE_RECORDS] = line_in_frame - 1;
         line_image[lines_sent % LINE_RECORDS] = frame_image;
         lines_sent++;
