@@ -10,7 +10,7 @@ fixed. A second review of the fixed plan found five more faults, listed after
 the first fifteen.
 
 The last column names the bench run or sign-off check that covers each fault.
-Bench runs are named by their plusargs. None of these runs has been made yet.
+Bench runs are named by their plusargs.
 
 First review
 ============
@@ -185,13 +185,18 @@ Second review
        sample too large, and the phase then slips by a pulse about every
        five mirror periods without limit.
      - serious
-     - The averaged period stays. At each ``mir_sync`` edge 1/16 of the
-       measured phase error is added to the accumulator, and the first edge
-       after start-up aligns it fully. With a step error of delta per
-       sample the error settles at 16 N delta (N = 4340.28 samples per
-       period), which is at most 7 clocks.
-     - Bench runs ``test=mirror_fast`` and ``test=mirror_slow``, which
-       check LOCKED and the sample positions against the reference model.
+     - The period is averaged as the sum of the last 16 measured periods,
+       which has no rounding bias. At each ``mir_sync`` edge a quarter of
+       the phase error is added to the accumulator, with the error taken
+       half a step on for an edge in the second clock of a sample slot.
+       Start-up, a gap of two periods without an edge, and an edge whose
+       period moved by more than 4 clocks refill the period history and
+       align the accumulator fully. The error settles at (16P - P16) / 4
+       clocks, about 0.3 clock for a steady mirror.
+     - Bench runs ``test=mirror_fast`` and ``test=mirror_slow`` check
+       LOCKED and the sample positions against the reference model, and
+       ``test=resets`` checks that LOCKED sets at the 5th edge. No bench run
+       yet covers a period step or a gap.
    * - S2
      - Raising ``spi_cs_n`` right after the 32nd bit reset the SPI front
        end before ``clk`` had taken the write, so the write was lost.

@@ -177,8 +177,10 @@ source line, counted from 0 after ``vid_vsync``, and the first pixel with
 ``vid_hsync`` is not used.
 
 The chip stores lines 0 to 479 and columns 0 to 847. Later lines of a frame
-and later pixels of a line are ignored. A line with fewer than 848 pixels is
-never complete, and the newest complete line is drawn in its place.
+and later pixels of a line are ignored, and nothing is stored after reset
+until the first rising edge of ``vid_vsync``. A line with fewer than 848
+pixels, or one that lost a pair to a full FIFO, is never complete, and the
+newest complete line is drawn in its place.
 
 The line buffer holds seven lines. A source line is drawn 2.5 to 3.5 input
 lines after its last pixel, depending on ``FRAME_LAG``.
@@ -199,7 +201,8 @@ and ``las_valid`` are 0 and ``las_clk`` stops low.
 
 A code reaches the laser at the mirror position given by the phase of
 ``mir_sync`` plus ``PHASE_OFFSET``. The default offset covers the chip's
-latency, your capture edge and the output pad.
+latency, your capture edge, the output pad and the 3.5 clocks by which the
+chip's phase follows ``mir_sync``.
 
 
 Mirror sync and reset
@@ -207,10 +210,16 @@ Mirror sync and reset
 
 ``mir_sync`` rises once per mirror period, at the mirror's left extreme.
 Hold it high and low for at least 2 ``clk`` periods (15 ns) each. The chip
-measures the period and locks its phase to ``mir_sync``. ``STATUS.LOCKED``
-rises on the 5th rising edge after reset at the earliest. It falls when an
-edge is more than 2^24 phase units (33.9 clocks) from the expected phase, or
-when no edge arrives within twice the measured period.
+averages the period over the last 16 periods and locks its phase to
+``mir_sync``. Keep the jitter of its rising edge within about +-1 ``clk``
+period (+-7 ns).
+
+``STATUS.LOCKED`` rises at the 5th rising edge after reset. It falls at an
+edge more than 2^24 phase units (33.9 clocks) from the expected phase, and at
+an edge whose period differs from the average by more than 4 clocks. It
+rises again two edges later. It also falls when no edge arrives within twice
+the average period, and then rises again at the 4th edge after the gap.
+While LOCKED is 0 every code and ``las_valid`` are 0.
 
 ``rst_n`` is asserted asynchronously. Hold it low for at least 30 ns. No
 clock needs to run during reset.
@@ -284,8 +293,10 @@ launches bit 15 - j, so you sample bit 15 on edge 17 and bit 0 on edge 32.
 Edge 32 returns ``spi_miso`` to 0. ``spi_miso`` is also 0 while ``spi_cs_n``
 is high.
 
-The value read is the register's content in one ``clk`` cycle between
-edges 8 and 16. A read has no side effect.
+The value read is the register's content in one ``clk`` cycle, 2 to 5
+``clk`` cycles after edge 8. If the ``clk`` domain has not answered by
+edge 16, for example because it is in reset, the read returns 0. A read has
+no side effect.
 
 A write takes effect in the ``clk`` domain within 5 ``clk`` cycles after
 edge 32. A frame that ends before edge 32 does nothing, and bits after
@@ -389,7 +400,7 @@ written.
    * - 0x0A
      - ``PHASE_OFFSET``
      - RW
-     - 0x2A90
+     - 0x2D65
      - [15:0] signed offset in units of 2^-22 of a mirror period
    * - 0x0B
      - ``FRAME_LAG``
@@ -410,14 +421,15 @@ written.
      - ``MIRROR_PERIOD``
      - RO
      - 0x0000
-     - [15:0] averaged mirror period in ``clk`` cycles, integer part
+     - [15:0] mirror period in ``clk`` cycles, averaged over the last 16
+       periods, integer part
    * - 0x0F
      - ``LINE_PERIOD``
      - RO
      - 0x0000
      - [15:0] last measured input line period in ``clk`` cycles
 
-The ``PHASE_OFFSET`` reset value is 0x2A90 for the pipeline latency of 18
+The ``PHASE_OFFSET`` reset value is 0x2D65 for the pipeline latency of 18
 clocks. ``CONFIG`` and the ``PHASE_OFFSET`` default change if the lane count
 or the latency changes.
 
@@ -452,11 +464,11 @@ BIST
 ----
 
 Writing 1 to ``BIST_CTRL.START`` starts a march test of all 14 line-buffer
-macros. A start while BUSY is 1 is ignored. The run takes about 5,000
-``clk`` cycles. BUSY is 1 during the run. DONE is cleared by the start and
-set at the end. PASS is set with DONE when no bank failed. ``BIST_FAIL``
-bit b is set when bank b failed in the last run, and is cleared by the
-start.
+macros. A start while BUSY is 1 is ignored. BUSY rises one ``clk`` cycle
+after the write takes effect and falls 5125 cycles (37.3 us) later, when DONE
+rises. DONE is cleared by the start. PASS is set with DONE when no bank
+failed. ``BIST_FAIL`` bit b is set when bank b failed in the last run, and
+is cleared one cycle after BUSY rises.
 
 A run during video drops the incoming video while it runs and clears every
 line-complete flag. The picture is correct again from the next input frame.
@@ -541,10 +553,13 @@ follows.
        next cycle in which the bank is free. Nothing is lost unless the FIFO
        overflows, which sets ``FIFO_OVERFLOW``.
    * - Geometry write and the load at a frame start
-     - A write that takes effect before the load's sample start, and whose
-       line window is already computed, is loaded. A later write waits for
-       the next frame. If the window is not ready at the first turnaround,
-       the load moves to the next turnaround at which it is.
+     - The load follows a turnaround's sample start edge T. A
+       ``PHASE_OFFSET`` or ``FRAME_LAG`` write that takes effect at or
+       before T is loaded. An ``AMPLITUDE`` or ``CENTRE`` write that takes
+       effect before T restarts the line window search, and the load then
+       moves to the first turnaround at which the search is done, 272 cycles
+       or more after the write. One that takes effect at T is not loaded,
+       and like any write after the load it waits for the next frame.
    * - Amplitude and centre written in one frame
      - Both load together, and the joint centre rule uses the pair.
    * - BIST start during video

@@ -100,7 +100,8 @@ forwards that clock as ``las_clk``.
 4-tap column per clock in all three colours, and a sample needs four columns,
 so L lanes give L/4 samples per clock against the pulse rate of 1/2. With
 2 lanes the filter has no spare issue slot. Lanes beyond two serve only to
-recover after a stall. ``LANES`` is fixed after the first synthesis.
+recover after a stall, which this design does with 4 lanes and not with 3.
+``LANES`` is fixed after the first synthesis.
 
 
 Rates and sizes
@@ -287,8 +288,9 @@ Clock-domain crossings
        through a ``cdc_sync``
    * - clk to spi_sck
      - read data
-     - Held still in clk from the read request until the SPI front end has
-       shifted it out
+     - Captured in clk at the read request and held still. The front end
+       loads it at edge 16 once the acknowledge toggle has crossed through a
+       ``cdc_sync``.
    * - pad to clk
      - ``mir_sync``
      - ``cdc_sync`` and an edge flop
@@ -308,13 +310,12 @@ Sample pipeline
 
 The pipeline runs from the per-pulse phase register ``phase_q`` to the
 laser-code register. Its latency is 18 ``clk`` edges, the most that the
-specification allows. The transfer into the ``clk_half`` register counts as
-2, because the last ``clk`` stage is loaded on a sample start edge and the
-laser-code register loads on the next rising edge of ``clk_half``.
+specification allows. A sample enters on a sample start edge and moves one
+stage per ``clk`` edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 38 20 30
+   :widths: 10 46 20 24
 
    * - Edge
      - Stage
@@ -325,7 +326,7 @@ laser-code register loads on the next rising edge of ``clk_half``.
      - ``pos_gen``
      - ``phase_q``
    * - 1
-     - Sine index and fraction
+     - Cosine index and fraction, line window test
      - ``pos_gen``
      - i, f
    * - 2
@@ -337,11 +338,15 @@ laser-code register loads on the next rising edge of ``clk_half``.
      - ``pos_gen``
      - (T[i+1] - T[i]) f
    * - 4
-     - Add
+     - Add, amplitude select
      - ``pos_gen``
      - c
-   * - 5, 6
-     - Amplitude multiply (two stages)
+   * - 5
+     - Partial products A[4:0] c and A[9:5] c
+     - ``pos_gen``
+     -
+   * - 6
+     - Sum, centre select
      - ``pos_gen``
      - A c
    * - 7
@@ -350,35 +355,72 @@ laser-code register loads on the next rising edge of ``clk_half``.
      - ``xy_*`` outputs
    * - 8
      - Window select and coefficients
-     - ``tile_fetch``, ``coef_gen``
-     - window rows and slots, Wx, Wy
-   * - 9 to 12
-     - Vertical lanes (two clocks for four columns, two stages deep)
-     - ``tile_cache``, ``vfilt_lane``
+     - ``tile_cache``, ``coef_gen``
+     - window, Wx, Wy
+   * - 9
+     - Lane issue, first clock of the pulse slot
+     - ``vfilt_lane``
+     -
+   * - 10
+     - Lane issue, second clock. Products of the first clock.
+     - ``vfilt_lane``
+     -
+   * - 11
+     - Products of the second clock. Column results of the first clock.
+     - ``vfilt_lane``
+     - V'
+   * - 12
+     - Column results of the second clock, registered in ``hfilt``
+     - ``vfilt_lane``, ``hfilt``
      - V' for columns 0 to 3
-   * - 13 to 15
-     - Horizontal multiply and adder tree
+   * - 13
+     - Horizontal products
+     - ``hfilt``
+     -
+   * - 14
+     - Pair sums
+     - ``hfilt``
+     -
+   * - 15
+     - Total
      - ``hfilt``
      - H
    * - 16
      - Round and clamp
      - ``hfilt``
      - codes
-   * - 17, 18
-     - Transfer into the laser-code register
-     - ``las_out``
+   * - 17
+     - Transfer register, forced to 0 while ``OUT_EN`` is 0
+     - ``las_out`` (``clk``)
+     - codes, valid
+   * - 18
+     - Laser-code register
+     - ``las_out`` (``clk_half``)
      - ``las_r/g/b``, ``las_valid``
 
-An assertion in the RTL checks that a sample loaded into ``phase_q`` reaches
-the laser-code register exactly 18 edges later, after every reset.
+With 2 lanes each lane filters one column in each clock of the pulse slot.
+With 3 lanes columns 0 to 2 issue in the first clock and column 3 in the
+second. With 4 lanes every column normally issues at edge 9. A window that
+was not resident when it was checked is selected again at edge 9 and issues
+at edge 10, which is the recovery described under Missed pulses.
+
+The round and clamp register at edge 16 loads on a sample start edge, which
+is also a rising edge of ``clk_half``. To avoid a race between the two
+clocks, ``las_out`` copies the codes into a ``clk`` register on the next edge
+(17), and the laser-code register takes them from that copy at the next
+rising edge of ``clk_half`` (18). The transfer therefore counts as 2. An
+assertion in the RTL checks that a sample in the ``xy_*`` registers reaches
+the laser-code register 11 edges later, 18 after ``phase_q``, after every
+reset.
 
 The board captures the codes on the next rising edge of ``las_clk``, two
-clocks after the laser-code register. Add the output pad (about 4 ns at
-10 pF, 0.55 clock) and the 2 clocks by which the ``mir_sync`` synchronizer
-delays the phase, and a sample's phase is 22.55 clocks old when its code
-reaches the laser. The default of ``PHASE_OFFSET`` moves every sample that
-far ahead. Without it, forward and
-reversed lines would be drawn about 3.4 px apart at the centre.
+clocks after the laser-code register, and the output pad adds about 4 ns at
+10 pF (0.55 clock). The accumulator's phase 0 falls 3 clocks after the
+``clk`` edge at which the synchronizer's first flop takes the rise of
+``mir_sync``, which is 3.5 clocks after the rise on average. The default of
+``PHASE_OFFSET`` therefore moves every sample 24.05 clocks ahead: the
+pipeline, the capture edge, the pad and the 3.5 clocks of the ``mir_sync``
+synchronizer and edge detection.
 
 
 Position generator
@@ -395,34 +437,57 @@ Mirror sync
 ``mir_sync`` passes a ``cdc_sync`` (two flops) and one more flop. A ``clk``
 cycle in which the synchronizer output is 1 and the extra flop is 0 is an
 edge cycle. A rising edge of ``mir_sync`` marks mirror phase 0, where the
-mirror is at its left extreme (x = C - A).
+mirror is at its left extreme (x = C - A). When the first synchronizer flop
+takes the rise at edge n, the edge cycle E is the cycle that ends at edge
+n + 2. Below, cycle c is the cycle that ends at edge c, and a value "in" a
+cycle is the value held during it.
 
 Period
 ------
 
-A 16-bit counter counts ``clk`` cycles from each edge cycle. P_meas is the
-number of cycles from one edge cycle to the next, so edge cycles n cycles
-apart give P_meas = n. P16 is the averaged period times 16:
+A 16-bit counter counts ``clk`` cycles from each edge cycle and saturates at
+65535. It reads 1 in the cycle after an edge cycle, and P_meas is its value
+in the next edge cycle, so edge cycles n cycles apart give P_meas = n. P16,
+the averaged period times 16, is the sum of a history of the last 16
+measured periods:
 
 .. code-block:: text
 
-   at the 2nd edge after reset:   P16 = 16 * P_meas
-   at every later edge:           P16 = P16 + ((16 * P_meas - P16) >>> 3)
-   MIRROR_PERIOD                  = P16 >> 4
+   1st edge after reset or timeout:   restarts the counter only
+   2nd edge:                          all 16 entries = P_meas, P16 = 16 * P_meas
+   period step:                       as the 2nd edge
+   every other edge:                  oldest entry replaced by P_meas,
+                                      P16 = P16 - oldest + P_meas
+   MIRROR_PERIOD                    = P16 >> 4
 
-The average is not re-phased at each edge. Its time constant is 8 periods.
+P16 and ``MIRROR_PERIOD`` are written at the end of the edge cycle. The sum
+spans the last 16 periods exactly, so it carries no rounding bias.
+
+An edge is a period step when the generator is running, the history has been
+filled, and ``|16 * P_meas - P16| > 64`` with P16 as it was before the edge.
+The period has then moved by more than 4 clocks from the average.
+
+A timeout is a cycle that is not an edge cycle, in which the history has been
+filled and the counter has reached ``2 * (P16 >> 4)``. It clears LOCKED and
+the good-edge count and restarts the measurement, so the next edge restarts
+the counter and the one after it refills the history. The step, ``running``
+and the accumulator are kept, and the accumulator keeps advancing with the
+old step. No timeout is detected before the history has been filled.
 
 Step
 ----
 
 .. code-block:: text
 
-   step = floor(2^37 / P16)        20-bit quotient
+   step = floor(2^37 / P16)        20-bit quotient, 2^20 - 1 when P16 <= 2^17
 
-A sequential divider starts in the edge cycle. The new step is used from the
-first sample start after the divider finishes, less than 60 cycles after the
-edge cycle. At the nominal period P16 = 138,889 and step = 989,560, which is
-2^32 divided by 4340.28 pulses.
+A sequential divider starts in cycle E + 1 from the new P16 for every edge
+that writes P16, and writes the step at the end of cycle E + 21. A new edge
+restarts it. The generator is running from the first step on. The sample
+start at the end of cycle c uses the step held in cycle c - 1, so a step
+written at the end of E + 21 is used from the first sample slot whose pulse
+cycle comes after E + 21. At the nominal period P16 = 138,889 and
+step = 989,559, which is 2^32 divided by 4340.28 pulses.
 
 Phase accumulator
 -----------------
@@ -435,74 +500,101 @@ start edge, from the values before the edge:
    phase_q   <= phase_acc + (sign_extend(PHASE_OFFSET) << 10)
    phase_acc <= phase_acc + step + correction
 
-``correction`` is zero except at the first sample start edge at or after the
-end of an edge cycle. There it is computed from
+Until the generator is running, ``phase_acc`` stays 0 and no sample is
+active. An edge while running is corrected in its correction cycle K, the
+first sample start cycle at or after E. K is E when ``pulse_phase`` is 0 in
+E, and E + 1 otherwise. The accumulator moves only every two clocks, so an
+edge in a sample start cycle is taken half a step on:
 
 .. code-block:: text
 
-   error = -(phase_acc during the edge cycle)        signed, 32 bits
+   half  = (K == E) ? step >> 1 : 0
+   error = -(phase_acc + half)               signed, 32 bits, phase_acc in K
+   ordinary edge:   phase_acc <= phase_acc + step + (error >>> 2)
+   realignment:     phase_acc <= step - half
 
-The generator is running once the first step is known, when the divider
-finishes after the 2nd edge. Until then ``phase_acc`` is 0 and no sample is
-active. The first edge while running is the alignment edge, with
-``correction = error``. Every later edge uses ``correction = error >>> 4``.
-The accumulator is therefore locked to ``mir_sync`` through a first-order
-loop with a gain of 1/16 per mirror period, while the step comes from the
-averaged period.
-
-Loop error
-----------
-
-Let e_n be the accumulator's phase at edge n (so e_n = -error), and let the
-step be off by delta phase units per sample. Between two edges the
-accumulator takes N = P/2 = 4340.28 steps, so it gains N delta on the
-mirror. The correction removes e_n/16 once per period:
-
-.. code-block:: text
-
-   e(n+1) = (15/16) e(n) + N delta
-   e(inf) = 16 N delta
-
-The error settles with a time constant of 16 periods (1.0 ms).
-
-The step error delta has two sources. The floor in the division makes the
-step up to one unit short, which gives at most 16 x 4340 = 69,445 units
-(0.14 clock). The
-average P16 also differs from 16 P. A relative period error of
-(16P - P16) / 16P makes the accumulator slip by (16P - P16) / 16 clocks per
-period, so the loop settles at an error of (16P - P16) clocks. The floor in
-the average's update leaves P16 up to 7 below 16P after the period rises,
-because a difference of 1 to 7 no longer moves it. The largest locked error
-is therefore 7 clocks (3.5 pulses, 0.0008 period), which moves x by up to
-2.9 px at the line centre at A = 572, forward lines one way and reversed
-lines the other. Single readings of the error scatter about this value by up
-to one pulse, because the edge is seen to within a clock and the accumulator
-moves once per pulse.
+Here step is the step that the sample start at the end of K uses. An edge
+realigns when it is the first corrected edge after reset or after a
+timeout, when it is a period step, or when ``|error| >= 2^24``. Every other
+edge adds a quarter of the error. The accumulator is therefore locked to
+``mir_sync`` through a first-order loop with a gain of 1/4 per mirror period,
+while the step comes from the averaged period. The accumulator's phase 0
+falls at edge n + 3.
 
 Lock
 ----
 
-LOCKED (``STATUS[0]``) is set after two consecutive edges after the
-alignment edge with ``|error| < 2^22`` (8.5 clocks). Any edge with
-``|error| >= 2^24`` (33.9 clocks) clears it. So does a gap of more than
-``2 * (P16 >> 4)`` cycles without an edge. The generator then keeps running,
-and LOCKED stays 0 until two good edges again.
+LOCKED (``STATUS[0]``) and the good-edge count are written at the end of K.
+A realignment clears both. An edge with ``|error| < 2^22`` (8.5 clocks) is
+good, and the second good edge in a row sets LOCKED. An edge with
+2^22 <= ``|error|`` < 2^24 clears the count and leaves LOCKED as it is. A
+timeout clears both.
 
-From reset the sequence is as follows. The 1st edge starts the period count.
-The 2nd gives P16 and starts the divider. The 3rd is the alignment edge. The
-4th and 5th set LOCKED, four mirror periods (0.25 ms) after the 1st edge.
+From reset the 1st edge starts the period count, and the 2nd fills the
+history and starts the divider. The 3rd is the alignment edge, and the 4th
+and 5th set LOCKED, four mirror periods (0.25 ms) after the 1st edge. After a
+period step LOCKED is set again two edges later. After a timeout the 2nd edge
+realigns and the 4th sets LOCKED. While LOCKED is 0 no sample is active, so
+the output is dark.
+
+Loop error
+----------
+
+Let e_n be the accumulator's phase at edge n in clocks, so e_n = -error.
+With a step of 2^37 / P16 per two clocks, the accumulator gains
+(16P - P16) / 16 clocks per period on a mirror of period P, and the floor in
+the division loses at most 0.01 clock more. A correction removes a quarter
+of the error:
+
+.. code-block:: text
+
+   e(n+1) = (3/4) e(n) + (16P - P16) / 16
+   e(inf) = (16P - P16) / 4
+
+The error settles with a time constant of 3.5 periods (0.22 ms).
+
+For a steady mirror P16 is the time between edge cycles 16 periods apart,
+which lies within one clock of 16P. The settled error is then at most
+0.25 clock, plus 0.04 clock for the floor. Single periods are measured in
+whole clocks, so a mirror at 8680.5 clocks gives periods of 8680 and 8681 in
+turn, and each moves the error by half a clock. With a gain of 1/4 the error
+then alternates by about 2/7 clock either side of its settled value.
+
+A fill of the history takes a single measured period. If that period differs
+by d clocks from the true one, P16 is 16 d off, and the error follows as the
+entries are replaced. It peaks at about 2.6 d after five or six periods and
+is gone 16 periods after the fill. A change of the mirror period by d clocks
+that is too small to be a period step has the same effect. A change of
+4 clocks moves the error by up to 10.4 clocks, which leaves LOCKED set but
+moves the lines by up to 4.3 px at A = 572.
+
+A simulation of ``pos_gen`` against its cycle model, with periods of 8680 and
+8681 in turn, measured an error of -1.4 to +0.3 clocks while LOCKED was set.
+The reference model shows the larger figure in the periods after the fill at
+the 2nd edge, and +-0.3 clock after them. The same simulation showed LOCKED
+set again two periods after a period step of 0.1% or 0.6%. One clock of error
+moves x by up to 0.41 px at A = 572, at the centre of a line, and moves
+forward and reversed lines in opposite directions.
+
+Jitter on ``mir_sync`` enters each error reading in full and the accumulator
+by a quarter. A period measured between an early and a late edge differs
+from the average by up to twice the jitter, plus one clock from the sampling
+of the edges. The period step test trips above 4 clocks, so the chip tolerates
+about +-1 clock (+-7 ns) of jitter. In the simulation larger jitter made
+ordinary edges count as period steps, each of which realigns and clears
+LOCKED for two periods.
 
 Sample phase and phase offset
 -----------------------------
 
 ``PHASE_OFFSET`` is a signed 16-bit number in units of 2^-22 of a period,
-which covers plus and minus 67.8 clocks. Its default covers the pipeline, the
-board's capture edge, the output pad and the synchronizer:
+which covers plus and minus 67.8 clocks. Its default comes from the
+24.05 clocks given under Sample pipeline:
 
 .. code-block:: text
 
-   PHASE_OFFSET_DEFAULT = round((LATENCY + 4.55) / 8680.56 * 2^22)
-                        = 10896 (0x2A90) for LATENCY = 18
+   PHASE_OFFSET_DEFAULT = round((LATENCY + 6.05) / 8680.56 * 2^22)
+                        = 11621 (0x2D65) for LATENCY = 18
 
 Cosine and x
 ------------
@@ -548,23 +640,43 @@ x16 depends only on bits 31 to 14 of the phase, so both are multiples of
    reverse       = phase_q[31]
 
 A sample is x-active when its ``phase_q`` lies in one of the two windows.
-The window is computed in the background from the pending geometry each time
-it changes, and it is loaded with the shadows.
+``xy_line_end`` marks the first sample past the window, where past means
+``phase_q > 2^32 - theta_left`` when ``phase_q[31]`` is 1 and
+``phase_q >= theta_right`` otherwise.
+
+The window is computed in the background and loaded with the shadows. The
+search uses the cosine pipeline in the clocks that samples leave free, so no
+sample waits. Its operands are the pending A and the pending C after the
+joint centre rule, one cycle behind the register file. When they change, the
+search starts over with its first probe at the next sample start. It makes
+17 probes for each end, one every four sample starts, and is done from the
+272nd cycle after its first probe. A change during a search starts it over.
 
 Geometry shadows
 ----------------
 
 ``AMPLITUDE``, ``CENTRE``, ``PHASE_OFFSET`` and ``FRAME_LAG`` hold pending
 values, already clamped to each register's range when written. The datapath
-uses shadow copies. The shadows load from the pending values at the first
-mirror turnaround after ``frame_start``, which is the first sample start at
-which ``phase_acc`` wraps through 0 or passes 2^31. If the window for the
-pending values is still being computed, the load waits for the next
-turnaround at which it is finished. A core reset sets the shadows to the
-reset values.
+uses shadow copies, which load at the first mirror turnaround after
+``frame_start``. A turnaround is a sample start at which bit 31 of
+``phase_acc`` changes, corrections and realignments included.
 
-The load also applies the joint centre rule. With n = A - 426 and
-d = max(n - 1, 0), C is clamped to 424 - d .. 424 + d. Both line ends then
+``frame_start`` arms the load at the end of its cycle. The load happens at
+the end of the cycle after a turnaround when it is armed and the window
+search is done in that cycle, and it disarms the load unless a
+``frame_start`` comes in the same cycle. A and C are taken from the search
+operands with their window, and the offset and lag from the pending values
+of that cycle. A load in a cycle in which the operands change takes the old
+operands and the old window. If the search is not done, the load waits for
+the next turnaround at which it is.
+
+The sample started at the turnaround keeps the old geometry in every stage,
+and the next sample uses the new. A ``line_done`` uses the lag shadow of its
+own cycle. A core reset sets the shadows to the reset values and leaves the
+load unarmed.
+
+The search operands, and so the shadows, follow the joint centre rule. With
+n = A - 426 and d = max(n - 1, 0), C is clamped to 424 - d .. 424 + d. Both line ends then
 lie at least 2 px outside the picture (3 px for A > 426), so the mirror
 always turns outside it and the turnaround is never shorter than at A = 426.
 With the registers' own limits alone, A = 426 and C = 279 would end every
@@ -575,7 +687,9 @@ Slow axis
 
 v is the source row in tap coordinates, a signed fixed-point number with 22
 fraction bits. Ly is the number of cycles between the last two
-``line_done`` events of consecutive lines in one frame (``LINE_PERIOD``).
+``line_done`` events whose line numbers follow each other (``LINE_PERIOD``).
+vstep is written at the end of cycle L + 17 for a ``line_done`` in cycle L.
+It is 16 bits wide, saturates at 65535 for Ly <= 128 and is 0 after reset.
 
 .. code-block:: text
 
@@ -591,17 +705,22 @@ fraction bits. Ly is the number of cycles between the last two
    row = v >>> 22
    ty  = v[21:16]
 
-Once v reaches (479 << 22) + (1 << 21) (row 479.5), the frame's output ends.
-y-active stays 0 until the next frame's line 0 event. After reset y-active
-is 0 until the first ``line_done`` of line 0. vstep advances v by one row per
+A ``line_done`` takes priority over a sample start in the same cycle, and v
+advances only while it is below row 479.5. The hold uses the line number of
+the latest ``line_done``. Once v reaches (479 << 22) + (1 << 21)
+(row 479.5), the frame's output ends, and y-active stays 0 until the next
+``line_done`` of line 0. Reset leaves v at row 479.5, so y-active is 0 until
+the first ``line_done`` of line 0. vstep advances v by one row per
 input line (Ly/2 sample starts of 2^23 / Ly). The floor makes it up to 0.05%
 short, and the next ``line_done`` corrects that.
 
 Position outputs
 ----------------
 
-``pos_gen`` registers its result at edge 7, valid in one cycle of every two
-(``xy_sample`` = 1).
+For a sample started at edge c, ``pos_gen`` writes these fields at edge
+c + 7 and holds them for two cycles. ``xy_sample`` is 1 in the first of
+them. y-active, the row, ty and LOCKED are taken as they stand in cycle
+c + 7.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +740,7 @@ Position outputs
      - reversed line
    * - ``xy_column``
      - 11, signed
-     - column
+     - column, saturated to -1024 .. 1023
    * - ``xy_tx``
      - 6
      - x fraction
@@ -634,7 +753,7 @@ Position outputs
    * - ``xy_line_end``
      - 1
      - first sample past the end of the line's x-active window, in either
-       direction, whatever y-active and LOCKED are
+       direction, whatever y-active, LOCKED and ``running`` are
 
 ``locked``, ``mirror_period`` and ``line_period`` go to the registers.
 
@@ -687,33 +806,44 @@ Capture and pairing
 
 ``vid_in`` captures the colours and syncs on rising edges of ``vid_clk``.
 Syncs are active high. The line counter is cleared by a rising edge of
-``vid_vsync`` and counts the lines in which ``vid_de`` is high. Lines 0 to
-479 are stored and later lines of the frame are ignored. The first pixel of
-a line with ``vid_de`` high is column 0, and pixels beyond column 847 are
-ignored.
+``vid_vsync`` and counts the lines in which ``vid_de`` is high, so
+``vid_hsync`` is not used. Nothing is stored after reset until the first
+rising edge of ``vid_vsync``. Lines 0 to 479 are stored and later lines of
+the frame are ignored. The first pixel of a line with ``vid_de`` high is
+column 0, and pixels beyond column 847 are ignored.
 
 Pixels 2p and 2p + 1 form pair p (0 to 423). A pixel is
 {R[7:0], G[7:0], B[7:0]} with R in bits 23 to 16. The pair's word holds
 pixel 2p in bits 23 to 0 and pixel 2p + 1 in bits 47 to 24.
 
 The pairs cross into ``clk`` through an asynchronous FIFO of 16 words with
-Gray pointers. Each word carries the pair, its pair index and its line
-number. A pair that finds the FIFO full is dropped and sets
+5-bit Gray pointers, each through a ``cdc_sync``. A word is 66 bits: the pair
+in bits 47 to 0, the pair index in bits 56 to 48 and the line number in
+bits 65 to 57. A pair that finds the FIFO full is dropped and sets
 ``FIFO_OVERFLOW``.
 
 Line writer and slots
 ---------------------
 
 Line k is written into slot k mod 7. Pair p of line k goes to bank
-2 (k mod 7) + (p & 1) at address p >> 1. Each slot has a line number and a
-complete flag. Writing pair 0 of line k into slot s clears the slot's flag
-and sets its line number to k. Writing pair 423 sets the flag. A video reset
-or a BIST run clears every flag, and a flag is set only for a line whose
-pair 0 was written after the last clear.
+2 (k mod 7) + (p & 1) at address p >> 1. A write is granted at edge G when
+the writer's request and the arbiter's ready are both high in the cycle
+before G. The grant register loads at G, the falling-edge port registers at
+G + 0.5, and the macro writes at G + 1.
 
-The writer reports two events, each a one-cycle pulse in ``clk``.
-``frame_start`` marks the write of the first pair of line 0.
-``line_done`` marks the write of pair 423 of line k and carries k.
+Each slot has a line number and a complete flag. The flag clears, and the
+line number changes to k, at the edge at which a word of line k for that
+slot enters the writer's request register, at least one edge before its
+grant. A fill that saw the flag set is therefore read before the slot is
+overwritten. The flag sets at the grant of pair 423, and only when pairs 0
+to 423 of the line arrived in order with no gap, no dropped pair and no
+buffer clear. A video reset, a reset of the line buffer and a BIST run
+clear every flag.
+
+The writer reports two events, each high for one ``clk`` cycle after the
+grant edge of its write. ``frame_start`` marks pair 0 of line 0.
+``line_done`` marks pair 423 of line k and carries k, even for a damaged
+line.
 
 Bank arbiter
 ------------
@@ -836,9 +966,14 @@ its centre row. That bin lasts Ly / 128 = 33.9 sample starts.
 Each cache slot records the row for which it was filled. While ``ty`` is 0,
 a slot filled for ``row - 1`` is read one row down. Its rows ``row - 1`` to
 ``row + 1`` are then in place, and only the bottom row is stale, which has a
-zero weight. ``tile_fetch`` refills all four slots with the new window rows
-within 32 sample starts, before ``ty`` leaves 0, so a row change costs no
-stall. A slot still filled for the old row after the bin is not resident.
+zero weight. ``tile_fetch`` refills all four slots with the new window rows within 32 sample starts,
+before ``ty`` leaves 0, so a row change costs no stall. A slot still filled
+for the old row after the bin is not resident. Fills for new pairs go before
+fills that only refresh rows.
+
+A slot is also refilled when the buffer slot, black flag or substitution of
+one of its rows changes. A row that stood in for an incomplete line is
+therefore replaced once that line is complete.
 
 Line end
 --------
@@ -922,33 +1057,52 @@ ports, at 137.5 MHz in func mode. A run is started by writing 1 to
 
 .. code-block:: text
 
-   up or down (w0)
+   up   (w0)
    up   (r0, w1)
    up   (r1, w0)
    down (r0, w1)
    down (r1, w0)
-   up or down (r0)
+   up   (r0)
 
 The march covers all 256 words of each macro, including the 44 that the
 video does not use. It takes 10 operations per word, 2560 clocks, for each
-data background. Two backgrounds (solid and checkerboard) take 5120 clocks,
-37 us, far less than a 16.7 ms frame. The captured read data is compared in
-the bank, and any mismatch sets that bank's ``BIST_FAIL`` flag.
+data background. It runs first with solid zeros and then with a
+checkerboard, in which bit i of word a holds the value xor ((i + a) mod 2).
+The captured read data is compared in the bank, and any mismatch sets that
+bank's ``BIST_FAIL`` flag.
 
 Sequencing of A_BIST_EN
 -----------------------
 
 The macro forbids any access in the cycle before and after ``A_BIST_EN``
 changes. The Liberty and Verilog models do not check this, so an assertion in
-the RTL does. At a start the sequence is:
+``lbuf_bank`` does, except while a reset is asserted. With s the ``clk`` edge
+at which ``mbist`` takes the start:
 
-1. The arbiter stops granting and lets granted accesses finish.
-2. Every bank idles one cycle with ``A_MEN`` and ``A_BIST_MEN`` low.
-3. ``A_BIST_EN`` rises and every bank idles one more cycle.
-4. The march runs. Fills are ignored and video words are dropped.
-5. Every bank idles one cycle, ``A_BIST_EN`` falls, and every bank idles one
-   more cycle.
-6. The arbiter resumes.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Step
+   * - s
+     - BUSY rises and the arbiter is held. A fill registered from this edge
+       on is not performed.
+   * - s + 1
+     - ``BIST_FAIL`` clears. No grant is registered from this edge on.
+   * - s + 2
+     - ``A_BIST_EN`` register rises (at the macro pins from s + 2.5)
+   * - s + 3 to s + 5122
+     - One march operation registered per edge, 5120 in all. Fills are
+       ignored and video words are dropped.
+   * - s + 5124
+     - ``A_BIST_EN`` register falls and the hold is released
+   * - s + 5125
+     - BUSY falls, DONE rises and PASS is valid
+
+A run takes 5125 cycles (37.3 us), far less than a 16.7 ms frame. Every bank
+is idle at the macro clock edges before and after each change of
+``A_BIST_EN``.
 
 The run clears every line-complete flag, so after it the window rows fall
 back to the newest complete line or to black, and ``ROW_LATE`` is set. The
@@ -978,8 +1132,9 @@ drives a reset during shift.
      - Minimum length
    * - ``rst_n`` low
      - all
-     - Every flop in every domain. The line buffer's contents are kept but
-       no line is complete.
+     - Every flop in every domain. A running BIST is aborted. The line
+       buffer's contents are kept, except that an access in flight may be
+       corrupted, and no line is complete.
      - 30 ns
    * - ``CTRL.VID_RESET``
      - ``rst_video_n``, ``rst_video_pix_n``
@@ -1036,11 +1191,16 @@ Release
 
 After ``rst_n`` rises, each domain leaves reset two edges of its own clock
 later. The pulse divider starts with the core, and the laser-code registers
-leave reset two ``clk_half`` edges after that. The SPI holding registers
-leave reset two ``spi_sck`` edges after ``rst_n``. They load only at the
-32nd bit of a frame, so the first frame after reset is complete. The SPI
-shift state is reset asynchronously by ``rst_n`` and by ``spi_cs_n``, so a
-frame never waits for ``spi_sck`` edges to release it.
+leave reset two ``clk_half`` edges after that. The video input combines its
+two resets in a second pair of synchronizers, so each side leaves reset two
+edges of its own clock after both ``rst_video_n`` and ``rst_video_pix_n``
+have been released. The capture registers therefore take their first value
+on the 5th ``vid_clk`` edge after the release, and with ``vid_clk`` stopped
+the ``clk`` side stays in reset. The SPI holding registers leave reset two
+``spi_sck`` edges after ``rst_n``. They load at edges 8 and 32 of a frame,
+so the first frame after reset is complete. The SPI shift state is reset
+asynchronously by ``rst_n`` and by ``spi_cs_n``, so a frame never waits for
+``spi_sck`` edges to release it.
 
 ``spi_cs_n`` clears only the bit counter and the shift state. A frame's
 address, data and request are held in registers that only ``rst_n`` clears,

@@ -55,9 +55,9 @@ VSTEP_DIVIDEND_BITS = 23
 VSTEP_CYCLES = 17
 
 # Phase offset default, covering the pipeline, the capture edge (2), the pad
-# (0.55) and the synchronizer (2)
+# (0.55) and the synchronizer with its edge detection (3.5)
 NOMINAL_PERIOD = 8680.56
-OUTPUT_DELAY = 4.55
+OUTPUT_DELAY = 6.05
 PHASE_OFFSET_DEFAULT = round_half_away((LATENCY + OUTPUT_DELAY) / NOMINAL_PERIOD * (1 << 22))
 
 # Geometry registers

@@ -73,7 +73,7 @@ def check_registers():
     expect(position.register_value("CENTRE", 0x4FF) == 279, "CENTRE uses bits [9:0] then clamps")
     expect(position.register_value("FRAME_LAG", 10) == 32, "FRAME_LAG clamps low")
     expect(position.register_value("PHASE_OFFSET", 0x1E890) == 0xE890, "PHASE_OFFSET keeps 16 bits")
-    expect(position.PHASE_OFFSET_DEFAULT == 10896, f"PHASE_OFFSET default {position.PHASE_OFFSET_DEFAULT}")
+    expect(position.PHASE_OFFSET_DEFAULT == 11621, f"PHASE_OFFSET default {position.PHASE_OFFSET_DEFAULT}")
     expect(position.offset_phase(0xE890) == (-6000 << 10) & position.PHASE_MASK, "offset sign extension")
     expect(position.joint_centre(426, 569) == 424, "joint rule at A = 426")
     expect(position.joint_centre(427, 279) == 424, "joint rule at A = 427")

@@ -46,7 +46,8 @@ package pxr_pkg;
   localparam int FRAME_LAG_MAX = 96;
   localparam int FRAME_LAG_RESET = 64;
 
-  // latency of 18 clocks, the capture on the next las_clk edge, the output pad and the mir_sync synchronizer, in 2^-22 of a mirror period
-  localparam logic [15:0] PHASE_OFFSET_RESET = 16'd10896;
+  // latency of 18 clocks, the capture on the next las_clk edge (2), the output pad (0.55) and the
+  // mir_sync synchronizer and edge detection (3.5), in 2^-22 of a mirror period
+  localparam logic [15:0] PHASE_OFFSET_RESET = 16'd11621;
 
 endpackage

@@ -61,7 +61,7 @@ module pxr_chip_tb;
   int errors = 0;
   int latency = LATENCY_MAX;
   int lanes = 2;
-  logic [15:0] offset_default = 16'h2A90;
+  logic [15:0] offset_default = 16'h2D65;
   longint release_edge = 0;
 
   pxr_chip dut (

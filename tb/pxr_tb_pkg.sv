@@ -44,9 +44,9 @@ package pxr_tb_pkg;
   localparam int FRAME_LAG_MAX = 96;
   localparam int FRAME_LAG_RESET = 64;
 
-  // phase offset default: latency plus capture edge, pad and synchronizer, in 2^-22 periods
+  // phase offset default: latency plus capture edge (2), pad (0.55) and synchronizer (3.5), in 2^-22 periods
   localparam real NOMINAL_PERIOD_CLOCKS = 8680.56;
-  localparam real OFFSET_EXTRA_CLOCKS = 4.55;
+  localparam real OFFSET_EXTRA_CLOCKS = 6.05;
   localparam int LATENCY_MAX = 18;
 
   // source raster
