@@ -47,114 +47,350 @@ module pxr_chip (
   logic       spi_miso_core;
 
   // west: video inputs
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_pad_vid
-    sg13g2_IOPadIn u_pad_vid_r (
-      .pad (vid_r[bit_index]),
-      .p2c (vid_r_core[bit_index])
-    );
+  (* keep *) sg13g2_IOPadIn u_pad_vid_b_0 (
+    .pad (vid_b[0]),
+    .p2c (vid_b_core[0])
+  );
 
-    sg13g2_IOPadIn u_pad_vid_g (
-      .pad (vid_g[bit_index]),
-      .p2c (vid_g_core[bit_index])
-    );
+  (* keep *) sg13g2_IOPadIn u_pad_vid_b_1 (
+    .pad (vid_b[1]),
+    .p2c (vid_b_core[1])
+  );
 
-    sg13g2_IOPadIn u_pad_vid_b (
-      .pad (vid_b[bit_index]),
-      .p2c (vid_b_core[bit_index])
-    );
-  end
+  (* keep *) sg13g2_IOPadIn u_pad_vid_b_2 (
+    .pad (vid_b[2]),
+    .p2c (vid_b_core[2])
+  );
 
-  sg13g2_IOPadIn u_pad_vid_hsync (
+  (* keep *) sg13g2_IOPadIn u_pad_vid_b_3 (
+    .pad (vid_b[3]),
+    .p2c (vid_b_core[3])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_b_4 (
+    .pad (vid_b[4]),
+    .p2c (vid_b_core[4])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_b_5 (
+    .pad (vid_b[5]),
+    .p2c (vid_b_core[5])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_b_6 (
+    .pad (vid_b[6]),
+    .p2c (vid_b_core[6])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_b_7 (
+    .pad (vid_b[7]),
+    .p2c (vid_b_core[7])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_g_0 (
+    .pad (vid_g[0]),
+    .p2c (vid_g_core[0])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_g_1 (
+    .pad (vid_g[1]),
+    .p2c (vid_g_core[1])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_g_2 (
+    .pad (vid_g[2]),
+    .p2c (vid_g_core[2])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_g_3 (
+    .pad (vid_g[3]),
+    .p2c (vid_g_core[3])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_g_4 (
+    .pad (vid_g[4]),
+    .p2c (vid_g_core[4])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_g_5 (
+    .pad (vid_g[5]),
+    .p2c (vid_g_core[5])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_g_6 (
+    .pad (vid_g[6]),
+    .p2c (vid_g_core[6])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_g_7 (
+    .pad (vid_g[7]),
+    .p2c (vid_g_core[7])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_r_0 (
+    .pad (vid_r[0]),
+    .p2c (vid_r_core[0])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_r_1 (
+    .pad (vid_r[1]),
+    .p2c (vid_r_core[1])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_r_2 (
+    .pad (vid_r[2]),
+    .p2c (vid_r_core[2])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_r_3 (
+    .pad (vid_r[3]),
+    .p2c (vid_r_core[3])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_r_4 (
+    .pad (vid_r[4]),
+    .p2c (vid_r_core[4])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_r_5 (
+    .pad (vid_r[5]),
+    .p2c (vid_r_core[5])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_r_6 (
+    .pad (vid_r[6]),
+    .p2c (vid_r_core[6])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_r_7 (
+    .pad (vid_r[7]),
+    .p2c (vid_r_core[7])
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_vid_hsync (
     .pad (vid_hsync),
     .p2c (vid_hsync_core)
   );
 
-  sg13g2_IOPadIn u_pad_vid_vsync (
+  (* keep *) sg13g2_IOPadIn u_pad_vid_vsync (
     .pad (vid_vsync),
     .p2c (vid_vsync_core)
   );
 
-  sg13g2_IOPadIn u_pad_vid_de (
+  (* keep *) sg13g2_IOPadIn u_pad_vid_de (
     .pad (vid_de),
     .p2c (vid_de_core)
   );
 
-  sg13g2_IOPadIn u_pad_vid_clk (
+  (* keep *) sg13g2_IOPadIn u_pad_vid_clk (
     .pad (vid_clk),
     .p2c (vid_clk_core)
   );
 
   // east: laser outputs, strong drivers for the 10 pF board load
-  for (genvar bit_index = 0; bit_index < 10; bit_index++) begin : g_pad_las
-    sg13g2_IOPadOut30mA u_pad_las_r (
-      .pad (las_r[bit_index]),
-      .c2p (las_r_core[bit_index])
-    );
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_b_0 (
+    .pad (las_b[0]),
+    .c2p (las_b_core[0])
+  );
 
-    sg13g2_IOPadOut30mA u_pad_las_g (
-      .pad (las_g[bit_index]),
-      .c2p (las_g_core[bit_index])
-    );
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_b_1 (
+    .pad (las_b[1]),
+    .c2p (las_b_core[1])
+  );
 
-    sg13g2_IOPadOut30mA u_pad_las_b (
-      .pad (las_b[bit_index]),
-      .c2p (las_b_core[bit_index])
-    );
-  end
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_b_2 (
+    .pad (las_b[2]),
+    .c2p (las_b_core[2])
+  );
 
-  sg13g2_IOPadOut30mA u_pad_las_valid (
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_b_3 (
+    .pad (las_b[3]),
+    .c2p (las_b_core[3])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_b_4 (
+    .pad (las_b[4]),
+    .c2p (las_b_core[4])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_b_5 (
+    .pad (las_b[5]),
+    .c2p (las_b_core[5])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_b_6 (
+    .pad (las_b[6]),
+    .c2p (las_b_core[6])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_b_7 (
+    .pad (las_b[7]),
+    .c2p (las_b_core[7])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_b_8 (
+    .pad (las_b[8]),
+    .c2p (las_b_core[8])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_b_9 (
+    .pad (las_b[9]),
+    .c2p (las_b_core[9])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_g_0 (
+    .pad (las_g[0]),
+    .c2p (las_g_core[0])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_g_1 (
+    .pad (las_g[1]),
+    .c2p (las_g_core[1])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_g_2 (
+    .pad (las_g[2]),
+    .c2p (las_g_core[2])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_g_3 (
+    .pad (las_g[3]),
+    .c2p (las_g_core[3])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_g_4 (
+    .pad (las_g[4]),
+    .c2p (las_g_core[4])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_g_5 (
+    .pad (las_g[5]),
+    .c2p (las_g_core[5])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_g_6 (
+    .pad (las_g[6]),
+    .c2p (las_g_core[6])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_g_7 (
+    .pad (las_g[7]),
+    .c2p (las_g_core[7])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_g_8 (
+    .pad (las_g[8]),
+    .c2p (las_g_core[8])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_g_9 (
+    .pad (las_g[9]),
+    .c2p (las_g_core[9])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_r_0 (
+    .pad (las_r[0]),
+    .c2p (las_r_core[0])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_r_1 (
+    .pad (las_r[1]),
+    .c2p (las_r_core[1])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_r_2 (
+    .pad (las_r[2]),
+    .c2p (las_r_core[2])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_r_3 (
+    .pad (las_r[3]),
+    .c2p (las_r_core[3])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_r_4 (
+    .pad (las_r[4]),
+    .c2p (las_r_core[4])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_r_5 (
+    .pad (las_r[5]),
+    .c2p (las_r_core[5])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_r_6 (
+    .pad (las_r[6]),
+    .c2p (las_r_core[6])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_r_7 (
+    .pad (las_r[7]),
+    .c2p (las_r_core[7])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_r_8 (
+    .pad (las_r[8]),
+    .c2p (las_r_core[8])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_r_9 (
+    .pad (las_r[9]),
+    .c2p (las_r_core[9])
+  );
+
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_valid (
     .pad (las_valid),
     .c2p (las_valid_core)
   );
 
-  sg13g2_IOPadOut30mA u_pad_las_clk (
+  (* keep *) sg13g2_IOPadOut30mA u_pad_las_clk (
     .pad (las_clk),
     .c2p (las_clk_core)
   );
 
   // north: clock, reset, mirror sync and test control
-  sg13g2_IOPadIn u_pad_clk (
-    .pad (clk),
-    .p2c (clk_core)
-  );
-
-  sg13g2_IOPadIn u_pad_rst_n (
-    .pad (rst_n),
-    .p2c (rst_n_core)
-  );
-
-  sg13g2_IOPadIn u_pad_mir_sync (
-    .pad (mir_sync),
-    .p2c (mir_sync_core)
-  );
-
-  sg13g2_IOPadIn u_pad_test_mode (
+  (* keep *) sg13g2_IOPadIn u_pad_test_mode (
     .pad (test_mode),
     .p2c (test_mode_core)
   );
 
-  sg13g2_IOPadIn u_pad_scan_en (
+  (* keep *) sg13g2_IOPadIn u_pad_rst_n (
+    .pad (rst_n),
+    .p2c (rst_n_core)
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_clk (
+    .pad (clk),
+    .p2c (clk_core)
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_mir_sync (
+    .pad (mir_sync),
+    .p2c (mir_sync_core)
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_scan_en (
     .pad (scan_en),
     .p2c (scan_en_core)
   );
 
   // south: SPI target
-  sg13g2_IOPadIn u_pad_spi_sck (
-    .pad (spi_sck),
-    .p2c (spi_sck_core)
-  );
-
-  sg13g2_IOPadIn u_pad_spi_cs_n (
+  (* keep *) sg13g2_IOPadIn u_pad_spi_cs_n (
     .pad (spi_cs_n),
     .p2c (spi_cs_n_core)
   );
 
-  sg13g2_IOPadIn u_pad_spi_mosi (
+  (* keep *) sg13g2_IOPadIn u_pad_spi_sck (
+    .pad (spi_sck),
+    .p2c (spi_sck_core)
+  );
+
+  (* keep *) sg13g2_IOPadIn u_pad_spi_mosi (
     .pad (spi_mosi),
     .p2c (spi_mosi_core)
   );
 
-  sg13g2_IOPadOut4mA u_pad_spi_miso (
+  (* keep *) sg13g2_IOPadOut4mA u_pad_spi_miso (
     .pad (spi_miso),
     .c2p (spi_miso_core)
   );
