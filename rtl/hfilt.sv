@@ -1,145 +1,153 @@
 // Horizontal filter and code rounding
 
-module hfilt
-  import pxr_pkg::*;
-(
-  input  logic               clk,
-  input  logic               rst_n,
+module hfilt (
+  input  logic        clk,
+  input  logic        rst_n,
 
   // window select stage
-  input  logic               sample_strobe,
-  input  logic               sample_active,
-  input  logic signed [11:0] weight_x [4],
+  input  logic        sample_strobe,
+  input  logic        sample_active,
+  input  logic [6:0]  weight_outer [2],
+  input  logic [10:0] weight_inner [2],
 
-  // vertical lanes
-  input  logic               lane_valid [LANES],
-  input  logic [1:0]         lane_column [LANES],
-  input  logic signed [13:0] lane_value [LANES][3],
+  // column values offset by 510, from lane 0 for columns 0 and 3 and from
+  // lane 1 for columns 1 and 2
+  input  logic [12:0] outer_value [3],
+  input  logic [12:0] inner_value [3],
 
   // codes, at the round and clamp stage
-  output logic [9:0]         code [3],
-  output logic               code_active
+  output logic [9:0]  code [3],
+  output logic        code_active
 );
 
   logic [6:0]         stage_strobe;
-  logic signed [11:0] held_weight [4];
-  logic               held_active;
-  logic signed [11:0] column_weight [4];
-  logic               column_active;
-  logic signed [13:0] column_value [4][3];
-  logic signed [23:0] product [3][4];
-  logic               product_active;
-  logic signed [24:0] pair_sum [3][2];
-  logic               pair_active;
-  logic signed [24:0] total [3];
-  logic               total_active;
-  logic signed [24:0] rounded [3];
+  logic [6:0]         stage_active;
+  logic [6:0]         held_outer [2];
+  logic [10:0]        held_inner [2];
+  logic [6:0]         next_outer_weight;
+  logic [10:0]        next_inner_weight;
+  logic [6:0]         outer_weight;
+  logic [10:0]        inner_weight;
+  logic [8:0]         outer_triple;
+  logic [12:0]        inner_triple;
+  logic [19:0]        outer_product [3];
+  logic [23:0]        inner_product [3];
+  logic signed [23:0] pair_sum [3];
+  logic signed [23:0] total [3];
+  logic signed [11:0] rounded [3];
+
+  // Multiply a column value by a weight, two value bits per row.
+  function automatic logic [23:0] times(input logic [12:0] value, input logic [10:0] weight,
+                                        input logic [12:0] triple);
+    logic [23:0] product;
+    product = '0;
+    for (int i = 0; i < 7; i++) begin
+      logic [12:0] row;
+      case (2'(value >> (2 * i)))
+        2'd0:    row = '0;
+        2'd1:    row = 13'(weight);
+        2'd2:    row = 13'(weight) << 1;
+        default: row = triple;
+      endcase
+      product = product + (24'(row) << (2 * i));
+    end
+    return product;
+  endfunction
 
   // Time the stages from the window select strobe
   // Bit k is high in the (k + 1)th clock after the window select stage.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_strobe <= '0;
+      stage_active <= '0;
     end else begin
       stage_strobe <= {stage_strobe[5:0], sample_strobe};
+      stage_active <= {stage_active[5:0], sample_strobe && sample_active};
     end
   end
 
-  // Carry the horizontal weights to the horizontal multiply
+  // Hold the horizontal weights until the second multiply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_active <= 1'b0;
-      column_active <= 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        held_weight[k] <= '0;
-        column_weight[k] <= '0;
+      for (int k = 0; k < 2; k++) begin
+        held_outer[k] <= '0;
+        held_inner[k] <= '0;
+      end
+    end else if (stage_strobe[0]) begin
+      held_outer <= weight_outer;
+      held_inner <= weight_inner;
+    end
+  end
+
+  // Give the multipliers columns 0 and 1, then columns 3 and 2
+  // Each weight comes with its triple, for two value bits per row.
+  always_comb begin
+    next_outer_weight = stage_strobe[1] ? held_outer[0] : held_outer[1];
+    next_inner_weight = stage_strobe[1] ? held_inner[0] : held_inner[1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outer_weight <= '0;
+      inner_weight <= '0;
+      outer_triple <= '0;
+      inner_triple <= '0;
+    end else begin
+      outer_weight <= next_outer_weight;
+      inner_weight <= next_inner_weight;
+      outer_triple <= 9'(next_outer_weight) * 9'd3;
+      inner_triple <= 13'(next_inner_weight) * 13'd3;
+    end
+  end
+
+  // Multiply one outer and one inner column in every color
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 3; c++) begin
+        outer_product[c] <= '0;
+        inner_product[c] <= '0;
       end
     end else begin
-      if (sample_strobe) begin
-        held_active <= sample_active;
-        held_weight <= weight_x;
-      end
-      if (stage_strobe[1]) begin
-        column_active <= held_active;
-        column_weight <= held_weight;
+      for (int c = 0; c < 3; c++) begin
+        outer_product[c] <= 20'(times(outer_value[c], 11'(outer_weight), 13'(outer_triple)));
+        inner_product[c] <= times(inner_value[c], inner_weight, inner_triple);
       end
     end
   end
 
-  // Collect the column results from their lanes
-  // Column k only ever comes from lane k mod LANES.
+  // Subtract the outer product from the inner one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        for (int c = 0; c < 3; c++) begin
-          column_value[k][c] <= '0;
-        end
+      for (int c = 0; c < 3; c++) begin
+        pair_sum[c] <= '0;
       end
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (lane_valid[k % LANES] && lane_column[k % LANES] == 2'(k)) begin
-          column_value[k] <= lane_value[k % LANES];
-        end
+      for (int c = 0; c < 3; c++) begin
+        pair_sum[c] <= signed'(inner_product[c]) - signed'(24'(outer_product[c]));
       end
     end
   end
 
-  // Multiply each column in every color
-  // The products stay within 4590 * 1024, so 24 bits hold them.
+  // Add the two pair sums of a sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_active <= 1'b0;
-      for (int c = 0; c < 3; c++) begin
-        for (int k = 0; k < 4; k++) begin
-          product[c][k] <= '0;
-        end
-      end
-    end else if (stage_strobe[3]) begin
-      product_active <= column_active;
-      for (int c = 0; c < 3; c++) begin
-        for (int k = 0; k < 4; k++) begin
-          product[c][k] <= 24'(column_weight[k] * column_value[k][c]);
-        end
-      end
-    end
-  end
-
-  // Add the products in pairs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_active <= 1'b0;
-      for (int c = 0; c < 3; c++) begin
-        pair_sum[c][0] <= '0;
-        pair_sum[c][1] <= '0;
-      end
-    end else if (stage_strobe[4]) begin
-      pair_active <= product_active;
-      for (int c = 0; c < 3; c++) begin
-        pair_sum[c][0] <= 25'(product[c][0]) + 25'(product[c][1]);
-        pair_sum[c][1] <= 25'(product[c][2]) + 25'(product[c][3]);
-      end
-    end
-  end
-
-  // Add the pairs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      total_active <= 1'b0;
       for (int c = 0; c < 3; c++) begin
         total[c] <= '0;
       end
-    end else if (stage_strobe[5]) begin
-      total_active <= pair_active;
+    end else begin
       for (int c = 0; c < 3; c++) begin
-        total[c] <= pair_sum[c][0] + pair_sum[c][1];
+        total[c] <= stage_strobe[4] ? pair_sum[c] : total[c] + pair_sum[c];
       end
     end
   end
 
   // Round the totals
+  // The offset of 510 on every column adds 510 * 1024 to the total. Less the
+  // rounding constant of 2048 that is exactly 127 * 4096, so it is taken off
+  // after the shift.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      rounded[c] = (total[c] + 25'sd2048) >>> 12;
+      rounded[c] = 12'(total[c] >>> 12) - 12'sd127;
     end
   end
 
@@ -151,11 +159,11 @@ module hfilt
         code[c] <= '0;
       end
     end else if (stage_strobe[6]) begin
-      code_active <= total_active;
+      code_active <= stage_active[6];
       for (int c = 0; c < 3; c++) begin
-        if (!total_active || rounded[c] < 0) begin
+        if (!stage_active[6] || rounded[c] < 0) begin
           code[c] <= '0;
-        end else if (rounded[c] > 1023) begin
+        end else if (rounded[c] > 12'sd1023) begin
           code[c] <= 10'd1023;
         end else begin
           code[c] <= rounded[c][9:0];

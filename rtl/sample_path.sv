@@ -44,7 +44,6 @@ module sample_path
 );
 
   logic               load_valid;
-  logic [1:0]         load_slot;
   logic [8:0]         load_pair;
   logic signed [9:0]  load_row;
   logic [3:0]         load_bank [4];
@@ -54,14 +53,14 @@ module sample_path
   logic [23:0]        window [4][4];
   logic               sample_strobe;
   logic               sample_active;
-  logic               issue_first;
-  logic               issue_second;
-  logic signed [11:0] weight_x [4];
-  logic signed [11:0] weight_y [4];
+  logic [6:0]         weight_x_outer [2];
+  logic [10:0]        weight_x_inner [2];
+  logic [6:0]         weight_y_outer [2];
+  logic [10:0]        weight_y_inner [2];
+  logic [8:0]         triple_y_outer [2];
+  logic [12:0]        triple_y_inner [2];
 
-  logic               lane_valid [LANES];
-  logic [1:0]         lane_column [LANES];
-  logic signed [13:0] lane_value [LANES][3];
+  logic [12:0]        lane_value [LANES][3];
 
   logic [9:0]         code [3];
   logic               code_active;
@@ -84,7 +83,6 @@ module sample_path
     .fill_address    (fill_address),
     .fill_slot       (fill_slot),
     .load_valid      (load_valid),
-    .load_slot       (load_slot),
     .load_pair       (load_pair),
     .load_row        (load_row),
     .load_bank       (load_bank),
@@ -98,7 +96,6 @@ module sample_path
     .rst_n         (rst_core_n),
     .bank_rdata    (bank_rdata),
     .load_valid    (load_valid),
-    .load_slot     (load_slot),
     .load_pair     (load_pair),
     .load_row      (load_row),
     .load_bank     (load_bank),
@@ -112,37 +109,42 @@ module sample_path
     .window        (window),
     .sample_strobe (sample_strobe),
     .sample_active (sample_active),
-    .issue_first   (issue_first),
-    .issue_second  (issue_second),
     .missed        (missed),
     .row_late      (row_late)
   );
 
   // Filter weights
   coef_gen u_coef_gen (
-    .clk       (clk),
-    .rst_n     (rst_core_n),
-    .xy_sample (xy_sample),
-    .xy_tx     (xy_tx),
-    .xy_ty     (xy_ty),
-    .weight_x  (weight_x),
-    .weight_y  (weight_y)
+    .clk            (clk),
+    .rst_n          (rst_core_n),
+    .xy_sample      (xy_sample),
+    .xy_tx          (xy_tx),
+    .xy_ty          (xy_ty),
+    .weight_x_outer (weight_x_outer),
+    .weight_x_inner (weight_x_inner),
+    .weight_y_outer (weight_y_outer),
+    .weight_y_inner (weight_y_inner),
+    .triple_y_outer (triple_y_outer),
+    .triple_y_inner (triple_y_inner)
   );
 
   // Vertical lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int RELAY_LANE = (3 - lane < LANES) ? 3 - lane : lane;
+
     vfilt_lane #(
       .LANE (lane)
     ) u_vfilt_lane (
-      .clk          (clk),
-      .rst_n        (rst_core_n),
-      .issue_first  (issue_first),
-      .issue_second (issue_second),
-      .window       (window),
-      .weight_y     (weight_y),
-      .column_valid (lane_valid[lane]),
-      .column_index (lane_column[lane]),
-      .column_value (lane_value[lane])
+      .clk           (clk),
+      .rst_n         (rst_core_n),
+      .sample_strobe (sample_strobe),
+      .window        (window),
+      .weight_outer  (weight_y_outer),
+      .weight_inner  (weight_y_inner),
+      .triple_outer  (triple_y_outer),
+      .triple_inner  (triple_y_inner),
+      .relay_value   (lane_value[RELAY_LANE]),
+      .column_value  (lane_value[lane])
     );
   end
 
@@ -152,10 +154,10 @@ module sample_path
     .rst_n         (rst_core_n),
     .sample_strobe (sample_strobe),
     .sample_active (sample_active),
-    .weight_x      (weight_x),
-    .lane_valid    (lane_valid),
-    .lane_column   (lane_column),
-    .lane_value    (lane_value),
+    .weight_outer  (weight_x_outer),
+    .weight_inner  (weight_x_inner),
+    .outer_value   (lane_value[0]),
+    .inner_value   (lane_value[1]),
     .code          (code),
     .code_active   (code_active)
   );
@@ -180,14 +182,18 @@ module sample_path
   // Check the latency from the x and y stage to the laser-code register
   // A sample presented with xy_sample is in the laser-code register 11 clk
   // edges later, which is edge 18 after phase_q. The check skips any window
-  // that saw a reset, because a short reset leaves stale history in $past.
-  let out_of_reset(depth) = $past(rst_core_n && rst_half_n, depth);
+  // that saw a reset, because a short reset leaves stale history in $past,
+  // and any window in which OUT_EN changed, whose edge the bench checks.
+  logic out_of_reset;
+
+  assign out_of_reset = rst_core_n && rst_half_n;
 
   a_sample_latency: assert property (@(posedge clk) disable iff (!rst_core_n || !rst_half_n || test_mode)
     !($past(xy_sample, 11)
-      && out_of_reset(1) && out_of_reset(2) && out_of_reset(3) && out_of_reset(4)
-      && out_of_reset(5) && out_of_reset(6) && out_of_reset(7) && out_of_reset(8)
-      && out_of_reset(9) && out_of_reset(10) && out_of_reset(11))
+      && $past(out_of_reset, 1) && $past(out_of_reset, 2) && $past(out_of_reset, 3) && $past(out_of_reset, 4)
+      && $past(out_of_reset, 5) && $past(out_of_reset, 6) && $past(out_of_reset, 7) && $past(out_of_reset, 8)
+      && $past(out_of_reset, 9) && $past(out_of_reset, 10) && $past(out_of_reset, 11)
+      && $past(out_en, 1) == $past(out_en, 3))
     || las_valid == ($past(xy_active, 11) && $past(out_en, 2)));
 
 endmodule

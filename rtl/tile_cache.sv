@@ -9,7 +9,6 @@ module tile_cache
   // line buffer capture registers and cache load
   input  logic [47:0]        bank_rdata [BANKS],
   input  logic               load_valid,
-  input  logic [1:0]         load_slot,
   input  logic [8:0]         load_pair,
   input  logic signed [9:0]  load_row,
   input  logic [3:0]         load_bank [4],
@@ -27,8 +26,6 @@ module tile_cache
   output logic [23:0]        window [4][4],
   output logic               sample_strobe,
   output logic               sample_active,
-  output logic               issue_first,
-  output logic               issue_second,
 
   // status pulses
   output logic               missed,
@@ -36,14 +33,16 @@ module tile_cache
 );
 
   // With four lanes a window found incomplete is selected again one clock
-  // later and the lanes issue in the second clock of the pulse slot.
+  // later, since the lanes take it only in the second clock of the pulse slot.
   localparam bit RECOVERY = LANES == 4;
 
+  // A slot holds pair p in slot p & 3, so its tag keeps only p >> 2.
   logic               tag_valid [4];
-  logic [8:0]         tag_pair [4];
+  logic [6:0]         tag_high [4];
   logic signed [9:0]  tag_row [4];
   logic               tag_late [4];
   logic [47:0]        cache_line [4][4];
+  logic [1:0]         load_slot;
 
   logic               recovering;
   logic               select_active;
@@ -52,20 +51,35 @@ module tile_cache
   logic [5:0]         select_ty;
   logic               check;
   logic               shifted [4];
-  logic [47:0]        view [4][4];
+  logic               rows_present [4];
+  logic [1:0]         column_slot [4];
+  logic [6:0]         column_high [4];
+  logic [23:0]        column_pixel [4][4];
   logic [23:0]        window_next [4][4];
-  logic               present [4];
-  logic               substituted [4];
-  logic               resident;
-  logic               late_rows;
-  logic               sample_late;
+  logic [3:0]         present;
+  logic [3:0]         substituted;
+  logic               check_active;
+  logic [3:0]         check_present;
+  logic [3:0]         check_substituted;
+
+  // Clamp a window column to the image.
+  function automatic logic [9:0] clamp_column(input logic signed [10:0] column, input int offset);
+    if (column < 11'(-offset)) begin
+      return '0;
+    end else if (column > 11'(IMAGE_WIDTH - 1 - offset)) begin
+      return 10'(IMAGE_WIDTH - 1);
+    end
+    return 10'(column + 11'(offset));
+  endfunction
 
   // Load the row select of a fill into its slot
+  assign load_slot = load_pair[1:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
         tag_valid[s] <= 1'b0;
-        tag_pair[s] <= '0;
+        tag_high[s] <= '0;
         tag_row[s] <= '0;
         tag_late[s] <= 1'b0;
         for (int j = 0; j < 4; j++) begin
@@ -74,7 +88,7 @@ module tile_cache
       end
     end else if (load_valid) begin
       tag_valid[load_slot] <= 1'b1;
-      tag_pair[load_slot] <= load_pair;
+      tag_high[load_slot] <= load_pair[8:2];
       tag_row[load_slot] <= load_row;
       tag_late[load_slot] <= load_late;
       for (int j = 0; j < 4; j++) begin
@@ -89,6 +103,9 @@ module tile_cache
     logic signed [10:0] held_column;
     logic signed [9:0]  held_row;
     logic [5:0]         held_ty;
+    logic [3:0]         quick_present;
+    logic               late;
+    logic               sample_late;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -104,12 +121,47 @@ module tile_cache
       end
     end
 
+    // Test residency for the late flag without clamping the columns
+    // The window pairs lie in centre - 1 .. centre + 1, centre = column >>> 1,
+    // and centre - 1 only holds a column when the column is even. A slot
+    // passes only with its pair and the exact row, so a window at an image
+    // edge or in a row crossing counts as late and is simply selected again.
+    always_comb begin
+      logic signed [9:0] centre;
+      centre = xy_column[10:1];
+      for (int s = 0; s < 4; s++) begin
+        logic [1:0]        distance;
+        logic signed [9:0] expected;
+        logic              needed;
+        distance = 2'(s) - centre[1:0];
+        needed = distance != 2'd2 && (distance != 2'd3 || !xy_column[0]);
+        case (distance)
+          2'd1:    expected = centre + 10'sd1;
+          2'd3:    expected = centre - 10'sd1;
+          default: expected = centre;
+        endcase
+        quick_present[s] = !needed
+                           || (tag_valid[s] && tag_row[s] == xy_row
+                               && expected == signed'({1'b0, tag_high[s], 2'(s)}));
+      end
+      late = xy_active && !(&quick_present);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_late <= 1'b0;
+      end else if (xy_sample) begin
+        sample_late <= late;
+      end
+    end
+
     always_comb begin
       recovering = sample_strobe && sample_late;
       select_active = recovering ? held_active : xy_active;
       select_column = recovering ? held_column : xy_column;
       select_row = recovering ? held_row : xy_row;
       select_ty = recovering ? held_ty : xy_ty;
+      check = recovering || (xy_sample && !late);
     end
   end else begin : g_single
     always_comb begin
@@ -118,53 +170,57 @@ module tile_cache
       select_column = xy_column;
       select_row = xy_row;
       select_ty = xy_ty;
+      check = xy_sample;
     end
   end
 
-  // Shift a slot filled for the row above down by one row
+  // Find the slots filled for the row above
   // After a row crossing the old rows 1 to 3 are the new rows 0 to 2. The new
   // bottom row is not there yet, and its weight is zero while ty is 0.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       shifted[s] = tag_row[s] != select_row;
-      for (int j = 0; j < 4; j++) begin
-        if (!shifted[s]) begin
-          view[s][j] = cache_line[s][j];
-        end else if (j < 3) begin
-          view[s][j] = cache_line[s][j + 1];
-        end else begin
-          view[s][j] = '0;
-        end
-      end
+      rows_present[s] = tag_valid[s]
+                        && (!shifted[s] || (tag_row[s] == select_row - 10'sd1 && select_ty == 6'd0));
     end
   end
 
   // Select the four columns and check that their pairs are resident
+  // Each column is picked by comparing its index with the eight cached
+  // columns, which synthesizes to a smaller multiplexer than an indexed
+  // part-select of the slot.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic signed [11:0] column;
-      logic [8:0]         pair;
-      logic [1:0]         slot;
-      logic               odd;
-      column = 12'(select_column) + 12'(k - 1);
-      if (column < 0) begin
-        column = '0;
-      end else if (column > 12'(IMAGE_WIDTH - 1)) begin
-        column = 12'(IMAGE_WIDTH - 1);
-      end
-      pair = 9'(column >>> 1);
-      slot = pair[1:0];
-      odd = column[0];
+      logic [9:0] column;
+      column = clamp_column(select_column, k - 1);
+      column_high[k] = column[9:3];
+      column_slot[k] = column[2:1];
       for (int j = 0; j < 4; j++) begin
-        window_next[j][k] = odd ? view[slot][j][47:24] : view[slot][j][23:0];
+        column_pixel[j][k] = '0;
+        for (int i = 0; i < 8; i++) begin
+          if (column[2:0] == 3'(i)) begin
+            column_pixel[j][k] = cache_line[i / 2][j][24 * (i % 2) +: 24];
+          end
+        end
       end
-      present[k] = tag_valid[slot] && tag_pair[slot] == pair
-                   && (!shifted[slot] || (tag_row[slot] == select_row - 10'sd1 && select_ty == 6'd0));
-      substituted[k] = tag_late[slot];
+      present[k] = rows_present[column_slot[k]] && tag_high[column_slot[k]] == column_high[k];
+      substituted[k] = tag_late[column_slot[k]];
     end
-    resident = present[0] && present[1] && present[2] && present[3];
-    late_rows = substituted[0] || substituted[1] || substituted[2] || substituted[3];
-    check = recovering || (xy_sample && (resident || !RECOVERY));
+  end
+
+  // Move a shifted column up by one row
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (!shifted[column_slot[k]]) begin
+          window_next[j][k] = column_pixel[j][k];
+        end else if (j < 3) begin
+          window_next[j][k] = column_pixel[j + 1][k];
+        end else begin
+          window_next[j][k] = '0;
+        end
+      end
+    end
   end
 
   // Register the window at the window select stage
@@ -172,10 +228,6 @@ module tile_cache
     if (!rst_n) begin
       sample_strobe <= 1'b0;
       sample_active <= 1'b0;
-      sample_late <= 1'b0;
-      issue_second <= 1'b0;
-      missed <= 1'b0;
-      row_late <= 1'b0;
       for (int j = 0; j < 4; j++) begin
         for (int k = 0; k < 4; k++) begin
           window[j][k] <= '0;
@@ -185,17 +237,28 @@ module tile_cache
       sample_strobe <= xy_sample;
       if (xy_sample) begin
         sample_active <= xy_active;
-        sample_late <= RECOVERY && !resident;
       end
       if (xy_sample || recovering) begin
         window <= window_next;
       end
-      issue_second <= RECOVERY ? recovering : sample_strobe;
-      missed <= check && select_active && !resident;
-      row_late <= check && select_active && late_rows;
     end
   end
 
-  assign issue_first = sample_strobe && !sample_late;
+  // Register the column checks and reduce them one clock later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_active <= 1'b0;
+      check_present <= '0;
+      check_substituted <= '0;
+      missed <= 1'b0;
+      row_late <= 1'b0;
+    end else begin
+      check_active <= check && select_active;
+      check_present <= present;
+      check_substituted <= substituted;
+      missed <= check_active && !(&check_present);
+      row_late <= check_active && (|check_substituted);
+    end
+  end
 
 endmodule

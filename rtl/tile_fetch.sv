@@ -27,7 +27,6 @@ module tile_fetch
 
   // cache load, valid while the capture registers hold the fill
   output logic               load_valid,
-  output logic [1:0]         load_slot,
   output logic [8:0]         load_pair,
   output logic signed [9:0]  load_row,
   output logic [3:0]         load_bank [4],
@@ -81,8 +80,10 @@ module tile_fetch
   logic signed [9:0]  target_row;
   logic [8:0]         need_pair [4];
   logic               need_valid [4];
+  logic [1:0]         need_rank [4];
   logic [8:0]         next_need_pair [4];
   logic               next_need_valid [4];
+  logic [1:0]         next_need_rank [4];
 
   logic signed [9:0]  plan_row_lines;
   logic [8:0]         next_plan_line [4];
@@ -101,19 +102,21 @@ module tile_fetch
   logic [8:0]         cache_pair [4];
   logic signed [9:0]  cache_row [4];
   row_plan_t          cache_plan [4];
-  logic               pair_stale [4];
-  logic               plan_stale [4];
+  logic [3:0]         pair_stale;
+  logic [3:0]         plan_stale;
+  logic [3:0]         candidate;
+  logic [3:0]         chosen;
   logic               request;
   logic [8:0]         request_pair;
-  logic [1:0]         request_slot;
 
   fill_request_t      issued;
   logic               delay_valid [FILL_LATENCY];
   fill_request_t      delay_request [FILL_LATENCY];
 
-  // Find the pairs to hold for this sample
+  // Find the pairs to hold for this sample, one for each cache slot
   // At a line end the target jumps to the first four pairs of the next line
-  // and stays there until the samples run in the new direction.
+  // and stays there until the samples run in the new direction. The rank of
+  // a slot is the distance of its pair from the window, nearest first.
   always_comb begin
     logic signed [11:0] low_column;
     logic signed [11:0] high_column;
@@ -129,14 +132,18 @@ module tile_fetch
       base = xy_reverse ? pair_of(high_column) : pair_of(low_column);
     end
     target_update = xy_sample && (xy_line_end || !preload_hold || xy_reverse == preload_reverse);
-    for (int k = 0; k < 4; k++) begin
+    for (int s = 0; s < 4; s++) begin
+      logic [1:0] rank;
       if (reverse) begin
-        next_need_pair[k] = base - 9'(k);
-        next_need_valid[k] = base >= 9'(k);
+        rank = base[1:0] - 2'(s);
+        next_need_pair[s] = base - 9'(rank);
+        next_need_valid[s] = base >= 9'(rank);
       end else begin
-        next_need_pair[k] = base + 9'(k);
-        next_need_valid[k] = base <= 9'(LAST_PAIR - k);
+        rank = 2'(s) - base[1:0];
+        next_need_pair[s] = base + 9'(rank);
+        next_need_valid[s] = base <= 9'(LAST_PAIR) - 9'(rank);
       end
+      next_need_rank[s] = rank;
     end
   end
 
@@ -145,9 +152,10 @@ module tile_fetch
       preload_hold <= 1'b0;
       preload_reverse <= 1'b0;
       target_row <= '0;
-      for (int k = 0; k < 4; k++) begin
-        need_pair[k] <= '0;
-        need_valid[k] <= 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        need_pair[s] <= '0;
+        need_valid[s] <= 1'b0;
+        need_rank[s] <= '0;
       end
     end else begin
       if (xy_sample) begin
@@ -156,8 +164,11 @@ module tile_fetch
       if (target_update) begin
         preload_hold <= xy_line_end;
         preload_reverse <= !xy_reverse;
-        need_pair <= next_need_pair;
-        need_valid <= next_need_valid;
+        for (int s = 0; s < 4; s++) begin
+          need_pair[s] <= next_need_pair[s];
+          need_valid[s] <= next_need_valid[s];
+          need_rank[s] <= next_need_rank[s];
+        end
       end
     end
   end
@@ -193,25 +204,29 @@ module tile_fetch
   end
 
   always_comb begin
+    logic [11:0] buffer_slot;
+    logic [3:0]  black;
+    logic [3:0]  late;
     for (int j = 0; j < 4; j++) begin
       logic [8:0] line;
       logic       present;
       line = plan_home_line[j];
       present = slot_complete[plan_home[j]] && slot_line[plan_home[j]] == line;
       if (present) begin
-        next_plan.buffer_slot[3 * j +: 3] = plan_home[j];
-        next_plan.black[j] = 1'b0;
-        next_plan.late[j] = 1'b0;
+        buffer_slot[3 * j +: 3] = plan_home[j];
+        black[j] = 1'b0;
+        late[j] = 1'b0;
       end else if (newest_valid) begin
-        next_plan.buffer_slot[3 * j +: 3] = newest_slot;
-        next_plan.black[j] = 1'b0;
-        next_plan.late[j] = 1'b1;
+        buffer_slot[3 * j +: 3] = newest_slot;
+        black[j] = 1'b0;
+        late[j] = 1'b1;
       end else begin
-        next_plan.buffer_slot[3 * j +: 3] = '0;
-        next_plan.black[j] = 1'b1;
-        next_plan.late[j] = 1'b1;
+        buffer_slot[3 * j +: 3] = '0;
+        black[j] = 1'b1;
+        late[j] = 1'b1;
       end
     end
+    next_plan = {buffer_slot, black, late};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -227,7 +242,9 @@ module tile_fetch
       end
     end else begin
       plan_row_lines <= target_row;
-      plan_line <= next_plan_line;
+      for (int j = 0; j < 4; j++) begin
+        plan_line[j] <= next_plan_line[j];
+      end
       plan_row_home <= plan_row_lines;
       for (int j = 0; j < 4; j++) begin
         plan_home_line[j] <= plan_line[j];
@@ -240,27 +257,24 @@ module tile_fetch
 
   // Pick the nearest stale pair first, then the nearest pair with old rows
   always_comb begin
-    request = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      pair_stale[s] = need_valid[s] && (!cache_valid[s] || cache_pair[s] != need_pair[s]);
+      plan_stale[s] = need_valid[s] && (cache_row[s] != plan_row || cache_plan[s] != plan);
+    end
+    candidate = (|pair_stale) ? pair_stale : plan_stale;
+    request = |candidate;
     request_pair = '0;
-    for (int k = 0; k < 4; k++) begin
-      logic [1:0] slot;
-      slot = need_pair[k][1:0];
-      pair_stale[k] = need_valid[k] && (!cache_valid[slot] || cache_pair[slot] != need_pair[k]);
-      plan_stale[k] = need_valid[k] && (cache_row[slot] != plan_row || cache_plan[slot] != plan);
-    end
-    for (int k = 3; k >= 0; k--) begin
-      if (plan_stale[k]) begin
-        request = 1'b1;
-        request_pair = need_pair[k];
+    for (int s = 0; s < 4; s++) begin
+      chosen[s] = candidate[s];
+      for (int t = 0; t < 4; t++) begin
+        if (candidate[t] && need_rank[t] < need_rank[s]) begin
+          chosen[s] = 1'b0;
+        end
+      end
+      if (chosen[s]) begin
+        request_pair = need_pair[s];
       end
     end
-    for (int k = 3; k >= 0; k--) begin
-      if (pair_stale[k]) begin
-        request = 1'b1;
-        request_pair = need_pair[k];
-      end
-    end
-    request_slot = request_pair[1:0];
   end
 
   // Issue the fill and record what the cache slot will hold
@@ -292,10 +306,14 @@ module tile_fetch
         issued.row <= plan_row;
         issued.black <= plan.black;
         issued.late <= |plan.late;
-        cache_valid[request_slot] <= 1'b1;
-        cache_pair[request_slot] <= request_pair;
-        cache_row[request_slot] <= plan_row;
-        cache_plan[request_slot] <= plan;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (chosen[s]) begin
+          cache_valid[s] <= 1'b1;
+          cache_pair[s] <= need_pair[s];
+          cache_row[s] <= plan_row;
+          cache_plan[s] <= plan;
+        end
       end
     end
   end
@@ -320,7 +338,6 @@ module tile_fetch
   always_comb begin
     load_valid = delay_valid[FILL_LATENCY - 1];
     load_pair = delay_request[FILL_LATENCY - 1].pair;
-    load_slot = delay_request[FILL_LATENCY - 1].pair[1:0];
     load_row = delay_request[FILL_LATENCY - 1].row;
     load_black = delay_request[FILL_LATENCY - 1].black;
     load_late = delay_request[FILL_LATENCY - 1].late;

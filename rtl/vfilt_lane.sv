@@ -5,99 +5,142 @@ module vfilt_lane
 #(
   parameter int LANE = 0
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
+  input  logic        clk,
+  input  logic        rst_n,
 
   // window select stage
-  input  logic               issue_first,
-  input  logic               issue_second,
-  input  logic [23:0]        window [4][4],
-  input  logic signed [11:0] weight_y [4],
+  input  logic        sample_strobe,
+  input  logic [23:0] window [4][4],
 
-  // column result, one clock after the products
-  output logic               column_valid,
-  output logic [1:0]         column_index,
-  output logic signed [13:0] column_value [3]
+  // vertical weights and their triples, taps 0 and 3 as magnitudes
+  input  logic [6:0]  weight_outer [2],
+  input  logic [10:0] weight_inner [2],
+  input  logic [8:0]  triple_outer [2],
+  input  logic [12:0] triple_inner [2],
+
+  // value of the lane whose column this lane passes on in the second clock
+  input  logic [12:0] relay_value [3],
+
+  // column value V' + 510 of each color
+  output logic [12:0] column_value [3]
 );
 
-  // Take column LANE in the first clock. With four lanes the second clock
-  // retries the same column after a late window; with fewer lanes it carries
-  // the columns that did not fit in the first clock.
+  // Take column LANE in the first clock of the pulse slot. Where a lane has
+  // a second column, it is the one on the other side of the window, so that
+  // the horizontal filter meets one outer and one inner column per clock.
+  // A lane with one column multiplies it straight from the window register
+  // in the second clock, which with four lanes follows any second select.
   localparam int FIRST_COLUMN = LANE;
-  localparam int SECOND_COLUMN = (LANES == 4) ? LANE : LANE + LANES;
-  localparam bit HAS_SECOND = SECOND_COLUMN < 4;
+  localparam int SECOND_COLUMN = (LANE < 4 - LANES) ? 3 - LANE : LANE;
+  localparam bit DIRECT = FIRST_COLUMN == SECOND_COLUMN;
 
-  logic              issue;
-  logic [1:0]        issue_column;
-  logic              tap_valid;
-  logic [1:0]        tap_column;
-  logic [23:0]       tap_pixel [4];
-  logic signed [11:0] tap_weight [4];
-  logic              product_valid;
-  logic [1:0]        product_column;
-  logic signed [18:0] product [3][4];
-  logic signed [19:0] column_sum [3];
+  // The horizontal filter reads lanes 0 and 1 only. Where either has a
+  // single column, it takes the value of lane 3 - LANE in the second clock.
+  localparam bit RELAY = DIRECT && LANE < 2;
 
-  // Pick the column for this clock
-  always_comb begin
-    issue = issue_first || (HAS_SECOND && issue_second);
-    issue_column = issue_first ? 2'(FIRST_COLUMN) : 2'(SECOND_COLUMN);
-  end
+  // The offset keeps V' + 510 positive, since the outer products never sum
+  // to more than 255 * 128: 510 * 64 + 32 = 32672.
+  localparam logic [19:0] VALUE_OFFSET = 20'd32672;
 
-  // Register the issued column and its weights
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tap_valid <= 1'b0;
-      tap_column <= '0;
+  logic [23:0] tap_pixel [4];
+  logic [7:0]  tap_color [3][4];
+  logic [17:0] inner_product [3][2];
+  logic [14:0] outer_product [3][2];
+  logic [2:0]  strobe_delay;
+
+  // Multiply a pixel by a weight, two pixel bits per row.
+  function automatic logic [17:0] times(input logic [7:0] pixel, input logic [10:0] weight,
+                                        input logic [12:0] triple);
+    logic [17:0] product;
+    product = '0;
+    for (int i = 0; i < 4; i++) begin
+      logic [12:0] row;
+      case (pixel[2 * i +: 2])
+        2'd0:    row = '0;
+        2'd1:    row = 13'(weight);
+        2'd2:    row = 13'(weight) << 1;
+        default: row = triple;
+      endcase
+      product = product + (18'(row) << (2 * i));
+    end
+    return product;
+  endfunction
+
+  // Take the column for this clock
+  if (DIRECT) begin : g_direct
+    always_comb begin
       for (int j = 0; j < 4; j++) begin
-        tap_pixel[j] <= '0;
-        tap_weight[j] <= '0;
+        tap_pixel[j] = window[j][FIRST_COLUMN];
       end
-    end else begin
-      tap_valid <= issue;
-      if (issue) begin
-        tap_column <= issue_column;
+    end
+  end else begin : g_tap
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         for (int j = 0; j < 4; j++) begin
-          tap_pixel[j] <= window[j][issue_column];
-          tap_weight[j] <= weight_y[j];
+          tap_pixel[j] <= '0;
+        end
+      end else begin
+        for (int j = 0; j < 4; j++) begin
+          tap_pixel[j] <= sample_strobe ? window[j][FIRST_COLUMN] : window[j][SECOND_COLUMN];
         end
       end
     end
   end
 
-  // Multiply each tap in every color
-  // A product is at most 1024 * 255 and at least -76 * 255, so 19 bits hold it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_column <= '0;
-      for (int c = 0; c < 3; c++) begin
-        for (int j = 0; j < 4; j++) begin
-          product[c][j] <= '0;
-        end
-      end
-    end else begin
-      product_valid <= tap_valid;
-      if (tap_valid) begin
-        product_column <= tap_column;
-        for (int c = 0; c < 3; c++) begin
-          for (int j = 0; j < 4; j++) begin
-            product[c][j] <= 19'(tap_weight[j] * signed'({1'b0, tap_pixel[j][23 - 8 * c -: 8]}));
-          end
-        end
-      end
-    end
-  end
-
-  // Sum the taps and round to 14 bits
+  // Split the taps by color
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      column_sum[c] = 20'(product[c][0]) + 20'(product[c][1]) + 20'(product[c][2]) + 20'(product[c][3]);
-      column_value[c] = 14'((column_sum[c] + 20'sd32) >>> 6);
+      for (int j = 0; j < 4; j++) begin
+        tap_color[c][j] = tap_pixel[j][23 - 8 * c -: 8];
+      end
     end
   end
 
-  assign column_valid = product_valid;
-  assign column_index = product_column;
+  // Multiply the taps
+  // Taps 0 and 3 give at most 255 * 76, so 15 bits hold their products.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int k = 0; k < 2; k++) begin
+          inner_product[c][k] <= '0;
+          outer_product[c][k] <= '0;
+        end
+      end
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        inner_product[c][0] <= times(tap_color[c][1], weight_inner[0], triple_inner[0]);
+        inner_product[c][1] <= times(tap_color[c][2], weight_inner[1], triple_inner[1]);
+        outer_product[c][0] <= 15'(times(tap_color[c][0], 11'(weight_outer[0]), 13'(triple_outer[0])));
+        outer_product[c][1] <= 15'(times(tap_color[c][3], 11'(weight_outer[1]), 13'(triple_outer[1])));
+      end
+    end
+  end
+
+  // Time the second clock of the horizontal filter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_delay <= '0;
+    end else begin
+      strobe_delay <= {strobe_delay[1:0], sample_strobe};
+    end
+  end
+
+  // Round to V' and add the offset, or take the relayed value
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 3; c++) begin
+        column_value[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        if (RELAY && strobe_delay[2]) begin
+          column_value[c] <= relay_value[c];
+        end else begin
+          column_value[c] <= 13'((20'(inner_product[c][0]) + 20'(inner_product[c][1]) + VALUE_OFFSET
+                                   - 20'(outer_product[c][0]) - 20'(outer_product[c][1])) >> 6);
+        end
+      end
+    end
+  end
 
 endmodule
