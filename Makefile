@@ -5,11 +5,10 @@ NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 WORK_HOME := $(abspath build/flow)
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/$(FLOW_VARIANT)
-LOGS := $(WORK_HOME)/logs/ihp-sg13g2/pxr_chip/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place ci-flow check-floorplan signoff-early clean-flow
+.PHONY: synth floorplan place place-repair check-constraints check-floorplan report-groups signoff-early ci-flow clean-flow
 
 # SRAM timing views for the flow
 # The kit's views give A_DOUT a max_capacitance of 6.4e-14, a figure in farads in a library in picofarads, which
@@ -22,7 +21,7 @@ $(WORK_HOME)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 	grep -q 'max_capacitance  : 0.064' $@
 
-# Flow stages
+# Flow stages, global placement last
 synth: $(SRAM_LIBS)
 	$(ORFS) synth
 
@@ -32,19 +31,71 @@ floorplan: $(SRAM_LIBS)
 place: $(SRAM_LIBS)
 	$(ORFS) 3_3_place_gp
 
-# Placed design against the floorplan and scan targets
+# Placement with slew, load and timing repair
+place-repair: $(SRAM_LIBS)
+	$(ORFS) 3_6_place_repair_timing
+
+# Placed design against its constraints, and against the floorplan and scan targets
+check-constraints: $(SRAM_LIBS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_constraints.tcl) RUN_LOG_NAME_STEM=check_constraints
+
 check-floorplan: $(SRAM_LIBS)
-	openroad -exit -no_splash -threads $(NUM_CORES) -log $(LOGS)/check_floorplan.log \
-	  scripts/check_floorplan.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
 
-# Constraints and taps of the placed design
+# Worst setup path of each timing group, after global placement unless REPORT_ODB names another stage
+REPORT_ODB ?= 3_3_place_gp.odb
+report-groups: $(SRAM_LIBS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_groups.tcl) RUN_LOG_NAME_STEM=report_groups REPORT_ODB=$(REPORT_ODB)
+
+# Constraints and taps of the placed design, by the sign-off tool
 signoff-early:
-	signoff run signoff/pxr_chip.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
+	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
-# Continuous integration: flow to global placement, early sign-off, floorplan check
+# Continuous integration: the flow to global placement and its checks
 ci-flow: place
+	$(MAKE) check-constraints
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 
 clean-flow:
 	rm -rf $(WORK_HOME)/*/ihp-sg13g2/pxr_chip/$(FLOW_VARIANT)
+
+# Reference model self-test
+PYTHON ?= python3
+
+.PHONY: model-test vectors fourstate function ci
+
+model-test:
+	$(PYTHON) -m model.test_model
+
+# Vector files from the reference model
+vectors:
+	$(PYTHON) -m model.gen_vectors
+
+# Four-state reset check in Icarus, on the synthesized netlist with the kit's cell, pad and SRAM models
+PDK_ROOT ?= /opt/pdk
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FOURSTATE_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+FOURSTATE_NETLIST ?= $(RESULTS)/1_2_yosys.v
+
+fourstate:
+	test -f $(FOURSTATE_NETLIST) || $(MAKE) synth
+	mkdir -p build/fourstate
+	rm -f build/fourstate/sim.vvp
+	iverilog -g2012 -DFUNCTIONAL -s pxr_fourstate_tb -o build/fourstate/sim.vvp \
+	  $(FOURSTATE_NETLIST) tests/fourstate/pxr_fourstate_tb.sv $(FOURSTATE_MODELS) 2>&1 \
+	  | grep -v 'sorry: ifnone' || true
+	vvp -n build/fourstate/sim.vvp | tee build/fourstate/sim.log
+	grep -q '^1 passed, 0 failed$$' build/fourstate/sim.log
+
+# Sign-off checks that need only the sources
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+function:
+	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
+
+# Everything CI runs, in order of cost
+ci: model-test function ci-flow fourstate

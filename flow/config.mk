@@ -72,7 +72,7 @@ export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export CORE_UTILIZATION_TARGET = 52
 export PAD_TO_CORE = 35
 export REMOVE_ABC_BUFFERS = 1
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/netlist_edits.tcl
 
 # Macro column
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_column.tcl
@@ -96,6 +96,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 24
 export SCAN_BAND = 50
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rebuffer_chains.tcl
 
 # Routing layers: signals on Metal1 to Metal5
 export MIN_ROUTING_LAYER = Metal2

@@ -21,33 +21,47 @@ foreach inst [$block getInsts] {
 set macro_boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $macro_boxes]
 
 # Choose the spare-cell group sites
-# Two groups sit in each channel, at a quarter and three quarters of its length. A square grid covers the rest of
-# the core, with a pitch of the reach times the square root of two, so that no point is further than the reach.
+# Two groups sit in each channel, at a third and two thirds of its length, with one more in the rows just west and
+# east of the column at the channel's height. A square grid covers the rest of the core, with a pitch of the reach
+# times the square root of two, so that no point is further than the reach. A grid point that falls on the macro
+# column moves to the rows west and east of it, at the same height.
+set column_west [[lindex $macro_boxes 0] xMin]
+set column_east [[lindex $macro_boxes 0] xMax]
+set side_halo [expr {round($::env(MACRO_SIDE_HALO) * $dbu)}]
+set west_strip [expr {([$core xMin] + $column_west - $side_halo) / 2}]
+set east_strip [expr {$column_east + $side_halo + round($::env(SPARE_GROUP_WIDTH) * $dbu)}]
 set spots {}
 for {set i 1} {$i < [llength $macro_boxes]} {incr i 2} {
   set below [lindex $macro_boxes [expr {$i - 1}]]
   set above [lindex $macro_boxes $i]
-  foreach share {0.25 0.75} {
-    lappend spots [list [expr {round([$below xMin] + $share * [$below getDX])}] [expr {([$below yMax] + [$above yMin]) / 2}]]
+  set middle [expr {([$below yMax] + [$above yMin]) / 2}]
+  foreach share {0.333 0.667} {
+    lappend spots [list [expr {round([$below xMin] + $share * [$below getDX])}] $middle]
   }
 }
 set channel_groups [llength $spots]
+for {set i 1} {$i < [llength $macro_boxes]} {incr i 2} {
+  set middle [expr {([[lindex $macro_boxes [expr {$i - 1}]] yMax] + [[lindex $macro_boxes $i] yMin]) / 2}]
+  lappend spots [list $west_strip $middle] [list $east_strip $middle]
+}
+set column_bottom [[lindex $macro_boxes 0] yMin]
+set column_top [[lindex $macro_boxes end] yMax]
 set pitch [expr {$::env(SPARE_REACH) * sqrt(2.0) * $dbu}]
 set columns [expr {int(ceil([$core dx] / $pitch))}]
 set lines [expr {int(ceil([$core dy] / $pitch))}]
-for {set i 0} {$i < $columns} {incr i} {
-  for {set j 0} {$j < $lines} {incr j} {
+for {set j 0} {$j < $lines} {incr j} {
+  set y [expr {[$core yMin] + round(($j + 0.5) * [$core dy] / $lines)}]
+  set moved 0
+  for {set i 0} {$i < $columns} {incr i} {
     set x [expr {[$core xMin] + round(($i + 0.5) * [$core dx] / $columns)}]
-    set y [expr {[$core yMin] + round(($j + 0.5) * [$core dy] / $lines)}]
-    set covered 0
-    foreach box $macro_boxes {
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-        set covered 1
-      }
-    }
-    if {!$covered} {
+    if {$x > $column_west - $side_halo && $x < $column_east + $side_halo && $y > $column_bottom && $y < $column_top} {
+      set moved 1
+    } else {
       lappend spots [list $x $y]
     }
+  }
+  if {$moved} {
+    lappend spots [list $west_strip $y] [list $east_strip $y]
   }
 }
 

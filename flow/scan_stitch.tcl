@@ -1,37 +1,8 @@
 # Scan chains
 
-source [file join [file dirname [info script]] pads.tcl]
+source [file join [file dirname [info script]] netlist_queries.tcl]
 
 set block [ord::get_db_block]
-
-# Trace a clock pin back to its functional source
-# Returns the source (a clock port, or the divider for clk_half) and whether the pin sees that clock inverted.
-proc clock_source {iterm} {
-  set inverted 0
-  while 1 {
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [list [[lindex [$net getBTerms] 0] getName] $inverted]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_inv_} $master]} {
-      set inverted [expr {!$inverted}]
-      set iterm [$inst findITerm A]
-    } elseif {[regexp {^sg13g2_buf_} $master]} {
-      set iterm [$inst findITerm A]
-    } elseif {$master eq "sg13g2_slgcp_1"} {
-      set iterm [$inst findITerm CLK]
-    } elseif {$master eq "sg13g2_mux2_2"} {
-      set iterm [$inst findITerm A0]
-    } elseif {[$inst findITerm p2c] ne "NULL"} {
-      return [list [[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName] $inverted]
-    } else {
-      return [list clk_half $inverted]
-    }
-  }
-}
 
 # Collect the scan flops with their clock and place
 set flops {}
@@ -59,24 +30,6 @@ foreach item [lsort -integer -index 0 $keyed] {
   lappend ordered [lindex $item 1]
 }
 
-# Tell whether a flop is a synchronizer's first stage
-# Its D comes from an input pad, a constant, or a flop on another clock.
-proc first_stage {flop} {
-  lassign $flop inst source
-  set driver [[[$inst findITerm D] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set from [$driver getInst]
-  if {[$from findITerm p2c] ne "NULL" || [regexp {^sg13g2_tie} [[$from getMaster] getName]]} {
-    return 1
-  }
-  if {[$from findITerm SCD] ne "NULL"} {
-    return [expr {[lindex [clock_source [$from findITerm CLK]] 0] ne $source}]
-  }
-  return 0
-}
-
 # Find the scan-out tie cell behind a laser pad
 proc scan_out_tie {port} {
   set frontier [list [pad_core_net $port]]
@@ -88,7 +41,7 @@ proc scan_out_tie {port} {
         continue
       }
       set inst [$driver getInst]
-      if {[[$inst getMaster] getName] eq [lindex $::env(TIELO_CELL_AND_PORT) 0]} {
+      if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
         return $inst
       }
       foreach iterm [$inst getITerms] {
@@ -109,6 +62,14 @@ proc output_net {inst} {
     $q connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
   }
   return [$q getNet]
+}
+
+# Connect a scan input, also to the divider's untouchable clock net
+proc connect_scan_input {iterm net} {
+  set untouchable [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $untouchable
 }
 
 # Cut the order into chains and stitch each one
@@ -141,8 +102,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lappend rising $flop
     }
   }
-  set chain_flops [concat $falling [lsort -stable -index 1 $rising]]
-  for {set tail [expr {[llength $chain_flops] - 1}]} {$tail > 0 && [first_stage [lindex $chain_flops $tail]]} {incr tail -1} {}
+  set chain_flops [concat $falling [lsort -index 1 $rising]]
+  for {set tail [expr {[llength $chain_flops] - 1}]} {$tail > 0 && [first_stage [lindex $chain_flops $tail 0]]} {incr tail -1} {}
   set chain_flops [concat [lreplace $chain_flops $tail $tail] [list [lindex $chain_flops $tail]]]
 
   set previous [pad_core_net [lindex $scan_inputs $chain]]
@@ -150,7 +111,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set source [lindex $chain_flops 0 1]
   foreach flop $chain_flops {
     set inst [lindex $flop 0]
-    [$inst findITerm SCD] connect $previous
+    connect_scan_input [$inst findITerm SCD] $previous
     set previous [output_net $inst]
     if {[lindex $flop 1] ne $source} {
       incr crossings
@@ -159,7 +120,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   set tie [scan_out_tie [lindex $scan_outputs $chain]]
-  set tie_net [[$tie findITerm [lindex $::env(TIELO_CELL_AND_PORT) 1]] getNet]
+  set tie_net [[$tie findITerm L_LO] getNet]
   foreach iterm [$tie_net getITerms] {
     if {[$iterm getInst] ne $tie} {
       $iterm disconnect

@@ -1,0 +1,61 @@
+# Netlist queries
+
+# Find the net on the core side of the pad at a port
+proc pad_core_net {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    foreach pin {p2c c2p} {
+      set core_side [[$iterm getInst] findITerm $pin]
+      if {$core_side ne "NULL"} {
+        return [$core_side getNet]
+      }
+    }
+  }
+  utl::error FLW 910 "No pad joins port $port to the core."
+}
+
+# Trace a clock pin back to its functional source
+# Returns the source (a clock port, or the divider for clk_half) and whether the pin sees that clock inverted.
+proc clock_source {iterm} {
+  set inverted 0
+  while 1 {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list [[lindex [$net getBTerms] 0] getName] $inverted]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_inv_} $master]} {
+      set inverted [expr {!$inverted}]
+      set iterm [$inst findITerm A]
+    } elseif {[regexp {^sg13g2_buf_} $master]} {
+      set iterm [$inst findITerm A]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set iterm [$inst findITerm CLK]
+    } elseif {$master eq "sg13g2_mux2_2"} {
+      set iterm [$inst findITerm A0]
+    } elseif {[$inst findITerm p2c] ne "NULL"} {
+      return [list [[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName] $inverted]
+    } else {
+      return [list clk_half $inverted]
+    }
+  }
+}
+
+# Tell whether a flop is a synchronizer's first stage
+# Its D comes from an input pad, a constant, or a flop on another clock.
+proc first_stage {inst} {
+  set source [lindex [clock_source [$inst findITerm CLK]] 0]
+  set data [[$inst findITerm D] getNet]
+  if {$data eq "NULL" || [$data getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  set from [[$data getFirstOutput] getInst]
+  if {[$from findITerm p2c] ne "NULL" || [regexp {^sg13g2_tie} [[$from getMaster] getName]]} {
+    return 1
+  }
+  if {[$from findITerm SCD] ne "NULL"} {
+    return [expr {[lindex [clock_source [$from findITerm CLK]] 0] ne $source}]
+  }
+  return 0
+}

@@ -1,0 +1,12 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,record
+first_synthesis,synthesis,,,,,,1007227,84869,3738c7f,first_synthesis.rst
+sram_output_limit,global placement (stopped),,,,,,,,3738c7f,sram_output_limit.rst
+first_placement,global placement,-0.569,-19.07,0.097,0.0985,,798904,46131,3738c7f,first_placement.rst
+divider_clock_net,global placement,-0.825,,0.102,,,798013,46078,3738c7f,divider_clock_net.rst
+scan_checks_in_func,global placement,-0.569,-19.07,,,,,,3738c7f,scan_checks_in_func.rst
+check_faults,global placement (deliberate faults),,,,,,,,3738c7f,check_faults.rst
+spare_reach,global placement,-1.274,-28.23,0.099,0.0994,,798742,46118,3738c7f,spare_reach.rst
+placement_repair,placement with timing repair,-0.064,-0.74,0.101,,,800673,46248,3738c7f,placement_repair.rst
+flow_rehearsal,global placement,-1.270,-10.63,,,,,,d66dc34+,flow_rehearsal.rst
+rebuffer_chains,placement with timing repair,-0.474,-1.56,,,,,,d66dc34+,rebuffer_chains.rst
+rebuffer_chains_removed,placement with timing repair,0.006,0.00,,,,,,d66dc34+,rebuffer_chains.rst
