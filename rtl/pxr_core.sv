@@ -259,8 +259,12 @@ module pxr_core
     assign fill_slot[row] = sample_fill_slot[row];
   end
 
-  // scan chain ends, connected by the scan insertion step of the flow
-  assign scan_out = '0;
+  // scan chain ends, tied low until the flow's scan stitching moves each tie's load onto its chain's last flop
+  for (genvar chain = 0; chain < 24; chain++) begin : g_scan_out
+    (* keep *) sg13g2_tielo u_scan_tie (
+      .L_LO (scan_out[chain])
+    );
+  end
 
   sample_path u_sample_path (
     .clk             (clk),

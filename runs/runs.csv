@@ -1,5 +1,6 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,record
 first_synthesis,synthesis,,,,,,1007227,84869,3738c7f,first_synthesis.rst
+lane_count,synthesis,,,,,,,36863,ce15871,lane_count.rst
 sram_output_limit,global placement (stopped),,,,,,,,3738c7f,sram_output_limit.rst
 first_placement,global placement,-0.569,-19.07,0.097,0.0985,,798904,46131,3738c7f,first_placement.rst
 divider_clock_net,global placement,-0.825,,0.102,,,798013,46078,3738c7f,divider_clock_net.rst
