@@ -88,13 +88,11 @@ reason = "the kit's SRAM views give A_DOUT a load limit of 6.4e-14 pF, a farad f
 name = "las_clk"
 modes = ["func", "shift"]
 load_ff = 10000
-against = "pin"
 
 [[timing.port]]
 name = "spi_miso"
 modes = ["func", "shift"]
 load_ff = 1000
-against = "pin"
 
 # tester budgets in scan shift, at 25 MHz
 [[timing.port]]
@@ -102,14 +100,12 @@ name = "las_*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 load_ff = 10000
-against = "mean"
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-against = "mean"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

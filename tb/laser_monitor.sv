@@ -23,6 +23,10 @@ module laser_monitor (
   // OUT_EN is being changed, so the outputs may change on a clk edge
   bit allow_changes = 0;
 
+  // no line is complete, so every valid sample must carry codes 0
+  bit expect_black = 0;
+  longint black_samples = 0;
+
   // last sample, taken while las_clk is high: the value that the board takes at the next las_clk rising edge
   longint sample_edge = -1;
   logic sample_valid = 1'b0;
@@ -97,6 +101,12 @@ module laser_monitor (
     end
     if (expect_dark && las_valid) begin
       fault("las_valid high while the outputs must be dark");
+    end
+    if (expect_black && las_valid) begin
+      black_samples++;
+      if ({las_r, las_g, las_b} != '0) begin
+        fault($sformatf("valid sample with codes %0d %0d %0d while no line is complete", las_r, las_g, las_b));
+      end
     end
 
     // track runs of valid samples

@@ -31,6 +31,23 @@ module pxr_chip_tb;
 
   localparam int WATCHDOG_EDGES = 600000;
 
+  // BUSY falls 5125 cycles after it rises, and it rises 1 to 6 clk cycles after edge 32 of the START write
+  localparam int BIST_CYCLES = 5125;
+  localparam int BIST_END_EARLIEST = BIST_CYCLES + 1;
+  localparam int BIST_END_LATEST = BIST_CYCLES + 6;
+
+  // a read takes the register 2 to 5 clk cycles after its edge 8
+  localparam int READ_TAKEN_EARLIEST = 2;
+  localparam int READ_TAKEN_LATEST = 5;
+  localparam int READ_MARGIN = 4;
+
+  // the next frame's line 0 overwrites slot 0 at about 846 clk edges after its vsync
+  localparam int STAND_IN_FROM = 1100;
+  localparam int STAND_IN_TO = 6400;
+
+  // every second line 0.6 lines late
+  localparam int STRETCH_PIXELS = 630;
+
   // clocks and pins
   real clk_period_ns = 7.2727;
   logic clk = 1'b0;
@@ -230,6 +247,15 @@ module pxr_chip_tb;
     end
   endtask
 
+  // start a read whose edge 8 falls at the given time
+  task automatic read_with_edge_8_at(input realtime edge_time, input logic [6:0] address, output logic [15:0] data);
+    realtime start;
+    start = edge_time - u_spi.select_setup_ns - 14.0 * u_spi.half_period_ns;
+    if ($realtime > start) fail($sformatf("read of 0x%02h starts %.1f ns late", address, $realtime - start));
+    if ($realtime < start) #(start - $realtime);
+    read_register(address, data);
+  endtask
+
   // take a sample start edge after every reset has ended
   task automatic find_edge_zero(output longint edge_zero);
     do @(negedge clk); while (las_clk !== 1'b1);
@@ -390,6 +416,7 @@ module pxr_chip_tb;
     int lag;
     int periods [8];
     int period_count;
+    int vsync_lines;
   } scenario_t;
 
   function automatic scenario_t scenario(input string name);
@@ -400,6 +427,7 @@ module pxr_chip_tb;
     s.lag = FRAME_LAG_RESET;
     s.periods = '{8680, 8681, 0, 0, 0, 0, 0, 0};
     s.period_count = 2;
+    s.vsync_lines = 0;
     case (name)
       "steady_a426": begin
         s.amplitude = 426;
@@ -422,6 +450,7 @@ module pxr_chip_tb;
       "mirror_slow": begin
         s.periods = '{8689, 8689, 8689, 8689, 8690, 0, 0, 0};
         s.period_count = 5;
+        s.vsync_lines = 3;
       end
       default: ;
     endcase
@@ -575,10 +604,12 @@ module pxr_chip_tb;
     // least lag, columns image for the vectors
     start_scenario(name, IMAGE_COLUMNS, FRAME_LAG_MIN);
     u_video.image = IMAGE_ROWS;
+    u_video.vsync_lines = s.vsync_lines;
     finish_scenario(name);
     span_end = edges();
 
-    // rows image from the next frame: row crossings mid-line, rows against the reference
+    // rows image from the next frame: row crossings mid-line, rows against the reference; with the
+    // slow mirror vsync stays high over the frame's first three lines and still starts one frame
     u_video.request_next_frame();
     while (!(last_vsync_edge > span_end)) @(negedge clk);
     vsync_edge = last_vsync_edge;
@@ -625,18 +656,28 @@ module pxr_chip_tb;
     longint edge_zero;
     longint start_edge;
     longint vsync_edge;
+    realtime start_time;
     logic [15:0] status;
     logic [15:0] missed;
+    logic [15:0] count;
     int periods [8];
+    int last_line;
+    int checked_before;
+    int lines_before;
     periods = '{8680, 8681, 0, 0, 0, 0, 0, 0};
     power_on();
     u_monitor.enabled = 1;
     read_register(ADDRESS_PHASE_OFFSET, offset_default);
     take_latency(offset_default);
 
-    // BIST alone, before any traffic
+    // BIST alone, before any traffic; still busy just before its stated end
     write_register(ADDRESS_BIST_CTRL, BIST_START);
+    start_time = u_spi.last_edge_time;
     expect_register(ADDRESS_BIST_STATUS, BIST_BUSY, "BIST running");
+    read_with_edge_8_at(start_time + real'(BIST_END_EARLIEST - READ_TAKEN_LATEST - READ_MARGIN) * clk_period_ns,
+                        ADDRESS_BIST_STATUS, status);
+    if (status !== BIST_BUSY) fail($sformatf("BIST_STATUS reads 0x%04h %0d clk cycles after the start, expected BUSY",
+                                             status, BIST_END_EARLIEST - READ_MARGIN));
     do read_register(ADDRESS_BIST_STATUS, status); while (status[0] && edges() < release_edge + 60000);
     expect_register(ADDRESS_BIST_STATUS, BIST_DONE | BIST_PASS, "BIST at rest");
     expect_register(ADDRESS_BIST_FAIL, 16'h0000, "BIST at rest");
@@ -652,14 +693,18 @@ module pxr_chip_tb;
     wait_edges(4340 + $urandom_range(0, 4340));
     u_rows.checking = 0;
 
-    // BIST in mid-traffic; a second start while busy is ignored
+    // BIST in mid-traffic; a second start while busy is ignored, so it is done just after its stated end
     start_edge = edges();
     write_register(ADDRESS_BIST_CTRL, BIST_START);
+    start_time = u_spi.last_edge_time;
     expect_register(ADDRESS_BIST_STATUS, BIST_BUSY, "BIST in traffic, running");
     write_register(ADDRESS_BIST_CTRL, BIST_START);
-    do read_register(ADDRESS_BIST_STATUS, status); while (status[0] && edges() < start_edge + 60000);
-    $display("bench: BIST in traffic took about %0d clk cycles", edges() - start_edge);
-    expect_register(ADDRESS_BIST_STATUS, BIST_DONE | BIST_PASS, "BIST in traffic");
+    read_with_edge_8_at(start_time + real'(BIST_END_LATEST - READ_TAKEN_EARLIEST + READ_MARGIN) * clk_period_ns,
+                        ADDRESS_BIST_STATUS, status);
+    if (status !== (BIST_DONE | BIST_PASS)) begin
+      fail($sformatf("BIST_STATUS reads 0x%04h %0d clk cycles after the start, expected DONE and PASS", status,
+                     BIST_END_LATEST + READ_MARGIN));
+    end
     expect_register(ADDRESS_BIST_FAIL, 16'h0000, "BIST in traffic");
     read_register(ADDRESS_MISSED_COUNT, missed);
     $display("bench: %0d missed pulses around BIST", missed);
@@ -687,15 +732,73 @@ module pxr_chip_tb;
     while (!(last_vsync_edge > start_edge)) @(negedge clk);
     vsync_edge = last_vsync_edge;
     u_video.cut_residue = 6;
-    wait_edge(vsync_edge + 4340);
-    expect_register(ADDRESS_STATUS, STATUS_LOCKED | STATUS_ROW_LATE, "frame cut onto slot 0");
-    write_register(ADDRESS_STATUS, 16'h0000);
-    expect_register(ADDRESS_STATUS, STATUS_LOCKED | STATUS_ROW_LATE, "ROW_LATE after writing 0");
+
+    // from line 0's first pair in slot 0 until line 0 is done, the line that slot 0 held is drawn
+    // from the newest complete line, the cut frame's last
+    last_line = u_video.line_number[(u_video.lines_captured - 1) % 4096];
+    if (last_line % 7 != 3) fail($sformatf("the cut frame ends on line %0d", last_line));
+    u_rows.late_line = last_line - 3;
+    u_rows.stand_in_line = last_line;
+    fork
+      begin
+        wait_edge(vsync_edge + STAND_IN_FROM);
+        u_rows.standing_in = 1;
+        u_rows.checking = 1;
+        checked_before = u_rows.checked;
+        wait_edge(vsync_edge + STAND_IN_TO);
+        u_rows.checking = 0;
+        u_rows.standing_in = 0;
+        $display("bench: %0d samples drawn with line %0d standing in for line %0d", u_rows.checked - checked_before,
+                 last_line, last_line - 3);
+        if (u_rows.checked - checked_before < 300) begin
+          fail($sformatf("only %0d samples checked with a stand-in row", u_rows.checked - checked_before));
+        end
+      end
+      begin
+        wait_edge(vsync_edge + 4340);
+        expect_register(ADDRESS_STATUS, STATUS_LOCKED | STATUS_ROW_LATE, "frame cut onto slot 0");
+        write_register(ADDRESS_STATUS, 16'h0000);
+        expect_register(ADDRESS_STATUS, STATUS_LOCKED | STATUS_ROW_LATE, "ROW_LATE after writing 0");
+      end
+    join
     wait_edge(vsync_edge + 2 * 4340);
     write_register(ADDRESS_STATUS, STATUS_ROW_LATE);
     expect_register(ADDRESS_STATUS, STATUS_LOCKED, "ROW_LATE after writing 1");
     wait_edge(vsync_edge + DRAWN_AFTER_VSYNC + 4340);
     expect_register(ADDRESS_STATUS, STATUS_LOCKED, "frame after the cut");
+
+    // missed pulses: with a lag above one line, a line that arrives 0.6 lines late moves the rows
+    // back by one while the cache holds the rows below; two such lines place one in the drawn part
+    // of a mirror line
+    write_register(ADDRESS_FRAME_LAG, 16'(FRAME_LAG_MAX));
+    u_video.stretch_pixels = STRETCH_PIXELS;
+    u_video.request_next_frame();
+    start_edge = edges();
+    while (!(last_vsync_edge > start_edge)) @(negedge clk);
+    vsync_edge = last_vsync_edge;
+    lines_before = u_video.lines_captured;
+    write_register(ADDRESS_STATUS, STATUS_STICKY);
+    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "before the late lines");
+    while (u_video.lines_captured < lines_before + 10) @(negedge clk);
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED | STATUS_MISSED, "late lines");
+    read_register(ADDRESS_MISSED_COUNT, missed);
+    if (missed == 0) fail("no missed pulse with late lines");
+    while (u_video.lines_captured < lines_before + 14) @(negedge clk);
+    read_register(ADDRESS_MISSED_COUNT, count);
+    if (count <= missed) fail($sformatf("MISSED_COUNT reads %0d after %0d", count, missed));
+    $display("bench: %0d missed pulses with late lines", count);
+
+    // nothing is missed once the lock is lost, then a write clears the count and 1 clears MISSED
+    u_mirror.stop();
+    wait_edges(2 * 8681 + 500);
+    expect_register(ADDRESS_STATUS, STATUS_MISSED, "mirror stopped");
+    read_register(ADDRESS_MISSED_COUNT, missed);
+    wait_edges(4340);
+    expect_register(ADDRESS_MISSED_COUNT, missed, "MISSED_COUNT while unlocked");
+    write_register(ADDRESS_MISSED_COUNT, 16'hA5A5);
+    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "MISSED_COUNT after a write");
+    write_register(ADDRESS_STATUS, STATUS_MISSED);
+    expect_register(ADDRESS_STATUS, 16'h0000, "MISSED after writing 1");
   endtask
 
   // registers
@@ -922,6 +1025,8 @@ module pxr_chip_tb;
     longint vsync_edge;
     realtime release_time;
     int checked_before;
+    int lines_before;
+    longint black_before;
     @(posedge vid_clk);
     #(real'(phase) * VID_PERIOD_NS / 4.0);
     checked_before = u_rows.checked;
@@ -932,10 +1037,28 @@ module pxr_chip_tb;
     if ($realtime < release_time) #(release_time - $realtime);
     u_video.stop();
     u_video.start_frame(2);
-    while (!(last_vsync_edge > reset_edge)) @(negedge clk);
-    vsync_edge = last_vsync_edge;
-    expect_field(ADDRESS_STATUS, STATUS_LOCKED, STATUS_LOCKED, "first transfer after VID_RESET");
-    expect_register(ADDRESS_MIRROR_PERIOD, 16'd8680, "after VID_RESET");
+    lines_before = u_video.lines_captured;
+
+    // no line is complete from the reset until the new frame's line 0, so every row is drawn black
+    // The clearing write takes over 200 clk cycles, which leaves the fills time to replace the cached rows.
+    black_before = u_monitor.black_samples;
+    u_monitor.expect_black = 1;
+    fork
+      begin
+        while (!(last_vsync_edge > reset_edge)) @(negedge clk);
+        vsync_edge = last_vsync_edge;
+        expect_field(ADDRESS_STATUS, STATUS_LOCKED, STATUS_LOCKED, "first transfer after VID_RESET");
+        expect_register(ADDRESS_MIRROR_PERIOD, 16'd8680, "after VID_RESET");
+      end
+      begin
+        while (u_video.lines_captured == lines_before) @(negedge clk);
+        u_monitor.expect_black = 0;
+      end
+    join
+    $display("bench: VID_RESET at phase %0d, %0d valid samples drawn black", phase, u_monitor.black_samples - black_before);
+    if (u_monitor.black_samples - black_before < 500) begin
+      fail($sformatf("only %0d valid samples checked black after VID_RESET", u_monitor.black_samples - black_before));
+    end
     wait_edge(vsync_edge + 4000);
     expect_register(ADDRESS_STATUS, STATUS_LOCKED | STATUS_ROW_LATE, "rows drawn black after VID_RESET");
     wait_edge(vsync_edge + 2 * 4340);

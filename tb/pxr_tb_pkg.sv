@@ -112,7 +112,9 @@ package pxr_tb_pkg;
   endfunction
 
   // laser code of one color of an image that is the same in every column
-  function automatic int row_image_code(image_t image, int row, int ty, int color);
+  // A window row of line late_line is read from line stand_in_line, as a substituted row is.
+  function automatic int row_image_code(image_t image, int row, int ty, int color, int late_line = -1,
+                                        int stand_in_line = -1);
     longint vertical;
     longint filtered;
     int source_row;
@@ -122,6 +124,7 @@ package pxr_tb_pkg;
       source_row = row - 1 + k;
       if (source_row < 0) source_row = 0;
       if (source_row > IMAGE_HEIGHT - 1) source_row = IMAGE_HEIGHT - 1;
+      if (source_row == late_line) source_row = stand_in_line;
       value = pixel(image, 0, source_row);
       vertical += longint'(weight(ty, k)) * longint'(value[8 * color +: 8]);
     end

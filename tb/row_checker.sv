@@ -31,6 +31,11 @@ module row_checker (
   real line_clocks = 4339.7;
   bit checking = 0;
 
+  // rows of late_line are drawn from stand_in_line
+  bit standing_in = 0;
+  int late_line = -1;
+  int stand_in_line = -1;
+
   longint edge_count = 0;
   int checked = 0;
   int faults = 0;
@@ -144,9 +149,6 @@ module row_checker (
     longint low;
     longint high;
     bit match;
-    int code_r;
-    int code_g;
-    int code_b;
     string tried;
     early = int'((edge_count - latency - TAKEN_EARLY) % HISTORY);
     late = int'((edge_count - latency + TAKEN_LATE) % HISTORY);
@@ -168,14 +170,29 @@ module row_checker (
     match = 0;
     tried = "";
     for (longint position = low - (low & (BIN - 1)); position <= high; position += BIN) begin
-      code_r = row_image_code(IMAGE_ROWS, int'(position >>> 22), int'((position >> 16) & 63), 2);
-      code_g = row_image_code(IMAGE_ROWS, int'(position >>> 22), int'((position >> 16) & 63), 1);
-      code_b = row_image_code(IMAGE_ROWS, int'(position >>> 22), int'((position >> 16) & 63), 0);
-      tried = {tried, $sformatf(" row %0d bin %0d: %0d %0d %0d;", position >>> 22, (position >> 16) & 63, code_r, code_g, code_b)};
-      if (las_r == 10'(code_r) && las_g == 10'(code_g) && las_b == 10'(code_b)) match = 1;
+      if (standing_in) begin
+        match |= bin_matches(int'(position >>> 22), int'((position >> 16) & 63), late_line, stand_in_line, tried);
+      end else begin
+        match |= bin_matches(int'(position >>> 22), int'((position >> 16) & 63), -1, -1, tried);
+      end
     end
     checked++;
     if (!match) fault($sformatf("rows image codes %0d %0d %0d, expected one of%s", las_r, las_g, las_b, tried));
   endtask
+
+  // compare the outputs with the codes of one fraction bin and list them
+  function automatic bit bin_matches(input int row, input int ty, input int late, input int stand_in, inout string tried);
+    int code_r;
+    int code_g;
+    int code_b;
+    string stand_in_text;
+    code_r = row_image_code(IMAGE_ROWS, row, ty, 2, late, stand_in);
+    code_g = row_image_code(IMAGE_ROWS, row, ty, 1, late, stand_in);
+    code_b = row_image_code(IMAGE_ROWS, row, ty, 0, late, stand_in);
+    stand_in_text = "";
+    if (late >= 0) stand_in_text = $sformatf(" with line %0d read as %0d", late, stand_in);
+    tried = {tried, $sformatf(" row %0d bin %0d%s: %0d %0d %0d;", row, ty, stand_in_text, code_r, code_g, code_b)};
+    return las_r == 10'(code_r) && las_g == 10'(code_g) && las_b == 10'(code_b);
+  endfunction
 
 endmodule

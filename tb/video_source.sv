@@ -24,6 +24,12 @@ module video_source (
   int active_lines = 20;
   int cut_residue = 6;
 
+  // vsync stays high over this many active lines after the blank line that raises it
+  int vsync_lines = 0;
+
+  // blank pixels added to the end of every second active line
+  int stretch_pixels = 0;
+
   // frame control
   int start_countdown = 0;
   bit running = 0;
@@ -35,6 +41,8 @@ module video_source (
   int lines_captured = 0;
   image_t frame_image = IMAGE_COLUMNS;
   int frame_lines = 0;
+  int frame_vsync_lines = 0;
+  int frame_stretch_pixels = 0;
   int line_in_frame = 0;
   int pixel_index = 0;
   bit capture_pending = 0;
@@ -102,12 +110,16 @@ module video_source (
       if (line_in_frame == 0 && pixel_index == VSYNC_START) begin
         frame_image = image;
         frame_lines = active_lines;
+        frame_vsync_lines = vsync_lines;
+        frame_stretch_pixels = stretch_pixels;
         frames++;
       end
 
       #(INPUT_DELAY_NS);
       vid_hsync = pixel_index >= HSYNC_START && pixel_index < HSYNC_END;
-      vid_vsync = line_in_frame == 0 && pixel_index >= VSYNC_START;
+      vid_vsync = (line_in_frame == 0 && pixel_index >= VSYNC_START)
+                  || (line_in_frame > 0 && line_in_frame < frame_vsync_lines)
+                  || (line_in_frame > 0 && line_in_frame == frame_vsync_lines && pixel_index < VSYNC_START);
       vid_de = line_in_frame > 0 && pixel_index < IMAGE_WIDTH;
       value = pixel(frame_image, pixel_index, line_in_frame - 1);
       vid_r = vid_de ? value[23:16] : 8'd0;
@@ -122,7 +134,7 @@ module video_source (
       end
 
       pixel_index++;
-      if (pixel_index == LINE_PIXELS) begin
+      if (pixel_index == LINE_PIXELS + (line_in_frame % 2 == 1 ? frame_stretch_pixels : 0)) begin
         pixel_index = 0;
         line_in_frame++;
         if (line_in_frame > frame_lines) begin

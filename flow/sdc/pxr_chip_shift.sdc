@@ -1,7 +1,5 @@
 # pxr_chip scan shift mode
 
-source /opt/signoff/sdc.tcl
-
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -43,8 +41,7 @@ set_load 1.0 [get_ports spi_miso]
 set tester_inputs [get_ports {vid_r[*] vid_g[*] vid_b[*] vid_hsync vid_vsync vid_de mir_sync spi_cs_n spi_mosi}]
 set tester_outputs [get_ports {las_r[*] las_g[*] las_b[*] las_valid las_clk spi_miso}]
 set_input_transition 0.5 [get_ports {vid_r[*] vid_g[*] vid_b[*] vid_hsync vid_vsync vid_de vid_clk mir_sync spi_sck spi_cs_n spi_mosi}]
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 10.0 $tester_inputs
-set_input_delay {*}$outside -min 0.0 $tester_inputs
-set_output_delay {*}$outside -max 10.0 $tester_outputs
-set_output_delay {*}$outside -min 0.0 $tester_outputs
+set_input_delay -clock clk -max 10.0 $tester_inputs
+set_input_delay -clock clk -min 0.0 $tester_inputs
+set_output_delay -clock clk -max 10.0 $tester_outputs
+set_output_delay -clock clk -min 0.0 $tester_outputs
