@@ -39,8 +39,9 @@ module lbuf
   logic                               bist_enable;
   logic                               bist_write;
   logic                               bist_read;
-  logic [ADDRESS_BITS-1:0]            bist_address;
-  logic [WORD_BITS-1:0]               bist_data;
+  logic                               bist_data_even;
+  logic                               bist_data_odd;
+  logic [ADDRESS_BITS-1:0]            bist_address_port;
   logic                               bist_clear;
   logic                               bist_compare;
   logic                               bist_expect_even;
@@ -70,49 +71,51 @@ module lbuf
 
   // run the memory test
   mbist u_mbist (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .start            (bist_start),
-    .busy             (bist_busy),
-    .done             (bist_done),
-    .pass             (bist_pass),
-    .fail             (bist_fail),
-    .bank_fail        (bank_fail),
-    .hold             (bist_hold),
-    .bist_mode        (bist_mode),
-    .bist_enable      (bist_enable),
-    .bist_write       (bist_write),
-    .bist_read        (bist_read),
-    .bist_address     (bist_address),
-    .bist_data        (bist_data),
-    .bist_clear       (bist_clear),
-    .bist_compare     (bist_compare),
-    .bist_expect_even (bist_expect_even),
-    .bist_expect_odd  (bist_expect_odd)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .start             (bist_start),
+    .busy              (bist_busy),
+    .done              (bist_done),
+    .pass              (bist_pass),
+    .fail              (bist_fail),
+    .bank_fail         (bank_fail),
+    .hold              (bist_hold),
+    .bist_mode         (bist_mode),
+    .bist_enable       (bist_enable),
+    .bist_write        (bist_write),
+    .bist_read         (bist_read),
+    .bist_data_even    (bist_data_even),
+    .bist_data_odd     (bist_data_odd),
+    .bist_address_port (bist_address_port),
+    .bist_clear        (bist_clear),
+    .bist_compare      (bist_compare),
+    .bist_expect_even  (bist_expect_even),
+    .bist_expect_odd   (bist_expect_odd)
   );
 
   // place two banks per slot, even pairs then odd pairs
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     lbuf_bank u_bank (
-      .clk              (clk),
-      .rst_n            (rst_n),
-      .test_mode        (test_mode),
-      .grant_read       (grant_read[b]),
-      .grant_write      (grant_write[b]),
-      .grant_address    (grant_address[b]),
-      .write_data       (write_data_port),
-      .bist_mode        (bist_mode),
-      .bist_enable      (bist_enable),
-      .bist_write       (bist_write),
-      .bist_read        (bist_read),
-      .bist_address     (bist_address),
-      .bist_data        (bist_data),
-      .bist_clear       (bist_clear),
-      .bist_compare     (bist_compare),
-      .bist_expect_even (bist_expect_even),
-      .bist_expect_odd  (bist_expect_odd),
-      .bist_fail        (bank_fail[b]),
-      .read_data        (bank_rdata[b])
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .test_mode         (test_mode),
+      .grant_read        (grant_read[b]),
+      .grant_write       (grant_write[b]),
+      .grant_address     (grant_address[b]),
+      .write_data        (write_data_port),
+      .bist_mode         (bist_mode),
+      .bist_enable       (bist_enable),
+      .bist_write        (bist_write),
+      .bist_read         (bist_read),
+      .bist_data_even    (bist_data_even),
+      .bist_data_odd     (bist_data_odd),
+      .bist_address_port (bist_address_port),
+      .bist_clear        (bist_clear),
+      .bist_compare      (bist_compare),
+      .bist_expect_even  (bist_expect_even),
+      .bist_expect_odd   (bist_expect_odd),
+      .bist_fail         (bank_fail[b]),
+      .read_data         (bank_rdata[b])
     );
   end
 

@@ -32,8 +32,10 @@ module lbuf_arb
 
   logic                    ready;
   logic [BANKS-1:0]        fill_hit;
-  logic [BANKS-1:0]        write_hit;
   logic [BANKS-1:0]        write_select;
+  logic                    fill_active;
+  logic [2:0]              write_slot;
+  logic                    fill_meets_write;
   logic                    write_blocked;
   logic [WORD_BITS-1:0]    grant_data;
 
@@ -47,12 +49,14 @@ module lbuf_arb
   end
 
   // decode the fill banks, one per window row
+  assign fill_active = fill_valid && !bist_hold;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       fill_hit[b] = 1'b0;
       for (int j = 0; j < 4; j++) begin
         if ((fill_slot[j] == 3'(b >> 1)) && (fill_parity == 1'(b & 1))) begin
-          fill_hit[b] = fill_valid && !bist_hold;
+          fill_hit[b] = fill_active;
         end
       end
     end
@@ -66,14 +70,28 @@ module lbuf_arb
   end
 
   // let a fill win its banks and the write wait
-  assign write_blocked = |(fill_hit & write_select);
+  // The write's slot is compared with the four fill slots directly rather than through the
+  // bank decode, which keeps write_ready shallow on its way to the video side.
+  assign write_slot = write_bank[3:1];
+
+  always_comb begin
+    fill_meets_write = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if (fill_slot[j] == write_slot) begin
+        fill_meets_write = 1'b1;
+      end
+    end
+  end
+
+  assign write_blocked = fill_active && (fill_parity == write_bank[0]) && fill_meets_write;
   assign write_ready = ready && !bist_hold && !write_blocked;
-  assign write_hit = (write_valid && write_ready) ? write_select : '0;
 
   // drop video words while the buffer is in reset or under test
   assign buffer_clear = !ready || bist_hold;
 
   // register the grants and their addresses
+  // Address and data load for any waiting write, granted or not. Without a grant the bank
+  // stays disabled, so only the grant bits need write_ready, which arrives late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_read <= '0;
@@ -82,27 +100,25 @@ module lbuf_arb
       grant_data <= '0;
     end else begin
       grant_read <= fill_hit;
-      grant_write <= write_hit;
+      grant_write <= (write_valid && write_ready) ? write_select : '0;
       for (int b = 0; b < BANKS; b++) begin
         if (fill_hit[b]) begin
           grant_address[b] <= fill_address;
-        end else if (write_hit[b]) begin
+        end else if (write_valid && write_select[b]) begin
           grant_address[b] <= write_address;
         end
       end
-      if (|write_hit) begin
+      if (write_valid) begin
         grant_data <= write_data;
       end
     end
   end
 
   // launch the shared write data on the falling edge
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_data_port <= '0;
-    end else begin
-      write_data_port <= grant_data;
-    end
+  // This register has no reset: it copies the reset grant data at every falling edge, and a
+  // reset recovery path of half a period would be needed otherwise.
+  always_ff @(negedge clk) begin
+    write_data_port <= grant_data;
   end
 
 endmodule

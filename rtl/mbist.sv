@@ -22,8 +22,9 @@ module mbist
   output logic                    bist_enable,
   output logic                    bist_write,
   output logic                    bist_read,
-  output logic [ADDRESS_BITS-1:0] bist_address,
-  output logic [WORD_BITS-1:0]    bist_data,
+  output logic                    bist_data_even,
+  output logic                    bist_data_odd,
+  output logic [ADDRESS_BITS-1:0] bist_address_port,
   output logic                    bist_clear,
   output logic                    bist_compare,
   output logic                    bist_expect_even,
@@ -164,11 +165,10 @@ module mbist
   end
 
   // register the operation, the grant stage of the test port
-  logic op_even_q;
-  logic op_odd_q;
-  logic compare_delay;
-  logic even_delay;
-  logic odd_delay;
+  logic [ADDRESS_BITS-1:0] bist_address;
+  logic                    compare_delay;
+  logic                    even_delay;
+  logic                    odd_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,27 +176,25 @@ module mbist
       bist_write <= 1'b0;
       bist_read <= 1'b0;
       bist_address <= '0;
-      op_even_q <= 1'b0;
-      op_odd_q <= 1'b0;
+      bist_data_even <= 1'b0;
+      bist_data_odd <= 1'b0;
     end else begin
       bist_enable <= state == TEST_RUN;
       bist_write <= (state == TEST_RUN) && op_write;
       bist_read <= (state == TEST_RUN) && !op_write;
       if (state == TEST_RUN) begin
         bist_address <= address;
-        op_even_q <= op_even;
-        op_odd_q <= op_odd;
+        bist_data_even <= op_even;
+        bist_data_odd <= op_odd;
       end
     end
   end
 
-  // launch the shared test data on the falling edge
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_data <= '0;
-    end else begin
-      bist_data <= {(WORD_BITS / 2){op_odd_q, op_even_q}};
-    end
+  // launch the shared test address on the falling edge
+  // Like the bank port registers it has no reset: it copies the reset address at every
+  // falling edge, which avoids a reset recovery path of half a period.
+  always_ff @(negedge clk) begin
+    bist_address_port <= bist_address;
   end
 
   // delay the expected data to the capture register
@@ -210,8 +208,8 @@ module mbist
       bist_expect_odd <= 1'b0;
     end else begin
       compare_delay <= bist_read;
-      even_delay <= op_even_q;
-      odd_delay <= op_odd_q;
+      even_delay <= bist_data_even;
+      odd_delay <= bist_data_odd;
       bist_compare <= compare_delay;
       bist_expect_even <= even_delay;
       bist_expect_odd <= odd_delay;

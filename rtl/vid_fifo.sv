@@ -1,7 +1,7 @@
 // Video word FIFO across clocks
 
 module vid_fifo #(
-  parameter int WIDTH = 66,
+  parameter int WIDTH = 70,
   parameter int DEPTH_BITS = 4
 ) (
   // pixel clock side
@@ -29,6 +29,7 @@ module vid_fifo #(
   logic [DEPTH_BITS:0] read_binary;
   logic [DEPTH_BITS:0] read_gray;
   logic [DEPTH_BITS:0] read_binary_next;
+  logic [DEPTH-1:0]    read_select;
   logic [DEPTH_BITS:0] write_gray_synced;
   logic                write_enable;
 
@@ -78,17 +79,26 @@ module vid_fifo #(
   assign read_binary_next = read_binary + 1'b1;
 
   // advance the read pointer
+  // A one-hot copy of the pointer selects the head word, so that each select line drives one
+  // word instead of every bit of a binary read mux.
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;
+      read_select <= DEPTH'(1);
     end else if (pop && !empty) begin
       read_binary <= read_binary_next;
       read_gray <= read_binary_next ^ (read_binary_next >> 1);
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 
   // read the head word
-  assign pop_word = storage[read_binary[DEPTH_BITS-1:0]];
+  always_comb begin
+    pop_word = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      pop_word = pop_word | (storage[i] & {WIDTH{read_select[i]}});
+    end
+  end
 
 endmodule

@@ -36,7 +36,7 @@ module vid_in
 
   localparam int LINE_BITS = 9;
   localparam int PAIR_BITS = 9;
-  localparam int FIFO_WIDTH = LINE_BITS + PAIR_BITS + WORD_BITS;
+  localparam int FIFO_WIDTH = 1 + 3 + LINE_BITS + PAIR_BITS + WORD_BITS;
   localparam logic [9:0] LINE_LIMIT = 10'(IMAGE_HEIGHT);
   localparam logic [9:0] PIXEL_LIMIT = 10'(IMAGE_WIDTH);
   localparam logic [PAIR_BITS-1:0] LAST_PAIR = PAIR_BITS'(PAIRS_PER_LINE - 1);
@@ -106,6 +106,7 @@ module vid_in
   logic                 push;
   logic                 fifo_full;
   logic                 overflow_toggle;
+  logic                 pair_dropped;
 
   // find the frame and line starts
   assign vsync_rise = capture_vsync && !vsync_last;
@@ -164,13 +165,25 @@ module vid_in
     end
   end
 
+  // remember whether the previous pair was dropped
+  // Pairs of a line are pushed in order, so a pair follows its stored predecessor exactly
+  // when the previous push was not dropped. The writer then needs no pair or line compare.
+  always_ff @(posedge vid_clk or negedge pixel_rst_n) begin
+    if (!pixel_rst_n) begin
+      pair_dropped <= 1'b0;
+    end else if (push) begin
+      pair_dropped <= fifo_full;
+    end
+  end
+
   // cross to the core clock
   logic [FIFO_WIDTH-1:0] push_word;
   logic [FIFO_WIDTH-1:0] head_word;
   logic                  fifo_empty;
   logic                  fifo_pop;
 
-  assign push_word = {line_now, pixel_index[9:1], capture_pixel, even_pixel};
+  // tag each word with its slot and order, which the pixel clock has time to compute
+  assign push_word = {!pair_dropped, slot_of_line(line_now), line_now, pixel_index[9:1], capture_pixel, even_pixel};
 
   vid_fifo #(
     .WIDTH      (FIFO_WIDTH),
@@ -189,15 +202,17 @@ module vid_in
   );
 
   // split the head word
+  logic                 head_in_order;
+  logic [2:0]           head_slot;
   logic [LINE_BITS-1:0] head_line;
   logic [PAIR_BITS-1:0] head_pair;
   logic [WORD_BITS-1:0] head_data;
-  logic [2:0]           head_slot;
 
-  assign head_line = head_word[FIFO_WIDTH-1 -: LINE_BITS];
+  assign head_in_order = head_word[FIFO_WIDTH-1];
+  assign head_slot = head_word[FIFO_WIDTH-2 -: 3];
+  assign head_line = head_word[WORD_BITS + PAIR_BITS +: LINE_BITS];
   assign head_pair = head_word[WORD_BITS +: PAIR_BITS];
   assign head_data = head_word[WORD_BITS-1:0];
-  assign head_slot = slot_of_line(head_line);
 
   // hold one write request
   logic [LINE_BITS-1:0] word_line;
@@ -205,17 +220,17 @@ module vid_in
   logic [2:0]           word_slot;
   logic                 word_intact;
   logic                 word_taken;
+  logic                 word_first;
   logic                 word_last;
   logic                 head_follows;
 
   assign word_taken = write_valid && write_ready;
-  assign word_last = word_pair == LAST_PAIR;
 
   // pop when the register is free, and drop words while the buffer is cleared
   assign fifo_pop = !fifo_empty && (!write_valid || word_taken || buffer_clear);
 
   // check that the line arrives without a gap
-  assign head_follows = (head_pair == '0) || (word_intact && (head_line == word_line) && (head_pair == word_pair + 1'b1));
+  assign head_follows = (head_pair == '0) || (word_intact && head_in_order);
 
   always_ff @(posedge clk or negedge writer_rst_n) begin
     if (!writer_rst_n) begin
@@ -223,6 +238,8 @@ module vid_in
       word_line <= '0;
       word_pair <= '0;
       word_slot <= '0;
+      word_first <= 1'b0;
+      word_last <= 1'b0;
       word_intact <= 1'b0;
       write_data <= '0;
     end else begin
@@ -236,6 +253,8 @@ module vid_in
         word_line <= head_line;
         word_pair <= head_pair;
         word_slot <= head_slot;
+        word_first <= (head_line == '0) && (head_pair == '0);
+        word_last <= head_pair == LAST_PAIR;
         write_data <= head_data;
       end
 
@@ -258,7 +277,7 @@ module vid_in
       line_done <= 1'b0;
       line_done_index <= '0;
     end else begin
-      frame_start <= word_taken && (word_line == '0) && (word_pair == '0);
+      frame_start <= word_taken && word_first;
       line_done <= word_taken && word_last;
       if (word_taken && word_last) begin
         line_done_index <= word_line;
