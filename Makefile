@@ -93,9 +93,18 @@ fourstate:
 	grep -q '^1 passed, 0 failed$$' build/fourstate/sim.log
 
 # Sign-off checks that need only the sources
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 function:
 	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
 
 # Everything CI runs, in order of cost
 ci: model-test function ci-flow fourstate
+
+# Small picture of the placed layout for the README
+PICTURE_ODB ?= $(RESULTS)/3_3_place_gp.odb
+picture:
+	mkdir -p build/picture
+	echo 'read_db $(PICTURE_ODB); write_def build/picture/layout.def' > build/picture/write_def.tcl
+	openroad -exit -no_splash build/picture/write_def.tcl
+	klayout -zz -rd src=build/picture/layout.def -rd out=doc/figures/placement.png -rd width=400 -rd height=820 \
+	  -r scripts/layout_picture.py

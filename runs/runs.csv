@@ -11,3 +11,4 @@ placement_repair,placement with timing repair,-0.064,-0.74,0.101,,,800673,46248,
 flow_rehearsal,global placement,-1.270,-10.63,,,,,,d66dc34+,flow_rehearsal.rst
 rebuffer_chains,placement with timing repair,-0.474,-1.56,,,,,,d66dc34+,rebuffer_chains.rst
 rebuffer_chains_removed,placement with timing repair,0.006,0.00,,,,,,d66dc34+,rebuffer_chains.rst
+ci_rehearsal,placement with timing repair,0.006,0.00,,0.193,,,45061,3827384,ci_rehearsal.rst
