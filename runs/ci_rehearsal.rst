@@ -39,7 +39,8 @@ All of clk                             +0.006    the horizontal filter path abov
 =====================================  ========  =============================================================
 
 The placed design meets the goal of no worse than -0.36 ns (5% of the period) at the slow corner. Global placement
-alone ended with an overflow of 0.193 and 9.65% of area added by timing-driven placement. Timing repair touched
-19 endpoints (10 buffers, 6 resized cells). The horizontal filter, the vertical lanes and the position generator have
+alone ended with an overflow of 0.193 and 9.65% of area added by timing-driven placement. The timing repair started from
+21 failing endpoints at -0.154 ns and ended at +0.002 ns, with 10 buffers inserted, 1 removed and 6 cells sized up;
+the chain removal then left +0.006 ns. The horizontal filter, the vertical lanes and the position generator have
 almost no margin after repair, so the clock tree and routing will need repair there too. Not run: hold at the fast
 corner, the shift mode and anything after placement.
