@@ -36,6 +36,21 @@ module mirror_source (
     enabled = 1;
   endtask
 
+  // replace the period list; the rise already scheduled begins the first new period
+  task automatic change_periods(input int period_list [PERIOD_SLOTS], input int count);
+    periods = period_list;
+    period_count = count;
+    period_index = 0;
+  endtask
+
+  // run again after a stop, keeping the record of earlier rises
+  task automatic resume(input longint first_edge);
+    period_index = 0;
+    rise_edge = first_edge;
+    fall_edge = first_edge + periods[0] / 2;
+    enabled = 1;
+  endtask
+
   // stop with mir_sync low
   task automatic stop();
     enabled = 0;

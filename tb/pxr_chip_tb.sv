@@ -23,13 +23,15 @@ module pxr_chip_tb;
   // video line starts are placed this far into a mirror line
   localparam int LINE_START_PLACE = 1085;
 
-  // allow for the settled error of the phase loop, up to 7 clk cycles
-  localparam int PLACE_TOLERANCE = 10;
+  // Line starts: the loop error is at most 0.29 clk settled, 2/7 either way from periods that alternate by
+  // one clock, and 2.6 d after a history fill from a period d off the mean (d <= 0.5 here): 1.9 clk in all.
+  // The first sample of a line falls in a 2-clk slot, +-1 edge about the expected place.
+  localparam int PLACE_TOLERANCE = 3;
 
   // after a frame starts, rows are drawn again within this many clk edges at any lag
   localparam int DRAWN_AFTER_VSYNC = 19530;
 
-  localparam int WATCHDOG_EDGES = 600000;
+  localparam int WATCHDOG_EDGES = 800000;
 
   // BUSY falls 5125 cycles after it rises, and it rises 1 to 6 clk cycles after edge 32 of the START write
   localparam int BIST_CYCLES = 5125;
@@ -353,6 +355,8 @@ module pxr_chip_tb;
   // drawn lines against the geometry: length and place of every run of valid samples
 
   int runs_checked = 0;
+  real place_low = 1.0e9;
+  real place_high = -1.0e9;
 
   task automatic check_runs(input longint from_edge, input longint to_edge, input int amplitude, input int centre,
                             input logic [15:0] offset, input real period);
@@ -396,10 +400,12 @@ module pxr_chip_tb;
       phase = real'(first - latency - rise) - 2.5;
       phase = phase * step / 2.0 + offset_phase;
       if (phase < 2147483648.0) begin
-        expected_first = real'(rise) + 3.5 + real'(latency) + 2.0 * (real'(left) - offset_phase) / step;
+        expected_first = real'(rise) + 4.0 + real'(latency) + 2.0 * (real'(left) - offset_phase) / step;
       end else begin
-        expected_first = real'(rise) + 3.5 + real'(latency) + 2.0 * (4294967296.0 - real'(right) - offset_phase) / step;
+        expected_first = real'(rise) + 4.0 + real'(latency) + 2.0 * (4294967296.0 - real'(right) - offset_phase) / step;
       end
+      if (real'(first) - expected_first < place_low) place_low = real'(first) - expected_first;
+      if (real'(first) - expected_first > place_high) place_high = real'(first) - expected_first;
       if (real'(first) < expected_first - real'(PLACE_TOLERANCE) || real'(first) > expected_first + real'(PLACE_TOLERANCE)) begin
         fail($sformatf("line starts at edge %0d, expected %.1f (mirror rise %0d, A %0d C %0d offset 0x%04h)",
                        first, expected_first, rise, amplitude, centre_used, offset));
@@ -623,6 +629,174 @@ module pxr_chip_tb;
     check_runs(vsync_edge + DRAWN_AFTER_VSYNC, edges(), s.amplitude, s.centre, s.offset, mean_period(s.periods, s.period_count));
     expect_range(ADDRESS_MIRROR_PERIOD, s.periods[s.period_count - 1] - 1, s.periods[0] + 1, name);
     expect_range(ADDRESS_LINE_PERIOD, int'($floor(line_clocks())) - 1, int'($floor(line_clocks())) + 2, name);
+    if (name == "mirror_fast") test_period_changes(s);
+  endtask
+
+  // mirror period steps and gaps
+
+  // check LOCKED in a read whose edge 8 falls half a clk cycle before clk edge k
+  task automatic expect_locked_at(input longint k, input logic expected, input string label);
+    logic [15:0] status;
+    realtime edge_8;
+    wait_edge(k - 100);
+    edge_8 = $realtime + (real'(k - edges()) - 1.0) * clk_period_ns;
+    read_with_edge_8_at(edge_8, ADDRESS_STATUS, status);
+    if (u_spi.last_edge_time - 48.0 * u_spi.half_period_ns > edge_8 + 0.01) begin
+      fail($sformatf("%s: the read's edge 8 came %.1f ns late", label, u_spi.last_edge_time - 48.0 * u_spi.half_period_ns - edge_8));
+    end
+    if (status[0] !== expected) begin
+      fail($sformatf("%s: LOCKED reads %b in a read whose edge 8 is half a cycle before clk edge %0d, expected %b",
+                     label, status[0], k, expected));
+    end
+  endtask
+
+  // count the drawn lines that overlap clk edges from_edge to to_edge
+  function automatic int runs_within(input longint from_edge, input longint to_edge);
+    int count;
+    count = 0;
+    for (int r = 0; r < u_monitor.runs; r++) begin
+      if (u_monitor.run_last_edge[r % 8192] >= from_edge && u_monitor.run_first_edge[r % 8192] <= to_edge) count++;
+    end
+    return count;
+  endfunction
+
+  // check the lines after LOCKED returns: all four of the next two periods drawn, in place
+  task automatic check_relocked_lines(input scenario_t s, input longint relock_edge, input int period, input string label);
+    int checked_before;
+    wait_edge(relock_edge + 2 * period + 100);
+    checked_before = runs_checked;
+    check_runs(relock_edge, relock_edge + 2 * period, s.amplitude, s.centre, s.offset, real'(period));
+    if (runs_checked - checked_before != 4) begin
+      fail($sformatf("%s: %0d lines drawn in the two periods after edge %0d, expected 4", label,
+                     runs_checked - checked_before, relock_edge));
+    end
+  endtask
+
+  // The step edge realigns and clears LOCKED at the end of its correction cycle (edge n + 2 or n + 3 for a
+  // rise taken at edge n), and the 2nd edge after it sets LOCKED again. Reads pin one side of each change
+  // to the cycle, alternating between calls, and the drawn lines bound the other side.
+  task automatic period_step(input scenario_t s, input int old_period, input int new_period, input bit pin_before,
+                             input string label);
+    int periods [8];
+    longint changed_edge;
+    longint step_edge;
+    longint relock_edge;
+    int drawn;
+    periods = '{new_period, 0, 0, 0, 0, 0, 0, 0};
+
+    // change the period from the next rise
+    wait_edge(u_mirror.rise_edge - 4000);
+    expect_field(ADDRESS_STATUS, STATUS_LOCKED, STATUS_LOCKED, {label, ": before the step"});
+    if (old_period > 0) expect_register(ADDRESS_MIRROR_PERIOD, 16'(old_period), {label, ": before the step"});
+    u_mirror.change_periods(periods, 1);
+    changed_edge = u_mirror.rise_edge;
+    step_edge = changed_edge + new_period;
+    relock_edge = step_edge + 2 * new_period;
+    $display("bench: %s: period %0d from the rise at edge %0d, step edge %0d", label, new_period, changed_edge, step_edge);
+
+    // LOCKED falls at the step edge
+    if (pin_before) begin
+      expect_locked_at(step_edge + 2 - 6, 1'b1, {label, ": just before the step edge"});
+      expect_locked_at(step_edge + 400, 1'b0, {label, ": after the step edge"});
+    end else begin
+      expect_locked_at(step_edge - 400, 1'b1, {label, ": before the step edge"});
+      expect_locked_at(step_edge + 3, 1'b0, {label, ": just after the step edge"});
+    end
+    expect_register(ADDRESS_MIRROR_PERIOD, 16'(new_period), {label, ": after the step edge"});
+
+    // LOCKED rises two edges later
+    if (pin_before) begin
+      expect_locked_at(relock_edge - 400, 1'b0, {label, ": before the 2nd edge after the step"});
+      expect_locked_at(relock_edge + 3, 1'b1, {label, ": just after the 2nd edge after the step"});
+    end else begin
+      expect_locked_at(relock_edge + 2 - 6, 1'b0, {label, ": just before the 2nd edge after the step"});
+      expect_locked_at(relock_edge + 400, 1'b1, {label, ": after the 2nd edge after the step"});
+    end
+
+    // both lines of the changed period drawn, none until LOCKED returns, then the lines in place
+    check_relocked_lines(s, relock_edge, new_period, label);
+    drawn = runs_within(changed_edge + 1, step_edge - 1);
+    if (drawn != 2) fail($sformatf("%s: %0d lines drawn in the changed period, expected 2", label, drawn));
+    drawn = runs_within(step_edge, relock_edge + 40);
+    if (drawn != 0) fail($sformatf("%s: %0d lines drawn from the step edge to the 2nd edge after it", label, drawn));
+    expect_register(ADDRESS_MIRROR_PERIOD, 16'(new_period), {label, ": after the relock"});
+  endtask
+
+  // A timeout clears LOCKED in the cycle in which the count from the last edge cycle (edge n + 2) reaches
+  // two average periods, at edge n + 2 + 2P. After the restart the 2nd edge realigns and the 4th sets LOCKED.
+  task automatic mirror_gap(input scenario_t s, input int old_period, input int new_period, input bit pin_before,
+                            input string label);
+    int periods [8];
+    longint last_edge;
+    longint timeout_edge;
+    longint restart_edge;
+    longint fourth_edge;
+    int drawn;
+    periods = '{new_period, 0, 0, 0, 0, 0, 0, 0};
+
+    // stop the mirror after the next rise
+    wait_edge(u_mirror.rise_edge - 4000);
+    expect_field(ADDRESS_STATUS, STATUS_LOCKED, STATUS_LOCKED, {label, ": before the stop"});
+    last_edge = u_mirror.rise_edge;
+    wait_edge(last_edge + old_period / 2 + 100);
+    u_mirror.stop();
+    timeout_edge = last_edge + 2 + 2 * old_period;
+    $display("bench: %s: mirror stopped after the rise at edge %0d, timeout at edge %0d", label, last_edge, timeout_edge);
+
+    // LOCKED falls at the timeout
+    if (pin_before) begin
+      expect_locked_at(timeout_edge - 6, 1'b1, {label, ": just before the timeout"});
+      expect_locked_at(timeout_edge + 400, 1'b0, {label, ": after the timeout"});
+    end else begin
+      expect_locked_at(timeout_edge - 400, 1'b1, {label, ": before the timeout"});
+      expect_locked_at(timeout_edge, 1'b0, {label, ": just after the timeout"});
+    end
+
+    // restart with another period
+    restart_edge = timeout_edge + 2000;
+    fourth_edge = restart_edge + 3 * new_period;
+    u_mirror.change_periods(periods, 1);
+    u_mirror.resume(restart_edge);
+    wait_edge(restart_edge + new_period + 10);
+    expect_register(ADDRESS_MIRROR_PERIOD, 16'(new_period), {label, ": after the 2nd edge after the gap"});
+
+    // LOCKED rises at the 4th edge
+    if (pin_before) begin
+      expect_locked_at(fourth_edge - 400, 1'b0, {label, ": before the 4th edge after the gap"});
+      expect_locked_at(fourth_edge + 3, 1'b1, {label, ": just after the 4th edge after the gap"});
+    end else begin
+      expect_locked_at(fourth_edge + 2 - 6, 1'b0, {label, ": just before the 4th edge after the gap"});
+      expect_locked_at(fourth_edge + 400, 1'b1, {label, ": after the 4th edge after the gap"});
+    end
+
+    // lines drawn until the timeout, none until LOCKED returns, then the lines in place
+    check_relocked_lines(s, fourth_edge, new_period, label);
+    drawn = runs_within(last_edge + 1, timeout_edge - 1);
+    if (drawn != 4) fail($sformatf("%s: %0d lines drawn in the two periods before the timeout, expected 4", label, drawn));
+    drawn = runs_within(timeout_edge, fourth_edge + 40);
+    if (drawn != 0) fail($sformatf("%s: %0d lines drawn from the timeout to the 4th edge after the gap", label, drawn));
+  endtask
+
+  task automatic test_period_changes(input scenario_t s);
+    int captured;
+
+    // Stop the video after a line numbered 2 or more: v then stays held inside the picture and every
+    // mirror line is drawn in full, where a new frame would leave up to three lines partly dark.
+    captured = u_video.lines_captured;
+    do begin
+      while (u_video.lines_captured == captured) @(negedge clk);
+      captured = u_video.lines_captured;
+    end while (u_video.line_number[(captured - 1) % 4096] < 2);
+    u_video.stop();
+    $display("bench: video stopped after line %0d", u_video.line_number[(captured - 1) % 4096]);
+
+    period_step(s, 0, 8680, 1'b0, "step to 8680");
+    period_step(s, 8680, 8689, 1'b1, "step of +0.1%");
+    period_step(s, 8689, 8680, 1'b0, "step of -0.1%");
+    period_step(s, 8680, 8732, 1'b1, "step of +0.6%");
+    period_step(s, 8732, 8680, 1'b0, "step of -0.6%");
+    mirror_gap(s, 8680, 8689, 1'b1, "first gap");
+    mirror_gap(s, 8689, 8680, 1'b0, "second gap");
   endtask
 
   task automatic test_offset();
@@ -1187,6 +1361,9 @@ module pxr_chip_tb;
     total = errors + u_spi.miso_faults + u_monitor.faults + u_vectors.mismatches + u_rows.faults;
     $display("bench: %0d clk edges, %0d samples, %0d runs checked, %0d rows samples checked", edges(), u_monitor.samples,
              runs_checked, u_rows.checked);
+    if (runs_checked > 0) begin
+      $display("bench: line starts %.1f to %.1f clk edges from their expected places", place_low, place_high);
+    end
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
