@@ -195,8 +195,10 @@ Second review
        clocks, about 0.3 clock for a steady mirror.
      - Bench runs ``test=mirror_fast`` and ``test=mirror_slow`` check
        LOCKED and the sample positions against the reference model, and
-       ``test=resets`` checks that LOCKED sets at the 5th edge. No bench run
-       yet covers a period step or a gap.
+       ``test=resets`` checks that LOCKED sets at the 5th edge.
+       ``test=mirror_fast`` also steps the period by 0.1% and 0.6% and
+       stops the mirror for more than two periods, and checks when LOCKED
+       drops and returns and where the lines are drawn after it.
    * - S2
      - Raising ``spi_cs_n`` right after the 32nd bit reset the SPI front
        end before ``clk`` had taken the write, so the write was lost.
@@ -214,8 +216,8 @@ Second review
      - A capture timing check with ``clk`` at 40 ns and no asynchronous
        clock groups, at both corners, with hold repaired there too. It joins
        the sign-off runs of the full layout.
-     - Own capture timing script until the full layout's sign-off includes
-       the capture mode, then sign-off ``slack`` in capture.
+     - Not built yet. The capture mode joins the timing runs of the full
+       layout; until then it is listed as open.
    * - S4
      - Separate limits on amplitude and centre allowed A = 426 with
        C = 279. The line then ends at x = 705, the mirror never reaches the
@@ -234,5 +236,7 @@ Second review
      - A fill replaces an incomplete row with the newest complete row,
        keeps its normal timing and sets ``ROW_LATE``. With no line complete
        the window row is black.
-     - Bench run ``test=resets``, which checks ``ROW_LATE`` after a video
-       reset in mid-traffic.
+     - Bench run ``test=bist`` draws an overwritten line from the newest
+       complete line and checks the codes and ``ROW_LATE``;
+       ``test=resets`` checks black rows after a video reset in
+       mid-traffic.
