@@ -817,9 +817,11 @@ Pixels 2p and 2p + 1 form pair p (0 to 423). A pixel is
 pixel 2p in bits 23 to 0 and pixel 2p + 1 in bits 47 to 24.
 
 The pairs cross into ``clk`` through an asynchronous FIFO of 16 words with
-5-bit Gray pointers, each through a ``cdc_sync``. A word is 66 bits: the pair
-in bits 47 to 0, the pair index in bits 56 to 48 and the line number in
-bits 65 to 57. A pair that finds the FIFO full is dropped and sets
+5-bit Gray pointers, each through a ``cdc_sync``. A word is 70 bits: the pair
+in bits 47 to 0, the pair index in bits 56 to 48, the line number in
+bits 65 to 57, the buffer slot in bits 68 to 66 and, in bit 69, whether the
+previous pair of the line arrived. The pixel side computes the slot and the
+order bit, so that the writer does no arithmetic after the FIFO read. A pair that finds the FIFO full is dropped and sets
 ``FIFO_OVERFLOW``.
 
 Line writer and slots
@@ -953,7 +955,9 @@ complete flag is set. Otherwise the fill reads the newest complete line,
 the one completed last, keeps its normal timing and marks the row as
 substituted. When no line is complete the window row is black (zero), which
 is a substitution too. An active sample drawn from a substituted row sets
-``ROW_LATE``.
+``ROW_LATE``. The cache slots are refilled one at a time, so at the switch
+to a substitute one sample can take some columns from the old row and some
+from the substitute.
 
 Row change at a source-line crossing
 ------------------------------------
@@ -1106,7 +1110,9 @@ is idle at the macro clock edges before and after each change of
 
 The run clears every line-complete flag, so after it the window rows fall
 back to the newest complete line or to black, and ``ROW_LATE`` is set. The
-output is correct again from the next input frame.
+output is correct again from the next input frame. Samples drawn from black
+rows during and after the run are not missed pulses and do not count in
+``MISSED_COUNT``.
 
 ``BIST_STATUS`` shows BUSY during the run and DONE after it. PASS is set when
 DONE is set and no bank failed. ``BIST_FAIL`` holds the per-bank result of
@@ -1132,9 +1138,11 @@ drives a reset during shift.
      - Minimum length
    * - ``rst_n`` low
      - all
-     - Every flop in every domain. A running BIST is aborted. The line
-       buffer's contents are kept, except that an access in flight may be
-       corrupted, and no line is complete.
+     - Every flop in every domain, except the falling-edge port registers
+       beside each macro, which copy reset registers at the next falling
+       edge. A running BIST is aborted. The line buffer's contents are kept,
+       except that an access in flight may be corrupted, and no line is
+       complete.
      - 30 ns
    * - ``CTRL.VID_RESET``
      - ``rst_video_n``, ``rst_video_pix_n``
