@@ -212,8 +212,8 @@ Mirror sync and reset
 Hold it high and low for at least 2 ``clk`` periods (15 ns) each. The chip
 averages the period over the last 16 periods and locks its phase to
 ``mir_sync``. Keep the jitter of its rising edge within about +-1 ``clk``
-period (+-7 ns). The chip locks to periods of 8192 to 65534 ``clk`` cycles
-(2.1 to 16.8 kHz); below 8192 cycles the phase step saturates and LOCKED
+period (+-7 ns). The chip needs a period of at least 8192 ``clk`` cycles
+(16.8 kHz at most); below that the phase step saturates and LOCKED
 never sets.
 
 ``STATUS.LOCKED`` rises at the 5th rising edge after reset. It falls at an
