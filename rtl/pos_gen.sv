@@ -29,8 +29,9 @@ module pos_gen (
 
   localparam logic [17:0] RESET_LEFT = 18'd24822;
   localparam logic [17:0] RESET_RIGHT = 18'd106249;
-  localparam logic signed [28:0] LEFT_TAP = -29'sd32768;
-  localparam logic signed [28:0] RIGHT_TAP = 29'sd55541760;
+  localparam logic signed [13:0] LEFT_TAP = -14'sd1;
+  localparam logic signed [13:0] RIGHT_TAP = 14'sd1695;
+  localparam logic [15:0] TAP_FRACTION = 16'h800A;
   localparam logic signed [12:0] COLUMN_MAX = 13'sd1023;
   localparam logic signed [12:0] COLUMN_MIN = -13'sd1024;
 
@@ -44,7 +45,7 @@ module pos_gen (
   // geometry
   logic        load_armed;
   logic        load;
-  logic [5:0]  load_delay;
+  logic [4:0]  load_delay;
   logic [9:0]  amplitude_shadow;
   logic [9:0]  centre_shadow;
   logic [15:0] offset_shadow;
@@ -55,6 +56,7 @@ module pos_gen (
   logic [17:0] right_use;
   logic [9:0]  amplitude_use;
   logic [9:0]  centre_use;
+  logic [9:0]  centre_probe;
 
   // window search
   logic [9:0]  amplitude_operand;
@@ -79,29 +81,61 @@ module pos_gen (
   // pipeline
   logic [31:0] phase_q;
   logic [6:1]  sample_stage;
-  logic [5:1]  probe_stage;
+  logic [4:1]  probe_stage;
   logic [6:1]  reverse_stage;
   logic [6:1]  window_stage;
   logic [6:1]  line_end_stage;
-  logic [7:0]  index1;
-  logic [9:0]  fraction1;
+  logic [17:0] sine_phase;
   logic signed [17:0] table_level;
-  logic signed [11:0] table_slope;
+  logic [10:0] table_drop;
+  logic signed [17:0] level1;
+  logic [10:0] drop1;
+  logic [9:0]  fraction1;
+  logic        negate1;
   logic signed [17:0] level2;
-  logic signed [11:0] slope2;
-  logic [9:0]  fraction2;
+  logic [15:0] low2;
+  logic [15:0] high2;
+  logic        negate2;
+  logic [20:0] interpolation;
   logic signed [17:0] level3;
-  logic signed [22:0] product3;
+  logic [10:0] drop3;
+  logic        exact3;
+  logic        negate3;
   logic signed [17:0] cosine4;
   logic [9:0]  amplitude4;
-  logic signed [23:0] low5;
-  logic signed [23:0] high5;
-  logic signed [27:0] scaled6;
-  logic [9:0]  centre6;
-  logic signed [28:0] tap_full;
-  logic signed [18:0] tap;
+  logic [9:0]  centre_pick;
+  logic [10:0][28:0] rows;
+  logic [28:0] sum5;
+  logic [28:0] carry5;
+  logic [6:0]  tap_low;
+  logic [5:0]  tx6;
+  logic        carry6;
+  logic [12:0] column_base6;
+  logic [12:0] column_next6;
   logic signed [12:0] column_full;
+  logic signed [13:0] tap_high;
   logic signed [10:0] column;
+
+  // add three words into a sum word and a carry word
+  function automatic logic [57:0] compress(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
+    logic [28:0] sum;
+    logic [28:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // reduce eleven words to two, three at a time, oldest first
+  // Taking the words in order of creation gives a tree five compressors deep.
+  function automatic logic [57:0] reduce(input logic [10:0][28:0] words_in);
+    logic [28:0][28:0] words;
+    words[10:0] = words_in;
+    words[28:11] = '0;
+    for (int k = 0; k < 9; k++) begin
+      {words[12 + 2 * k], words[11 + 2 * k]} = compress(words[3 * k], words[3 * k + 1], words[3 * k + 2]);
+    end
+    return {words[28], words[27]};
+  endfunction
 
   assign sample_start = !pulse_phase;
 
@@ -158,7 +192,7 @@ module pos_gen (
       load_delay <= '0;
     end else begin
       load_armed <= (load_armed && !load) || frame_start;
-      load_delay <= {load_delay[4:0], load};
+      load_delay <= {load_delay[3:0], load};
     end
   end
 
@@ -182,12 +216,13 @@ module pos_gen (
 
   // move each shadow into use when the first sample after the load reaches its stage
   // The sample started at the turnaround edge still carries the old offset, so it keeps the old geometry in every stage.
+  // The centre is kept less one pixel, since (C << 16) - 32768 equals ((C - 1) << 16) + 32768.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       left_use <= RESET_LEFT;
       right_use <= RESET_RIGHT;
       amplitude_use <= 10'(AMPLITUDE_RESET);
-      centre_use <= 10'(CENTRE_RESET);
+      centre_use <= 10'(CENTRE_RESET - 1);
     end else begin
       if (load_delay[0]) begin
         left_use <= left_shadow;
@@ -196,9 +231,19 @@ module pos_gen (
       if (load_delay[3]) begin
         amplitude_use <= amplitude_shadow;
       end
-      if (load_delay[5]) begin
-        centre_use <= centre_shadow;
+      if (load_delay[4]) begin
+        centre_use <= centre_shadow - 10'd1;
       end
+    end
+  end
+
+  // follow the window operand's centre, less one pixel
+  // A probe reads it four cycles after its issue, and the operands are held from the search restart on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centre_probe <= 10'(CENTRE_RESET - 1);
+    end else begin
+      centre_probe <= centre_operand - 10'd1;
     end
   end
 
@@ -228,23 +273,32 @@ module pos_gen (
     end
   end
 
-  // stage 1, sine index and fraction
+  // stage 1, table read
   // Window probes use the sample start edges, where phase_q has already been taken by stage 1.
+  assign sine_phase = probe_issue ? {1'b0, probe_index} : phase_q[31:14];
+
+  cos_table u_table (
+    .index (sine_phase[16:10]),
+    .level (table_level),
+    .drop  (table_drop)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      index1 <= '0;
+      level1 <= '0;
+      drop1 <= '0;
       fraction1 <= '0;
+      negate1 <= 1'b0;
       sample_stage[1] <= 1'b0;
       probe_stage[1] <= 1'b0;
       reverse_stage[1] <= 1'b0;
       window_stage[1] <= 1'b0;
       line_end_stage[1] <= 1'b0;
     end else begin
-      if (probe_issue) begin
-        {index1, fraction1} <= {1'b0, probe_index};
-      end else begin
-        {index1, fraction1} <= phase_q[31:14];
-      end
+      level1 <= table_level;
+      drop1 <= table_drop;
+      fraction1 <= sine_phase[9:0];
+      negate1 <= sine_phase[17];
       sample_stage[1] <= pulse_phase;
       probe_stage[1] <= probe_issue;
       reverse_stage[1] <= phase_q[31];
@@ -257,87 +311,106 @@ module pos_gen (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_stage[6:2] <= '0;
-      probe_stage[5:2] <= '0;
+      probe_stage[4:2] <= '0;
       reverse_stage[6:2] <= '0;
       window_stage[6:2] <= '0;
       line_end_stage[6:2] <= '0;
     end else begin
       sample_stage[6:2] <= sample_stage[5:1];
-      probe_stage[5:2] <= probe_stage[4:1];
+      probe_stage[4:2] <= probe_stage[3:1];
       reverse_stage[6:2] <= reverse_stage[5:1];
       window_stage[6:2] <= window_stage[5:1];
       line_end_stage[6:2] <= line_end_stage[5:1];
     end
   end
 
-  // stage 2, table read, negated in the second half period
-  cos_table u_table (
-    .index (index1[6:0]),
-    .level (table_level),
-    .slope (table_slope)
-  );
-
+  // stage 2, drop times each half of the fraction
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level2 <= '0;
-      slope2 <= '0;
-      fraction2 <= '0;
+      low2 <= '0;
+      high2 <= '0;
+      negate2 <= 1'b0;
     end else begin
-      level2 <= index1[7] ? -table_level : table_level;
-      slope2 <= index1[7] ? -table_slope : table_slope;
-      fraction2 <= fraction1;
+      level2 <= level1;
+      low2 <= drop1 * fraction1[4:0];
+      high2 <= drop1 * fraction1[9:5];
+      negate2 <= negate1;
     end
   end
 
-  // stage 3, interpolation multiply
+  // stage 3, sum the halves and keep the part above the fraction
+  // The bits below only decide whether the quotient by 1024 is exact.
+  assign interpolation = {high2, 5'b0} + {5'b0, low2};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level3 <= '0;
-      product3 <= '0;
+      drop3 <= '0;
+      exact3 <= 1'b0;
+      negate3 <= 1'b0;
     end else begin
       level3 <= level2;
-      product3 <= 23'(slope2 * $signed({1'b0, fraction2}));
+      drop3 <= interpolation[20:10];
+      exact3 <= interpolation[9:0] == '0;
+      negate3 <= negate2;
     end
   end
 
-  // stage 4, add, and pick the amplitude for the probe or the sample
+  // stage 4, subtract the drop, negate in the second half period, and pick the amplitude for the probe or the sample
+  // The level less the rounded-up drop is level + ~drop + 1 when exact, else level + ~drop. The second half period
+  // needs the negated level plus the rounded-down drop, which is the inverse of level + ~drop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cosine4 <= '0;
       amplitude4 <= '0;
     end else begin
-      cosine4 <= level3 + 18'(product3 >>> 10);
+      cosine4 <= {18{negate3}} ^ (level3 + ~{7'b0, drop3} + {17'b0, exact3 && !negate3});
       amplitude4 <= probe_stage[3] ? amplitude_operand : amplitude_use;
     end
   end
 
-  // stage 5, amplitude multiply in two halves
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low5 <= '0;
-      high5 <= '0;
-    end else begin
-      low5 <= 24'(cosine4 * $signed({1'b0, amplitude4[4:0]}));
-      high5 <= 24'(cosine4 * $signed({1'b0, amplitude4[9:5]}));
+  // stage 5, the tap coordinate as a sum word and a carry word
+  // Each amplitude bit gives a row of minus the cosine, taken as its inverse plus one. The ten ones go into the
+  // fraction of the centre row, whose low bits are free.
+  assign centre_pick = probe_stage[4] ? centre_probe : centre_use;
+
+  always_comb begin
+    rows[0] = {3'b0, centre_pick, TAP_FRACTION};
+    for (int i = 0; i < 10; i++) begin
+      rows[i + 1] = amplitude4[i] ? ~(29'(cosine4) << i) : '1;
     end
   end
 
-  // stage 6, sum the halves, and pick the centre less one pixel
-  // (C << 16) - 32768 equals ((C - 1) << 16) + 32768, so the tap coordinate then takes a single subtraction.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scaled6 <= '0;
-      centre6 <= '0;
+      sum5 <= '0;
+      carry5 <= '0;
     end else begin
-      scaled6 <= (28'(high5) <<< 5) + 28'(low5);
-      centre6 <= (probe_stage[5] ? centre_operand : centre_use) - 10'd1;
+      {carry5, sum5} <= reduce(rows);
     end
   end
 
-  // form the tap coordinate, x less half a pixel
-  assign tap_full = $signed({3'b0, centre6, 16'h8000}) - 29'(scaled6);
-  assign tap = tap_full[28:10];
-  assign column_full = tap[18:6];
+  // stage 6, add the fraction and both choices of the column
+  assign tap_low = 7'(({1'b0, sum5[15:0]} + {1'b0, carry5[15:0]}) >> 10);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx6 <= '0;
+      carry6 <= 1'b0;
+      column_base6 <= '0;
+      column_next6 <= '0;
+    end else begin
+      tx6 <= tap_low[5:0];
+      carry6 <= tap_low[6];
+      column_base6 <= sum5[28:16] + carry5[28:16];
+      column_next6 <= sum5[28:16] + carry5[28:16] + 13'd1;
+    end
+  end
+
+  // pick the column by the fraction's carry and clamp it
+  assign column_full = carry6 ? column_next6 : column_base6;
+  assign tap_high = {column_full, tx6[5]};
 
   always_comb begin
     if (column_full > COLUMN_MAX) begin
@@ -350,7 +423,8 @@ module pos_gen (
   end
 
   // report the probe's side of its threshold to the window search
-  assign probe_reached = probe_right ? tap_full >= RIGHT_TAP : tap_full >= LEFT_TAP;
+  // Both thresholds are whole multiples of 2^15, so the tap coordinate above bit 15 decides.
+  assign probe_reached = probe_right ? tap_high >= RIGHT_TAP : tap_high >= LEFT_TAP;
 
   // stage 7, x and y
   always_ff @(posedge clk or negedge rst_n) begin
@@ -369,7 +443,7 @@ module pos_gen (
         xy_active <= window_stage[6] && y_active && locked;
         xy_reverse <= reverse_stage[6];
         xy_column <= column;
-        xy_tx <= tap[5:0];
+        xy_tx <= tx6;
         xy_row <= row;
         xy_ty <= row_fraction;
         xy_line_end <= line_end_stage[6];

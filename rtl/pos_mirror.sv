@@ -12,6 +12,10 @@ module pos_mirror (
 );
 
   localparam logic signed [20:0] MOVE_LIMIT = 21'sd64;
+  localparam int ADVANCE = 0;
+  localparam int HALF = 1;
+  localparam int CORRECT = 2;
+  localparam int PERIOD = 3;
 
   logic        mirror_synced;
   logic        mirror_last;
@@ -47,11 +51,64 @@ module pos_mirror (
   logic [19:0] align_phase;
   logic        error_small;
   logic        error_large;
+  logic [21:0] half_low;
+  logic        half_low_zero;
+  logic        edge_low_zero;
   logic [31:0] error_quarter;
   logic        error_round;
   logic [31:0] corrected_sum;
   logic [31:0] phase_next;
   logic [1:0]  good_edges;
+  logic        started;
+  logic        sign_last;
+  logic [19:0] oldest_inverse;
+  logic [19:0] count_wide;
+  logic [19:0] period_bits;
+  logic [19:0] period_carries;
+
+  // adders
+  logic [31:0] augend [4];
+  logic [31:0] addend [4];
+  logic [3:0]  carry_in;
+  logic [31:0] total [4];
+
+  // add the step, the half step, the correction and the period in blocks of eight bits
+  // Each block is formed with and without a carry in and picked by the carry below it. The block carries are kept
+  // as nets, because synthesis for area otherwise merges the blocks back into one long ripple chain.
+  assign augend[ADVANCE] = phase_acc;
+  assign addend[ADVANCE] = {12'b0, step};
+  assign carry_in[ADVANCE] = 1'b0;
+  assign augend[HALF] = phase_acc;
+  assign addend[HALF] = {13'b0, step[19:1]};
+  assign carry_in[HALF] = 1'b0;
+  assign augend[CORRECT] = phase_advanced;
+  assign addend[CORRECT] = error_quarter;
+  assign carry_in[CORRECT] = error_round;
+  assign augend[PERIOD] = {12'b0, period_bits};
+  assign addend[PERIOD] = {12'b0, period_carries};
+  assign carry_in[PERIOD] = 1'b1;
+
+  for (genvar n = 0; n < 4; n++) begin : g_adder
+    logic [3:0][7:0] plain_sum;
+    logic [3:0][7:0] carried_sum;
+    (* keep *) logic [2:0] plain_carry;
+    (* keep *) logic [2:0] carried_carry;
+    (* keep *) logic [3:0] block_carry;
+
+    assign block_carry[0] = carry_in[n];
+
+    for (genvar i = 0; i < 4; i++) begin : g_block
+      if (i < 3) begin : g_carry
+        assign {plain_carry[i], plain_sum[i]} = {1'b0, augend[n][8 * i +: 8]} + {1'b0, addend[n][8 * i +: 8]};
+        assign {carried_carry[i], carried_sum[i]} = {1'b0, augend[n][8 * i +: 8]} + {1'b0, addend[n][8 * i +: 8]} + 9'd1;
+        assign block_carry[i + 1] = block_carry[i] ? carried_carry[i] : plain_carry[i];
+      end else begin : g_top
+        assign plain_sum[i] = augend[n][8 * i +: 8] + addend[n][8 * i +: 8];
+        assign carried_sum[i] = augend[n][8 * i +: 8] + addend[n][8 * i +: 8] + 8'd1;
+      end
+      assign total[n][8 * i +: 8] = block_carry[i] ? carried_sum[i] : plain_sum[i];
+    end
+  end
 
   // synchronize mir_sync and find its rising edge
   cdc_sync u_mirror_sync (
@@ -150,7 +207,12 @@ module pos_mirror (
   end
 
   // sum the last sixteen periods
-  assign period_sum = period16 - {4'b0, oldest_period} + {4'b0, period_count};
+  // The three terms are first reduced to two words, and the oldest is subtracted as its inverse plus one.
+  assign oldest_inverse = ~{4'b0, oldest_period};
+  assign count_wide = {4'b0, period_count};
+  assign period_bits = period16 ^ oldest_inverse ^ count_wide;
+  assign period_carries = ((period16 & oldest_inverse) | (period16 & count_wide) | (oldest_inverse & count_wide)) << 1;
+  assign period_sum = total[PERIOD][19:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,6 +254,11 @@ module pos_mirror (
     end
   end
 
+  // test the low bits of the phase plus the half step for zero without forming the sum
+  // The low bits of a + b are all zero exactly when each bit of a ^ b equals the carry a | b from the bit below.
+  assign half_low = {3'b0, step[19:1]};
+  assign half_low_zero = ((phase_acc[21:0] ^ half_low) ^ {phase_acc[20:0] | half_low[20:0], 1'b0}) == '0;
+
   // prepare the next sample start in the cycle before it
   // phase_acc only moves at sample starts, so these registers are current in every sample start cycle.
   // It also moves only every two clocks, so an edge in the second clock of a slot is taken half a step on.
@@ -199,14 +266,17 @@ module pos_mirror (
     if (!rst_n) begin
       phase_advanced <= '0;
       edge_phase <= '0;
+      edge_low_zero <= 1'b1;
       align_phase <= '0;
     end else begin
-      phase_advanced <= phase_acc + {12'b0, step};
+      phase_advanced <= total[ADVANCE];
       if (edge_cycle) begin
         edge_phase <= phase_acc;
+        edge_low_zero <= phase_acc[21:0] == '0;
         align_phase <= step;
       end else begin
-        edge_phase <= phase_acc + {13'b0, step[19:1]};
+        edge_phase <= total[HALF];
+        edge_low_zero <= half_low_zero;
         align_phase <= step - {1'b0, step[19:1]};
       end
     end
@@ -214,8 +284,9 @@ module pos_mirror (
 
   // test the error magnitude
   // The error is the negated edge phase and its bounds are symmetric, so the edge phase is tested instead.
-  assign error_small = edge_phase[31:22] == '0 || (edge_phase[31:22] == '1 && edge_phase[21:0] != '0);
-  assign error_large = !(edge_phase[31:24] == '0 || (edge_phase[31:24] == '1 && edge_phase[23:0] != '0));
+  // Its low 22 bits come as a flag from the cycle before.
+  assign error_small = edge_phase[31:22] == '0 || (edge_phase[31:22] == '1 && !edge_low_zero);
+  assign error_large = !(edge_phase[31:24] == '0 || (edge_phase[31:24] == '1 && (edge_phase[23:22] != '0 || !edge_low_zero)));
 
   // correct at the first sample start at or after the edge cycle
   assign correct = sample_start && (edge_running || edge_late);
@@ -233,7 +304,7 @@ module pos_mirror (
   // Inverting the phase gives the error minus one, and the carry restores the floor of a quarter.
   assign error_quarter = {{2{~edge_phase[31]}}, ~edge_phase[31:2]};
   assign error_round = edge_phase[1:0] == 2'b00;
-  assign corrected_sum = phase_advanced + error_quarter + {31'b0, error_round};
+  assign corrected_sum = total[CORRECT];
 
   // advance the accumulator at each sample start
   // An alignment takes the whole error, which leaves the step less the half step.
@@ -250,14 +321,24 @@ module pos_mirror (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_acc <= '0;
-      crossed <= 1'b0;
-    end else begin
-      crossed <= sample_start && phase_next[31] != phase_acc[31];
-      if (sample_start) begin
-        phase_acc <= phase_next;
-      end
+    end else if (sample_start) begin
+      phase_acc <= phase_next;
     end
   end
+
+  // flag a change of the top bit at the last sample start
+  // The test runs a cycle after the update, from registers, to keep it off the accumulator's carry chain.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      sign_last <= 1'b0;
+    end else begin
+      started <= sample_start;
+      sign_last <= phase_acc[31];
+    end
+  end
+
+  assign crossed = started && phase_acc[31] != sign_last;
 
   // realign at the first correction and after a timeout or a period step
   always_ff @(posedge clk or negedge rst_n) begin

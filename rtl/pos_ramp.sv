@@ -30,6 +30,14 @@ module pos_ramp (
   logic signed [31:0] line_first;
   logic signed [9:0]  row_ceiling;
   logic signed [9:0]  row_held;
+  logic [8:0]  advance_low;
+  logic [8:0]  advance_plain;
+  logic [8:0]  advance_carried;
+  logic [15:0] position_up;
+  (* keep *) logic low_carry;
+  (* keep *) logic plain_carry;
+  (* keep *) logic carried_carry;
+  (* keep *) logic middle_carry;
   logic signed [31:0] advanced;
   logic        fraction_carry;
   logic signed [9:0]  row_now;
@@ -89,11 +97,24 @@ module pos_ramp (
     end
   end
 
+  // advance in blocks of eight bits, each formed with and without a carry in and picked by the carry below it
+  // The block carries are kept as nets, because synthesis for area otherwise merges the blocks back into one long ripple chain.
+  assign advance_low = {1'b0, row_position[7:0]} + {1'b0, vstep[7:0]};
+  assign advance_plain = {1'b0, row_position[15:8]} + {1'b0, vstep[15:8]};
+  assign advance_carried = {1'b0, row_position[15:8]} + {1'b0, vstep[15:8]} + 9'd1;
+  assign position_up = row_position[31:16] + 16'd1;
+  assign low_carry = advance_low[8];
+  assign plain_carry = advance_plain[8];
+  assign carried_carry = advance_carried[8];
+  assign middle_carry = low_carry ? carried_carry : plain_carry;
+  assign advanced = {middle_carry ? position_up : row_position[31:16], low_carry ? advance_carried[7:0] : advance_plain[7:0], advance_low[7:0]};
+  assign fraction_carry = middle_carry && row_position[21:16] == 6'h3F;
+
   // restart the ramp at each line event, hold it below the next unfinished row
   // The hold limit ((k - 1) << 22) - 1 is kept as whole rows, and the step reaches it only through the carry out of the row fraction.
   assign line_first = $signed({1'b0, line_done_index, 22'b0}) - 32'sd8388608 - $signed({9'b0, frame_lag, 16'b0});
-  assign advanced = row_position + $signed({16'b0, vstep});
-  assign fraction_carry = {1'b0, row_position[21:0]} + {7'b0, vstep} >= 23'h400000;
+
+
   assign row_now = row_position[31:22];
   assign reaches_ceiling = row_now >= row_ceiling || (row_now == row_held && fraction_carry);
 

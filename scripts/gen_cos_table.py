@@ -2,8 +2,9 @@
 """Generate rtl/cos_table.sv, the half-period cosine ROM of pos_gen.
 
 T[i] = round(65536 * cos(2 * pi * i / 256)) for i = 0..256. The ROM holds
-T[i] and D[i] = T[i + 1] - T[i] for i = 0..127, and pos_gen negates both for
-i = 128..255. The script checks that this symmetry holds exactly.
+T[i] and the drop D[i] = T[i] - T[i + 1] for i = 0..127, and pos_gen negates
+the interpolated value for i = 128..255. The script checks that this symmetry
+holds exactly and that the drop is never negative.
 """
 
 import math
@@ -22,12 +23,12 @@ def check(table):
     for i in range(ENTRIES // 2):
         if table[i + ENTRIES // 2] != -table[i]:
             sys.exit(f"symmetry fails at {i}")
-    slopes = [table[i + 1] - table[i] for i in range(ENTRIES)]
-    if max(abs(d) for d in slopes) >= 2048:
-        sys.exit("slope does not fit 12 bits")
     for i in range(ENTRIES // 2):
-        if slopes[i] > 0:
+        drop = table[i] - table[i + 1]
+        if drop < 0:
             sys.exit(f"table not decreasing at {i}")
+        if drop >= 2048:
+            sys.exit(f"drop does not fit 11 bits at {i}")
 
 
 def render(table):
@@ -38,7 +39,7 @@ def render(table):
         "module cos_table (",
         "  input  logic [6:0]         index,",
         "  output logic signed [17:0] level,",
-        "  output logic signed [11:0] slope",
+        "  output logic [10:0]        drop",
         ");",
         "",
         "  always_comb begin",
@@ -46,8 +47,8 @@ def render(table):
     ]
     for i in range(ENTRIES // 2):
         level = table[i] & 0x3FFFF
-        slope = (table[i + 1] - table[i]) & 0xFFF
-        lines.append(f"      7'd{i}: {{level, slope}} = {{18'h{level:05x}, 12'h{slope:03x}}};")
+        drop = table[i] - table[i + 1]
+        lines.append(f"      7'd{i}: {{level, drop}} = {{18'h{level:05x}, 11'h{drop:03x}}};")
     lines += [
         "    endcase",
         "  end",
@@ -62,7 +63,7 @@ def main():
     root = pathlib.Path(__file__).resolve().parent.parent
     target = root / "rtl" / "cos_table.sv"
     table = full_table()
-    print("checking table symmetry and slope range")
+    print("checking table symmetry and drop range")
     check(table)
     target.write_text(render(table))
     print(f"wrote {target}")
