@@ -326,31 +326,31 @@ stage per ``clk`` edge.
      - ``pos_gen``
      - ``phase_q``
    * - 1
-     - Cosine index and fraction, line window test
+     - Cosine index and fraction, table read, line window test
      - ``pos_gen``
-     - i, f
+     - T[i], drop T[i] - T[i+1], f
    * - 2
-     - Table read
+     - Interpolation multiply, the drop times each half of f
      - ``pos_gen``
-     - T[i], T[i+1]
+     - two partial products
    * - 3
-     - Interpolation multiply
+     - Add the halves
      - ``pos_gen``
-     - (T[i+1] - T[i]) f
+     - drop f
    * - 4
-     - Add, amplitude select
+     - Subtract from T[i], sign of the second half period
      - ``pos_gen``
      - c
    * - 5
-     - Partial products A[4:0] c and A[9:5] c
+     - Amplitude multiply and centre term as sum and carry words
      - ``pos_gen``
      -
    * - 6
-     - Sum, centre select
+     - Add the low 16 bits, form both column values
      - ``pos_gen``
-     - A c
+     - tx, two columns
    * - 7
-     - x and y
+     - Pick and clamp the column, x and y
      - ``pos_gen``
      - ``xy_*`` outputs
    * - 8
@@ -358,31 +358,33 @@ stage per ``clk`` edge.
      - ``tile_cache``, ``coef_gen``
      - window, Wx, Wy
    * - 9
-     - Lane issue, first clock of the pulse slot
+     - Tap of the first column (lane L takes column L)
      - ``vfilt_lane``
      -
    * - 10
-     - Lane issue, second clock. Products of the first clock.
+     - Products of the first column, tap of the second (lane 0 takes
+       column 3, lane 1 column 2)
      - ``vfilt_lane``
      -
    * - 11
-     - Products of the second clock. Column results of the first clock.
+     - V' + 510 of the first column, products of the second
      - ``vfilt_lane``
-     - V'
+     - V' + 510
    * - 12
-     - Column results of the second clock, registered in ``hfilt``
+     - V' + 510 of the second column, horizontal products of columns 0
+       and 1
      - ``vfilt_lane``, ``hfilt``
-     - V' for columns 0 to 3
+     -
    * - 13
-     - Horizontal products
+     - Horizontal products of columns 3 and 2, first pair sum
      - ``hfilt``
      -
    * - 14
-     - Pair sums
+     - Second pair sum
      - ``hfilt``
      -
    * - 15
-     - Total
+     - Total, with the offset of 510 taken out
      - ``hfilt``
      - H
    * - 16
@@ -398,7 +400,10 @@ stage per ``clk`` edge.
      - ``las_out`` (``clk_half``)
      - ``las_r/g/b``, ``las_valid``
 
-With 2 lanes each lane filters one column in each clock of the pulse slot.
+The table is for 2 lanes. The lanes pass V' + 510, which is never negative,
+and because the weights sum to 1024 ``hfilt`` removes the offset exactly.
+The horizontal filter shares six multipliers over the two clocks of the
+slot. With 2 lanes each lane filters one column in each clock of the pulse slot.
 With 3 lanes columns 0 to 2 issue in the first clock and column 3 in the
 second. With 4 lanes every column normally issues at edge 9. A window that
 was not resident when it was checked is selected again at edge 9 and issues
