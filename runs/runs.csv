@@ -12,3 +12,5 @@ flow_rehearsal,global placement,-1.270,-10.63,,,,,,d66dc34+,flow_rehearsal.rst
 rebuffer_chains,placement with timing repair,-0.474,-1.56,,,,,,d66dc34+,rebuffer_chains.rst
 rebuffer_chains_removed,placement with timing repair,0.006,0.00,,,,,,d66dc34+,rebuffer_chains.rst
 ci_rehearsal,placement with timing repair,0.006,0.00,,0.193,,,45061,3827384,ci_rehearsal.rst
+placement_1b18279,placement with timing repair,-0.028,-0.05,,0.194,,,45147,1b18279,placement_1b18279.rst
+mutants_1b18279,RTL (mutants),,,,,,,,1b18279,mutants_1b18279.rst
