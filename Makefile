@@ -93,7 +93,7 @@ fourstate:
 	grep -q '^1 passed, 0 failed$$' build/fourstate/sim.log
 
 # Sign-off checks that need only the sources
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
 

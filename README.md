@@ -27,6 +27,7 @@ until routing, sign-off and the final GDS exist, most targets below are open.
 | Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | `signoff --only bench`, workload run, 1b18279 |
 | Missed pulses in that workload | 0 | 0 | same |
 | Bench runs pass on the RTL | all | 16 of 16 items | CI rehearsal, 1b18279 |
+| Coverage of the RTL by the bench | 90% of lines and of branches | 99.4% of lines, 98.7% of branches | `signoff --only coverage`, 1b18279 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 16 of 20 in control (80%) | CI rehearsal, 1b18279 |
 | Latency phase_q to laser-code register | at most 18 clocks | 18, checked by an RTL assertion in every run | bench, 1b18279 |
 | Logic cells (plan estimate 33,000), LANES = 2 | nearest of LANES 2 to 4 | 36,863 (3: 40,390; 4: 44,568) | runs/lane_count.rst, ce15871 |
@@ -60,7 +61,6 @@ Open, and why:
 - The scan capture mode (test_mode = 1, scan_en = 0) is not timed yet. The specification asks for it at both corners
   with hold repair; it is to join the sign-off runs of the full layout.
 - Hold in the shift mode is not repaired by the flow yet; the flow repairs the func mode.
-- Coverage is not yet measured or in CI.
 - Mutant survivors that no port shows: an idle SRAM address change, cache tags before the first fill, BIST
   operations in a fault-free macro and bit 12 of MISSED_COUNT (which needs 4,096 missed pulses). They are listed in
   runs/mutants_1b18279.rst.
@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's self-test, the sign-off checks that need only the sources (`lock`, `design`,
-`bench`, `mutants`), the flow through global placement with its constraint, supply and floorplan checks and
+`bench`, `coverage`, `mutants`), the flow through global placement with its constraint, supply and floorplan checks and
 `signoff run --early` on the placed database, and a four-state Icarus simulation of the synthesized netlist in which
 no control output may be unknown after reset. Other targets: `make synth`, `make place`, `make place-repair`,
 `make report-groups`, `make vectors`, `make picture`.
