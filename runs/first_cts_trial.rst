@@ -17,10 +17,10 @@ handle.
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    [INFO RSZ-0032] Inserted 453 hold buffers.
 
-What it shows:
+What it shows, with likely causes that have not yet been analysed path by path:
 
 - Setup after the tree misses by 0.161 ns at an SRAM input pin of bank 2, fed from the falling-edge port
-  registers: the stock tree does not balance the macros' clock pins against the port registers' inverted clock.
+  registers. The stock tree builds the macros' clock pins as a tree of their own, apart from the registers'.
 - Hold misses by up to 4.9 ns on the laser outputs. The laser-code registers and the forwarded ``las_clk`` leave
   through the same divided clock, and with the tree built the output's minimum delay is timed against the
   propagated ``las_clk``; the outputs need the delay cells of the design review's R12 and a tree that keeps
