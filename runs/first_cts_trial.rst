@@ -27,3 +27,19 @@ What it shows, with likely causes that have not yet been analysed path by path:
   ``las_clk``'s pad path and the laser-code registers' clock together.
 - The stock settings leave the hold repair unable to finish. The project's own clock-tree hooks (fanout of 8,
   the SDC read again after the tree, both corners loaded, the shift mode's hold) are still to be written.
+
+The same trial database was then taken through the stock global routing step (``5_1_grt``), again without the
+project's own hooks. Global routing on Metal2 to Metal5 ended with no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          882656        232525           26.34%             0 /  0 /  0
+   Metal3         1113010        183356           16.47%             0 /  0 /  0
+   Metal4          892331         98248           11.01%             0 /  0 /  0
+   Metal5         1099510         36733            3.34%             0 /  0 /  0
+   Total          3987507        550862           13.81%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 5022633 um
+
+The floorplan leaves the routing layers lightly used, so detailed routing is not expected to be the limit; timing
+after global routing was not read.
