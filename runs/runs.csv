@@ -15,4 +15,4 @@ ci_rehearsal,placement with timing repair,0.006,0.00,,0.193,,,45061,3827384,ci_r
 placement_1b18279,placement with timing repair,-0.028,-0.05,,0.194,,,45147,1b18279,placement_1b18279.rst
 mutants_1b18279,RTL (mutants),,,,,,,,1b18279,mutants_1b18279.rst
 fourstate_check,synthesis (four-state check),,,,,,,,3738c7f,fourstate_check.rst
-first_cts_trial,global route (stock, trial),-0.161,-0.2,-4.917,0,,,,1b18279,first_cts_trial.rst
+first_cts_trial,global route (stock trial; timing after the tree),-0.161,-0.2,-4.917,0,,,,1b18279,first_cts_trial.rst
