@@ -55,7 +55,9 @@ stitching, decap and spare-cell room; and placed timing within 5% of the period 
 
 Open, and why:
 
-- Nothing after placement has run yet: clock trees, routing, fill, seal ring, GDS and a full `make signoff`. So
+- Nothing after placement is part of the flow yet: clock trees, routing, fill, seal ring, GDS and a full
+  `make signoff`. A trial of the stock clock-tree and global-route steps (runs/first_cts_trial.rst) missed setup by
+  0.161 ns and hold by up to 4.9 ns on the laser outputs, with no routing overflow. So
   setup and hold in both modes, IR drop, current density, antenna, DRC, LVS, the scan shift simulation and BIST on
   the final netlist are not measured, and the design is not signed off.
 - The scan capture mode (test_mode = 1, scan_en = 0) is not timed yet. The specification asks for it at both corners
