@@ -40,10 +40,14 @@ module pxr_core
   logic rst_spi_n;
   logic video_arst_n;
   logic core_arst_n;
+  logic spi_frame_cs_n;
 
   // hold the soft reset bits off in test mode, so that no scan flop drives a reset during shift
   assign video_arst_n = rst_n & ~(video_reset & ~test_mode);
   assign core_arst_n = rst_n & ~(core_reset & ~test_mode);
+
+  // select the SPI target in test mode, so that spi_cs_n does not hold its frame state in reset during shift
+  assign spi_frame_cs_n = spi_cs_n & ~test_mode;
 
   // test clock muxes: every flop runs on clk in test mode
   logic pulse_phase;
@@ -306,7 +310,7 @@ module pxr_core
     .spi_sck       (spi_sck_muxed),
     .rst_n         (rst_n),
     .rst_spi_n     (rst_spi_n),
-    .spi_cs_n      (spi_cs_n),
+    .spi_cs_n      (spi_frame_cs_n),
     .spi_mosi      (spi_mosi),
     .spi_miso      (spi_miso),
     .out_enable    (out_enable),
