@@ -8,7 +8,7 @@ RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-repair check-constraints check-floorplan report-groups signoff-early ci-flow clean-flow
+.PHONY: synth floorplan place place-repair layout check-constraints check-floorplan report-groups signoff-early ci-flow clean-flow
 
 # SRAM timing views for the flow
 # The kit's views give A_DOUT a max_capacitance of 6.4e-14, a figure in farads in a library in picofarads, which
@@ -35,6 +35,30 @@ place: $(SRAM_LIBS)
 place-repair: $(SRAM_LIBS)
 	$(ORFS) 3_6_place_repair_timing
 
+# Clock trees, hold repair by corner and mode, routing, fill cells and the merged GDS
+layout: $(SRAM_LIBS)
+	$(ORFS) cts
+	$(MAKE) mode-hold
+	$(ORFS) finish
+
+# Hold at the fast corner alone in func mode, then in shift and capture, each in a session of its own
+# The result replaces the flow's copy of the tree stage, so that global routing starts from it.
+MODE_HOLD_ODB := $(RESULTS)/4_2_capture_hold.odb
+MODE_HOLD = $(ORFS) run RUN_SCRIPT=$(abspath flow/mode_hold.tcl)
+.PHONY: mode-hold
+mode-hold: $(MODE_HOLD_ODB)
+
+$(MODE_HOLD_ODB): $(RESULTS)/4_1_cts.odb flow/mode_hold.tcl flow/corner_views.tcl flow/sdc/pxr_chip_func.sdc \
+  flow/sdc/pxr_chip_shift.sdc flow/sdc/pxr_chip_capture.sdc
+	rm -f $(RESULTS)/4_2_func_fast_hold.odb $(RESULTS)/4_2_shift_hold.odb $@
+	$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_func_fast_hold MODE_SDC=$(abspath flow/sdc/pxr_chip_func.sdc) MODE_CORNER=fast \
+	  MODE_INPUT_ODB=4_1_cts.odb MODE_OUTPUT_ODB=4_2_func_fast_hold.odb
+	$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_shift_hold MODE_SDC=$(abspath flow/sdc/pxr_chip_shift.sdc) \
+	  MODE_INPUT_ODB=4_2_func_fast_hold.odb MODE_OUTPUT_ODB=4_2_shift_hold.odb
+	$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_capture_hold MODE_SDC=$(abspath flow/sdc/pxr_chip_capture.sdc) \
+	  MODE_INPUT_ODB=4_2_shift_hold.odb MODE_OUTPUT_ODB=4_2_capture_hold.odb
+	cp $@ $(RESULTS)/4_cts.odb
+
 # Placed design against its constraints, and against the floorplan and scan targets
 check-constraints: $(SRAM_LIBS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_constraints.tcl) RUN_LOG_NAME_STEM=check_constraints
@@ -46,6 +70,15 @@ check-floorplan: $(SRAM_LIBS)
 REPORT_ODB ?= 3_3_place_gp.odb
 report-groups: $(SRAM_LIBS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_groups.tcl) RUN_LOG_NAME_STEM=report_groups REPORT_ODB=$(REPORT_ODB)
+
+# Laser output setup and hold, one corner a session, after the tree unless LASER_ODB names another stage
+LASER_ODB ?= 4_1_cts.odb
+.PHONY: laser-timing
+laser-timing:
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/laser_timing.tcl) RUN_LOG_NAME_STEM=laser_timing_$$corner \
+	    LASER_CORNER=$$corner REPORT_ODB=$(LASER_ODB); \
+	done
 
 # Constraints and taps of the placed design, by the sign-off tool
 signoff-early:
@@ -108,3 +141,37 @@ picture:
 	openroad -exit -no_splash build/picture/write_def.tcl
 	klayout -zz -rd src=build/picture/layout.def -rd out=doc/figures/placement.png -rd width=400 -rd height=820 \
 	  -r scripts/layout_picture.py
+
+# Sealed and filled GDS for sign-off and hand-off
+FINAL_GDS := build/final/pxr_chip.gds
+.PHONY: final-gds
+final-gds:
+	mkdir -p build/final
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$(RESULTS)/6_final.gds -rd output=$(FINAL_GDS)
+
+# Hand-off views: GDS, netlist, SPEF, constraints, and an abstract with one timing view per corner
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff:
+	mkdir -p $(HANDOFF)
+	cp $(FINAL_GDS) $(RESULTS)/6_final.v $(RESULTS)/6_final.spef flow/sdc/pxr_chip_func.sdc flow/sdc/pxr_chip_shift.sdc $(HANDOFF)/
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner && cp $(RESULTS)/pxr_chip_$$corner.lib $(HANDOFF)/ || exit 1; \
+	done
+	cp $(RESULTS)/pxr_chip.lef $(HANDOFF)/
+
+# Full sign-off from the sources: layout, GDS, the sign-off command, then the project's own checks
+SIGNOFF_DIR := build/signoff/pxr_chip
+OWN_DIR := build/own
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) layout
+	$(MAKE) final-gds
+	$(MAKE) handoff
+	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --record --out $(SIGNOFF_DIR); echo $$? > build/signoff.rc
+	$(MAKE) own-checks
+	test "$$(cat build/signoff.rc)" = 0
+
+own-checks:
+	scripts/own_checks.sh $(OWN_DIR) $(SIGNOFF_DIR)

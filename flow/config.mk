@@ -25,7 +25,7 @@ export ADDITIONAL_TYP_LIBS = $(WORK_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib
 # Corners: map and size at slow, repair at slow and fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
 
 # Synthesis
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
@@ -85,7 +85,7 @@ export CHANNEL_ROWS = 13
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export DECAP_PERCENT = 4
 export SPARE_REACH = 150
-export SPARE_GROUP_WIDTH = 12
+export SPARE_GROUP_WIDTH = 16
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -94,10 +94,23 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
 export SCAN_CHAINS = 24
 export SCAN_BAND = 50
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rebuffer_chains.tcl
 
+# Clock trees: at most eight loads on each buffer, repair after the constraints are read again
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export LASER_DELAY_CELLS = 2
+
 # Routing layers: signals on Metal1 to Metal5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# Fill cells only, since decap cells in the gaps break the kit's Metal1 spacing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -68,15 +68,27 @@ for {set j 0} {$j < $lines} {incr j} {
 # Block each group's room, two rows high, on the row and site grid
 # The spare cells are placed there after placement.
 set group_width [expr {int(ceil($::env(SPARE_GROUP_WIDTH) * $dbu / $site_width)) * $site_width}]
+# A grid point moved beside the column can land on a channel's room at the same height: keep only the first.
 set group_boxes {}
 foreach spot $spots {
   lassign $spot x y
   set x [expr {[$core xMin] + (($x - $group_width / 2 - [$core xMin]) / $site_width) * $site_width}]
   set y [expr {$row_origin + (($y - $row_origin) / $row_height) * $row_height}]
-  odb::dbBlockage_create $block $x $y [expr {$x + $group_width}] [expr {$y + 2 * $row_height}]
-  lappend group_boxes [list $x $y [expr {$x + $group_width}] [expr {$y + 2 * $row_height}]]
+  set x1 [expr {$x + $group_width}]
+  set y1 [expr {$y + 2 * $row_height}]
+  set overlaps 0
+  foreach group $group_boxes {
+    lassign $group gx0 gy0 gx1 gy1
+    if {$x < $gx1 && $x1 > $gx0 && $y < $gy1 && $y1 > $gy0} {
+      set overlaps 1
+    }
+  }
+  if {!$overlaps} {
+    odb::dbBlockage_create $block $x $y $x1 $y1
+    lappend group_boxes [list $x $y $x1 $y1]
+  }
 }
-puts [format "rows: %d spare-cell groups reserved, %d of them in channels, grid pitch %.1f um" [llength $spots] $channel_groups [expr {$pitch / $dbu}]]
+puts [format "rows: %d spare-cell groups reserved, %d of them in channels, grid pitch %.1f um" [llength $group_boxes] $channel_groups [expr {$pitch / $dbu}]]
 
 # Place decap cells along every row
 # One sg13g2_decap_8 every spacing gives the decap share of the row area. Each row starts a quarter spacing further

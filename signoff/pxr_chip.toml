@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/results/ihp-sg13g2/pxr_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/pxr_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/pxr_chip/base/6_final.gds"
+gds = "build/final/pxr_chip.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +13,17 @@ sdc = ["flow/sdc/pxr_chip_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/pxr_chip_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/pxr_chip_capture.sdc"]
+
+# scan capture at the shift rate, every register on clk
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
 
 # the kit's corners, with the pad ring's Liberty beside the cells'
 [[corner]]
@@ -86,24 +97,24 @@ reason = "the kit's SRAM views give A_DOUT a load limit of 6.4e-14 pF, a farad f
 # board loads that the specification's port budgets leave open
 [[timing.port]]
 name = "las_clk"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 load_ff = 10000
 
 [[timing.port]]
 name = "spi_miso"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 load_ff = 1000
 
-# tester budgets in scan shift, at 25 MHz
+# tester budgets in scan shift and capture, at 25 MHz
 [[timing.port]]
 name = "las_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 load_ff = 10000
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
@@ -111,3 +122,88 @@ output_ns = [0.0, 10.0]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan chains, scan enables and the clock gates' test enables are connected by the flow after synthesis"
+
+# clock-domain crossings and asynchronous inputs
+
+# mirror sync pin
+[[crossing]]
+scheme = "synchroniser"
+from = ["mir_sync"]
+reason = "asynchronous pin, held 2 clk periods or more, into cdc_sync and an edge flop"
+
+# SPI request toggle
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.request_toggle"]
+reason = "toggles once per request and holds for at least 8 spi_sck periods"
+
+# SPI acknowledge toggle
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.acknowledge_toggle"]
+reason = "toggles once per request and holds until the next request"
+
+# FIFO overflow toggle
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_vid_in.overflow_toggle"]
+reason = "toggles once per dropped pair, at most every second vid_clk edge"
+
+# FIFO write pointer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_vid_in.u_fifo.u_write_pointer_sync.d"]
+reason = "Gray write pointer register, one bit changes per push"
+
+# FIFO read pointer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_vid_in.u_fifo.read_gray", "u_core.u_vid_in.u_fifo.read_binary[4]"]
+reason = "Gray read pointer register, one bit changes per pop; synthesis shares its top bit with read_binary[4]"
+
+# SPI frame state
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_regs.u_target.bit_count", "u_core.u_spi_regs.u_target.shift", "u_core.u_spi_regs.u_target.miso_shift", "spi_miso_core"]
+modes = ["func"]
+reason = "also held in reset while spi_cs_n is high; a release inside a frame can only flip bit_count[0] and shift[0] at the next edge, and the shortened frame writes nothing"
+
+# reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "reset_sync in each domain"
+
+# video soft reset
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_spi_regs.video_reset"]
+modes = ["func"]
+reason = "CTRL.VID_RESET into the vid_clk reset_sync"
+
+# video resets combined
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_rst_video.stage2", "u_core.u_rst_video_pix.stage2"]
+modes = ["func"]
+reason = "each side's video reset into the other side's second reset_sync"
+
+# SPI request fields
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.request_address", "u_core.u_spi_regs.request_read", "u_core.u_spi_regs.request_data", "u_core.u_spi_regs.amplitude_clamped[9]", "u_core.u_spi_regs.lag_clamped[6]"]
+reason = "held from the request toggle until the next frame's edge 8 at the earliest, taken on the toggle's synchronized change; request_data bits 9 and 6 carry the clamp names"
+
+# SPI read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.read_data"]
+reason = "captured with the acknowledge toggle and held until the next read, loaded at edge 16 only once the toggle has crossed"
+
+# FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_vid_in.u_fifo.storage"]
+reason = "a word is popped only after the synchronized write pointer has passed it"

@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Project sign-off checks
+#
+# Usage: scripts/own_checks.sh OUT_DIR SIGNOFF_DIR [KEY...]
+# Runs each check under its key, logs it to OUT_DIR/KEY.log and writes OUT_DIR/summary.tsv. A failing check whose
+# key stands in signoff/pending is open; any other failure, or a check that cannot run, fails the script.
+set -uo pipefail
+
+out=$1
+signoff_dir=$2
+shift 2
+mkdir -p "$out"
+
+results=build/flow/results/ihp-sg13g2/pxr_chip/base
+kit_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
+export ODB=$results/6_final.odb
+
+# Name each check and its command
+declare -A command
+command[scan_shift]="scripts/scan_shift.sh $results/6_final.v build/scan"
+command[fourstate]="make --no-print-directory fourstate FOURSTATE_NETLIST=$results/6_final.v"
+command[decap]="openroad -exit -no_splash scripts/check_decap.tcl"
+command[spares]="env OUT=$out/spares openroad -exit -no_splash scripts/check_spares.tcl"
+command[utilization]="env FLOORPLAN_ODB=$results/2_floorplan.odb openroad -exit -no_splash scripts/check_utilization.tcl"
+command[clock_report]="env SIGNOFF_DIR=$signoff_dir scripts/clock_report.sh"
+command[power_scaled]="python3 scripts/check_power.py $signoff_dir"
+order="scan_shift fourstate decap spares utilization clock_report power_scaled"
+if [ $# -gt 0 ]; then
+  order="$*"
+fi
+
+# Run each check and sort the result by the pending list
+status=0
+printf 'key\tresult\tlast line\n' > "$out/summary.tsv"
+for key in $order; do
+  if [ -z "${command[$key]:-}" ]; then
+    echo "own: no check named $key"
+    exit 2
+  fi
+  echo "own: $key: ${command[$key]}"
+  listed=0
+  if grep -qE "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+    listed=1
+  fi
+  if bash -c "${command[$key]}" > "$out/$key.log" 2>&1; then
+    result=pass
+    if [ $listed = 1 ]; then
+      echo "own: $key passes but stands in signoff/pending; remove its row"
+      status=1
+    fi
+  elif [ $listed = 1 ]; then
+    result=open
+  else
+    result=fail
+    status=1
+  fi
+  last=$(grep -E '^(pass|fail):' "$out/$key.log" | tail -1)
+  if [ -z "$last" ]; then
+    last="no verdict line; see $out/$key.log"
+    if [ "$result" = pass ]; then
+      result=fail
+      status=1
+    fi
+  fi
+  echo "own: $key: $result: $last"
+  printf '%s\t%s\t%s\n' "$key" "$result" "$last" >> "$out/summary.tsv"
+done
+exit $status
