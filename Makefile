@@ -142,24 +142,51 @@ picture:
 	klayout -zz -rd src=build/picture/layout.def -rd out=doc/figures/placement.png -rd width=400 -rd height=820 \
 	  -r scripts/layout_picture.py
 
+# Closure on the routed database: repair in func, shift and capture, one session each, then route what changed
+# The result is the flow's fill stage of its own variant, which the flow's final report and GDS steps then take.
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/eco
+ECO_SESSION = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
+  ECO_SPEF=$(ECO_RESULTS)/routed.spef
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/routed.spef
+	$(ECO_SESSION) RUN_LOG_NAME_STEM=eco_extract ECO_MODE=extract ECO_SDC=$(abspath flow/sdc/pxr_chip_func.sdc) \
+	  ECO_HOLD_MARGIN=0 ECO_INPUT_ODB=$(RESULTS)/6_final.odb ECO_OUTPUT_ODB=none
+	test -f $(ECO_RESULTS)/routed.spef
+	$(ECO_SESSION) RUN_LOG_NAME_STEM=eco_func ECO_MODE=func ECO_SDC=$(abspath flow/sdc/pxr_chip_func.sdc) \
+	  ECO_HOLD_MARGIN=0.1 ECO_INPUT_ODB=$(RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco_func.odb
+	$(ECO_SESSION) RUN_LOG_NAME_STEM=eco_shift ECO_MODE=shift ECO_SDC=$(abspath flow/sdc/pxr_chip_shift.sdc) \
+	  ECO_HOLD_MARGIN=0.08 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_func.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco_shift.odb
+	$(ECO_SESSION) RUN_LOG_NAME_STEM=eco_capture ECO_MODE=capture ECO_SDC=$(abspath flow/sdc/pxr_chip_capture.sdc) \
+	  ECO_HOLD_MARGIN=0.08 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_shift.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco_capture.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
+	  ECO_INPUT_ODB=$(ECO_RESULTS)/eco_capture.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds
+
 # Sealed and filled GDS for sign-off and hand-off
 FINAL_GDS := build/final/pxr_chip.gds
 .PHONY: final-gds
 final-gds:
 	mkdir -p build/final
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-	  klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$(RESULTS)/6_final.gds -rd output=$(FINAL_GDS)
+	  klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(FINAL_GDS) \
+	  -rd threads=$(NUM_CORES)
 
 # Hand-off views: GDS, netlist, SPEF, constraints, and an abstract with one timing view per corner
 HANDOFF := build/handoff
+ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
 .PHONY: handoff
 handoff:
 	mkdir -p $(HANDOFF)
-	cp $(FINAL_GDS) $(RESULTS)/6_final.v $(RESULTS)/6_final.spef flow/sdc/pxr_chip_func.sdc flow/sdc/pxr_chip_shift.sdc $(HANDOFF)/
+	cp $(FINAL_GDS) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef flow/sdc/pxr_chip_func.sdc \
+	  flow/sdc/pxr_chip_shift.sdc flow/sdc/pxr_chip_capture.sdc $(HANDOFF)/
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner && cp $(RESULTS)/pxr_chip_$$corner.lib $(HANDOFF)/ || exit 1; \
+	  $(ECO_ORFS) do-generate_abstract CORNERS=$$corner && cp $(ECO_RESULTS)/pxr_chip_$$corner.lib $(HANDOFF)/ || exit 1; \
 	done
-	cp $(RESULTS)/pxr_chip.lef $(HANDOFF)/
+	cp $(ECO_RESULTS)/pxr_chip.lef $(HANDOFF)/
 
 # Full sign-off from the sources: layout, GDS, the sign-off command, then the project's own checks
 SIGNOFF_DIR := build/signoff/pxr_chip
@@ -167,6 +194,7 @@ OWN_DIR := build/own
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) layout
+	$(MAKE) eco
 	$(MAKE) final-gds
 	$(MAKE) handoff
 	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --record --out $(SIGNOFF_DIR); echo $$? > build/signoff.rc

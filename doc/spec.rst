@@ -1430,5 +1430,106 @@ continuous writes. The DC current density stays under 70% of the LEF limit
 at the same load.
 
 Decap fills at least 4% of the row area. Spare-cell groups lie within
-150 um of every flop and make up about 1.5% of the instances. Fill is
-inserted by the kit's scripts to its density rules.
+150 um of every flop and make up about 1.5% of the instances.
+
+
+Layout
+======
+
+Decap and spare cells
+---------------------
+
+``sg13g2_decap_8`` cells are placed along every row at the floorplan, one
+every 84 um, with each row offset by a quarter spacing. They fill 4.1% of
+the row area and are fixed before placement, so they are in place before
+detailed routing. The gaps left after routing take plain fill cells only,
+since decap cells there break the kit's Metal1 spacing.
+
+The floorplan reserves a room two rows high and 16.3 um wide for each
+spare-cell group: two in each channel between SRAM pairs, one beside the
+column at each channel's height, and a grid of 212 um pitch over the rest of
+the core. After detailed placement each room gets one group of nine cells:
+a ``sg13g2_dfrbpq_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, a
+``sg13g2_inv_1``, a ``sg13g2_mux2_1`` and two ``sg13g2_tielo``. Every input
+is tied low, with at most eight loads on a tie cell, and the outputs are
+left open, so a metal-only change can reconnect them. The cells are named
+``spare_<group>_<role>``. ``scripts/check_spares.tcl`` measures the reach
+and writes the spare-cell map.
+
+Clock trees
+-----------
+
+The tree builder makes one tree for each of ``clk``, ``clk_half``,
+``vid_clk`` and ``spi_sck``, with clusters of at most eight sinks and
+buffers at most 200 um apart, because the kit's Liberty allows a fanout of
+eight on clock nets too. After the tree the functional constraints are read
+again with ``clock_tree_built`` set, so that the pad's duty-cycle loss is no
+longer added to the half-cycle paths.
+
+Timing repair after the tree
+----------------------------
+
+The repair runs in several sessions, because OpenSTA keeps one set of
+constraints a session and because a divided clock mixes the corners'
+latencies when both corners are loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Session
+     - Corners
+     - Repairs
+   * - func, after the tree
+     - slow and fast
+     - setup, then hold with 0.08 ns margin, leaving out hold into
+       ``clk_half`` and both checks at the laser pads
+   * - func
+     - fast alone
+     - hold, including the laser pads and ``clk_half``
+   * - shift
+     - slow and fast
+     - hold on the scan paths
+   * - capture
+     - slow and fast
+     - hold between the func domains, which share ``clk`` in test mode
+
+Two ``sg13g2_dlygate4sd3_1`` cells sit ahead of each of the 31 laser data
+pads. They hold the codes against the ``las_clk`` edge that launched them,
+and leave several ns of setup to the next edge. ``make laser-timing`` reads
+these paths one corner at a time.
+
+The routed database then passes a closure stage (``make eco``). A session
+extracts the routed wires. Three sessions read those parasitics and repair
+in func (slew, load and fanout with the test pins released, clock nets over
+eight loads split, setup and hold), shift and capture (hold). A last session
+routes again only the nets whose pins changed, repairs antennas and fills
+the rows.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5, with pin access on Metal1. The
+global router plans Metal2 at 80% of its tracks and Metal3 to Metal5 at
+95%. Larger reductions left the gcells at the pads' core-side pins and at
+the east edge of the macro column with no capacity at all.
+
+Seal ring and fill
+------------------
+
+The flow's GDS has no seal ring and no density fill. ``scripts/finish_gds.py``
+adds both in ``pxr_chip`` itself, with no cell above it. The seal ring is the
+kit's ``sealring`` cell, made by the kit's seal-ring script on the die
+outline. That script gives its width to the cell's height, so the two are
+passed swapped. The ring lies 25 to 36.4 um inside the die edge, and the
+step stops with an error if any shape of the design comes within 5 um of it.
+
+Fill is drawn as plain boxes on the kit's filler datatype (22), at least
+5 um inside the ring. Activ and GatPoly fill stay 1.5 um outside every cell
+outline, since no device layer may lie over a cell. Each Activ site is
+crossed by a GatPoly box, like a dummy gate. Metal fill keeps 1 um from any
+wire (3.1 um on TopMetal1 and TopMetal2), and no metal fill enters a cell on
+a layer that the cell draws, so the SRAMs keep Metal1 to Metal4 free and the
+pads every metal. The die is cut into 100 um tiles, and each tile is filled
+only up to 45% on each metal, or 50% on Activ, so that no window can pass
+the kit's maximum through fill alone.

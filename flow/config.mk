@@ -94,6 +94,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/test_pin_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
 export SCAN_CHAINS = 24
 export SCAN_BAND = 50
@@ -102,15 +103,17 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rebuffer_chains.tcl
 # Clock trees: at most eight loads on each buffer, repair after the constraints are read again
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LASER_DELAY_CELLS = 2
+export CLOCK_BALANCE = 0
 
 # Routing layers: signals on Metal1 to Metal5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # Fill cells only, since decap cells in the gaps break the kit's Metal1 spacing
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

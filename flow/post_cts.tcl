@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# Balance the clock gates' subtrees against each other, where the settings ask for it
+if {$::env(CLOCK_BALANCE)} {
+  estimate_parasitics -placement
+  source [file join [file dirname [info script]] clock_balance.tcl]
+}
+
 # Put delay cells ahead of every laser data pad
 # The forwarded las_clk leaves through a pad of the same kind, and the pads' rise and fall differ, so the codes
 # need extra delay to hold against the las_clk edge that launched them. Setup to the next edge has several ns.
@@ -26,6 +32,7 @@ foreach port $laser_ports {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins [get_pins $pad/c2p] \
       -buffer_name ${pad}_delay -net_name ${pad}_delay_net
     set delay_cell [[[pad_core_net $port] getFirstOutput] getInst]
+    global_connect
     $delay_cell setDoNotTouch 1
     incr delay_cells
   }
@@ -40,9 +47,10 @@ puts "cts: $delay_cells delay cells on [llength $laser_ports] laser data outputs
 set_false_path -to [get_ports $laser_ports]
 set_false_path -hold -to [get_clocks clk_half]
 
-# Repair setup, then hold with the kit's margin, and legalize
+# Repair setup, take out the rebuffer chains that it strings, then repair hold with the kit's margin
 estimate_parasitics -placement
 repair_timing_helper -setup
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

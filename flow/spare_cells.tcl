@@ -70,13 +70,16 @@ foreach room $rooms {
       }
     }
   }
-  foreach role {tie_a tie_b nand_a nand_b nor_a nor_b inv mux} {
-    set_dont_touch [get_cells ${prefix}_$role]
-  }
-  set_dont_touch [get_nets "${prefix}_tie_a_net ${prefix}_tie_b_net"]
   incr group
 }
 
-# Join the new cells to the supplies
+# Join the supplies, then keep the spares as they are
+# dont_touch would stop global_connect too, so it comes last.
 global_connect
+for {set index 0} {$index < $group} {incr index} {
+  foreach role {tie_a tie_b nand_a nand_b nor_a nor_b inv mux} {
+    set_dont_touch [get_cells spare_${index}_$role]
+  }
+  set_dont_touch [get_nets "spare_${index}_tie_a_net spare_${index}_tie_b_net"]
+}
 puts "spares: $cells cells in $group groups"

@@ -11,8 +11,8 @@ signoff_dir=$2
 shift 2
 mkdir -p "$out"
 
-results=build/flow/results/ihp-sg13g2/pxr_chip/base
-kit_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
+results=build/flow/results/ihp-sg13g2/pxr_chip/eco
+floorplan=build/flow/results/ihp-sg13g2/pxr_chip/base/2_floorplan.odb
 export ODB=$results/6_final.odb
 
 # Name each check and its command
@@ -21,10 +21,15 @@ command[scan_shift]="scripts/scan_shift.sh $results/6_final.v build/scan"
 command[fourstate]="make --no-print-directory fourstate FOURSTATE_NETLIST=$results/6_final.v"
 command[decap]="openroad -exit -no_splash scripts/check_decap.tcl"
 command[spares]="env OUT=$out/spares openroad -exit -no_splash scripts/check_spares.tcl"
-command[utilization]="env FLOORPLAN_ODB=$results/2_floorplan.odb openroad -exit -no_splash scripts/check_utilization.tcl"
-command[clock_report]="env SIGNOFF_DIR=$signoff_dir scripts/clock_report.sh"
+command[utilization]="env FLOORPLAN_ODB=$floorplan openroad -exit -no_splash scripts/check_utilization.tcl"
+command[signal_layers]="python3 scripts/check_signal_layers.py $results/6_final.def"
+for mode in func shift; do
+  for corner in slow_1p08V_125C fast_1p32V_m40C; do
+    command[clock_${mode}_${corner%%_*}]="env ODB=$signoff_dir/layout/final.odb MODE=$mode CORNER=$corner SPEF=$signoff_dir/parasitics/$corner.spef openroad -exit -no_splash scripts/clock_report.tcl"
+  done
+done
 command[power_scaled]="python3 scripts/check_power.py $signoff_dir"
-order="scan_shift fourstate decap spares utilization clock_report power_scaled"
+order="scan_shift fourstate decap spares utilization signal_layers clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast power_scaled"
 if [ $# -gt 0 ]; then
   order="$*"
 fi

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/pxr_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/pxr_chip/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/pxr_chip/eco/6_final.odb"
 gds = "build/final/pxr_chip.gds"
 
 [[mode]]
