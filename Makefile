@@ -133,13 +133,14 @@ function:
 # Everything CI runs, in order of cost
 ci: model-test function ci-flow fourstate
 
-# Small picture of the placed layout for the README
-PICTURE_ODB ?= $(RESULTS)/3_3_place_gp.odb
+# Small picture of the final layout for the README
+PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_PNG ?= doc/figures/layout.png
 picture:
 	mkdir -p build/picture
 	echo 'read_db $(PICTURE_ODB); write_def build/picture/layout.def' > build/picture/write_def.tcl
 	openroad -exit -no_splash build/picture/write_def.tcl
-	klayout -zz -rd src=build/picture/layout.def -rd out=doc/figures/placement.png -rd width=400 -rd height=820 \
+	klayout -zz -rd src=build/picture/layout.def -rd out=$(PICTURE_PNG) -rd width=400 -rd height=820 \
 	  -r scripts/layout_picture.py
 
 # Closure on the routed database: repair in func, shift and capture, one session each, then route what changed

@@ -216,8 +216,10 @@ Second review
      - A capture timing check with ``clk`` at 40 ns and no asynchronous
        clock groups, at both corners, with hold repaired there too. It joins
        the sign-off runs of the full layout.
-     - Not built yet. The capture mode joins the timing runs of the full
-       layout; until then it is listed as open.
+     - Sign-off mode ``capture`` (``flow/sdc/pxr_chip_capture.sdc``) at
+       the slow, typical and fast corners, and a hold repair session of its
+       own after the tree and in ``make eco``. The first full sign-off run
+       left one capture hold miss of 0.116 ns, listed as open.
    * - S4
      - Separate limits on amplitude and centre allowed A = 426 with
        C = 279. The line then ends at x = 705, the mirror never reaches the

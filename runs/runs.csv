@@ -16,3 +16,8 @@ placement_1b18279,placement with timing repair,-0.028,-0.05,,0.194,,,45147,1b182
 mutants_1b18279,RTL (mutants),,,,,,,,1b18279,mutants_1b18279.rst
 fourstate_check,synthesis (four-state check),,,,,,,,3738c7f,fourstate_check.rst
 first_cts_trial,global route (stock trial; timing after the tree),-0.161,-0.2,-4.917,0,,,,1b18279,first_cts_trial.rst
+first_cts_laser,clock tree (stopped),-2.120,,-3.467,,,,,8c7f2eb+,first_full_pass.rst
+first_grt_scan_enable,global route (stopped; overflow),,,,1395,,,,8c7f2eb+,first_full_pass.rst
+first_full_pass_grt,global route,-0.636,-32.9,,0,,,,8c7f2eb+,first_full_pass.rst
+first_full_pass,sign-off (SIGNOFF FAIL),-3.083,,-0.218,0,13,974086,53645,8c7f2eb+,first_full_pass.rst
+first_eco,closure stage (stopped in detailed route),-0.13,,0.08,,231,,,573da7b,first_full_pass.rst

@@ -8,10 +8,10 @@ the source position, filters the 4x4 source pixels around it with a separable Ca
 BIST tests the line buffer. The chip is one flat level in IHP SG13G2 at 137.5 MHz: an 89-pad ring, 14
 RM_IHPSG13_1P_256x48 SRAMs and about 37,000 logic cells.
 
-<img src="doc/figures/placement.png" width="200" alt="pxr_chip after global placement: pad ring, the column of 14 SRAMs in the west half, logic east of it">
+<img src="doc/figures/layout.png" width="200" alt="pxr_chip after routing: pad ring, the column of 14 SRAMs in the west half, logic and fill east of it">
 
-*The chip after global placement at commit 1b18279 (`make picture`): the pad ring, the column of 14 SRAMs
-flipped in pairs in the west half of the core, the logic east of it.*
+*The routed chip of the first full pass (`make picture` on its `6_final.odb`): the pad ring, the column of 14
+SRAMs flipped in pairs in the west half of the core, the logic and fill cells around it. Wires are not drawn.*
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan with the test that covers each fault is in
@@ -19,58 +19,70 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Figures from the runs named, at the commit given. A target is closed only when its figure is met on the final layout;
-until routing, sign-off and the final GDS exist, most targets below are open.
+The design is not signed off. The figures below come from the first full pass (runs/first_full_pass.rst): the flow
+of commit 573da7b with the differences that record lists, RTL of commit 8762c8e, and one complete
+`signoff run --record` over the func, shift and capture modes at the slow, typical and fast corners, whose verdict
+was SIGNOFF FAIL. Every miss stands in signoff/pending.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | `signoff --only bench`, workload run, 1b18279 |
-| Missed pulses in that workload | 0 | 0 | same |
-| Bench runs pass on the RTL | all | 16 of 16 items | CI rehearsal, 1b18279 |
-| Coverage of the RTL by the bench | 90% of lines and of branches | 99.4% of lines, 98.7% of branches | `signoff --only coverage`, 1b18279 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 16 of 20 in control (80%) | CI rehearsal, 1b18279 |
-| Latency phase_q to laser-code register | at most 18 clocks | 18, checked by an RTL assertion in every run | bench, 1b18279 |
-| Logic cells (plan estimate 33,000), LANES = 2 | nearest of LANES 2 to 4 | 36,863 (3: 40,390; 4: 44,568) | runs/lane_count.rst, ce15871 |
-| Utilization at the floorplan | 52% | 52.35% | CI rehearsal, 1b18279 |
-| Die outline | from the pad rows and 52% | 1826 x 3705 um (core 1116 x 2994 um) | CI rehearsal, 1b18279 |
-| Placed clk WNS, slow corner, scan, clock gates, 5% OCV, 3% uncertainty | no worse than -0.36 ns | -0.028 ns after placement repair (-0.370 ns at global placement) | runs/placement_1b18279.rst, 1b18279 |
-| Constraints: every endpoint constrained, no unmatched name, SDC against the limits | pass | pass (`signoff --early`: constrained, sdc, exceptions) | CI rehearsal, 1b18279 |
-| No unknown control output after reset (four-state, synthesized netlist) | none | none in 2,132 checks | CI rehearsal, 1b18279 |
-| Decap room | at least 4% of row area | 4.04% reserved before placement (not yet inserted) | runs/first_placement.rst, 3738c7f |
-| Spare-cell reach | 150 um from every flop | 135 um to a reserved site (cells not yet placed) | runs/spare_reach.rst, 3738c7f |
-| Setup and hold closed in both modes | met | not run (no clock tree or routing yet) | - |
-| Static IR drop at 1.25x workload power | at most 2% | not run | - |
-| DC current density | under 70% of the LEF limit | not run | - |
-| PDK fill, antenna, DRC, LVS on the final GDS | clean | not run (no GDS yet) | - |
-| BIST on the final netlist | passes | passes in RTL (bench run bist); netlist not run | - |
+| Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | first full pass |
+| Missed pulses in that workload | 0 | 0 | first full pass |
+| Bench on the RTL, and on the synthesized and final netlists (gatesim) | all pass | 16 of 16; gatesim 22 of 22, BIST run included | first full pass |
+| Coverage of the RTL by the bench | 90% of lines and of branches | 99.4% of lines, 98.7% of branches | first full pass |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93% and 80% | first full pass |
+| Equivalence, netlist against RTL, crossings, structure | pass | pass | first full pass |
+| Setup, func, slow corner | 0 ns or better | -3.083 ns (typical +0.455, fast +1.148) | first full pass |
+| Hold, func | 0 ns or better | +0.047 ns (fast) | first full pass |
+| Setup and hold, shift | 0 ns or better | setup +1.439 ns; hold -0.218 ns (25 endpoints at fast) | first full pass |
+| Setup and hold, capture | 0 ns or better | setup +1.439 ns; hold -0.116 ns (1 endpoint) | first full pass |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 291 slew, 82 capacitance, 1 fanout misses at slow | first full pass |
+| Clock-pin slew at typical, port-register skew | 150 ps; 1.2 ns in test modes | 537 ps on 35 pins; 2.09 ns in shift and capture | first full pass |
+| Static IR drop at 1.25x workload power | at most 2% | not measured on the database (supply pins of spare cells unconnected) | first full pass |
+| DC current density at that load | under 70% of the LEF limit | not measured on the database, as above | first full pass |
+| Decap | at least 4% of row area | 4.10% | own check, first full pass |
+| Spare-cell groups | within 150 um of every flop, about 1.5% | 136.4 um, 846 cells in 94 groups, 1.58% | own check, first full pass |
+| Scan shift through every chain, final netlist | no mismatch | 24 chains, 7,093 flops, no mismatch | own check, first full pass |
+| No unknown control output after reset, final netlist | none | none in 2,132 checks | own check, first full pass |
+| Routing on Metal1 to Metal5, detailed-route DRC | clean | 0 router violations; no signal wire above Metal5 (own check) | first full pass |
+| Antenna | clean | pass | first full pass |
+| PDK fill density | kit's rules | Metal2 30.6% against 35%, every other layer passes | first full pass |
+| DRC of the final GDS with pad ring, seal ring and fill | clean | Metal2 density only (M2.j, M2Fil.h) | first full pass |
+| LVS | clean | pass | first full pass |
+| Utilization at the floorplan | 52% | 52.35% | first full pass |
 
+## RTL freeze
+
+The RTL is frozen at commit 8762c8e: 38,011 logic cells in the synthesized netlist (49,127 cells with buffers and
+ties, 7,093 registers). At 52% utilization it gives a die of 1827 x 3705 um, 6,769,035 um2, with a core of
+1116 x 2994 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the full-size RTL of every unit in the plan's table, with 14 SRAM banks, at `LANES = 2`; the
-specification, interface and design review; the bit-accurate reference model with its vectors; the self-checking
-top-level bench (11 runs, all passing on the RTL, mutants caught as in the table); the constraints for the func and
-shift modes; the flow through placement with the pad ring, the macro column, the power grid, scan flops and
-stitching, decap and spare-cell room; and placed timing within 5% of the period at the slow corner.
+Closed: the full-size RTL with the specification, interface, design review and reference model; the self-checking
+bench, its coverage and mutants; the constraints for the func, shift and capture modes; a flow that runs from the
+RTL to the merged GDS with the pad ring, the macro column, the power grid, scan, decap, spare cells, clock trees,
+hold repair by mode and corner, routing on Metal2 to Metal5 with antenna repair, and fill cells; the seal ring and
+density fill of the final GDS; a complete sign-off run on it, with LVS, antenna, equivalence, crossings, gatesim
+(BIST on the final netlist) and the own checks for scan shift, four-state reset, decap, spare cells, utilization and
+clock skew passing.
 
 Open, and why:
 
-- Nothing after placement is part of the flow yet: clock trees, routing, fill, seal ring, GDS and a full
-  `make signoff`. A trial of the stock clock-tree and global-route steps (runs/first_cts_trial.rst) missed setup by
-  0.161 ns and hold by up to 4.9 ns on the laser outputs, with no routing overflow. So
-  setup and hold in both modes, IR drop, current density, antenna, DRC, LVS, the scan shift simulation and BIST on
-  the final netlist are not measured, and the design is not signed off.
-- The scan capture mode (test_mode = 1, scan_en = 0) is not timed yet. The specification asks for it at both corners
-  with hold repair; it is to join the sign-off runs of the full layout.
-- Hold in the shift mode is not repaired by the flow yet; the flow repairs the func mode.
-- Mutant survivors that no port shows: an idle SRAM address change, cache tags before the first fill, BIST
-  operations in a fault-free macro and bit 12 of MISSED_COUNT (which needs 4,096 missed pulses). They are listed in
-  runs/mutants_1b18279.rst.
-- After placement repair the horizontal filter's multiply misses by 0.028 ns and the vertical lanes keep 0.05 ns;
-  the clock tree and routing stages will need repair there.
-- Known limits, stated in the interface and specification: the chip locks only to mirror periods of 8,192 clocks
-  or more, and at the switch to a stand-in row one sample can mix the two rows.
-
+- Setup in func (-3.083 ns) and the slew, capacitance and fanout misses behind it, hold in shift and capture, the
+  clock-pin slew at typical and the port-register skew in the test modes. The closure stage `make eco` repairs them
+  on the routed database (its repair sessions reached -0.13 ns func setup and positive hold in every mode), but its
+  first detailed routing stopped improving at 135 to 231 violations and was stopped. The clock skew (1.4 ns at slow,
+  between the clock gates' subtrees) is the main cause of the setup misses; `flow/clock_balance.tcl` balances it
+  and is not yet taken.
+- The supply pins of the spare and delay cells were left unconnected in this run, so the grid check failed and the
+  IR check could not run; the flow now connects them, and IR drop and current density at 1.25x still need a run.
+- Metal2 density: the fill step now reaches 37.1% on this GDS with finer Metal2 fill; the sign-off DRC of that GDS is
+  not yet recorded.
+- The routing check counts the 69 signal ports on the TopMetal2 bond pads as routing above Metal5. It stands as a
+  `tool:` row in signoff/pending, and scripts/check_signal_layers.py stands in for it.
+- `make handoff` (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) has not been run.
+- Mutant survivors that no port shows are listed in runs/mutants_1b18279.rst.
 
 ## Running it
 
@@ -81,8 +93,13 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's self-test, the sign-off checks that need only the sources (`lock`, `design`,
 `bench`, `coverage`, `mutants`), the flow through global placement with its constraint, supply and floorplan checks and
 `signoff run --early` on the placed database, and a four-state Icarus simulation of the synthesized netlist in which
-no control output may be unknown after reset. Other targets: `make synth`, `make place`, `make place-repair`,
-`make report-groups`, `make vectors`, `make picture`.
+no control output may be unknown after reset.
+
+`make signoff` rebuilds everything from a clean checkout: the flow to the merged GDS (`make layout`), the closure
+stage (`make eco`), seal ring and fill (`make final-gds`), the hand-off views (`make handoff`), the sign-off command
+on every mode and corner, and the own checks (`make own-checks`, summary in build/own/summary.tsv). It takes several
+hours. Other targets: `make synth`, `make place`, `make report-groups`, `make laser-timing`, `make vectors`,
+`make picture`.
 
 Tools needed, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 and
@@ -97,8 +114,9 @@ the IHP SG13G2 kit (`$PDK_ROOT`). Build results go to `build/`, which may be a l
 | model/ | the bit-accurate reference model and the vector generator |
 | tests/cases/ | vector files written by the model's generator |
 | tests/fourstate/ | the four-state reset check |
+| tests/scan/ | the scan shift simulation and its chain tracer |
 | flow/ | ORFS configuration, SDC files by mode, flow hooks |
-| scripts/ | floorplan check, layout picture, table generators |
+| scripts/ | floorplan check, GDS finishing, own sign-off checks, layout picture, table generators |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review |
 | runs/ | run table and records |
