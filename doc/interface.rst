@@ -231,8 +231,9 @@ Test pins
 =========
 
 With ``test_mode`` at 1 every internal clock is taken from ``clk`` and every
-internal reset from ``rst_n``. With ``scan_en`` also at 1 the 24 scan chains
-shift on ``clk`` at up to 25 MHz.
+internal reset from ``rst_n``. The SPI target is selected whatever
+``spi_cs_n`` is, so its frame state is out of reset too. With ``scan_en``
+also at 1 the 24 scan chains shift on ``clk`` at up to 25 MHz.
 
 .. list-table::
    :header-rows: 1

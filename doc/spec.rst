@@ -1264,8 +1264,9 @@ open through its test enable. Falling-edge flops are placed at the head of
 their chains, and no chain ends on the first stage of a synchronizer.
 
 Shift runs at 25 MHz. The capture mode is timed like the other two modes, at
-both corners with hold repaired, once the full layout's sign-off includes it.
-Until then the project's own capture timing script checks it.
+every corner, and hold is repaired in it after the tree and in the closure
+stage. During shift the tester holds ``rst_n`` high, and ``spi_cs_n`` may take
+any value, since test mode selects the SPI target.
 
 
 Pad ring
