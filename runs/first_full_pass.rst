@@ -82,7 +82,8 @@ Fixes that followed
   func setup -0.13 ns and hold +0.10 ns, shift hold +0.08 ns and capture hold +0.09 ns (1,459 nets changed). Its
   detailed routing stopped improving at 135 to 231 violations after 29 iterations and was stopped; it is open.
 - ``spare_cells.tcl`` and ``post_cts.tcl`` join the supplies before dont_touch.
-- ``finish_gds.py`` fills Metal2 with four passes of smaller boxes 0.45 um from wires: 37.1% on this GDS.
+- ``finish_gds.py`` fills Metal2 with four passes of smaller boxes 0.45 um from wires: 37.1% on this GDS, and
+  ``signoff run --only drc`` on the refilled GDS then passed (3 of 3 items, 1795 s).
 - ``clock_balance.tcl`` (CLOCK_BALANCE, off): on a trial of the same placement it brought the group median latencies
   to 3.35 to 3.48 ns with 720 buffers, and the bulk of the registers into 3.25 to 3.5 ns against 2.4 to 3.5 ns; that
   trial's global routing then read -0.75 ns at an SRAM input, so it is not yet taken.

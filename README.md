@@ -46,8 +46,8 @@ was SIGNOFF FAIL. Every miss stands in signoff/pending.
 | No unknown control output after reset, final netlist | none | none in 2,132 checks | own check, first full pass |
 | Routing on Metal1 to Metal5, detailed-route DRC | clean | 0 router violations; no signal wire above Metal5 (own check) | first full pass |
 | Antenna | clean | pass | first full pass |
-| PDK fill density | kit's rules | Metal2 30.6% against 35%, every other layer passes | first full pass |
-| DRC of the final GDS with pad ring, seal ring and fill | clean | Metal2 density only (M2.j, M2Fil.h) | first full pass |
+| PDK fill density | kit's rules | pass; Metal2 37.1% with the finer Metal2 fill (30.6% in the full run) | `signoff --only drc` on the first full pass's GDS, refilled at 573da7b |
+| DRC of the final GDS with pad ring, seal ring and fill | clean | pass, 3 of 3 items (the full run failed on Metal2 density only) | same |
 | LVS | clean | pass | first full pass |
 | Utilization at the floorplan | 52% | 52.35% | first full pass |
 
@@ -77,8 +77,6 @@ Open, and why:
   and is not yet taken.
 - The supply pins of the spare and delay cells were left unconnected in this run, so the grid check failed and the
   IR check could not run; the flow now connects them, and IR drop and current density at 1.25x still need a run.
-- Metal2 density: the fill step now reaches 37.1% on this GDS with finer Metal2 fill; the sign-off DRC of that GDS is
-  not yet recorded.
 - The routing check counts the 69 signal ports on the TopMetal2 bond pads as routing above Metal5. It stands as a
   `tool:` row in signoff/pending, and scripts/check_signal_layers.py stands in for it.
 - `make handoff` (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) has not been run.
