@@ -162,6 +162,7 @@ eco:
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=eco_capture ECO_MODE=capture ECO_SDC=$(abspath flow/sdc/pxr_chip_capture.sdc) \
 	  ECO_HOLD_MARGIN=0.08 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_shift.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco_capture.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
+	  ECO_ROUTE_ITERATIONS=10 ECO_ROUTE_ROUNDS=4 \
 	  ECO_INPUT_ODB=$(ECO_RESULTS)/eco_capture.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds

@@ -21,6 +21,13 @@ if {$mode eq "extract"} {
   close $signatures
 }
 
+# Record every cell's master before the edits
+# Cells that keep their master stay where routing left them while the new and resized ones are legalized.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # Join the supply pins of cells added after the grid
 # Spare and delay cells carry dont_touch, which global_connect leaves alone.
 set joined 0
@@ -101,8 +108,22 @@ if {$mode eq "func"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
-# Legalize the new and resized cells
+# Legalize the new and resized cells, with every other cell held in place
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]
+      || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+puts "eco $mode: [llength $held] placed cells held in place"
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 puts "eco $mode: after repair, with the changed nets estimated"
 report_worst_slack -max

@@ -10,6 +10,60 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Drop a net's wires, so that the global router plans it again
+# In a session that starts from a routed database the global router plans only the nets without wires; its
+# incremental mode rerouted none of the changed nets here, and the detailed router then followed their old guides.
+proc reroute_net {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Plan the nets without wires, with the flow's layer settings
+proc plan_unrouted {report} {
+  source $::env(FASTROUTE_TCL)
+  pin_access
+  global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $report
+}
+
+# Nets named in a detailed-routing violation report
+# A violation that names no signal net cannot be routed away, and stops the session.
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set violations 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources]] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 961 "Violation report names net $name, which the design does not have."
+      }
+      if {![$net isSpecial]} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $file
+  if {$violations > 0 && [dict size $nets] == 0} {
+    utl::error FLW 964 "Detailed routing left $violations violations that name no signal net."
+  }
+  return [dict values $nets]
+}
+
 # Drop the wires of every net whose pins changed, then route those nets again
 # A net that is new, or whose pins moved or were swapped, has wires that no longer fit it.
 set before [dict create]
@@ -18,7 +72,21 @@ while {[gets $signatures line] >= 0} {
   dict set before [lindex $line 0] [lindex $line 1]
 }
 close $signatures
-global_route -start_incremental
+# Keep the rerouted nets off Metal4 over the SRAMs
+# The macros' Metal4 supply pins and obstructions leave no path across them, but old guides led changed nets over
+# them, and the detailed router then stayed stuck on shorts with the supplies. An
+# obstruction over each macro for this session makes both routers go round; no signal wire of the first routing
+# lies on Metal4 over a macro, and the obstructions are taken out again before the database is written.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set obstructions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend obstructions [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -28,31 +96,46 @@ foreach net [$block getNets] {
   if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-
-  # Reconnect one pin, so that the incremental router takes the net as changed in this session
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $held
-  }
+  reroute_net $net
   incr changed
 }
 puts "eco route: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+plan_unrouted $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Route, repair antennas once, and fill the rows
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-if {[repair_antennas]} {
+# Route in rounds: where the router leaves violations, drop the wires of every net that they name, unchanged nets
+# too, since an unchanged wire can block a moved pin, and route again. Then repair antennas the same way.
+set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set route_args [list -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
+set rounds 0
+set antenna_rounds 0
+while {1} {
+  file delete -force $report
   detailed_route {*}$route_args
+  if {![file exists $report]} {
+    utl::error FLW 963 "Detailed routing wrote no violation report."
+  }
+  set offenders [violation_nets $report]
+  file copy -force $report $report.$rounds.$antenna_rounds
+  if {[llength $offenders] == 0} {
+    if {$antenna_rounds > 0 || ![repair_antennas]} {
+      break
+    }
+    incr antenna_rounds
+    continue
+  }
+  incr rounds
+  if {$rounds > $::env(ECO_ROUTE_ROUNDS)} {
+    utl::error FLW 962 "Detailed routing left violations on [llength $offenders] nets after $::env(ECO_ROUTE_ROUNDS) rounds of rerouting."
+  }
+  puts "eco route: round $rounds, [llength $offenders] nets in violations to route again"
+  foreach net $offenders {
+    reroute_net $net
+  }
+  plan_unrouted $::env(REPORTS_DIR)/congestion_eco_$rounds.rpt
+}
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 check_antennas
 filler_placement $::env(FILL_CELLS)
