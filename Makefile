@@ -148,8 +148,12 @@ picture:
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/eco
 ECO_SESSION = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
   ECO_SPEF=$(ECO_RESULTS)/routed.spef
-.PHONY: eco
+.PHONY: eco eco-repair eco-route
 eco:
+	$(MAKE) eco-repair
+	$(MAKE) eco-route
+
+eco-repair:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/routed.spef
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=eco_extract ECO_MODE=extract ECO_SDC=$(abspath flow/sdc/pxr_chip_func.sdc) \
@@ -161,6 +165,9 @@ eco:
 	  ECO_HOLD_MARGIN=0.08 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_func.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco_shift.odb
 	$(ECO_SESSION) RUN_LOG_NAME_STEM=eco_capture ECO_MODE=capture ECO_SDC=$(abspath flow/sdc/pxr_chip_capture.sdc) \
 	  ECO_HOLD_MARGIN=0.08 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_shift.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco_capture.odb
+
+eco-route:
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
 	  ECO_ROUTE_ITERATIONS=10 ECO_ROUTE_ROUNDS=4 \
 	  ECO_INPUT_ODB=$(ECO_RESULTS)/eco_capture.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb

@@ -118,10 +118,38 @@ while {1} {
   set offenders [violation_nets $report]
   file copy -force $report $report.$rounds.$antenna_rounds
   if {[llength $offenders] == 0} {
-    if {$antenna_rounds > 0 || ![repair_antennas]} {
+    if {$antenna_rounds > 0} {
+      break
+    }
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+      dict set cells_before [$inst getName] 1
+    }
+    if {![repair_antennas]} {
       break
     }
     incr antenna_rounds
+
+    # Plan the nets of the new diodes afresh
+    # The antenna repair reroutes them with the session's global router, which still holds the congestion of the
+    # first plan, and the detailed router then refuses the guides (DRT-0352).
+    set diode_nets [dict create]
+    foreach inst [$block getInsts] {
+      if {[dict exists $cells_before [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set diode_nets [$net getName] $net
+        }
+      }
+    }
+    puts "eco route: antenna repair, [dict size $diode_nets] nets with new diodes to route again"
+    foreach net [dict values $diode_nets] {
+      reroute_net $net
+    }
+    plan_unrouted $::env(REPORTS_DIR)/congestion_eco_antenna.rpt
     continue
   }
   incr rounds
