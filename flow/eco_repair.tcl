@@ -66,7 +66,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 if {$mode eq "func"} {
   # Take out the fill cells, which the routing session puts back
-  remove_fillers
+  # remove_fillers would take the decap cells too, which the routing session does not put back.
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "eco $mode: $removed fill cells taken out"
 
   # Repair slew, load and fanout with the test pins released
   # Constants hold scan_en and test_mode in every mode's constraints, and the repair passes over a constant net.
@@ -125,7 +133,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco $mode: after repair, with the changed nets estimated"
+puts "eco $mode: after repair; nets that the repair created or split carry no parasitics here"
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(ECO_OUTPUT_ODB)
