@@ -18,14 +18,14 @@ export ODB=$results/6_final.odb
 # Name each check and its command
 declare -A command
 command[scan_shift]="scripts/scan_shift.sh $results/6_final.v build/scan"
-command[fourstate]="make --no-print-directory fourstate FOURSTATE_NETLIST=$results/6_final.v"
+command[fourstate]="make --no-print-directory fourstate FOURSTATE_NETLIST=$results/6_final.v && sed -n 's/^fourstate: \\(.* checks, 0 failed\\)$/pass: \\1/p' build/fourstate/sim.log"
 command[decap]="openroad -exit -no_splash scripts/check_decap.tcl"
 command[spares]="env OUT=$out/spares openroad -exit -no_splash scripts/check_spares.tcl"
 command[utilization]="env FLOORPLAN_ODB=$floorplan openroad -exit -no_splash scripts/check_utilization.tcl"
 command[signal_layers]="python3 scripts/check_signal_layers.py $results/6_final.def"
 for mode in func shift; do
   for corner in slow_1p08V_125C fast_1p32V_m40C; do
-    command[clock_${mode}_${corner%%_*}]="env ODB=$signoff_dir/layout/final.odb MODE=$mode CORNER=$corner SPEF=$signoff_dir/parasitics/$corner.spef openroad -exit -no_splash scripts/clock_report.tcl"
+    command[clock_${mode}_${corner%%_*}]="env ODB=$signoff_dir/layout/final.odb MODE=$mode CORNER=${corner%%_*} SPEF=$signoff_dir/parasitics/$corner.spef openroad -exit -no_splash scripts/clock_report.tcl"
   done
 done
 command[power_scaled]="python3 scripts/check_power.py $signoff_dir"
