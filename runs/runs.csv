@@ -21,3 +21,7 @@ first_grt_scan_enable,global route (stopped; overflow),,,,1395,,,,8c7f2eb+,first
 first_full_pass_grt,global route,-0.636,-32.9,,0,,,,8c7f2eb+,first_full_pass.rst
 first_full_pass,sign-off (SIGNOFF FAIL),-3.083,,-0.218,0,13,974086,53645,8c7f2eb+,first_full_pass.rst
 first_eco,closure stage (stopped in detailed route),-0.13,,0.08,,231,,,573da7b,first_full_pass.rst
+eco_routing_trial,closure stage routing (first pass database),,,,140,0,,,8534d2e,eco_routing.rst
+second_full_pass_grt,global route,-1.070,-28.8,-0.016,0,,,53757,0a2d3b2,second_full_pass.rst
+second_full_pass_route,detailed route (flow report),-1.993,-38.35,0.069,0,0,975844,53654,0a2d3b2,second_full_pass.rst
+second_full_pass,sign-off (SIGNOFF FAIL),-8.932,,-0.407,0,1,981491,54082,f62d028,second_full_pass.rst
