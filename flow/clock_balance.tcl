@@ -1,143 +1,179 @@
 # Clock latency balance after the tree
 
-# Group the clk sinks by the clock gate above them
-# The tree builder balances each gate's own subtree, but not the subtrees of different gates against each other or
-# against the ungated registers: a gate with a few hundred registers gets two more levels than one with eight.
-# Each group is then delayed at its root by whole buffers until its median latency is within half a buffer of the
-# latest group's.
+# Pad the early branches of the clk tree with buffers
+# The tree builder balances each clock gate's own subtree, but not the subtrees of different gates against each
+# other or against the ungated registers, and its H-tree leaves 0.7 ns between its own leaves at the slow corner.
+# Every branch whose latest sink is still early by a whole buffer or more is delayed at its top, so the fewest
+# buffers move the most sinks. Sinks later than the target are left as they are.
 set block [ord::get_db_block]
-set macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist"]
-set sinks [concat [all_registers -rise_clock clk -clock_pins] [get_pins -of_objects $macros -filter "name == A_CLK"]]
+set buffer_cell $::env(CLOCK_BALANCE_CELL)
+set buffer_delay $::env(CLOCK_BALANCE_STEP)
+set root_net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
 
-# Walk from a sink up to its clock gate, or to the pad
-# Returns the gate, or an empty name, and the list of pins climbed, leaf first.
-proc clock_group {sink} {
-  set climbed {}
-  set iterm [sta::sta_to_db_pin $sink]
-  while 1 {
-    lappend climbed $iterm
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [list "" $climbed]
+# Walk the tree below a net: buffers and clock gates are branches, anything else is a sink
+# The test multiplexers end the walk, since their outputs belong to other clocks in func mode.
+proc tree_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
     }
-    set inst [$driver getInst]
+    set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_slgcp_1"} {
-      return [list [$inst getName] $climbed]
+    if {[regexp {^sg13g2_(buf|inv)_} $master] || $master eq "sg13g2_slgcp_1"} {
+      set output [expr {$master eq "sg13g2_slgcp_1" ? [$inst findITerm GCLK] : [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]}]
+      if {[$output getNet] ne "NULL"} {
+        lappend children [list branch $iterm [$output getNet]]
+      }
+    } elseif {![string match *mux2* $master] && ![[$inst getMaster] isPad]} {
+      lappend children [list sink $iterm {}]
     }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} $master]} {
-      return [list "" $climbed]
-    }
-    set iterm $input
   }
+  return $children
 }
 
 proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Take the median, since a group can hold a few sinks on another branch
-proc median_latency {pins} {
-  set latencies {}
-  foreach pin $pins {
-    lappend latencies [get_property $pin arrival_max_rise]
-  }
-  return [lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]]
-}
-
-set groups [dict create]
-set ungated_paths [dict create]
-foreach sink $sinks {
-  lassign [clock_group $sink] gate climbed
-  if {$gate ne ""} {
-    dict lappend groups $gate $sink
-  } else {
-    dict lappend ungated_paths [lindex $climbed end] [list $sink [lreverse $climbed]]
-  }
-}
-
-# Find where the main ungated branch leaves the rest of the tree
-# Most ungated registers hang from one buffer below the pad, and their branch is delayed at the last pin that all of
-# their paths climb through. The few registers on other branches are left as they are.
-set main_top ""
-dict for {top paths} $ungated_paths {
-  if {$main_top eq "" || [llength $paths] > [llength [dict get $ungated_paths $main_top]]} {
-    set main_top $top
-  }
-}
-set common [lindex [dict get $ungated_paths $main_top] 0 1]
-foreach item [dict get $ungated_paths $main_top] {
-  set path [lindex $item 1]
-  set shared 0
-  while {$shared < [llength $common] && $shared < [llength $path] && [lindex $common $shared] eq [lindex $path $shared]} {
-    incr shared
-  }
-  set common [lrange $common 0 [expr {$shared - 1}]]
-  dict lappend groups "" [lindex $item 0]
-}
-set ungated_root [lindex $common end]
-
-# Leave the ungated registers alone if a clock gate hangs below that pin too
-dict for {gate pins} $groups {
-  if {$gate ne ""} {
-    lassign [clock_group [sta_pin [[$block findInst $gate] findITerm CLK]]] above climbed
-    if {$ungated_root in $climbed} {
-      puts "balance: the ungated registers share their branch with $gate, and are not delayed"
-      set ungated_root ""
+# A pin behind an inverter sees the source's rising edge as a fall, half a period later than its rise.
+proc latency {iterm} {
+  set pin [sta_pin $iterm]
+  set values {}
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value ne "INF"} {
+      lappend values $value
     }
   }
+  return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : 0.0}]
 }
 
-# Set the target from the groups of eight sinks or more
-set target 0.0
-dict for {gate pins} $groups {
-  if {[llength $pins] >= 8} {
-    set target [expr {max($target, [median_latency $pins])}]
-  }
-}
-puts [format "balance: %d groups, target median latency %.3f ns" [dict size $groups] $target]
-
-# Delay each early group at its root, in two passes
-# A buffer of this kind adds about 0.13 ns at the slow corner, so each pass inserts the whole count that the group's
-# shortfall calls for, and the second pass corrects what the new loads changed.
-set buffer_cell sg13g2_buf_4
-set buffer_delay 0.128
-set inserted 0
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set pass_inserted 0
-  dict for {gate pins} $groups {
-    if {$gate eq ""} {
-      set root_pin $ungated_root
+# Latest sink latency below each branch input, and every sink's latency
+proc latest_below {net} {
+  set latest 0.0
+  foreach child [tree_children $net] {
+    lassign $child kind iterm below
+    if {$kind eq "sink"} {
+      set value [latency $iterm]
+      lappend ::sink_latencies $value
     } else {
-      set root_pin [[$block findInst $gate] findITerm CLK]
+      set value [latest_below $below]
+      dict set ::latest_at $iterm $value
     }
-    if {$root_pin eq ""} {
-      continue
-    }
-    set latency [median_latency $pins]
-    set count [expr {min(12, int(round(($target - $latency) / $buffer_delay)))}]
-    for {set added 0} {$added < $count} {incr added} {
-      set step_pin [sta_pin $root_pin]
-      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $step_pin] -load_pins $step_pin \
-        -buffer_name clock_balance -net_name clock_balance_net
-    }
+    set latest [expr {max($latest, $value)}]
+  }
+  return $latest
+}
+
+# Delay one branch input or sink by whole buffers
+proc pad_pin {iterm count} {
+  for {set added 0} {$added < $count} {incr added} {
+    set pin [sta_pin $iterm]
+    insert_buffer -buffer_cell $::buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name clock_balance -net_name clock_balance_net
+  }
+}
+
+# Pad from the top down, where the latest sink below is early
+# The padding of a branch is carried down as an offset, so that its early sub-branches are padded in the same pass.
+proc pad_below {net target offset} {
+  set padded 0
+  foreach child [tree_children $net] {
+    lassign $child kind iterm below
+    set latest [expr {($kind eq "sink" ? [latency $iterm] : [dict get $::latest_at $iterm]) + $offset}]
+    set count [expr {min(8, int(floor(($target - $latest) / $::buffer_delay + 0.25)))}]
     if {$count > 0} {
-      puts [format "balance: pass %d, %-58s %5d sinks at %.3f ns, %d buffers" $pass \
-        [expr {$gate eq "" ? "ungated registers" : $gate}] [llength $pins] $latency $count]
-      incr pass_inserted $count
+      pad_pin $iterm $count
+      incr padded $count
     }
+    if {$kind eq "branch"} {
+      incr padded [pad_below $below $target [expr {$offset + max(0, $count) * $::buffer_delay}]]
+    }
+  }
+  return $padded
+}
+
+# Choose the target from the sink latencies
+# The latest few percent of sinks set no target, since padding all others up to them costs more than it gains.
+proc measure {} {
+  estimate_parasitics -placement
+  set ::sink_latencies {}
+  set ::latest_at [dict create]
+  latest_below $::root_net
+  set sorted [lsort -real $::sink_latencies]
+  set count [llength $sorted]
+  return [list [lindex $sorted 0] [lindex $sorted [expr {int($count * $::env(CLOCK_BALANCE_PERCENTILE) / 100.0)}]] \
+    [lindex $sorted end] $count]
+}
+
+lassign [measure] low target high count
+puts [format "balance: %d clk sinks from %.3f to %.3f ns, target %.3f ns (percentile %s)" $count $low $high $target \
+  $::env(CLOCK_BALANCE_PERCENTILE)]
+set inserted 0
+for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
+  set added [pad_below $root_net $target 0.0]
+  incr inserted $added
+  lassign [measure] low middle high count
+  puts [format "balance: pass %d, %d buffers, sinks from %.3f to %.3f ns" $pass $added $low $high]
+  if {$added == 0} {
+    break
+  }
+}
+puts "balance: $inserted buffers in all"
+
+# Tap clk for the test multiplexers where their trees land on the target in test mode
+# In shift and capture each multiplexer passes clk into the tree of vid_clk, spi_sck or clk_half, which adds that
+# tree's own latency to the point where clk enters. Each input is moved up the clk tree to the last buffer whose
+# arrival leaves room for the tree below, and padded from there, so that those registers meet the clk registers.
+proc input_arrival {iterm} {
+  return [latency $iterm]
+}
+
+foreach mux_name {u_core.u_vid_clk_mux.u_mux u_core.u_spi_sck_mux.u_mux u_core.u_clk_half_mux.u_mux} {
+  set mux [$block findInst $mux_name]
+  set test_input [$mux findITerm A1]
+  set func_input [$mux findITerm A0]
+  set output_net [[$mux findITerm X] getNet]
+
+  # Measure the tree below the multiplexer in func mode, from its func input
+  set below {}
+  foreach child [tree_children $output_net] {
+    lassign $child kind iterm net
+    if {$kind eq "sink"} {
+      lappend below [latency $iterm]
+    } else {
+      set ::sink_latencies {}
+      latest_below $net
+      lappend below {*}$::sink_latencies
+    }
+  }
+  set below [lsort -real $below]
+  set tree_delay [expr {[lindex $below [expr {[llength $below] / 2}]] - [input_arrival $func_input]}]
+  set wanted [expr {$target - $tree_delay}]
+
+  # Climb from the present tap towards the root while the arrival is later than wanted
+  set tap_net [$test_input getNet]
+  while {[set driver [$tap_net getFirstOutput]] ne "NULL" && ![[[$driver getInst] getMaster] isPad]} {
+    set driver_input [[$driver getInst] findITerm A]
+    if {$driver_input eq "NULL" || [input_arrival $driver_input] < $wanted} {
+      break
+    }
+    set tap_net [$driver_input getNet]
+  }
+  set moved [expr {$tap_net ne [$test_input getNet]}]
+  if {$moved} {
+    $test_input disconnect
+    $test_input connect $tap_net
   }
   estimate_parasitics -placement
-  incr inserted $pass_inserted
+  set arrival [input_arrival $test_input]
+  set count [expr {min(12, int(floor(($wanted - $arrival) / $buffer_delay + 0.25)))}]
+  if {$count > 0} {
+    pad_pin $test_input $count
+  }
+  estimate_parasitics -placement
+  puts [format "balance: %s tree %.3f ns, clk wanted at %.3f ns, tap %s, %d buffers, arrival %.3f ns" $mux_name \
+    $tree_delay $wanted [expr {$moved ? "moved to [$tap_net getName]" : "kept"}] [expr {max(0, $count)}] \
+    [input_arrival $test_input]]
 }
-
-# Report the spread of the group latencies that remains
-set lowest 1e9
-set highest 0.0
-dict for {gate pins} $groups {
-  set latency [median_latency $pins]
-  set lowest [expr {min($lowest, $latency)}]
-  set highest [expr {max($highest, $latency)}]
-}
-puts [format "balance: %d buffers, group median latencies from %.3f to %.3f ns" $inserted $lowest $highest]

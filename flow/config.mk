@@ -22,16 +22,17 @@ export ADDITIONAL_SLOW_LIBS = $(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(WORK_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(WORK_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib
 
-# Corners: map and size at slow, repair at slow and fast
+# Corners: map and size at slow, repair at all three
+# The typical corner is loaded for its limits: the SRAM inputs allow 0.476 ns of slew there and 0.595 ns at slow.
 export LIB_FILES = $(SLOW_LIB_FILES)
-export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.08
+export CORNERS = slow typ fast
+export HOLD_SLACK_MARGIN = 0.12
 
 # Synthesis
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7273
-export CLOCK_GATE_MIN_REGISTERS = 8
+export CLOCK_GATE_MIN_REGISTERS = 32
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Pad ring, in the pad table's order: west and east from bottom to top, north and south from left to right
@@ -66,10 +67,12 @@ export IO_SOUTH_PINS = \
 export IO_PAD_GAP = 5
 export DONT_BUFFER_PORTS = 1
 
-# Floorplan: outline from the synthesized netlist, core ring between pads and rows
+# Floorplan: the outline frozen with the RTL, core ring between pads and rows
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
-export CORE_UTILIZATION_TARGET = 52
+export DIE_WIDTH = 1827
+export DIE_HEIGHT = 3705
+export CORE_BOX = 355.2 355.32 1471.2 3349.08
 export PAD_TO_CORE = 35
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/netlist_edits.tcl
@@ -107,7 +110,13 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LASER_DELAY_CELLS = 2
-export CLOCK_BALANCE = 0
+
+# Clock balance: pad early branches of clk with buffers up to the 97th percentile of the sink latencies
+export CLOCK_BALANCE = 1
+export CLOCK_BALANCE_CELL = sg13g2_buf_4
+export CLOCK_BALANCE_STEP = 0.128
+export CLOCK_BALANCE_PERCENTILE = 97
+export CLOCK_BALANCE_PASSES = 3
 
 # Routing layers: signals on Metal1 to Metal5
 export MIN_ROUTING_LAYER = Metal2

@@ -3,6 +3,7 @@
 source [file join $::env(DESIGN_DIR) netlist_queries.tcl]
 
 # Targets
+set max_die_area 6769035.0
 set target_utilization 52.0
 set utilization_tolerance 1.0
 set max_pin_halo 10.0
@@ -41,8 +42,10 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-verdict [expr {$::env(CORE_UTILIZATION_TARGET) == $target_utilization}] \
-  "the flow sizes the core for $::env(CORE_UTILIZATION_TARGET)% utilization (target $target_utilization%)"
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+verdict [expr {$die_area <= $max_die_area}] \
+  [format "the die is %.0f x %.0f um, %.0f um2 (at most %.0f)" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $die_area $max_die_area]
 verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
   [format "utilization at the floorplan is %.2f%% (target %.0f%% within %.0f)" $utilization $target_utilization $utilization_tolerance]
 odb::dbDatabase_destroy $floorplan

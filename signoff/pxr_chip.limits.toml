@@ -152,3 +152,8 @@ min = 500
 [[goal]]
 figure = "bench_missed_pulses"
 max = 0
+
+# outline fixed at RTL freeze: 1827 x 3705 um, 52% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 6769035
