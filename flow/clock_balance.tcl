@@ -1,14 +1,13 @@
 # Clock latency balance after the tree
 
-# Pad the early branches of the clk tree with buffers
+# Pad the early branches of each clock tree with buffers
 # The tree builder balances each clock gate's own subtree, but not the subtrees of different gates against each
 # other or against the ungated registers, and its H-tree leaves 0.7 ns between its own leaves at the slow corner.
 # Every branch whose latest sink is still early by a whole buffer or more is delayed at its top, so the fewest
 # buffers move the most sinks. Sinks later than the target are left as they are.
 set block [ord::get_db_block]
-set buffer_cell $::env(CLOCK_BALANCE_CELL)
-set buffer_delay $::env(CLOCK_BALANCE_STEP)
-set root_net [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+set ::buffer_cell $::env(CLOCK_BALANCE_CELL)
+set ::buffer_delay $::env(CLOCK_BALANCE_STEP)
 
 # Walk the tree below a net: buffers and clock gates are branches, anything else is a sink
 # The test multiplexers end the walk, since their outputs belong to other clocks in func mode.
@@ -50,8 +49,9 @@ proc latency {iterm} {
 }
 
 # Latest sink latency below each branch input, and every sink's latency
+# A branch with no sink below, such as the tree's dummy loads, gets no latency and is never padded.
 proc latest_below {net} {
-  set latest 0.0
+  set latest ""
   foreach child [tree_children $net] {
     lassign $child kind iterm below
     if {$kind eq "sink"} {
@@ -59,9 +59,14 @@ proc latest_below {net} {
       lappend ::sink_latencies $value
     } else {
       set value [latest_below $below]
+      if {$value eq ""} {
+        continue
+      }
       dict set ::latest_at $iterm $value
     }
-    set latest [expr {max($latest, $value)}]
+    if {$latest eq "" || $value > $latest} {
+      set latest $value
+    }
   }
   return $latest
 }
@@ -81,6 +86,9 @@ proc pad_below {net target offset} {
   set padded 0
   foreach child [tree_children $net] {
     lassign $child kind iterm below
+    if {$kind eq "branch" && ![dict exists $::latest_at $iterm]} {
+      continue
+    }
     set latest [expr {($kind eq "sink" ? [latency $iterm] : [dict get $::latest_at $iterm]) + $offset}]
     set count [expr {min(8, int(floor(($target - $latest) / $::buffer_delay + 0.25)))}]
     if {$count > 0} {
@@ -96,31 +104,40 @@ proc pad_below {net target offset} {
 
 # Choose the target from the sink latencies
 # The latest few percent of sinks set no target, since padding all others up to them costs more than it gains.
-proc measure {} {
+proc measure {root_net} {
   estimate_parasitics -placement
   set ::sink_latencies {}
   set ::latest_at [dict create]
-  latest_below $::root_net
+  latest_below $root_net
   set sorted [lsort -real $::sink_latencies]
   set count [llength $sorted]
   return [list [lindex $sorted 0] [lindex $sorted [expr {int($count * $::env(CLOCK_BALANCE_PERCENTILE) / 100.0)}]] \
     [lindex $sorted end] $count]
 }
 
-lassign [measure] low target high count
-puts [format "balance: %d clk sinks from %.3f to %.3f ns, target %.3f ns (percentile %s)" $count $low $high $target \
-  $::env(CLOCK_BALANCE_PERCENTILE)]
-set inserted 0
-for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
-  set added [pad_below $root_net $target 0.0]
-  incr inserted $added
-  lassign [measure] low middle high count
-  puts [format "balance: pass %d, %d buffers, sinks from %.3f to %.3f ns" $pass $added $low $high]
-  if {$added == 0} {
-    break
+proc balance_tree {name root_net} {
+  lassign [measure $root_net] low target high count
+  puts [format "balance: %s, %d sinks from %.3f to %.3f ns, target %.3f ns (percentile %s)" $name $count $low $high \
+    $target $::env(CLOCK_BALANCE_PERCENTILE)]
+  set inserted 0
+  for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
+    set added [pad_below $root_net $target 0.0]
+    incr inserted $added
+    lassign [measure $root_net] low middle high count
+    puts [format "balance: %s, pass %d, %d buffers, sinks from %.3f to %.3f ns" $name $pass $added $low $high]
+    if {$added == 0} {
+      break
+    }
   }
+  puts "balance: $name, $inserted buffers in all"
+  return $target
 }
-puts "balance: $inserted buffers in all"
+
+# Balance clk from its pad, then the trees below the test multiplexers from their outputs
+set target [balance_tree clk [[[$block findInst u_pad_clk] findITerm p2c] getNet]]
+foreach mux_name {u_core.u_vid_clk_mux.u_mux u_core.u_spi_sck_mux.u_mux u_core.u_clk_half_mux.u_mux} {
+  balance_tree $mux_name [[[$block findInst $mux_name] findITerm X] getNet]
+}
 
 # Tap clk for the test multiplexers where their trees land on the target in test mode
 # In shift and capture each multiplexer passes clk into the tree of vid_clk, spi_sck or clk_half, which adds that
@@ -168,7 +185,7 @@ foreach mux_name {u_core.u_vid_clk_mux.u_mux u_core.u_spi_sck_mux.u_mux u_core.u
   }
   estimate_parasitics -placement
   set arrival [input_arrival $test_input]
-  set count [expr {min(12, int(floor(($wanted - $arrival) / $buffer_delay + 0.25)))}]
+  set count [expr {min(12, int(floor(($wanted - $arrival) / $::buffer_delay + 0.25)))}]
   if {$count > 0} {
     pad_pin $test_input $count
   }
