@@ -28,11 +28,14 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow typ fast
 export HOLD_SLACK_MARGIN = 0.12
 
+# Wire parasitics for every estimate, matched to the extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Synthesis
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7273
-export CLOCK_GATE_MIN_REGISTERS = 32
+export CLOCK_GATE_MIN_REGISTERS = 8
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Pad ring, in the pad table's order: west and east from bottom to top, north and south from left to right

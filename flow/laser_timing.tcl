@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] corner_views.tcl]
 read_corner_views $::env(LASER_CORNER)
 read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Read the functional constraints with the tree built
 set ::clock_tree_built 1

@@ -9,7 +9,7 @@ if {[env_var_exists_and_non_empty MODE_CORNER]} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
 }
 read_db $::env(RESULTS_DIR)/$::env(MODE_INPUT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Read the mode's constraints with the tree built
 # OpenSTA keeps one set of constraints a session, so each mode gets a session of its own after the functional repair.

@@ -1,5 +1,9 @@
 # Spare-cell groups
 
+# Take the project's wire parasitics again
+# The flow's placement step reads the platform's values directly, ahead of this hook.
+source $::env(LAYER_PARASITICS_FILE)
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

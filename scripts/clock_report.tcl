@@ -76,7 +76,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   }
 } else {
   puts "clocks: no SPEF given, so parasitics are estimated from placement"
-  source [file join $platform setRC.tcl]
+  source [file join [file dirname [file dirname [file normalize [info script]]]] flow layer_rc.tcl]
   estimate_parasitics -placement
   lappend faults "no extracted parasitics"
 }
