@@ -1460,12 +1460,116 @@ and writes the spare-cell map.
 Clock trees
 -----------
 
-The tree builder makes one tree for each of ``clk``, ``clk_half``,
-``vid_clk`` and ``spi_sck``, with clusters of at most eight sinks and
-buffers at most 200 um apart, because the kit's Liberty allows a fanout of
-eight on clock nets too. After the tree the functional constraints are read
-again with ``clock_tree_built`` set, so that the pad's duty-cycle loss is no
-longer added to the half-cycle paths.
+Every register and SRAM clock pin sits on one of four trees. ``clk`` enters
+at the north pad and feeds the core logic, the 135 clock gates and, through
+the test multiplexers, the other three trees in test mode. ``vid_clk`` (west
+pad) and ``spi_sck`` (south pad) pass their multiplexers in func mode, and
+``clk_half`` leaves the divider flop through its own multiplexer. The
+multiplexers are ``sg13g2_mux2_2`` cells behind the ``clock_mux`` wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Tree
+     - Sinks
+     - Root
+   * - ``clk``
+     - 5,767 registers and 28 SRAM pins
+     - ``u_pad_clk``, then the tree builder's trunk from the core centre
+   * - ``vid_clk``
+     - 1,227 registers
+     - output of ``u_vid_clk_mux``
+   * - ``spi_sck``
+     - 66 registers
+     - output of ``u_spi_sck_mux``
+   * - ``clk_half``
+     - 33 registers and the ``las_clk`` pad
+     - output of ``u_clk_half_mux``
+
+Each SRAM has two clock pins (``A_CLK`` and ``A_BIST_CLK``), both behind its
+bank's clock gate, so the 28 SRAM pins are balanced as register sinks of the
+14 bank gates.
+
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis puts a ``sg13g2_slgcp_1`` in front of every group of at least 8
+registers that share a load enable (121 gates), and the bank wrappers add 14
+more. The test enable of every gate is ``test_mode``, so shift and capture
+clocks pass. The group size is set by the power that a gate saves. In the
+second full pass (instance power at the Nyquist workload) a register behind a
+small gate drew 0.1 to 0.7 uW and a register clocked on every edge about
+4 uW, while a gate drew 2.3 uW (median). A gate on 8 registers therefore saves
+about 25 uW, and the 75 gates on fewer than 32 registers save about 4 mW
+together, 4% of the chip's 97 mW. Removing them would also put 990 enable
+multiplexers (18,000 um2) into the data paths. The gates stay, and their
+subtrees are balanced as below.
+
+The placer puts each gate among its registers, since the gate's output net
+has the most pins of any net on it. Where a group spreads, as the video FIFO
+storage does along the west edge of the macro column, the subtree below the
+gate spreads with it and is deeper.
+
+Tree building
+~~~~~~~~~~~~~
+
+The tree builder clusters at most 8 sinks within 60 um and puts buffers at
+most 200 um apart, with ``sg13g2_buf_16`` throughout. The kit's Liberty
+allows a fanout of 8 on clock nets too, so no tree net drives more than 8
+inputs. The builder balances each gate's own subtree, but not the subtrees of
+different gates against each other or against the ungated registers. On the
+second pass's tree (slow corner, placement estimates with the wire values of
+``flow/layer_rc.tcl``) the ``clk`` sinks on the rising edge arrived between
+2.17 and 3.02 ns. Groups behind small gates arrived early, and those behind
+the gates on 210 and 465 registers, whose subtrees are five levels deep,
+arrived late.
+
+Balance
+~~~~~~~
+
+``flow/clock_balance.tcl`` runs right after the tree, before any timing
+repair, at the slow corner with placement estimates. For each tree it takes
+the 97th percentile of the sink latencies as the target. It then walks the
+tree from the root, and where the latest sink below a buffer, gate or sink
+input is early by at least three quarters of a step, it puts that many
+``sg13g2_buf_4`` cells (0.128 ns each at the slow corner) in front of it. A
+branch padded so carries its delay down, so that its own early sub-branches
+are padded in the same pass. Three passes correct for the loads that the new
+buffers change. The latest 3% of sinks set no target, since padding every
+other sink up to them would cost more buffers than it saves skew. A padding
+buffer drives one input, so its slew stays well under the clock pin limit.
+
+On the second pass's tree this brought the rising-edge ``clk`` sinks to
+2.93 to 3.12 ns (skew 0.19 ns, against 0.85) with 393 buffers, the
+``vid_clk`` sinks to a skew of 0.16 ns with 314 and the ``spi_sck`` sinks to
+0.10 ns with 3. A gate padded at its clock input gives its enable path the
+same extra time. The routed design is measured by
+``scripts/clock_report.tcl`` with the extracted parasitics. The aim is a
+``clk`` skew of 0.3 ns or less at the slow corner in func mode. Registers on
+the falling edge are counted from that edge, so the pad's duty-cycle
+distortion (0.55 ns at slow) is not tree skew, and the
+report gives the two edges apart.
+
+Test clock taps
+~~~~~~~~~~~~~~~
+
+In shift and capture each multiplexer passes ``clk`` into the tree of
+``vid_clk``, ``spi_sck`` or ``clk_half``, so those registers arrive at the
+latency of the point where ``clk`` enters plus that of the tree below. The
+port budgets allow 3% of the 40 ns period (1.2 ns) between a port register
+and the ``clk`` mean. After the balance, the ``clk`` input of each
+multiplexer is moved up the ``clk`` tree to the last buffer whose arrival
+leaves room for the tree below, and padded from there, so that the tree lands
+on the ``clk`` target. On the second pass's tree the ``vid_clk`` tree takes
+2.64 ns, so its multiplexer takes ``clk`` from the pad's own net (0.44 ns),
+and in shift the rising-edge sinks then arrived between 2.68 and 3.23 ns.
+The second pass's sign-off had found its ``vid_clk`` registers 2.03 ns after
+the ``clk`` mean in shift.
+
+After the tree the functional constraints are read again with
+``clock_tree_built`` set, so that the pad's duty-cycle loss is no longer
+added to the half-cycle paths.
 
 Timing repair after the tree
 ----------------------------

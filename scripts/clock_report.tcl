@@ -140,6 +140,8 @@ proc active_edge {pin} {
 # The arrival is counted from the clock's own edge at its source, so a generated clock's includes its source latency.
 worst_slack -max
 set arrivals [dict create]
+set edges [dict create]
+set latest_edge [dict create]
 set inactive 0
 dict for {name pin} $sinks {
   set edge [active_edge $pin]
@@ -157,12 +159,15 @@ dict for {name pin} $sinks {
     set time [expr {([$path arrival] - [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e9}]
     if {![dict exists $latest $clock] || $time > [dict get $latest $clock]} {
       dict set latest $clock $time
+      dict set latest_edge $clock [expr {$mark eq "^" ? "rising" : "falling"}]
     }
   }
   $paths finish
   dict for {clock time} $latest {
     dict set arrivals $clock $name $time
+    dict set edges $clock $name [dict get $latest_edge $clock]
   }
+  set latest_edge [dict create]
 }
 if {$inactive} {
   puts "clocks: $inactive clock pins act on no edge and are left out"
@@ -230,7 +235,27 @@ foreach clock [dict get $clocks_by_mode $mode] {
     puts "clocks: $clock has [llength $bare] sinks on nets that no tree buffer drives, for example [lindex $bare 0]"
     lappend faults "$clock: [llength $bare] sinks without a tree buffer"
   }
-  lappend figures [format "%s %d sinks %.3f/%.3f/%.3f ns skew %.3f ns" $clock $count $low $mean $high [expr {$high - $low}]]
+
+  # Give each edge apart, since the pad's duty-cycle distortion sits between them
+  set edge_figures {}
+  foreach edge {rising falling} {
+    set times {}
+    dict for {name time} [dict get $arrivals $clock] {
+      if {[dict get $edges $clock $name] eq $edge} {
+        lappend times $time
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set edge_low [tcl::mathfunc::min {*}$times]
+    set edge_high [tcl::mathfunc::max {*}$times]
+    puts [format "clocks: %-8s %5d sinks on the %s edge, insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns" $clock \
+      [llength $times] $edge $edge_low [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $edge_high [expr {$edge_high - $edge_low}]]
+    lappend edge_figures [format "%s %.3f" $edge [expr {$edge_high - $edge_low}]]
+  }
+  lappend figures [format "%s %d sinks %.3f/%.3f/%.3f ns skew %.3f ns (by edge: %s)" $clock $count $low $mean $high \
+    [expr {$high - $low}] [join $edge_figures {, }]]
 }
 
 # Judge
