@@ -35,11 +35,15 @@ for name, number in [("Metal1", 8), ("Metal3", 30), ("Metal4", 50), ("Metal5", 6
     ]))
 
 # Metal2 needs 35 % but the SRAM column blocks it, so its fill packs the routed area at the kit's 0.42 um spacing.
-# Tall 1 um strips follow the free tracks between the vertical wires; 0.45 um leaves margin for rounding.
+# Tall 1 and 2 um strips follow the free tracks between the vertical wires, and flat 1 um strips take the short
+# gaps; 0.45 um leaves margin for rounding.
 FILLS.append(("Metal2", (10, 0.55), 0.45, 0.45, [
     ((4.45, 4.45), [((10, 22), (0.0, 0.0, 4.0, 4.0))]),
+    ((2.45, 5.45), [((10, 22), (0.0, 0.0, 2.0, 5.0))]),
     ((1.45, 5.45), [((10, 22), (0.0, 0.0, 1.0, 5.0))]),
     ((1.45, 2.45), [((10, 22), (0.0, 0.0, 1.0, 2.0))]),
+    ((5.45, 1.45), [((10, 22), (0.0, 0.0, 5.0, 1.0))]),
+    ((2.45, 1.45), [((10, 22), (0.0, 0.0, 2.0, 1.0))]),
     ((1.45, 1.45), [((10, 22), (0.0, 0.0, 1.0, 1.0))]),
 ]))
 for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
@@ -221,9 +225,11 @@ for name, (number, target), spacing, margin, sites in FILLS:
         step = pya.Vector(um(pitch[0]), um(pitch[1]))
         holder = scratch.create_cell("holder")
         site = scratch.create_cell("site")
+        # Collect the polygons that take no site too, since fill_region returns them only through remaining_polygons
+        # and the smaller sites would never see an area too narrow for the first.
         remaining = pya.Region()
         holder.fill_region(free, site.cell_index(), footprint, pya.Vector(step.x, 0), pya.Vector(0, step.y),
-                           origin, remaining, pya.Vector(um(margin), um(margin)), None, pya.Box())
+                           origin, remaining, pya.Vector(um(margin), um(margin)), remaining, pya.Box())
         for inst in holder.each_inst():
             for trans in inst.cell_inst.each_trans():
                 offset = trans.disp
