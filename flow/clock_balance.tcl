@@ -147,6 +147,52 @@ proc input_arrival {iterm} {
   return [latency $iterm]
 }
 
+# Buffer a moved tap's branch at the tree's buffer distance
+# The branch can run a few millimetres: unbuffered, the one from the pad's net to the vid_clk multiplexer took the
+# slew at the tree's root to 0.5 ns. Buffers go on an L from the multiplexer, upright first, since the multiplexers
+# sit beside the macro column and the rows there run along it.
+# Put a buffer in front of a load, at a given place
+# The netlist is edited in the database, since the resizer's insert_buffer loses its parasitics state after a tap
+# has been moved.
+proc buffer_load {load cell x y} {
+  set block [ord::get_db_block]
+  set driver_net [$load getNet]
+  set name [$driver_net getName]_tap_[incr ::tap_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $load disconnect
+  $load connect $net
+  [$buffer findITerm X] connect $net
+  [$buffer findITerm A] connect $driver_net
+  return [$buffer findITerm A]
+}
+
+proc buffer_branch {tap_net load} {
+  set block [ord::get_db_block]
+  set step [expr {$::env(CTS_BUF_DISTANCE) * [$block getDbUnitsPerMicron]}]
+  lassign [[$tap_net getFirstOutput] getAvgXY] found source_x source_y
+  lassign [$load getAvgXY] found load_x load_y
+  set upright [expr {abs($source_y - $load_y)}]
+  set length [expr {$upright + abs($source_x - $load_x)}]
+  set added 0
+  for {set distance $step} {$distance < $length} {set distance [expr {$distance + $step}]} {
+    if {$distance <= $upright} {
+      set x $load_x
+      set y [expr {$load_y + ($source_y > $load_y ? $distance : -$distance)}]
+    } else {
+      set x [expr {$load_x + ($source_x > $load_x ? 1 : -1) * ($distance - $upright)}]
+      set y $source_y
+    }
+    set load [buffer_load $load sg13g2_buf_16 $x $y]
+    incr added
+  }
+  estimate_parasitics -placement
+  return $added
+}
+
 foreach mux_name {u_core.u_vid_clk_mux.u_mux u_core.u_spi_sck_mux.u_mux u_core.u_clk_half_mux.u_mux} {
   set mux [$block findInst $mux_name]
   set test_input [$mux findITerm A1]
@@ -182,15 +228,18 @@ foreach mux_name {u_core.u_vid_clk_mux.u_mux u_core.u_spi_sck_mux.u_mux u_core.u
   if {$moved} {
     $test_input disconnect
     $test_input connect $tap_net
+    set branch_buffers [buffer_branch $tap_net $test_input]
   }
   estimate_parasitics -placement
   set arrival [input_arrival $test_input]
   set count [expr {min(12, int(floor(($wanted - $arrival) / $::buffer_delay + 0.25)))}]
-  if {$count > 0} {
-    pad_pin $test_input $count
+  lassign [$test_input getAvgXY] found x y
+  set load $test_input
+  for {set added 0} {$added < $count} {incr added} {
+    set load [buffer_load $load $::buffer_cell $x $y]
   }
   estimate_parasitics -placement
-  puts [format "balance: %s tree %.3f ns, clk wanted at %.3f ns, tap %s, %d buffers, arrival %.3f ns" $mux_name \
-    $tree_delay $wanted [expr {$moved ? "moved to [$tap_net getName]" : "kept"}] [expr {max(0, $count)}] \
-    [input_arrival $test_input]]
+  puts [format "balance: %s tree %.3f ns, clk wanted at %.3f ns, tap %s, %d buffers, arrival %.3f ns, slew %.3f ns" \
+    $mux_name $tree_delay $wanted [expr {$moved ? "moved to [$tap_net getName] with $branch_buffers branch buffers" : "kept"}] \
+    [expr {max(0, $count)}] [input_arrival $test_input] [get_property [sta_pin $test_input] slew_max_rise]]
 }

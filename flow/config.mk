@@ -84,7 +84,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/netlist_edits.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_column.tcl
 export MACRO_PIN_HALO = 10
 export MACRO_SIDE_HALO = 10
-export MACRO_COLUMN_WEST = 60
+export MACRO_COLUMN_WEST = 200
 export CHANNEL_ROWS = 13
 
 # Rows, decap and spare reservations
