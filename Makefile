@@ -80,6 +80,16 @@ laser-timing:
 	    LASER_CORNER=$$corner REPORT_ODB=$(LASER_ODB); \
 	done
 
+# Setup and hold of one stage in every mode, one corner a session, after global routing unless STAGE_ODB names another
+STAGE_ODB ?= 5_1_grt.odb
+.PHONY: stage-timing
+stage-timing:
+	for mode in func shift capture; do for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/stage_timing.tcl) RUN_LOG_NAME_STEM=stage_timing_$${mode}_$$corner \
+	    STAGE_CORNER=$$corner STAGE_SDC=$(abspath flow/sdc/pxr_chip_$$mode.sdc) REPORT_ODB=$(STAGE_ODB) || exit 1; \
+	done; done
+	grep -h '^stage timing:' $(WORK_HOME)/logs/ihp-sg13g2/pxr_chip/$(FLOW_VARIANT)/stage_timing_*.log
+
 # Constraints and taps of the placed design, by the sign-off tool
 signoff-early:
 	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
@@ -143,35 +153,59 @@ picture:
 	klayout -zz -rd src=build/picture/layout.def -rd out=$(PICTURE_PNG) -rd width=400 -rd height=820 \
 	  -r scripts/layout_picture.py
 
-# Closure on the routed database: repair in func, shift and capture, one session each, then route what changed
+# Closure on the routed database: repair in func, shift and capture, then route what changed and judge the result
 # The result is the flow's fill stage of its own variant, which the flow's final report and GDS steps then take.
-ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/eco
-ECO_SESSION = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
-  ECO_SPEF=$(ECO_RESULTS)/routed.spef
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/$(ECO_VARIANT)
+ECO_INPUT := $(RESULTS)/6_final.odb
+# A repair session: mode, setup or hold, corner, input and output database
+ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_$(1)_$(2)_$(3) \
+  ECO_MODE=$(1) ECO_REPAIR=$(2) ECO_CORNER=$(3) ECO_SDC=$(abspath flow/sdc/pxr_chip_$(1).sdc) \
+  ECO_SPEF=$(ECO_RESULTS)/input_%s.spef ECO_HOLD_MARGIN=0.05 ECO_INPUT_ODB=$(4) ECO_OUTPUT_ODB=$(ECO_RESULTS)/$(5)
 .PHONY: eco eco-repair eco-route
 eco:
 	$(MAKE) eco-repair
 	$(MAKE) eco-route
 
+# Judge a database in every mode at both corners
+# Each corner is extracted once, and its three modes are then timed side by side, one thread each.
+define eco_judge
+	@for corner in slow fast; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=eco_extract_$(2)_$$corner \
+	    ECO_INPUT_ODB=$(1) ECO_CORNER=$$corner ECO_SPEF=$(ECO_RESULTS)/$(2)_$$corner.spef >/dev/null || exit 1; \
+	  test -s $(ECO_RESULTS)/$(2)_$$corner.spef || exit 1; \
+	  pids=; \
+	  for mode in func shift capture; do \
+	    echo "eco judge: timing $(2) in $$mode at $$corner"; \
+	    $(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(abspath flow/eco_judge.tcl) RUN_LOG_NAME_STEM=eco_judge_$(2)_$${mode}_$$corner \
+	      ECO_INPUT_ODB=$(1) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_SDC=$(abspath flow/sdc/pxr_chip_$$mode.sdc) \
+	      ECO_SPEF=$(ECO_RESULTS)/$(2)_$$corner.spef ECO_FIGURES=$(ECO_RESULTS)/$(2)_$${mode}_$$corner.figures >/dev/null & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || exit 1; done; \
+	done
+endef
+
+# Judge the input, size for setup at slow, then repair hold
+# Shift comes last, at both corners, since the router's guides load in no later session once hold buffers are added.
 eco-repair:
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/routed.spef
-	$(ECO_SESSION) RUN_LOG_NAME_STEM=eco_extract ECO_MODE=extract ECO_SDC=$(abspath flow/sdc/pxr_chip_func.sdc) \
-	  ECO_HOLD_MARGIN=0 ECO_INPUT_ODB=$(RESULTS)/6_final.odb ECO_OUTPUT_ODB=none
-	test -f $(ECO_RESULTS)/routed.spef
-	$(ECO_SESSION) RUN_LOG_NAME_STEM=eco_func ECO_MODE=func ECO_SDC=$(abspath flow/sdc/pxr_chip_func.sdc) \
-	  ECO_HOLD_MARGIN=0.1 ECO_INPUT_ODB=$(RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco_func.odb
-	$(ECO_SESSION) RUN_LOG_NAME_STEM=eco_shift ECO_MODE=shift ECO_SDC=$(abspath flow/sdc/pxr_chip_shift.sdc) \
-	  ECO_HOLD_MARGIN=0.08 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_func.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco_shift.odb
-	$(ECO_SESSION) RUN_LOG_NAME_STEM=eco_capture ECO_MODE=capture ECO_SDC=$(abspath flow/sdc/pxr_chip_capture.sdc) \
-	  ECO_HOLD_MARGIN=0.08 ECO_INPUT_ODB=$(ECO_RESULTS)/eco_shift.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/eco_capture.odb
+	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/*.spef $(ECO_RESULTS)/*.figures $(ECO_RESULTS)/eco_judgement.rpt
+	$(call eco_judge,$(ECO_INPUT),input)
+	$(call ECO_SESSION,func,setup,slow,$(ECO_INPUT),eco_func_setup.odb) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt
+	$(call ECO_SESSION,func,hold,fast,$(ECO_RESULTS)/eco_func_setup.odb,eco_func.odb)
+	$(call ECO_SESSION,capture,hold,fast,$(ECO_RESULTS)/eco_func.odb,eco_capture.odb)
+	$(call ECO_SESSION,shift,hold,both,$(ECO_RESULTS)/eco_capture.odb,eco_shift.odb)
 
+# Route, then fail where any mode or corner came out worse than the input
 eco-route:
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
-	  ECO_ROUTE_ITERATIONS=10 ECO_ROUTE_ROUNDS=4 \
-	  ECO_INPUT_ODB=$(ECO_RESULTS)/eco_capture.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/result_*.figures $(ECO_RESULTS)/eco_judgement.rpt
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
+	  ECO_ROUTE_ITERATIONS=10 ECO_ROUTE_ROUNDS=4 ECO_ANTENNA_ROUNDS=5 \
+	  ECO_INPUT_ODB=$(ECO_RESULTS)/eco_shift.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb
 	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(call eco_judge,$(ECO_RESULTS)/6_1_fill.odb,result)
+	tclsh flow/eco_compare.tcl $(ECO_RESULTS) input result $(ECO_RESULTS)/eco_judgement.rpt
 	$(ECO_ORFS) do-6_report do-gds
 
 # Sealed and filled GDS for sign-off and hand-off
@@ -186,14 +220,27 @@ final-gds:
 # Hand-off views: GDS, netlist, SPEF, constraints, and an abstract with one timing view per corner
 HANDOFF := build/handoff
 ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
-  FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+# Each corner's Liberty comes from a session that loads that corner's views alone. Each corner's SPEF is extracted
+# as the sign-off timing extracts it: the kit's rules, the technology LEF's cut resistances, capacitance scaled.
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_LOGS := build/handoff_logs
 .PHONY: handoff
-handoff:
-	mkdir -p $(HANDOFF)
-	cp $(FINAL_GDS) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef flow/sdc/pxr_chip_func.sdc \
-	  flow/sdc/pxr_chip_shift.sdc flow/sdc/pxr_chip_capture.sdc $(HANDOFF)/
-	for corner in slow fast; do \
-	  $(ECO_ORFS) do-generate_abstract CORNERS=$$corner && cp $(ECO_RESULTS)/pxr_chip_$$corner.lib $(HANDOFF)/ || exit 1; \
+handoff: $(SRAM_LIBS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	cp $(FINAL_GDS) $(HANDOFF)/pxr_chip.gds
+	NETLIST_ODB=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(HANDOFF)/pxr_chip.v \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/handoff_netlist.tcl > $(HANDOFF_LOGS)/netlist.log
+	cp flow/sdc/pxr_chip_func.sdc flow/sdc/pxr_chip_shift.sdc flow/sdc/pxr_chip_capture.sdc $(HANDOFF)/
+	for corner in slow typ fast; do \
+	  rm -f $(ECO_RESULTS)/pxr_chip_$$corner.lib; \
+	  $(ECO_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(ECO_RESULTS)/pxr_chip_$$corner.lib $(HANDOFF)/ || exit 1; \
+	  SPEF_ODB=$(ECO_RESULTS)/6_final.odb SPEF_CORNER=$$corner SPEF_RULES=$(HANDOFF_PLATFORM)/rcx_patterns.rules \
+	    SPEF_TECH_LEF=$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef SPEF_OUT=$(HANDOFF)/pxr_chip_$$corner.spef \
+	    openroad -no_splash -threads $(NUM_CORES) -exit flow/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$$corner.log || exit 1; \
+	  test -s $(HANDOFF)/pxr_chip_$$corner.spef || exit 1; \
 	done
 	cp $(ECO_RESULTS)/pxr_chip.lef $(HANDOFF)/
 
@@ -212,3 +259,20 @@ signoff:
 
 own-checks:
 	scripts/own_checks.sh $(OWN_DIR) $(SIGNOFF_DIR)
+
+# Integration documents and the hand-off check
+PINOUT_ODB ?= $(ECO_RESULTS)/6_final.odb
+PINOUT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
+PINOUT_SPEC ?= doc/spec.rst
+.PHONY: pinout spare-table check-handoff
+pinout: $(SRAM_LIBS)
+	ODB=$(PINOUT_ODB) SPEC=$(PINOUT_SPEC) INTERFACE=doc/interface.rst SDC=flow/sdc/pxr_chip_func.sdc \
+	  LIBS="$(PINOUT_LIBS)" OUT=doc/pinout.rst openroad -no_splash -threads 1 -exit scripts/pinout.tcl
+
+spare-table:
+	ODB=$(PINOUT_ODB) OUT=$(OWN_DIR)/spares TABLE=doc/spare_cells_table.rst \
+	  openroad -no_splash -threads 1 -exit scripts/check_spares.tcl
+
+check-handoff: $(SRAM_LIBS)
+	FLOW_HOME=$(FLOW_HOME) SRAM_LIB_DIR=$(WORK_HOME)/lib scripts/check_handoff.sh $(HANDOFF) build/check_handoff

@@ -7,7 +7,7 @@ through it: area and pad counts against the floorplan, timing budgets across
 clock boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below was shown with a failing case, and the plan was
 fixed. A second review of the fixed plan found five more faults, listed after
-the first fifteen.
+the first fifteen. A later review of the clock structure is at the end.
 
 The last column names the bench run or sign-off check that covers each fault.
 Bench runs are named by their plusargs.
@@ -242,3 +242,71 @@ Second review
        complete line and checks the codes and ``ROW_LATE``;
        ``test=resets`` checks black rows after a video reset in
        mid-traffic.
+
+Clock structure review
+======================
+
+The clock structure (gating granularity, tree settings, the balance after the
+tree and the test clock taps, in the specification's "Clock trees" section)
+changed the plan, so it was reviewed the same way, by a reader who had no part
+in it and worked cases through it with the kit's Liberty views and the
+project's wire values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ``vid_clk`` multiplexer's ``clk`` input, moved to the pad's own
+       net, hung an unbuffered branch of about 2.1 mm (0.92 kOhm, 0.39 pF)
+       on it. The slew at the tree's root buffer rose from 0.05 to 0.54 ns
+       at typical, against the 150 ps clock pin limit, and at the
+       multiplexer's input to 0.65 ns.
+     - serious
+     - A moved tap's branch gets a ``sg13g2_buf_16`` every 200 um on an L
+       from the multiplexer. On the second pass's tree: 6 buffers, 0.04 ns
+       of slew at the input, arrival 1.21 ns.
+     - ``balance:`` lines of the tree step in the third full pass's record;
+       sign-off ``clocks`` (slew at typical) on the final layout.
+   * - C2
+     - The gating derivation left out the balance's own buffers. The
+       earliest group behind a small gate gets six ``sg13g2_buf_4`` of about
+       6 uW each at its clock input, more than the 24 to 29 uW that a gate on
+       8 registers saves. Recomputed, the 75 gates on fewer than 32 registers
+       save 3.1 to 3.7 mW, and the 393 padding buffers of ``clk`` draw about
+       2.4 mW.
+     - minor
+     - The derivation in the specification now counts the padding. The
+       gates stay, since the padding mostly sits above several gates and
+       registers at once. The workload's power, which sets the IR-drop
+       load, is measured on the final netlist with the padding in it.
+     - Sign-off ``power`` and ``ir`` on the final layout.
+   * - C3
+     - Every clock gate's test enable is ``test_mode``. In shift the 14 bank
+       gates are open, so ``A_CLK`` and ``A_BIST_CLK`` pulse on every shift
+       edge while the ``A_BIST_EN`` and ``A_MEN`` port registers shift
+       arbitrary bits, which makes accesses that the macro's datasheet
+       forbids. In capture every gate is forced open, so no enable cone of
+       the 135 gates can be observed.
+     - minor
+     - None in this layout: it changes the RTL of the bank wrapper and the
+       scan structure after the RTL freeze. The fix is to keep the bank
+       gates closed, or ``A_MEN`` low, in test mode, and to drive the other
+       gates' test enable from ``scan_en``. The SRAM contents are not
+       needed after scan, and BIST covers the macros.
+     - Open.
+   * - C4
+     - The balance overshoots: a padded branch carries a fixed 0.128 ns per
+       buffer down to its sub-branches, so on some branches the late end
+       rose to 3.12 ns against a latest sink of 3.02 ns before balance,
+       leaving 0.11 ns of the 0.3 ns skew aim for routing.
+     - minor
+     - None yet. The fix is to estimate again before descending into a
+       padded branch, and to take out a buffer where a branch's earliest
+       sink is more than half a step past the target.
+     - The clock report of the final layout (skew by edge).

@@ -1378,7 +1378,7 @@ Macro column
 ------------
 
 The macros form one column of 14 horizontal strips in the west half of the
-core. They are flipped in pairs (R0 and MX), so that two pin edges face each
+core, with 200 um of rows west of it. They are flipped in pairs (R0 and MX), so that two pin edges face each
 of 7 channels and the backs of neighbouring pairs abut with only the gap that
 the grid needs. The halo on a pin edge is at most 10 um, and each channel
 keeps 50 um of rows (13 rows of 3.78 um).
@@ -1409,7 +1409,11 @@ Placement
 ---------
 
 ``vid_in`` sits against the west edge near the video pads, and its write
-data fans out along the west side of the column into the channels. The read
+data fans out along the west side of the column into the channels. The rows
+west of the column are 200 um wide because the video FIFO (1,120 registers
+and a 16-to-1 read multiplexer on 70 bits, about 0.2 mm2 placed) needs a
+compact block there. In a 60 um strip it spread over 2.5 mm, and its read
+path into the line writer missed setup by 5.4 ns at global route. The read
 data converges on ``tile_cache``, placed east of the column at its vertical
 centre. The filter lanes, ``hfilt`` and ``las_out`` lie between it and the
 laser pads. ``pos_gen`` and ``coef_gen`` sit beside ``tile_cache``.
@@ -1501,10 +1505,13 @@ clocks pass. The group size is set by the power that a gate saves. In the
 second full pass (instance power at the Nyquist workload) a register behind a
 small gate drew 0.1 to 0.7 uW and a register clocked on every edge about
 4 uW, while a gate drew 2.3 uW (median). A gate on 8 registers therefore saves
-about 25 uW, and the 75 gates on fewer than 32 registers save about 4 mW
-together, 4% of the chip's 97 mW. Removing them would also put 990 enable
-multiplexers (18,000 um2) into the data paths. The gates stay, and their
-subtrees are balanced as below.
+24 to 29 uW, and the 75 gates on fewer than 32 registers save 3.1 to 3.7 mW
+together, against the chip's 97 mW. The balance below pads early groups at
+their clock input with buffers of about 6 uW each, up to six for the
+earliest, so the smallest gates gain little or nothing. Most padding sits
+above several gates and ungated registers at once, though, and removing the
+small gates would put 990 enable multiplexers (18,000 um2) into the data
+paths. The gates stay.
 
 The placer puts each gate among its registers, since the gate's output net
 has the most pins of any net on it. Where a group spreads, as the video FIFO

@@ -1,16 +1,24 @@
 # Repair on the routed database, one mode a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] netlist_queries.tcl]
+source [file join [file dirname [info script]] corner_views.tcl]
+if {$::env(ECO_CORNER) eq "both"} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+} else {
+  read_corner_views $::env(ECO_CORNER)
+}
+set corner $::env(ECO_CORNER)
 read_db $::env(ECO_INPUT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set mode $::env(ECO_MODE)
+set repair $::env(ECO_REPAIR)
+set step "eco $mode $repair $corner"
 
 # Record every net's pins and places before the first edit
 # The routing session compares them afterwards and reroutes only the nets that changed.
-if {$mode eq "extract"} {
+if {[info exists ::env(ECO_SIGNATURES)]} {
   set signatures [open $::env(ECO_SIGNATURES) w]
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -44,77 +52,112 @@ foreach inst [$block getInsts] {
     incr joined
   }
 }
-puts "eco $mode: $joined supply pins joined"
+puts "$step: $joined supply pins joined"
 
-# Extract the routed wires and read the mode's constraints
+# Read the mode's constraints and the input's extracted wires
+# With both corners loaded, a divided clock takes the slow latency at the fast corner too, and hold repair then chases
+# misses that sign-off, one corner at a time, does not see. Only shift, whose misses stand at both corners, loads both.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-# Extraction rewrites the router's patches in the database, so it runs in a session of its own that writes only
-# the parasitics, and the repair sessions read them back.
-if {$mode eq "extract"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_SPEF)
-  exit
+if {$corner eq "both"} {
+  read_spef -corner slow [format $::env(ECO_SPEF) slow]
+  read_spef -corner fast [format $::env(ECO_SPEF) fast]
+} else {
+  read_spef [format $::env(ECO_SPEF) $corner]
 }
-read_spef $::env(ECO_SPEF)
-puts "eco $mode: before repair"
-report_worst_slack -max
-report_worst_slack -min
+
+# Estimate only the nets that the repair changes, from the placement
+# Every other net keeps its extracted parasitics.
+est::set_parasitics_src placement
+
+# Load the routing guides into the global router
+# The resizer reports each changed net to the router's incremental mode, which crashed with signal 11 on the first
+# resized cell while the router held none. The router loads none while a net lacks guides, as the nets of new
+# hold buffers do, so only the last session may add cells.
+if {![grt::have_routes]} {
+  utl::error FLW 967 "A net of the input has no routing guides: an earlier repair session added cells."
+}
 set_dont_use $::env(DONT_USE_CELLS)
+proc report_state {step when} {
+  puts "$step: $when, worst setup [format %.3f [sta::worst_slack -max]], worst hold [format %.3f [sta::worst_slack -min]],\
+    [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
+}
+report_state $step "before repair"
 
-if {$mode eq "func"} {
-  # Take out the fill cells, which the routing session puts back
-  # remove_fillers would take the decap cells too, which the routing session does not put back.
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-  puts "eco $mode: $removed fill cells taken out"
+# Repair only by moves that keep the routed nets: drivers sized in place, and hold buffers placed beside their sinks.
+# No net then runs far without extracted parasitics, where fanout buffers once hung loads 1.4 mm apart on buf_1.
+if {$repair eq "setup"} {
+  repair_timing -setup -sequence sizeup -skip_last_gasp -verbose
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 
-  # Repair slew, load and fanout with the test pins released
-  # Constants hold scan_en and test_mode in every mode's constraints, and the repair passes over a constant net.
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  repair_design -verbose
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
+# Follow a new cell's output through other new cells to the cells that were there before
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
-  # Split clock nets that drive more than eight loads
-  # The kit's fanout limit of eight binds clock nets too, and the tree builder's top levels can exceed it.
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+proc old_sinks {inst masters} {
+  set sinks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[dict exists $masters [[$load getInst] getName]]} {
+        lappend sinks $load
+      } else {
+        lappend sinks {*}[old_sinks [$load getInst] $masters]
       }
     }
-    if {[llength $loads] <= 8} {
-      continue
-    }
-    set half [lrange $loads [expr {[llength $loads] / 2}] end]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $half \
-      -buffer_name clock_split -net_name clock_split_net
-    puts "eco func: [$net getName] split, [llength $half] of [llength $loads] loads moved behind a buffer"
   }
-
-  # Leave the divided clocks' paths out, as after the tree
-  set laser_ports [get_ports {las_r[*] las_g[*] las_b[*] las_valid}]
-  set_false_path -to $laser_ports
-  set_false_path -hold -to [get_clocks clk_half]
-  repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer" -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-} else {
-  # Repair hold with the margin that routing left short
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  return $sinks
 }
+
+# Move each new hold buffer onto the cells that it drives
+# The hold repair leaves its buffers away from their sinks (569 um at most here), which would make the new nets long.
+# Beside the sinks they are short, and the old net keeps its course to the same place.
+set new_cells 0
+set farthest 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} {
+    continue
+  }
+  set sinks [old_sinks $inst $masters]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [cell_centre [$sink getInst]] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $sinks]}]
+    set y [expr {$y + $pin_y / [llength $sinks]}]
+  }
+  lassign [$inst getLocation] old_x old_y
+  set distance [expr {abs($old_x - $x) + abs($old_y - $y)}]
+  set farthest [expr {max($farthest, $distance)}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  incr new_cells
+}
+set units [$block getDbUnitsPerMicron]
+puts "$step: $new_cells new cells moved beside their sinks, the farthest by [format %.1f [expr {double($farthest) / $units}]] um"
+
+# Take out the fill cells, which the routing session puts back
+# remove_fillers would take the decap cells too, which the routing session does not put back.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "$step: $removed fill cells taken out"
 
 # Legalize the new and resized cells, with every other cell held in place
 set held {}
@@ -127,13 +170,34 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
-puts "eco $mode: [llength $held] placed cells held in place"
+puts "$step: [llength $held] placed cells held in place"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco $mode: after repair; nets that the repair created or split carry no parasitics here"
-report_worst_slack -max
-report_worst_slack -min
+
+# Report the longest net of a new cell
+set longest 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [[$iterm getNet] getITerms] {
+      lassign [cell_centre [$pin getInst]] pin_x pin_y
+      lappend xs $pin_x
+      lappend ys $pin_y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set longest [expr {max($longest, $span)}]
+  }
+}
+puts "$step: longest net of a new cell spans [format %.1f [expr {double($longest) / $units}]] um"
+report_state $step "after repair, changed nets estimated"
 write_db $::env(ECO_OUTPUT_ODB)

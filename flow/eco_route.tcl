@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] netlist_queries.tcl]
 read_db $::env(ECO_INPUT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -103,7 +103,8 @@ puts "eco route: $changed nets to route again"
 plan_unrouted $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Route in rounds: where the router leaves violations, drop the wires of every net that they name, unchanged nets
-# too, since an unchanged wire can block a moved pin, and route again. Then repair antennas the same way.
+# too, since an unchanged wire can block a moved pin, and route again. Then repair antennas the same way, in rounds
+# until check_antennas finds no net over the ratio.
 set report $::env(REPORTS_DIR)/eco_route_drc.rpt
 set route_args [list -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
@@ -116,56 +117,69 @@ while {1} {
     utl::error FLW 963 "Detailed routing wrote no violation report."
   }
   set offenders [violation_nets $report]
-  file copy -force $report $report.$rounds.$antenna_rounds
-  if {[llength $offenders] == 0} {
-    if {$antenna_rounds > 0} {
-      break
+  file copy -force $report $report.$antenna_rounds.$rounds
+  if {[llength $offenders] > 0} {
+    incr rounds
+    if {$rounds > $::env(ECO_ROUTE_ROUNDS)} {
+      utl::error FLW 962 "Detailed routing left violations on [llength $offenders] nets after $::env(ECO_ROUTE_ROUNDS) rounds of rerouting."
     }
-    set cells_before [dict create]
-    foreach inst [$block getInsts] {
-      dict set cells_before [$inst getName] 1
-    }
-    if {![repair_antennas]} {
-      break
-    }
-    incr antenna_rounds
-
-    # Plan the nets of the new diodes afresh
-    # The antenna repair reroutes them with the session's global router, which still holds the congestion of the
-    # first plan, and the detailed router then refuses the guides (DRT-0352).
-    set diode_nets [dict create]
-    foreach inst [$block getInsts] {
-      if {[dict exists $cells_before [$inst getName]]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set diode_nets [$net getName] $net
-        }
-      }
-    }
-    puts "eco route: antenna repair, [dict size $diode_nets] nets with new diodes to route again"
-    foreach net [dict values $diode_nets] {
+    puts "eco route: round $rounds, [llength $offenders] nets in violations to route again"
+    foreach net $offenders {
       reroute_net $net
     }
-    plan_unrouted $::env(REPORTS_DIR)/congestion_eco_antenna.rpt
+    plan_unrouted $::env(REPORTS_DIR)/congestion_eco_$rounds.rpt
     continue
   }
-  incr rounds
-  if {$rounds > $::env(ECO_ROUTE_ROUNDS)} {
-    utl::error FLW 962 "Detailed routing left violations on [llength $offenders] nets after $::env(ECO_ROUTE_ROUNDS) rounds of rerouting."
+
+  # Check antennas on the clean routing
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$antenna_rounds.log]
+  puts "eco route: antenna round $antenna_rounds, $antenna_nets nets over the ratio"
+  if {$antenna_nets == 0} {
+    break
   }
-  puts "eco route: round $rounds, [llength $offenders] nets in violations to route again"
-  foreach net $offenders {
+  if {$antenna_rounds == $::env(ECO_ANTENNA_ROUNDS)} {
+    utl::error FLW 965 "$antenna_nets nets still break the antenna rule after $antenna_rounds rounds of repair."
+  }
+  incr antenna_rounds
+  set rounds 0
+
+  # Add diodes
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+  }
+  # Aim 30% under the ratio, since each round costs a detailed route of the whole block
+  repair_antennas -ratio_margin 30
+
+  # Plan the nets of the new diodes afresh
+  # The antenna repair reroutes them with the session's global router, which still holds the congestion of the
+  # first plan, and the detailed router then refuses the guides (DRT-0352).
+  set diode_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set diode_nets [$net getName] $net
+      }
+    }
+  }
+  if {[dict size $diode_nets] == 0} {
+    utl::error FLW 966 "Antenna repair placed no diode on the $antenna_nets nets over the ratio."
+  }
+  puts "eco route: antenna round $antenna_rounds, [dict size $diode_nets] nets with new diodes to route again"
+  foreach net [dict values $diode_nets] {
     reroute_net $net
   }
-  plan_unrouted $::env(REPORTS_DIR)/congestion_eco_$rounds.rpt
+  plan_unrouted $::env(REPORTS_DIR)/congestion_eco_antenna_$antenna_rounds.rpt
 }
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
-check_antennas
+
+# Put back the fill and join the supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
