@@ -295,4 +295,9 @@ grep -E '^(top|bounding|pad cells|fault)|Error|error' "$work/gds.log" | head -8 
 verdict $status "pxr_chip.gds has the one top cell pxr_chip, the abstract's size ${lef_size:-unknown}, pads, seal ring and fill"
 
 echo "check-handoff: $passed passed, $failed failed (logs in $work)"
-[ $failed = 0 ]
+if [ $failed = 0 ]; then
+  echo "pass: $passed hand-off checks, every view read"
+else
+  echo "fail: $failed of $((passed + failed)) hand-off checks failed"
+  exit 1
+fi

@@ -29,7 +29,8 @@ for mode in func shift; do
   done
 done
 command[power_scaled]="python3 scripts/check_power.py $signoff_dir"
-order="scan_shift fourstate decap spares utilization signal_layers clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast power_scaled"
+command[handoff]="scripts/check_handoff.sh build/handoff build/check_handoff"
+order="scan_shift fourstate decap spares utilization signal_layers clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast power_scaled handoff"
 if [ $# -gt 0 ]; then
   order="$*"
 fi
