@@ -148,8 +148,7 @@ PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
 PICTURE_PNG ?= doc/figures/layout.png
 picture:
 	mkdir -p build/picture
-	echo 'read_db $(PICTURE_ODB); write_def build/picture/layout.def' > build/picture/write_def.tcl
-	openroad -exit -no_splash build/picture/write_def.tcl
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/layout.def openroad -exit -no_splash scripts/picture_def.tcl
 	klayout -zz -rd src=build/picture/layout.def -rd out=$(PICTURE_PNG) -rd width=400 -rd height=820 \
 	  -r scripts/layout_picture.py
 
