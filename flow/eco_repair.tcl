@@ -60,6 +60,15 @@ puts "$step: $joined supply pins joined"
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+
+# Time capture with shift, where asked
+# The two test modes differ only in scan_en, so with it released and the functional inputs of the scan flops timed
+# again, one session repairs the hold of both. Only the last session may add cells (below).
+if {[info exists ::env(ECO_CAPTURE_TOO)] && $::env(ECO_CAPTURE_TOO)} {
+  unset_case_analysis [get_ports scan_en]
+  unset_disable_timing -from CLK -to D [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"]
+  set step "$step, capture too"
+}
 if {$corner eq "both"} {
   read_spef -corner slow [format $::env(ECO_SPEF) slow]
   read_spef -corner fast [format $::env(ECO_SPEF) fast]
