@@ -1611,12 +1611,18 @@ pads. They hold the codes against the ``las_clk`` edge that launched them,
 and leave several ns of setup to the next edge. ``make laser-timing`` reads
 these paths one corner at a time.
 
-The routed database then passes a closure stage (``make eco``). A session
-extracts the routed wires. Three sessions read those parasitics and repair
-in func (slew, load and fanout with the test pins released, clock nets over
-eight loads split, setup and hold), shift and capture (hold). A last session
-routes again only the nets whose pins changed, repairs antennas and fills
-the rows.
+The routed database then passes a closure stage (``make eco``). It repairs
+only by moves that keep the routed nets: cells sized in place for setup in
+func at the slow corner, then hold buffers placed beside their sinks in func
+at the fast corner and, in the last session, in shift and capture together
+at both corners (the two test modes differ only in ``scan_en``). Only the last
+session may add cells, because each session loads the routing guides of every
+net. A routing session then routes again the nets whose pins changed, repairs
+antennas in rounds until none is left, and puts the fill back. Before and
+after the stage every mode is timed at the slow and fast corners on extracted
+parasitics, and the stage fails when any of its 36 figures (worst and total
+setup and hold slack, slew and load misses) is worse than the input's.
+
 
 Routing
 -------

@@ -25,3 +25,7 @@ eco_routing_trial,closure stage routing (first pass database),,,,140,0,,,8534d2e
 second_full_pass_grt,global route,-1.070,-28.8,-0.016,0,,,53757,0a2d3b2,second_full_pass.rst
 second_full_pass_route,detailed route (flow report),-1.993,-38.35,0.069,0,0,975844,53654,0a2d3b2,second_full_pass.rst
 second_full_pass,sign-off (SIGNOFF FAIL),-8.932,,-0.407,0,1,981491,54082,f62d028,second_full_pass.rst
+third_pass_first_attempt_grt,global route (stopped in detailed route),-5.440,-170.02,0.163,0,,,,7eb8c49,third_full_pass.rst
+third_full_pass_grt,global route,-0.583,-7.43,-0.666,0,,,,2f54f6f,third_full_pass.rst
+third_full_pass_route,detailed route (flow report),-0.657,,0.050,0,0,,,2f54f6f,third_full_pass.rst
+third_full_pass_route_extracted,detailed route (closure stage's judge),-0.874,-64.06,-0.505,0,0,,,2f54f6f,third_full_pass.rst
