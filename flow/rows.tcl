@@ -22,13 +22,13 @@ set macro_boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $
 
 # Choose the spare-cell group sites
 # Two groups sit in each channel, at a third and two thirds of its length, with one more in the rows just west and
-# east of the column at the channel's height. A square grid covers the rest of the core, with a pitch of the reach
+# east of the column at the channel's height, against the column's halo. A square grid covers the rest of the core, with a pitch of the reach
 # times the square root of two, so that no point is further than the reach. A grid point that falls on the macro
 # column moves to the rows west and east of it, at the same height.
 set column_west [[lindex $macro_boxes 0] xMin]
 set column_east [[lindex $macro_boxes 0] xMax]
 set side_halo [expr {round($::env(MACRO_SIDE_HALO) * $dbu)}]
-set west_strip [expr {([$core xMin] + $column_west - $side_halo) / 2}]
+set west_strip [expr {$column_west - $side_halo - round($::env(SPARE_GROUP_WIDTH) * $dbu)}]
 set east_strip [expr {$column_east + $side_halo + round($::env(SPARE_GROUP_WIDTH) * $dbu)}]
 set spots {}
 for {set i 1} {$i < [llength $macro_boxes]} {incr i 2} {
