@@ -29,3 +29,4 @@ third_pass_first_attempt_grt,global route (stopped in detailed route),-5.440,-17
 third_full_pass_grt,global route,-0.583,-7.43,-0.666,0,,,,2f54f6f,third_full_pass.rst
 third_full_pass_route,detailed route (flow report),-0.657,,0.050,0,0,,,2f54f6f,third_full_pass.rst
 third_full_pass_route_extracted,detailed route (closure stage's judge),-0.874,-64.06,-0.505,0,0,,,2f54f6f,third_full_pass.rst
+third_full_pass,sign-off (SIGNOFF FAIL),-1.300,-29.55,0.050,0,0,,54761,f789e6b,third_full_pass.rst

@@ -181,3 +181,58 @@ flow's final report and GDS of the eco variant, ``make final-gds``, ``make hando
 signoff/pxr_chip.toml -j 8 --record --out build/signoff/pxr_chip`` and ``make own-checks``. The result has hold
 closed in every mode and the worse func setup above; the stage's input had the better worst path and hold misses
 of up to 0.5 ns in shift.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed, 160 s
+           fail pending/*: nothing fails under the pending row pxr_chip:antenna: remove the row
+   OPEN  electrical   1 of 28 items passed, 407 s
+           fail slew/func/slow_1p08V_125C: 187 pins over; worst _83031_/SCE 3.112 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 13 pins over; worst ...g_bank[10]...u_macro/A_DOUT[27] 82.5 fF (at most 64)
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0__41092_/X 16 (at most 8)
+           fail slew/func/typ_1p20V_25C: 24 pins over; worst ...g_bank[13]...u_macro/A_DIN[6] 0.6854 ns (at most 0.476)
+   OPEN  slack        50 of 51 items passed, 409 s
+           fail setup/func/slow_1p08V_125C: -1.3001 ns (at least 0), u_core.u_sample_path.load_bank[0]$_DFF_PN0_/Q to
+                u_core.u_sample_path.u_tile_cache.cache_line[92]$_DFFE_PN0P_/D; 140 of 8894 endpoints miss, by 29.55 ns in all
+   OPEN  clocks       18 of 21 items passed, 562 s
+           fail slew/func/typ_1p20V_25C: 170.73 ps (at most 150), u_core.u_vid_in.even_pixel[0]$_DFFE_PN0P_/CLK; 4 of 7093 pins over
+   OPEN  routing      5 of 6 items passed, 591 s
+   PASS  lvs          24 of 24 items passed, 2033 s
+   FAIL  drc          3 of 4 items passed, 2327 s
+           fail pending/*: nothing fails under the pending row pxr_chip:drc: remove the row
+   SIGNOFF FAIL pxr_chip (not signed off): 23 passed; failed: antenna, drc; open: routing, slack, clocks, electrical
+
+Antenna and DRC are clean: their only failures are the second pass's pending rows, now removed. Every hold check
+and the port-register skew pass in every mode and corner, and so do lock, design, size, structure, placement,
+equiv, bench, crossings, grid, coverage, macros, parasitics, corners, power (99.7 mW), exceptions, constrained,
+sdc, gatesim (22 of 22), ir (0.53% on VDD), rtl and mutants. runs/signoff.csv is this run's record.
+
+==================  ==================================================================================  ======
+Own check           Figure                                                                              Result
+==================  ==================================================================================  ======
+scan_shift          24 chains, 7,093 flops, 15,034 bits compared around a capture cycle                pass
+fourstate           2,132 checks, 0 failed                                                              pass
+decap               4.03% of the row area                                                               pass
+spares              83 groups, 747 cells, 1.36%, farthest flop 152.6 um (at most 150)                   fail
+utilization         die 6,769,035 um2; 52.35% at the floorplan, 59.37% final without decap             pass
+signal_layers       no signal net routed above Metal5                                                   pass
+clock_func_slow     clk rising-edge skew 0.724 ns, falling 0.439; vid_clk 0.200; spi_sck 0.114          pass
+clock_func_fast     clk rising-edge skew 0.464 ns                                                       pass
+power_scaled        0.667% drop at 1.25x; 40.2% of 70% current density                                  pass
+handoff             16 checks, every view read                                                          pass
+==================  ==================================================================================  ======
+
+The spare-cell reach failed because the west groups beside the wider west rows fell on the grid's own column and
+were dropped as overlaps; ``flow/rows.tcl`` puts them against the column since commit 5a87a32, whose
+continuous-integration placement passes the floorplan check, but no full layout has run with it.
+
+Against the second pass: setup at slow from -8.93 to -1.30 ns, hold misses from two modes to none, slew misses from
+685 to 187, clock skew from 1.93 to 0.72 ns, port skew from 2.03 ns to within its window, antenna from 7 nets to
+none, the Metal2 window from 24.6% to clean, decap from 0.00 to 4.03%.
+
+What comes next: keep the extracted wires of resized cells' nets in the closure stage's setup session; repair the
+``scan_en`` and ``test_mode`` trees for slew with routed wires in mind; balance the clock tree again on
+global-route estimates; then run ``make signoff`` whole from a clean checkout.
