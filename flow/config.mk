@@ -28,6 +28,13 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow typ fast
 export HOLD_SLACK_MARGIN = 0.12
 
+# Design repair margins for the routed result
+# The third pass's routed and extracted design read slews up to 30% above the placement estimate on long nets (the
+# scan_en and test_mode trees reached 3.28 ns against 2.507 ns at slow, the SRAM A_DIN pins 0.82 ns against 0.595),
+# and SRAM A_DOUT loads up to 29% above (82.5 fF against 64), so the repair aims that far inside each limit.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+
 # Wire parasitics for every estimate, matched to the extraction
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 

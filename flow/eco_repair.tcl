@@ -77,7 +77,7 @@ if {$corner eq "both"} {
 }
 
 # Estimate only the nets that the repair changes, from the placement
-# Every other net keeps its extracted parasitics.
+# Every other net keeps its extracted parasitics. The setup session, which only sizes cells, keeps them all (below).
 est::set_parasitics_src placement
 
 # Load the routing guides into the global router
@@ -94,9 +94,106 @@ proc report_state {step when} {
 }
 report_state $step "before repair"
 
+# Size up the drivers of the nets over a slew or load limit, in place
+# The routing stretched the placement's fanout trees: the third pass's scan_en and test_mode trees, built of
+# sg13g2_buf_1, reached 3.28 ns of slew against 2.507 ns at slow after extraction. A stronger driver of the same
+# function keeps every routed net, so the extracted parasitics stay valid. The SRAM inputs' limit is tightest at
+# typical (0.476 ns against 0.595 ns at slow), and the clock pins' at typical too (150 ps). The third pass's worst
+# A_DIN pin read 0.821 ns at slow before this stage and 0.685 ns at typical after it, a sixth less, so this session
+# at slow aims at 0.54 ns for the SRAM inputs and 0.17 ns for the clock pins.
+proc larger_masters {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} {
+    return {}
+  }
+  set larger {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp {^(.*)_([0-9]+)$} [$other getName] -> other_family other_size] && $other_family eq $family
+          && $other_size > $size && [lsort [lmap term [$other getMTerms] {$term getName}]] eq [lsort [lmap term [$master getMTerms] {$term getName}]]} {
+        lappend larger [list $other_size $other]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $larger] {lindex $entry 1}]
+}
+
+set ::macro_inputs {}
+proc limit_violators {} {
+  set file [file join $::env(RESULTS_DIR) eco_limits.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set pins {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  foreach pin $::macro_inputs {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::macro_input_limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc size_for_limits {step} {
+  set block [ord::get_db_block]
+  set sized 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set drivers [dict create]
+    set stuck 0
+    foreach pin [limit_violators] {
+      set slash [string last / $pin]
+      # The timer prints names without the database's escapes on bus brackets.
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 968 "No instance of the pin $pin over a limit."
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        continue
+      }
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+    set changed 0
+    dict for {name inst} $drivers {
+      set larger [larger_masters [$inst getMaster]]
+      if {[$inst isDoNotTouch] || [llength $larger] == 0} {
+        incr stuck
+        continue
+      }
+      $inst swapMaster [lindex $larger 0]
+      incr changed
+    }
+    puts "$step: limits round $round, [dict size $drivers] drivers of nets over a limit, $changed sized up, $stuck at their largest size or fixed"
+    incr sized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $sized
+}
+
 # Repair only by moves that keep the routed nets: drivers sized in place, and hold buffers placed beside their sinks.
 # No net then runs far without extracted parasitics, where fanout buffers once hung loads 1.4 mm apart on buf_1.
+# Sizing keeps each net's extracted parasitics; only the hold sessions, which add cells, estimate the nets they change.
 if {$repair eq "setup"} {
+  est::set_parasitics_src detailed_routing
+  set ::macro_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+  set ::macro_input_limit 0.54
+  set_max_transition -clock_path 0.17 [all_clocks]
+  report_state $step "limits for this session set"
+  puts "$step: [size_for_limits $step] drivers sized up for slew and load"
+  # A swapped master drops the constraints set on the instance's arcs, such as the func mode's disabled scan inputs,
+  # so the mode's constraints are read again before the timing repair.
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  report_state $step "after sizing for limits"
   repair_timing -setup -sequence sizeup -skip_last_gasp -verbose
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -8,6 +8,64 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# Split the clock nets that drive more than the cluster size
+# The tree builder keeps its own fanout at the sinks, but its top level under one clock gate drove 16 buffers from
+# one (clkbuf_0__41092_ in the third pass), against the eight loads that a clock buffer may drive. The loads are cut
+# along the longer side of their box into groups of at most eight, and each group gets a buffer of the driver's
+# cell at its centre; the balance below then evens out the extra level.
+proc split_clock_net {net limit} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set cell [[[$driver getInst] getMaster] getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x [expr {([tcl::mathfunc::min {*}[lmap m $members {lindex $m 1}]] + [tcl::mathfunc::max {*}[lmap m $members {lindex $m 1}]]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}[lmap m $members {lindex $m 2}]] + [tcl::mathfunc::max {*}[lmap m $members {lindex $m 2}]]) / 2}]
+    set name [$net getName]_split_$group
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block ${name}_net]
+    $group_net setSigType CLOCK
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm X] connect $group_net
+    [$buffer findITerm A] connect $net
+  }
+  return $groups
+}
+
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads > $::env(CTS_CLUSTER_SIZE)} {
+    puts "cts: [$net getName] drives $loads loads, split into [split_clock_net $net $::env(CTS_CLUSTER_SIZE)] groups"
+    incr split
+  }
+}
+global_connect
+puts "cts: $split clock nets split"
+
 # Balance the clock gates' subtrees against each other, where the settings ask for it
 if {$::env(CLOCK_BALANCE)} {
   estimate_parasitics -placement
