@@ -191,8 +191,8 @@ eco-repair:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/*.spef $(ECO_RESULTS)/*.figures $(ECO_RESULTS)/eco_judgement.rpt
 	$(call eco_judge,$(ECO_INPUT),input)
-	$(call ECO_SESSION,func,setup,slow,$(ECO_INPUT),eco_func_setup.odb) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt
-	$(call ECO_SESSION,func,hold,fast,$(ECO_RESULTS)/eco_func_setup.odb,eco_func.odb)
+	$(call ECO_SESSION,func,limits,slow,$(ECO_INPUT),eco_func_limits.odb) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt
+	$(call ECO_SESSION,func,hold,fast,$(ECO_RESULTS)/eco_func_limits.odb,eco_func.odb)
 	$(call ECO_SESSION,shift,hold,both,$(ECO_RESULTS)/eco_func.odb,eco_shift.odb) CORNERS="slow fast" ECO_CAPTURE_TOO=1
 
 # Route, then fail where any mode or corner came out worse than the input

@@ -77,7 +77,7 @@ if {$corner eq "both"} {
 }
 
 # Estimate only the nets that the repair changes, from the placement
-# Every other net keeps its extracted parasitics. The setup session, which only sizes cells, keeps them all (below).
+# Every other net keeps its extracted parasitics. The limits session, which only sizes cells, keeps them all (below).
 est::set_parasitics_src placement
 
 # Load the routing guides into the global router
@@ -182,7 +182,10 @@ proc size_for_limits {step} {
 # Repair only by moves that keep the routed nets: drivers sized in place, and hold buffers placed beside their sinks.
 # No net then runs far without extracted parasitics, where fanout buffers once hung loads 1.4 mm apart on buf_1.
 # Sizing keeps each net's extracted parasitics; only the hold sessions, which add cells, estimate the nets they change.
-if {$repair eq "setup"} {
+# Setup is not repaired here. A resized cell's nets are routed again, and on the third pass's database the net
+# into a resized nor3 (_24010_, 300 um beside the macro column) came back from routing at 0.147 pF against
+# 0.078 pF, which took func setup at slow from -0.874 to -1.319 ns; setup is closed before routing instead.
+if {$repair eq "limits" && $::env(ECO_SIZE_FOR_LIMITS)} {
   est::set_parasitics_src detailed_routing
   set ::macro_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
   set ::macro_input_limit 0.54
@@ -194,8 +197,7 @@ if {$repair eq "setup"} {
   read_sdc $::env(ECO_SDC)
   set_propagated_clock [all_clocks]
   report_state $step "after sizing for limits"
-  repair_timing -setup -sequence sizeup -skip_last_gasp -verbose
-} else {
+} elseif {$repair eq "hold"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
