@@ -5,8 +5,12 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Elaborate and flatten
-synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $::env(DESIGN_NAME) -run fine:
+synth -flatten -run :fine
+
+# Map with Kogge-Stone carry chains
+# The extra map takes effect in the fine step's techmap. Given only to the first call, which stops before that
+# step, it was never used, and the adders took Yosys's Brent-Kung default.
+synth -top $::env(DESIGN_NAME) -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 opt -purge
