@@ -134,11 +134,12 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
-# Closure stage: hold repair by mode, and sizing for slew and load only where asked
+# Closure stage: hold repair by mode, and sizing for slew, load and setup only where asked
 # Every resized cell's nets are routed again, and on the third pass's database some came back far longer: the 77
 # drivers sized for slew took the slow corner's misses from 223 to 96 but added 17 SRAM A_DIN misses at fast, where
 # the limit is 0.380 ns. The placement's margins above now carry the slew and load.
 export ECO_SIZE_FOR_LIMITS = 0
+export ECO_SIZE_FOR_SETUP = 0
 
 # Fill cells only, since decap cells in the gaps break the kit's Metal1 spacing
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -182,9 +182,9 @@ proc size_for_limits {step} {
 # Repair only by moves that keep the routed nets: drivers sized in place, and hold buffers placed beside their sinks.
 # No net then runs far without extracted parasitics, where fanout buffers once hung loads 1.4 mm apart on buf_1.
 # Sizing keeps each net's extracted parasitics; only the hold sessions, which add cells, estimate the nets they change.
-# Setup is not repaired here. A resized cell's nets are routed again, and on the third pass's database the net
-# into a resized nor3 (_24010_, 300 um beside the macro column) came back from routing at 0.147 pF against
-# 0.078 pF, which took func setup at slow from -0.874 to -1.319 ns; setup is closed before routing instead.
+# Setup is repaired here only where the settings ask. A resized cell's nets are routed again, and on the third
+# pass's database the net into a resized nor3 (_24010_, 300 um beside the macro column) came back from routing at
+# 0.147 pF against 0.078 pF, which took func setup at slow from -0.874 to -1.319 ns.
 if {$repair eq "limits" && $::env(ECO_SIZE_FOR_LIMITS)} {
   est::set_parasitics_src detailed_routing
   set ::macro_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
@@ -197,6 +197,10 @@ if {$repair eq "limits" && $::env(ECO_SIZE_FOR_LIMITS)} {
   read_sdc $::env(ECO_SDC)
   set_propagated_clock [all_clocks]
   report_state $step "after sizing for limits"
+}
+if {$repair eq "limits" && $::env(ECO_SIZE_FOR_SETUP)} {
+  est::set_parasitics_src detailed_routing
+  repair_timing -setup -sequence sizeup -skip_last_gasp -verbose
 } elseif {$repair eq "hold"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
@@ -308,4 +312,12 @@ foreach inst [$block getInsts] {
 }
 puts "$step: longest net of a new cell spans [format %.1f [expr {double($longest) / $units}]] um"
 report_state $step "after repair, changed nets estimated"
+
+# Plan the nets of new cells
+# The next session loads the routing guides, which the router takes only when every net has them. On a routed
+# database the global router plans just the nets without wires, which are those of the new cells.
+if {$new_cells > 0} {
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+}
 write_db $::env(ECO_OUTPUT_ODB)
