@@ -9,6 +9,16 @@ set block [ord::get_db_block]
 set ::buffer_cell $::env(CLOCK_BALANCE_CELL)
 set ::buffer_delay $::env(CLOCK_BALANCE_STEP)
 
+# Measure on a full global route
+# The tree's vertical wires detour around the macro column, which the placement estimate cannot see, so every
+# measurement legalizes the new buffers and routes the whole design again. An incremental reroute is not used,
+# because its wire delays differ from those of the full route in the global-route stage.
+proc estimate_routed {} {
+  detailed_placement
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+}
+
 # Walk the tree below a net: buffers and clock gates are branches, anything else is a sink
 # The test multiplexers end the walk, since their outputs belong to other clocks in func mode.
 proc tree_children {net} {
@@ -105,7 +115,7 @@ proc pad_below {net target offset} {
 # Choose the target from the sink latencies
 # The latest few percent of sinks set no target, since padding all others up to them costs more than it gains.
 proc measure {root_net} {
-  estimate_parasitics -placement
+  estimate_routed
   set ::sink_latencies {}
   set ::latest_at [dict create]
   latest_below $root_net
@@ -189,7 +199,7 @@ proc buffer_branch {tap_net load} {
     set load [buffer_load $load sg13g2_buf_16 $x $y]
     incr added
   }
-  estimate_parasitics -placement
+  estimate_routed
   return $added
 }
 
@@ -230,7 +240,7 @@ foreach mux_name {u_core.u_vid_clk_mux.u_mux u_core.u_spi_sck_mux.u_mux u_core.u
     $test_input connect $tap_net
     set branch_buffers [buffer_branch $tap_net $test_input]
   }
-  estimate_parasitics -placement
+  estimate_routed
   set arrival [input_arrival $test_input]
   set count [expr {min(12, int(floor(($wanted - $arrival) / $::buffer_delay + 0.25)))}]
   lassign [$test_input getAvgXY] found x y
@@ -238,7 +248,7 @@ foreach mux_name {u_core.u_vid_clk_mux.u_mux u_core.u_spi_sck_mux.u_mux u_core.u
   for {set added 0} {$added < $count} {incr added} {
     set load [buffer_load $load $::buffer_cell $x $y]
   }
-  estimate_parasitics -placement
+  estimate_routed
   puts [format "balance: %s tree %.3f ns, clk wanted at %.3f ns, tap %s, %d buffers, arrival %.3f ns, slew %.3f ns" \
     $mux_name $tree_delay $wanted [expr {$moved ? "moved to [$tap_net getName] with $branch_buffers branch buffers" : "kept"}] \
     [expr {max(0, $count)}] [input_arrival $test_input] [get_property [sta_pin $test_input] slew_max_rise]]

@@ -10,7 +10,8 @@ proc read_corner_views {corner} {
       $sram_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib] \
     fast [list $lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $lib_dir/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
       $sram_dir/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]]
+  define_corners $corner
   foreach view [dict get $views $corner] {
-    read_liberty $view
+    read_liberty -corner $corner $view
   }
 }

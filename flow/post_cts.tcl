@@ -67,9 +67,16 @@ global_connect
 puts "cts: $split clock nets split"
 
 # Balance the clock gates' subtrees against each other, where the settings ask for it
+# The balance measures on global routes with the routing stage's layers and resources. The tree stage's environment
+# has no routing layers, so they are taken from the balance's own copy. The placement estimate before it must stay,
+# since insert_buffer stops on an inconsistent parasitics state (EST-0104) after the split nets without it. The
+# repair below uses the placement estimate again.
 if {$::env(CLOCK_BALANCE)} {
   estimate_parasitics -placement
+  lassign $::env(CLOCK_BALANCE_ROUTING_LAYERS) ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)
+  source $::env(FASTROUTE_TCL)
   source [file join [file dirname [info script]] clock_balance.tcl]
+  estimate_parasitics -placement
 }
 
 # Put delay cells ahead of every laser data pad
