@@ -135,12 +135,13 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
-# Closure stage: hold repair by mode, and sizing for slew, load and setup only where asked
-# Every resized cell's nets are routed again, and on the third pass's database some came back far longer: the 77
-# drivers sized for slew took the slow corner's misses from 223 to 96 but added 17 SRAM A_DIN misses at fast, where
-# the limit is 0.380 ns. The placement's margins above now carry the slew and load.
-export ECO_SIZE_FOR_LIMITS = 0
-export ECO_SIZE_FOR_SETUP = 0
+# Closure stage: sizing for slew, load and setup, then hold repair by mode
+# Every resized cell's nets are routed again. On the third pass's database that made func setup and the fast
+# corner's slew worse (runs/closure_sizing_trial.rst); on the fourth pass's it took func setup at slow from -1.011
+# to -0.879 ns and the slow corner's slew misses from 81 to 39 with no figure worse, where hold repair alone left
+# one figure worse (runs/fourth_full_pass.rst). The stage's judge fails the run on any worse figure.
+export ECO_SIZE_FOR_LIMITS = 1
+export ECO_SIZE_FOR_SETUP = 1
 
 # Fill cells only, since decap cells in the gaps break the kit's Metal1 spacing
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

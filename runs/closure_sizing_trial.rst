@@ -59,10 +59,11 @@ routed again, and some came back far longer.
 Fix
 ---
 
-The stage no longer repairs setup (commit d708bad), and sizing for slew and load stays behind the setting
-``ECO_SIZE_FOR_LIMITS``, off, until the rerouting of a changed net keeps to its old length. The placement's
-repair now aims 30% inside every slew and load limit (``SLEW_MARGIN``, ``CAP_MARGIN``, commit de116ec), so that
-the routed design starts with fewer misses.
+The stage stopped repairing setup and sizing for limits (commit d708bad) until the fourth pass, whose placement
+repair aims 30% inside every slew and load limit (``SLEW_MARGIN``, ``CAP_MARGIN``, commit de116ec). There the
+same sizing passed the judge with func setup at slow better by 0.133 ns and no figure worse, so it is on again
+behind the settings ``ECO_SIZE_FOR_LIMITS`` and ``ECO_SIZE_FOR_SETUP`` (runs/fourth_full_pass.rst). The judge
+still stops the run when a reroute makes any figure worse.
 
 Not checked: why the global router sent the changed nets on longer courses (congestion along the column's edge is
 the likely cause; the routes were not read layer by layer).
