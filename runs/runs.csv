@@ -30,3 +30,10 @@ third_full_pass_grt,global route,-0.583,-7.43,-0.666,0,,,,2f54f6f,third_full_pas
 third_full_pass_route,detailed route (flow report),-0.657,,0.050,0,0,,,2f54f6f,third_full_pass.rst
 third_full_pass_route_extracted,detailed route (closure stage's judge),-0.874,-64.06,-0.505,0,0,,,2f54f6f,third_full_pass.rst
 third_full_pass,sign-off (SIGNOFF FAIL),-1.300,-29.55,0.050,0,0,,54761,f789e6b,third_full_pass.rst
+fourth_full_pass_grt,global route,-0.513,-5.22,-0.706,0,,,,de116ec,fourth_full_pass.rst
+fourth_full_pass_grt_corner_rc,global route (estimates at corner capacitance),-0.711,-81.67,,0,,,,0ce26e1,fourth_full_pass.rst
+fourth_full_pass_route_extracted,detailed route (closure stage's judge),-1.011,-99.25,-0.914,0,0,,,de116ec,fourth_full_pass.rst
+fourth_full_pass_closure_hold_only,closure stage (judge FAIL),-1.004,-101.43,-0.030,0,0,,,2ff17f9,fourth_full_pass.rst
+fourth_full_pass,sign-off (SIGNOFF OPEN),-0.879,-38.42,-0.036,0,0,1000257,55134,2ff17f9,fourth_full_pass.rst
+closure_sizing_trial,closure stage on the third pass (judge FAIL),-1.319,-39.62,0.027,0,0,,,de116ec,closure_sizing_trial.rst
+synthesis_adders,global placement (Kogge-Stone map),-1.350,-21.87,,,,,50289,63e0b55,synthesis_adders.rst
