@@ -121,6 +121,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LASER_DELAY_CELLS = 2
 
+# Buffers from the clk pad to its tree's root (flow/pad_clock_buffers.tcl); the vid_clk and spi_sck pads drive
+# about 0.5 mm to their multiplexers and pass their slew limit
+export CLOCK_PAD_BUFFER_PORTS = clk
+export CLOCK_PAD_BUFFER_CELL = sg13g2_buf_16
+export CLOCK_PAD_BUFFER_SPACING = 700
+
 # Clock balance: pad early branches of clk with buffers up to the 97th percentile of the sink latencies
 export CLOCK_BALANCE = 1
 export CLOCK_BALANCE_CELL = sg13g2_buf_4

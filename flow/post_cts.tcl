@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# Buffer the clock pads whose nets cross the die to their tree's root
+source [file join [file dirname [info script]] pad_clock_buffers.tcl]
+foreach port $::env(CLOCK_PAD_BUFFER_PORTS) {
+  buffer_clock_pad $port $::env(CLOCK_PAD_BUFFER_SPACING)
+}
+
 # Split the clock nets that drive more than the cluster size
 # The tree builder keeps its own fanout at the sinks, but its top level under one clock gate drove 16 buffers from
 # one (clkbuf_0__41092_ in the third pass), against the eight loads that a clock buffer may drive. The loads are cut
