@@ -121,6 +121,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LASER_DELAY_CELLS = 2
 
+# Registers farther than two buffer distances from their tree buffer get a buffer of their own
+# (flow/clock_far_sinks.tcl)
+export CLOCK_SINK_REACH = 400
+
 # Buffers from the clk pad to its tree's root (flow/pad_clock_buffers.tcl); the vid_clk and spi_sck pads drive
 # about 0.5 mm to their multiplexers and pass their slew limit
 export CLOCK_PAD_BUFFER_PORTS = clk

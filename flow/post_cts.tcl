@@ -72,6 +72,11 @@ foreach net [[ord::get_db_block] getNets] {
 global_connect
 puts "cts: $split clock nets split"
 
+# Give registers far from their tree buffer a buffer beside them
+# In the fourth pass two registers hung on clknet_6_37__leaf_clk_core_regs, 1127 um of route from their driver, and
+# read 199 ps of clock slew at typical against the sign-off's 150 ps. The balance below sees the new buffers.
+source [file join [file dirname [info script]] clock_far_sinks.tcl]
+
 # Balance the clock gates' subtrees against each other, where the settings ask for it
 # The balance measures on global routes with the routing stage's layers and resources. The tree stage's environment
 # has no routing layers, so they are taken from the balance's own copy. The placement estimate before it must stay,
