@@ -37,3 +37,6 @@ fourth_full_pass_closure_hold_only,closure stage (judge FAIL),-1.004,-101.43,-0.
 fourth_full_pass,sign-off (SIGNOFF OPEN),-0.879,-38.42,-0.036,0,0,1000257,55134,2ff17f9,fourth_full_pass.rst
 closure_sizing_trial,closure stage on the third pass (judge FAIL),-1.319,-39.62,0.027,0,0,,,de116ec,closure_sizing_trial.rst
 synthesis_adders,global placement (Kogge-Stone map),-1.350,-21.87,,,,,50289,63e0b55,synthesis_adders.rst
+fifth_full_pass_global_route,global route (func slow one corner),-0.413,-4.93,-0.516,0,,,,1407abb,fifth_full_pass.rst
+fifth_full_pass_routed,routing (closure stage input),-0.475,-22.25,-0.555,0,0,,,1407abb,fifth_full_pass.rst
+fifth_full_pass,closure stage (judge FAIL; make signoff stopped),-1.068,-19.09,-0.046,0,0,,,1407abb,fifth_full_pass.rst

@@ -22,16 +22,20 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. The figures below come from the fourth full pass (runs/fourth_full_pass.rst):
-`make signoff` from a clean clone of commit de116ec (RTL of commit 8762c8e) built the layout and stopped in the
-closure stage (FLW-0967, a fault of the stage since fixed in commit 2ff17f9). The closure stage of commit 2ff17f9,
-with the sizing that commit dc9a225 makes the default, was then run on that layout, and the remaining steps were
-run by hand in `make signoff`'s order: `make final-gds`, `make handoff`, one complete `signoff run --record` over
-the func, shift and capture modes at the slow, typical and fast corners, and `make own-checks`. The verdict was
-SIGNOFF OPEN: every failure stands under a row of signoff/pending (slack, electrical, clocks and the `tool:`
-routing row), and every own check passed. The pinout, spare-cell table and layout picture were generated from the
-same database. Commits 63e0b55, 0ce26e1 and dc9a225 change synthesis, wire estimates, the clock balance and the
-closure stage's hold margin after this run and have not yet been through a full layout.
+The design is not signed off. The targets table below comes from the fourth full pass
+(runs/fourth_full_pass.rst), the last one that reached a complete sign-off run: `make signoff` from a clean clone
+of commit de116ec (RTL of commit 8762c8e) built the layout and stopped in the closure stage (FLW-0967, fixed in
+commit 2ff17f9). The closure stage of commit 2ff17f9, with the sizing that commit dc9a225 makes the default, was
+then run on that layout, and the remaining steps were run by hand in `make signoff`'s order: `make final-gds`,
+`make handoff`, one complete `signoff run --record` over the func, shift and capture modes at the slow, typical and
+fast corners, and `make own-checks`. The verdict was SIGNOFF OPEN: every failure stands under a row of
+signoff/pending (slack, electrical, clocks and the `tool:` routing row), and every own check passed. The pinout,
+spare-cell table and layout picture come from the same database.
+
+The fifth full pass (runs/fifth_full_pass.rst), `make signoff` from a clean clone of commit 1407abb, routed with
+func setup at -0.475 ns at slow (against -1.011 ns in the fourth pass) and global route within 0.06 ns of the
+routed figure. It stopped in the closure stage, whose judge found func setup at slow worse after the stage
+(-1.068 ns): a buffer sized up for setup was rerouted with twice the wire. No sign-off run was made on it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -81,19 +85,23 @@ corners with an own check of each.
 
 Open, and why:
 
-- `make signoff` has not run through from a clean checkout: the fourth pass stopped in the closure stage on a
-  fault of the stage, fixed in commit 2ff17f9, and its later steps were run by hand.
-- Func setup at slow (-0.879 ns, 187 endpoints), `load_bank[0]` through the SRAM read-data select into the tile
-  cache. Its long nets, driven by `buf_2` and `inv_1`, read 15 to 30% more capacitance routed than in the
-  global-route estimate, whose wire values were fitted to the nominal extraction while sign-off times slow at 12%
-  more. Commit 0ce26e1 estimates each corner at its own capacitance; not yet laid out.
-- Capture hold at fast, -0.036 ns on one endpoint (`vid_r[7]`): routing took more than the closure stage's 0.05 ns
-  margin, now 0.12 ns (commit dc9a225).
-- Slew: the clk pad's core output (1.381 ns against 1.2, its net runs unbuffered to the tree's root and taps) and
-  five SRAM inputs on the BIST address and write bus, at every corner.
-- Clock skew: 0.721 ns routed at slow against the 0.3 ns aim. The balance now measures on global routes (commit
-  0ce26e1), which on the fourth pass's placement gave 0.342 ns in the global-route view; not yet routed. Four clock
-  pins exceed 150 ps at typical (199 ps).
+- `make signoff` has not run through from a clean checkout. The fourth pass stopped in the closure stage on a
+  fault of the stage (fixed in commit 2ff17f9), the fifth on the stage's own judge: a cell sized in place was
+  rerouted with twice its wire, and the stage must keep a resized cell's routes.
+- Func setup at slow: -0.879 ns signed off in the fourth pass, `load_bank[0]` through the SRAM read-data select
+  into the tile cache. The fifth pass, with estimates at each corner's capacitance (commit 0ce26e1), routed at
+  -0.475 ns (tns -22.25) before the closure stage, against -1.011 ns in the fourth.
+- Capture hold at fast, -0.036 ns on one endpoint (`vid_r[7]`) in the fourth pass. The fifth pass's closure
+  stage, with its 0.12 ns margin, left hold at -0.046 ns in shift at fast and -0.002 ns in capture and func, in
+  its judge's extraction.
+- Slew: in the fourth pass the clk pad's core output (1.381 ns against 1.2) and five SRAM inputs on the BIST
+  address and write bus. Three buffers from the pad to the tree's root (commit 1407abb) took the pad's output to
+  0.200 ns at slow on the fifth pass's routed database. On that database the BIST address inputs of banks 2 to 6
+  read up to 1.315 ns against 0.595, and the scan enables (SCE) of eight clock gates up to 3.28 ns against
+  2.507, both worse than in the fourth pass; their cause is not yet found.
+- Clock skew: 0.721 ns routed at slow in the fourth pass against the 0.3 ns aim. Four clock pins exceed 150 ps at
+  typical (199 ps), on registers that the tree builder hung on upper-level nets up to 900 um from their buffer;
+  commit 0ff3bed gives such registers a buffer of their own, which is not yet through a layout.
 - The routing check counts the 69 signal ports on the TopMetal2 bond pads as routing above Metal5. It stands as a
   `tool:` row in signoff/pending (tried again with signoff 1.6d), and scripts/check_signal_layers.py stands in.
 - The test enable of every clock gate is `test_mode`, so the SRAMs are clocked during shift and no gate enable can
