@@ -101,6 +101,27 @@ Net (slow extraction)               Input               Result
 The nor3_1 then takes 1.215 ns and the buffer 0.897 ns. The same loss was seen on the third pass's database
 (runs/closure_sizing_trial.rst) and on the fourth pass, where the stage still passed because its worst path was
 not among the resized ones. A cell sized in place must keep its routes, or have them rerouted no longer than
+
+Closure stage without the setup sizing
+--------------------------------------
+
+The stage was run again on the same routed database without its setup sizing (``make eco ECO_VARIANT=eco6l
+ECO_SIZE_FOR_SETUP=0 NUM_CORES=4``), to see whether the sizing alone caused the loss. Its own views after each
+session read as before the route (func setup -0.475 ns, hold 0.120 ns), but its judge failed on seven figures:
+
+.. code-block:: text
+
+   func     slow   setup worst (ns)       -0.475       -0.711     -0.236  WORSE
+   func     slow   setup TNS (ns)        -22.250      -31.000     -8.750  WORSE
+   func     fast   hold worst (ns)         0.010       -0.127     -0.137  WORSE
+   shift    slow   hold worst (ns)        -0.287       -0.336     -0.048  WORSE
+   shift    fast   hold TNS (ns)          -2.805       -4.835     -2.029  WORSE
+   eco compare: FAIL, 7 of 36 figures worse than the input
+
+So the reroute of the touched nets (1,490 of them here) loses setup and hold whatever the repair was: the limits
+sizing of 11 drivers and 253 hold buffers were enough. A repair that is right in the stage's view does not
+survive its own routing, and the stage's routing of changed nets is the cause to fix first.
+
 they were; that is the next change to the stage.
 
 The routed database before the closure stage
@@ -128,8 +149,9 @@ which the stage does not add.
 What is left
 ------------
 
-- The closure stage must keep the routes of a cell that it sizes in place, or undo a size change whose reroute
-  made a net heavier, before ``make signoff`` can run through on this layout.
+- The closure stage's reroute of the nets it changes must not come back longer than their input routes (keep
+  the routes of a cell sized in place, undo a change whose reroute made a net heavier), before ``make signoff``
+  can run through on this layout.
 - The BIST address and clock-gate scan-enable nets above need buffers near their far loads.
 - Registers on upper tree levels: commit 0ff3bed, through global route only (worst register clock pin at typical
   222.9 to 72.9 ps in the global-route view of the fourth pass's tree).

@@ -40,3 +40,4 @@ synthesis_adders,global placement (Kogge-Stone map),-1.350,-21.87,,,,,50289,63e0
 fifth_full_pass_global_route,global route (func slow one corner),-0.413,-4.93,-0.516,0,,,,1407abb,fifth_full_pass.rst
 fifth_full_pass_routed,routing (closure stage input),-0.475,-22.25,-0.555,0,0,,,1407abb,fifth_full_pass.rst
 fifth_full_pass,closure stage (judge FAIL; make signoff stopped),-1.068,-19.09,-0.046,0,0,,,1407abb,fifth_full_pass.rst
+fifth_full_pass_closure_no_setup_sizing,closure stage without setup sizing (judge FAIL),-0.711,-31.00,-0.478,0,0,,,1407abb,fifth_full_pass.rst

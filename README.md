@@ -35,7 +35,9 @@ spare-cell table and layout picture come from the same database.
 The fifth full pass (runs/fifth_full_pass.rst), `make signoff` from a clean clone of commit 1407abb, routed with
 func setup at -0.475 ns at slow (against -1.011 ns in the fourth pass) and global route within 0.06 ns of the
 routed figure. It stopped in the closure stage, whose judge found func setup at slow worse after the stage
-(-1.068 ns): a buffer sized up for setup was rerouted with twice the wire. No sign-off run was made on it.
+(-1.068 ns): a buffer sized up for setup was rerouted with twice the wire. The stage run again without its
+setup sizing failed its judge on seven figures, so the reroute of the changed nets loses what the repairs gain.
+No sign-off run was made on this pass.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
