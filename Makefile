@@ -191,21 +191,37 @@ endef
 # Shift comes last, at both corners, since the router's guides load in no later session once hold buffers are added.
 eco-repair:
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/*.spef $(ECO_RESULTS)/*.figures $(ECO_RESULTS)/eco_judgement.rpt
+	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/*.spef $(ECO_RESULTS)/*.figures $(ECO_RESULTS)/eco_judgement.rpt \
+	  $(ECO_RESULTS)/setup_guard.txt
 	$(call eco_judge,$(ECO_INPUT),input)
-	$(call ECO_SESSION,func,limits,slow,$(ECO_INPUT),eco_func_limits.odb) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt
-	$(call ECO_SESSION,func,hold,fast,$(ECO_RESULTS)/eco_func_limits.odb,eco_func.odb)
+	$(call ECO_SESSION,func,limits,slow,$(ECO_INPUT),eco_func_limits.odb) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
+	  ECO_GUIDES=$(ECO_RESULTS)/guides.txt ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt ECO_SETUP_GUARD=1.0
+	$(call ECO_SESSION,func,hold,fast,$(ECO_RESULTS)/eco_func_limits.odb,eco_func.odb) \
+	  ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt
 	$(call ECO_SESSION,shift,hold,both,$(ECO_RESULTS)/eco_func.odb,eco_shift.odb) CORNERS="slow fast" ECO_CAPTURE_TOO=1
 
-# Route, then fail where any mode or corner came out worse than the input
+# Route, then judge the result against the input in every mode and corner
+# A result worse in any figure is rejected: the routed input then goes on unchanged as this variant's fill stage,
+# so that the stage never hands on a mode or corner worse than it found. The judgement report says which was taken.
+# A judge that can't read its figures stops the flow.
 eco-route:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/result_*.figures $(ECO_RESULTS)/eco_judgement.rpt
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
+	  ECO_GUIDES=$(ECO_RESULTS)/guides.txt \
 	  ECO_ROUTE_ITERATIONS=10 ECO_ROUTE_ROUNDS=4 ECO_ANTENNA_ROUNDS=5 \
 	  ECO_INPUT_ODB=$(ECO_RESULTS)/eco_shift.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(call eco_judge,$(ECO_RESULTS)/6_1_fill.odb,result)
-	tclsh flow/eco_compare.tcl $(ECO_RESULTS) input result $(ECO_RESULTS)/eco_judgement.rpt
+	tclsh flow/eco_compare.tcl $(ECO_RESULTS) input result $(ECO_RESULTS)/eco_judgement.rpt; rc=$$?; \
+	if [ $$rc = 0 ]; then \
+	  echo "eco: result taken" | tee -a $(ECO_RESULTS)/eco_judgement.rpt; \
+	elif [ $$rc = 1 ]; then \
+	  cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill_rejected.odb; \
+	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/; \
+	  echo "eco: result rejected, the routed input goes on unchanged" | tee -a $(ECO_RESULTS)/eco_judgement.rpt; \
+	else \
+	  exit 1; \
+	fi
 	$(ECO_ORFS) do-6_report do-gds
 
 # Sealed and filled GDS for sign-off and hand-off

@@ -1,4 +1,5 @@
 # Closure result against its input
+# Exit 0 when no figure is worse, 1 when one is, and 2 when a figure can't be read.
 
 lassign $argv folder before after report
 set modes {func shift capture}
@@ -18,7 +19,7 @@ proc read_figures {folder stage} {
       set path [file join $folder ${stage}_${mode}_${corner}.figures]
       if {![file exists $path]} {
         puts "eco compare: FAIL, no figures for $stage in $mode at $corner ($path)"
-        exit 1
+        exit 2
       }
       set file [open $path]
       while {[gets $file line] >= 0} {
@@ -29,7 +30,7 @@ proc read_figures {folder stage} {
       foreach name [dict keys $names] {
         if {![dict exists $figures $mode $corner $name]} {
           puts "eco compare: FAIL, $path gives no $name"
-          exit 1
+          exit 2
         }
       }
     }
