@@ -12,7 +12,7 @@ are described in Spare cells, and the ports and registers are specified in
 the Serenje-PXR interface.
 
 The design is not signed off. The figures marked below as from the second
-or the fourth full pass come from that run's sign-off and will be replaced
+or the sixth full pass come from that run's sign-off and will be replaced
 when the design is run again.
 
 Hand-off views
@@ -304,9 +304,9 @@ Hold ``rst_n`` high during shift and capture. The constraints of both modes
 expect the tester to drive inputs 0 ns to 10 ns after the rising edge of
 ``clk`` and to sample outputs with 10 ns of setup and 0 ns of hold at the
 next rising edge, at 10 pF. A shift simulation through every chain of the
-final netlist passed in the fourth full pass (24 chains, 15,034 bits). In
-that run hold in shift passed at every corner, and in capture one endpoint
-(``vid_r[7]``) missed by 0.036 ns at the fast corner.
+final netlist passed in the sixth full pass (24 chains, 15,034 bits). In
+that run setup and hold passed in shift and in capture at every corner
+(worst hold +0.093 ns, shift at fast).
 
 Memory BIST
 ===========
@@ -330,10 +330,12 @@ the simulation of the final netlist in the second full pass.
 What was not checked
 ====================
 
-- Timing is not closed. In the fourth full pass func setup was -0.879 ns
-  at slow and met at typical (+0.736 ns) and fast (+1.358 ns), capture hold
-  was -0.036 ns at fast, and six slew misses were left at slow (the clk
-  pad's core output and SRAM inputs).
+- Timing is not closed. In the sixth full pass func setup was -0.222 ns
+  at slow on 29 endpoints (the memory BIST's compare path to the far
+  banks) and met at typical (+0.608 ns) and fast (+1.182 ns), hold passed
+  in every mode at every corner, and 34 to 36 SRAM BIST address inputs
+  were over their slew limit at each corner (worst 1.175 ns against
+  0.595 ns at slow). These inputs are used only while the BIST runs.
 - The 0.017 mW of the 14 SRAMs comes from the kit's typical SRAM view, the
   only view used for power, with the workload's activity. It is far below
   what the same view's access energy (48 pJ for a write at typical) gives at

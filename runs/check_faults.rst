@@ -42,3 +42,20 @@ check-floorplan     flipped macro, pads, halo    20 failures       102 passes
 check-constraints   unknown port, no delay       fails             passes
 power grid step     VDDARRAY! unconnected        fails (FLW-0930)  passes
 ==================  ===========================  ================  =================
+
+Closure judge
+-------------
+
+The closure stage's comparison (``flow/eco_compare.tcl``, commit d3cc415) was run on a folder without figures,
+where it must stop the flow (exit 2), and on the fifth full pass's closure figures, where the result was worse than
+the input and must be rejected (exit 1):
+
+.. code-block:: text
+
+   $ tclsh flow/eco_compare.tcl /tmp/empty input result /tmp/x.rpt; echo rc=$?
+   eco compare: FAIL, no figures for input in func at slow (/tmp/empty/input_func_slow.figures)
+   rc=2
+   $ tclsh flow/eco_compare.tcl <fifth pass>/eco input result /tmp/x.rpt; echo rc=$?
+   ...
+   eco compare: FAIL, 1 of 36 figures worse than the input
+   rc=1

@@ -101,6 +101,7 @@ Net (slow extraction)               Input               Result
 The nor3_1 then takes 1.215 ns and the buffer 0.897 ns. The same loss was seen on the third pass's database
 (runs/closure_sizing_trial.rst) and on the fourth pass, where the stage still passed because its worst path was
 not among the resized ones. A cell sized in place must keep its routes, or have them rerouted no longer than
+they were; that is the next change to the stage.
 
 Closure stage without the setup sizing
 --------------------------------------
@@ -122,7 +123,6 @@ So the reroute of the touched nets (1,490 of them here) loses setup and hold wha
 sizing of 11 drivers and 253 hold buffers were enough. A repair that is right in the stage's view does not
 survive its own routing, and the stage's routing of changed nets is the cause to fix first.
 
-they were; that is the next change to the stage.
 
 The routed database before the closure stage
 --------------------------------------------

@@ -41,3 +41,8 @@ fifth_full_pass_global_route,global route (func slow one corner),-0.413,-4.93,-0
 fifth_full_pass_routed,routing (closure stage input),-0.475,-22.25,-0.555,0,0,,,1407abb,fifth_full_pass.rst
 fifth_full_pass,closure stage (judge FAIL; make signoff stopped),-1.068,-19.09,-0.046,0,0,,,1407abb,fifth_full_pass.rst
 fifth_full_pass_closure_no_setup_sizing,closure stage without setup sizing (judge FAIL),-0.711,-31.00,-0.478,0,0,,,1407abb,fifth_full_pass.rst
+fifth_full_pass_closure_guides,closure stage of d3cc415 on the fifth pass's layout (judge FAIL on fast slew misses; result rejected),-0.245,-5.56,0.085,0,0,,,d3cc415,sixth_full_pass.rst
+sixth_full_pass_global_route,global route (flow repair; both corners; estimates),-0.324,-3.0,0.120,0,,,,d3cc415,sixth_full_pass.rst
+sixth_full_pass_routed,routing (closure stage input),-0.545,-21.09,-0.427,0,0,,,d3cc415,sixth_full_pass.rst
+sixth_full_pass_closure,closure stage (judge PASS),-0.222,-2.42,0.093,0,0,,,d3cc415,sixth_full_pass.rst
+sixth_full_pass,sign-off (SIGNOFF FAIL on the stale clocks row; slack and electrical open),-0.222,-2.419,0.093,0,0,1031895,57447,d3cc415,sixth_full_pass.rst

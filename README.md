@@ -10,9 +10,9 @@ RM_IHPSG13_1P_256x48 SRAMs and about 37,000 logic cells.
 
 <img src="doc/figures/layout.png" width="200" alt="pxr_chip after routing: pad ring, the column of 14 SRAMs, logic west and east of it, fill cells left out">
 
-*The routed chip of the fourth full pass (`make picture` on the closure stage's `6_final.odb`, fill cells left out): the
-pad ring, the column of 14 SRAMs flipped in pairs with 200 um of rows west of it for the video input and its FIFO,
-the logic (green) west and east of the column and in its channels, and the free rows (red) north and south.*
+*The routed chip of the sixth full pass (`make picture` on the closure stage's `6_final.odb`, fill cells left out):
+the pad ring, the column of 14 SRAMs flipped in pairs with 200 um of rows west of it for the video input and its
+FIFO, the logic (green) west and east of the column and in its channels, and the free rows (red) north and south.*
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan with the test that covers each fault is in
@@ -22,48 +22,46 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. The targets table below comes from the fourth full pass
-(runs/fourth_full_pass.rst), the last one that reached a complete sign-off run: `make signoff` from a clean clone
-of commit de116ec (RTL of commit 8762c8e) built the layout and stopped in the closure stage (FLW-0967, fixed in
-commit 2ff17f9). The closure stage of commit 2ff17f9, with the sizing that commit dc9a225 makes the default, was
-then run on that layout, and the remaining steps were run by hand in `make signoff`'s order: `make final-gds`,
-`make handoff`, one complete `signoff run --record` over the func, shift and capture modes at the slow, typical and
-fast corners, and `make own-checks`. The verdict was SIGNOFF OPEN: every failure stands under a row of
-signoff/pending (slack, electrical, clocks and the `tool:` routing row), and every own check passed. The pinout,
-spare-cell table and layout picture come from the same database.
+The design is not signed off. The targets table below comes from the sixth full pass (runs/sixth_full_pass.rst):
+`make signoff` from a clean clone of commit d3cc415 (RTL of commit 8762c8e), on twelve threads, ran from the
+sources through the layout, the closure stage, the sealed GDS, the hand-off views, one complete sign-off run and
+the own checks, without a hand-run step, in 3 h 42 min. The closure stage passed its own judge (no figure of any
+mode or corner worse than its input) and took func setup at slow from -0.545 to -0.222 ns and every hold figure
+to a pass. The sign-off verdict was SIGNOFF FAIL, and its only failure was a stale row: the clocks group passed
+and its pending row had nothing left to cover. Every own check passed. runs/signoff.csv is that run's record.
 
-The fifth full pass (runs/fifth_full_pass.rst), `make signoff` from a clean clone of commit 1407abb, routed with
-func setup at -0.475 ns at slow (against -1.011 ns in the fourth pass) and global route within 0.06 ns of the
-routed figure. It stopped in the closure stage, whose judge found func setup at slow worse after the stage
-(-1.068 ns): a buffer sized up for setup was rerouted with twice the wire. The stage run again without its
-setup sizing failed its judge on seven figures, so the reroute of the changed nets loses what the repairs gain.
-No sign-off run was made on this pass.
+With the row removed (commit 38a736c), the sign-off command was run again on the same build:
+RERUN_VERDICT
+
+The open items, each with its row in signoff/pending: func setup at slow (-0.222 ns on 29 endpoints, the memory
+BIST's compare path to the far banks), slew at the SRAM BIST address inputs (35 pins at slow, 36 at typical and
+at fast), and the `tool:` row on routing:top_layer.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | fourth full pass |
-| Missed pulses in that workload | 0 | 0 | fourth full pass |
-| Bench on the RTL, and on the synthesized and final netlists (gatesim) | all pass | 16 of 16; gatesim 22 of 22, BIST run included | fourth full pass |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass (3 of 3, 2 of 2 items) | fourth full pass |
-| Equivalence, crossings, structure | pass | pass | fourth full pass |
-| Setup, func | 0 ns or better | -0.879 ns at slow (187 of 8,868 endpoints); +0.736 typical, +1.358 fast | fourth full pass |
-| Hold, func | 0 ns or better | pass at every corner (+0.051 ns at fast) | fourth full pass |
-| Setup and hold, shift and capture | 0 ns or better | setup passes; hold -0.036 ns in capture at fast (one endpoint), passes elsewhere | fourth full pass |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 6 slew misses at slow (`u_pad_clk/p2c` 1.381 ns against 1.2, SRAM inputs), 5 at typical, 6 at fast; capacitance and fanout pass | fourth full pass |
-| Clock-pin slew at typical, port-register skew | 150 ps; 3% of the period in test modes | 199.2 ps on 4 of 7,093 pins; port skew passes | fourth full pass |
-| Clock skew, clk rising edge at slow | aim 0.3 ns | 0.721 ns routed; 0.467 ns at fast; vid_clk 0.171, spi_sck 0.096 | own check, fourth full pass |
-| Static IR drop at the workload's power | 1.6% | 0.54% on VDD (100.9 mW in all) | fourth full pass |
-| Static IR drop at 1.25x that power; DC current density | at most 2%; under 70% of the LEF limit | 0.670%; 48.9% of the 70% on Metal1 | own check, fourth full pass |
-| Decap | at least 4% of row area | 4.02% | own check, fourth full pass |
-| Spare-cell groups | within 150 um of every flop, about 1.5% | 136.4 um, 846 cells in 94 groups, 1.53% | own check, fourth full pass |
-| Scan shift through every chain; no unknown control output after reset | no mismatch; none | 24 chains, 7,093 flops, 15,034 bits compared; 2,132 checks, none unknown | own check, fourth full pass |
-| Routing on Metal1 to Metal5, detailed-route DRC | clean | 0 router violations; no signal wire above Metal5 (own check) | fourth full pass |
-| Antenna | clean | no net over the ratio | fourth full pass |
-| DRC of the final GDS with pad ring, seal ring and fill | clean | clean | fourth full pass |
-| LVS | clean | pass | fourth full pass |
-| Power grid | connected | pass | fourth full pass |
-| Die area | at most 6,769,035 um2 | 1827 x 3705 um, 6,769,035 um2; utilization 52.35% at the floorplan | own check, fourth full pass |
-| Hand-off views | every view read | 16 checks pass | own check, fourth full pass |
+| Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | sixth full pass |
+| Missed pulses in that workload | 0 | 0 | sixth full pass |
+| Bench on the RTL, and on the synthesized and final netlists (gatesim) | all pass | 16 of 16; gatesim 22 of 22, BIST run included | sixth full pass |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% lines, 98.7% branches; 93.3% and 80% of mutants | sixth full pass |
+| Equivalence, crossings, structure | pass | pass | sixth full pass |
+| Setup, func | 0 ns or better | -0.222 ns at slow (29 of 8,868 endpoints, 2.42 ns in all); +0.608 typical, +1.182 fast | sixth full pass |
+| Hold, func | 0 ns or better | pass at every corner (+0.111 ns at fast) | sixth full pass |
+| Setup and hold, shift and capture | 0 ns or better | pass at every corner (worst hold +0.093 ns, shift at fast) | sixth full pass |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 35 slew misses at slow, 36 at typical, 36 at fast (SRAM BIST address inputs, worst 1.175 ns against 0.595 at slow; scan_en pad output 1.201 ns against 1.2); capacitance and fanout pass | sixth full pass |
+| Clock-pin slew at typical, port-register skew | 150 ps; 3% of the period in test modes | 134.3 ps, no pin over; port skew passes in every mode | sixth full pass |
+| Clock skew, clk rising edge at slow | aim 0.3 ns | 0.405 ns routed; 0.342 ns at fast; vid_clk 0.242, spi_sck 0.096 | own check, sixth full pass |
+| Static IR drop at the workload's power | 1.6% | 0.53% on VDD (101.9 mW in all) | sixth full pass |
+| Static IR drop at 1.25x that power; DC current density | at most 2%; under 70% of the LEF limit | 0.658%; 57.1% of the 70% on Metal1 | own check, sixth full pass |
+| Decap | at least 4% of row area | 4.02% | own check, sixth full pass |
+| Spare-cell groups | within 150 um of every flop, about 1.5% | 136.1 um, 846 cells in 94 groups, 1.47% | own check, sixth full pass |
+| Scan shift through every chain; no unknown control output after reset | no mismatch; none | 24 chains, 7,093 flops, 15,034 bits compared; 2,132 checks, none unknown | own check, sixth full pass |
+| Routing on Metal1 to Metal5, detailed-route DRC | clean | 0 router violations; no signal wire above Metal5 (own check) | sixth full pass |
+| Antenna | clean | no net over the ratio | sixth full pass |
+| DRC of the final GDS with pad ring, seal ring and fill | clean | clean | sixth full pass |
+| LVS | clean | pass | sixth full pass |
+| Power grid | connected | pass | sixth full pass |
+| Die area | at most 6,769,035 um2 | 1827 x 3705 um, 6,769,035 um2; utilization 52.46% at the floorplan, 60.57% final without decap | own check, sixth full pass |
+| Hand-off views | every view read | 16 checks pass | own check, sixth full pass |
 
 ## RTL freeze
 
@@ -78,34 +76,32 @@ netlist of the same RTL (50,289 cells at synthesis against 49,161); the fourth p
 Closed: the full-size RTL with the specification, interface, design review and reference model; the self-checking
 bench, its coverage and mutants; the constraints for the func, shift and capture modes; a flow from the RTL to the
 sealed GDS with the pad ring, the macro column, the power grid, scan, decap, spare cells, clock trees split to
-eight loads with a balance of their branches and test clock taps, hold repair by mode and corner, routing on
-Metal2 to Metal5 with antenna repair, and fill; design repair with 30% margins on slew and load; a closure stage
-that sizes in place on extracted wires, repairs hold by mode, routes what changed and judges its result against
-its input in every mode and corner; hold in func at every corner and in shift; capacitance and fanout; the
-port-register skew in the test modes; antennas, DRC and LVS; the spare-cell reach; the hand-off views at three
-corners with an own check of each.
+eight loads with a balance of their branches, buffers beside far registers and test clock taps, hold repair by mode
+and corner, routing on Metal2 to Metal5 with antenna repair, and fill; design repair with 30% margins on slew and
+load; a closure stage that sizes in place on extracted wires, repairs hold by mode, reroutes what changed along its
+input guides and judges its result against its input in every mode and corner; `make signoff` from a clean
+checkout to its verdict; hold in every mode at every corner; setup in shift and capture, and in func at typical
+and fast; capacitance and fanout; the clock-pin slew and the port-register skew; antennas, DRC and LVS; IR drop;
+the spare-cell reach; the hand-off views at three corners with an own check of each.
 
 Open, and why:
 
-- `make signoff` has not run through from a clean checkout. The fourth pass stopped in the closure stage on a
-  fault of the stage (fixed in commit 2ff17f9), the fifth on the stage's own judge: a cell sized in place was
-  rerouted with twice its wire, and the stage must keep a resized cell's routes.
-- Func setup at slow: -0.879 ns signed off in the fourth pass, `load_bank[0]` through the SRAM read-data select
-  into the tile cache. The fifth pass, with estimates at each corner's capacitance (commit 0ce26e1), routed at
-  -0.475 ns (tns -22.25) before the closure stage, against -1.011 ns in the fourth.
-- Capture hold at fast, -0.036 ns on one endpoint (`vid_r[7]`) in the fourth pass. The fifth pass's closure
-  stage, with its 0.12 ns margin, left hold at -0.046 ns in shift at fast and -0.002 ns in capture and func, in
-  its judge's extraction.
-- Slew: in the fourth pass the clk pad's core output (1.381 ns against 1.2) and five SRAM inputs on the BIST
-  address and write bus. Three buffers from the pad to the tree's root (commit 1407abb) took the pad's output to
-  0.200 ns at slow on the fifth pass's routed database. On that database the BIST address inputs of banks 2 to 6
-  read up to 1.315 ns against 0.595, and the scan enables (SCE) of eight clock gates up to 3.28 ns against
-  2.507, both worse than in the fourth pass; their cause is not yet found.
-- Clock skew: 0.721 ns routed at slow in the fourth pass against the 0.3 ns aim. Four clock pins exceed 150 ps at
-  typical (199 ps), on registers that the tree builder hung on upper-level nets up to 900 um from their buffer;
-  commit 0ff3bed gives such registers a buffer of their own, which is not yet through a layout.
+- Func setup at slow, -0.222 ns on 29 endpoints (sixth pass; -0.879 ns in the fourth). The worst path is the
+  memory BIST's compare into `g_bank[13].bist_fail`: a buf_4 drives a single load over 0.635 pF and the nand2_2
+  after it takes 2.09 ns, since the compare logic for the far banks is spread along the macro column.
+- Slew at the SRAM BIST address inputs: 34 to 36 pins, worst `g_bank[13]` `A_BIST_ADDR[0]` at 1.175 ns against
+  0.595 ns at slow. One buf_16 repeater drives an address bit to six banks over up to 800 um; the closure stage can
+  only size it, and a buffer per bank or pair of banks is needed before routing. The scan_en pad's core output is
+  1 ps over its 1.2 ns limit at slow.
+- Clock skew: clk rising edge 0.405 ns at slow against the 0.3 ns aim (0.721 ns in the fourth pass). The balance's
+  second pass on clk widened the sinks' spread from 0.49 to 0.75 ns in its global-route view and was kept; the
+  cause is not yet found.
+- Found on the fifth pass and latent: the `test_mode` fanout tree to the clock gates' scan enables is repaired
+  only at placement, since later repairs read it as a constant; on the fifth pass eight SCE pins read up to
+  3.28 ns against 2.507. In the sixth pass no SCE pin is over its limit.
 - The routing check counts the 69 signal ports on the TopMetal2 bond pads as routing above Metal5. It stands as a
-  `tool:` row in signoff/pending (tried again with signoff 1.6d), and scripts/check_signal_layers.py stands in.
+  `tool:` row in signoff/pending (tried again with signoff 1.6d in the sixth pass), and
+  scripts/check_signal_layers.py stands in.
 - The test enable of every clock gate is `test_mode`, so the SRAMs are clocked during shift and no gate enable can
   be observed in capture (design review C3); fixing it changes the RTL after the freeze.
 - Mutant survivors that no port shows are listed in runs/mutants_1b18279.rst.
@@ -125,7 +121,7 @@ no control output may be unknown after reset.
 stage (`make eco`, which runs `make eco-repair` and then `make eco-route`), seal ring and fill (`make final-gds`),
 the hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC
 by mode), the sign-off command on every mode and corner, and the own checks (`make own-checks`, summary in
-build/own/summary.tsv). It takes about five hours on eight threads. Other targets: `make synth`, `make place`,
+build/own/summary.tsv). It took 3 h 42 min on twelve threads (`NUM_CORES=12`) in the sixth pass. Other targets: `make synth`, `make place`,
 `make stage-timing` (one stage's database in every mode, one corner a session), `make report-groups`,
 `make laser-timing`, `make check-handoff`, `make pinout`, `make spare-table`, `make vectors`, `make picture`.
 
