@@ -125,7 +125,19 @@ The same build was then judged again with the row removed (``signoff run signoff
 build/signoff/pxr_chip_rows`` in the clone, moved to commit 38a736c, whose only change to the flow's inputs is
 signoff/pending):
 
-RERUN_SECTION
+.. code-block:: text
+
+   OPEN  electrical   19 of 28 items passed, 135 s
+   OPEN  slack        50 of 51 items passed, 138 s
+   PASS  clocks       21 of 21 items passed, 198 s
+   OPEN  routing      5 of 6 items passed, 425 s
+   PASS  lvs          24 of 24 items passed, 1646 s
+   PASS  drc          3 of 3 items passed, 1764 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN pxr_chip (not signed off): 27 passed; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every failing item stands under its row of signoff/pending, and the record group found the figures equal to
+runs/signoff.csv of the ``make signoff`` run.
 
 Worst path of each mode and corner (the sign-off's timing reports, ``setup.rpt`` and ``hold.rpt``):
 

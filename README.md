@@ -30,12 +30,13 @@ mode or corner worse than its input) and took func setup at slow from -0.545 to 
 to a pass. The sign-off verdict was SIGNOFF FAIL, and its only failure was a stale row: the clocks group passed
 and its pending row had nothing left to cover. Every own check passed. runs/signoff.csv is that run's record.
 
-With the row removed (commit 38a736c), the sign-off command was run again on the same build:
-RERUN_VERDICT
+With the row removed (commit 38a736c), the sign-off command was run again, whole, on the same build: SIGNOFF
+OPEN, 27 groups passed, and every failure stands under a row of signoff/pending. The pinout, the spare-cell table
+and the layout picture come from the same database.
 
 The open items, each with its row in signoff/pending: func setup at slow (-0.222 ns on 29 endpoints, the memory
-BIST's compare path to the far banks), slew at the SRAM BIST address inputs (35 pins at slow, 36 at typical and
-at fast), and the `tool:` row on routing:top_layer.
+BIST's compare path to the far banks), slew at the SRAM BIST address inputs (34 pins at slow, 36 at typical and at
+fast; at slow also the scan_en pad's core output, 1 ps over), and the `tool:` row on routing:top_layer.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
