@@ -125,6 +125,11 @@ export LASER_DELAY_CELLS = 2
 # (flow/clock_far_sinks.tcl)
 export CLOCK_SINK_REACH = 400
 
+# SRAM input nets whose macro pins span more than two banks get a buffer for each group of banks
+# (flow/sram_input_buffers.tcl)
+export SRAM_INPUT_REACH = 300
+export SRAM_INPUT_BUFFER = sg13g2_buf_4
+
 # Buffers from the clk pad to its tree's root (flow/pad_clock_buffers.tcl); the vid_clk and spi_sck pads drive
 # about 0.5 mm to their multiplexers and pass their slew limit
 export CLOCK_PAD_BUFFER_PORTS = clk

@@ -115,6 +115,9 @@ foreach port $laser_ports {
 }
 puts "cts: $delay_cells delay cells on [llength $laser_ports] laser data outputs"
 
+# Buffer the SRAM inputs of nets that run along the macro column, bank group by bank group
+source [file join [file dirname [info script]] sram_input_buffers.tcl]
+
 # Leave the divided clocks' paths out of this session's repair
 # With both corners in one session the generated clocks take the slow corner's latency up to the divider at the fast
 # corner too, so paths into clk_half and to the pads on las_clk show misses of a few ns that the one-corner sign-off
