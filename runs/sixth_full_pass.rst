@@ -212,10 +212,41 @@ Causes found on this pass's routed database and the fifth's
   over a buf_4 that drives 0.635 pF into one nand2_2. Its compare logic wants placing at the banks, or a register
   stage on the way.
 
+Buffers at the SRAM inputs, tried to global route
+-------------------------------------------------
+
+``flow/sram_input_buffers.tcl`` (run in the tree stage's hook, ahead of its timing repair) gives every net whose
+SRAM input pins span more than 300 um of the column a buf_4 for each group of pins within 300 um, at the group's
+centre. It was run on this pass's placed database (``3_place.odb`` copied into a variant ``bistA``, then the tree
+stage, the hold sessions by mode and global route on four threads, and ``make stage-timing`` on both):
+
+.. code-block:: text
+
+   sram inputs: 410 buffers on 148 nets whose SRAM pins span more than 300 um
+
+==================  ===============================  ===============================  ===================
+Mode, corner        Setup (ns), sixth pass -> bistA  Hold (ns), sixth pass -> bistA   Slew / load misses
+==================  ===============================  ===============================  ===================
+func slow           -0.395 (tns -7.53) -> -0.356      +0.091 -> +0.087                 83 / 33 -> 43 / 34
+                    (tns -8.93)
+func fast           +1.395 -> +1.468                  +0.065 -> +0.056                 66 / 32 -> 32 / 32
+shift slow          +1.042 -> +0.994                  -0.017 -> -0.135                 83 / 33 -> 43 / 34
+shift fast          +5.614 -> +5.587                  -0.304 -> -0.297                 66 / 32 -> 32 / 32
+capture slow        +1.042 -> +0.994                  -0.212 -> -0.232                 83 / 33 -> 43 / 34
+capture fast        +5.614 -> +5.587                  -0.326 -> -0.335                 66 / 32 -> 32 / 32
+==================  ===============================  ===============================  ===================
+
+In the global-route view no SRAM input is left over its slew limit: the 32 misses at fast are the laser pads,
+whose board load stands under the sign-off's macro-pin settings, and the 11 others at slow are the six clock-gate
+scan enables on ``fanout21527`` and its output (3.39 ns against 2.51), the scan_en pad's core output (1.22 ns),
+and the spi_miso pad. The one new load miss is ``rebuffer26318`` (0.32 pF against 0.30). Global route had no
+overflow (15.2% of capacity used, 14.7% in this pass). The hold misses in shift and capture are those that the
+closure stage repairs. This change is in the flow from commit 2b4db53 and has not been through routing.
+
 What is left
 ------------
 
-- Slack and slew rows above: buffering of the BIST address bits per bank, and the BIST compare path.
+- Slack and slew rows above: the SRAM input buffers, to be taken through a whole pass, and the BIST compare path.
 - The clock balance keeps a pass that widens the spread; a pass should be kept only when it narrows it.
 - The closure stage sizes for the slew limits at slow only, while the SRAM inputs' limit is tightest at fast
   (0.38 ns); on the fifth pass's layout that cost its result.

@@ -91,9 +91,10 @@ Open, and why:
   memory BIST's compare into `g_bank[13].bist_fail`: a buf_4 drives a single load over 0.635 pF and the nand2_2
   after it takes 2.09 ns, since the compare logic for the far banks is spread along the macro column.
 - Slew at the SRAM BIST address inputs: 34 to 36 pins, worst `g_bank[13]` `A_BIST_ADDR[0]` at 1.175 ns against
-  0.595 ns at slow. One buf_16 repeater drives an address bit to six banks over up to 800 um; the closure stage can
-  only size it, and a buffer per bank or pair of banks is needed before routing. The scan_en pad's core output is
-  1 ps over its 1.2 ns limit at slow.
+  0.595 ns at slow. One buf_16 repeater drives an address bit to six banks over up to 800 um, and the closure stage
+  can only size it. Commit 2b4db53 gives such nets a buffer for each group of banks in the tree stage; on the sixth
+  pass's placement it leaves no SRAM input over its limit at global route, and it has not yet been through a whole
+  pass. The scan_en pad's core output is 1 ps over its 1.2 ns limit at slow.
 - Clock skew: clk rising edge 0.405 ns at slow against the 0.3 ns aim (0.721 ns in the fourth pass). The balance's
   second pass on clk widened the sinks' spread from 0.49 to 0.75 ns in its global-route view and was kept; the
   cause is not yet found.
