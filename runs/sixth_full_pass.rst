@@ -201,8 +201,9 @@ Causes found on this pass's routed database and the fifth's
   (flow/test_pin_nets.tcl). With 8 loads a leaf, each leaf net spans about a seventeenth of the core: on the fifth
   pass ``fanout21527`` (buf_1) drives eight gates from (487, 1164) to (968, 2139) um. Every later repair (tree,
   global route, closure) reads the func constraints, in which ``test_mode`` is constant, so none of them sees
-  the net's slew once it is routed. In this pass no SCE pin is over its limit, but nothing repairs the net after
-  placement. Releasing the case analysis for the design repair at global route and in the closure stage's limits
+  the net's slew once it is routed, except the closure stage's limits sizing: in this pass it took
+  ``fanout21527`` from buf_1 to buf_2 (``6_final.v`` of the routed database against the hand-off netlist), and at
+  sign-off no SCE pin is over its limit. Releasing the case analysis for the design repair at global route and in the closure stage's limits
   session is the fix; it is not in this pass.
 - SRAM BIST address inputs: on this pass's final database ``load_slew26306`` (buf_16) drives ``A_BIST_ADDR[0]``
   of banks 8 to 13, from y = 2011 to 2819 um along the column, together with 13 antenna diodes, and

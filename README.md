@@ -98,9 +98,10 @@ Open, and why:
 - Clock skew: clk rising edge 0.405 ns at slow against the 0.3 ns aim (0.721 ns in the fourth pass). The balance's
   second pass on clk widened the sinks' spread from 0.49 to 0.75 ns in its global-route view and was kept; the
   cause is not yet found.
-- Found on the fifth pass and latent: the `test_mode` fanout tree to the clock gates' scan enables is repaired
-  only at placement, since later repairs read it as a constant; on the fifth pass eight SCE pins read up to
-  3.28 ns against 2.507. In the sixth pass no SCE pin is over its limit.
+- Latent: the `test_mode` fanout tree to the clock gates' scan enables is repaired only at placement, since the
+  repairs at the tree and at global route read it as a constant. At global route on the sixth pass's placement (the SRAM buffer trial) eight SCE pins
+  read 3.39 ns against 2.51; the closure stage's limits sizing took their driver `fanout21527` from buf_1 to buf_2,
+  and at sign-off no SCE pin is over its limit.
 - The routing check counts the 69 signal ports on the TopMetal2 bond pads as routing above Metal5. It stands as a
   `tool:` row in signoff/pending (tried again with signoff 1.6d in the sixth pass), and
   scripts/check_signal_layers.py stands in.
