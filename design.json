@@ -79,6 +79,7 @@
       "+test=mirror_slow",
       "+test=offset",
       "+test=bist +seed=5",
+      "+test=missed_count",
       "+test=registers +seed=2",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",

@@ -47,3 +47,4 @@ sixth_full_pass_routed,routing (closure stage input),-0.545,-21.09,-0.427,0,0,,,
 sixth_full_pass_closure,closure stage (judge PASS),-0.222,-2.42,0.093,0,0,,,d3cc415,sixth_full_pass.rst
 sixth_full_pass,sign-off (SIGNOFF FAIL on the stale clocks row; slack and electrical open),-0.222,-2.419,0.093,0,0,1031895,57447,d3cc415,sixth_full_pass.rst
 sixth_full_pass_signoff_again,sign-off of the same build with the clocks row removed (SIGNOFF OPEN),-0.222,-2.419,0.093,0,0,1031895,57447,38a736c,sixth_full_pass.rst
+mutants_missed_count,RTL (mutants; bench with the missed-pulse run),,,,,,,,ded019d,mutants_missed_count.rst

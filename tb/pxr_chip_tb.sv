@@ -32,6 +32,8 @@ module pxr_chip_tb;
   localparam int DRAWN_AFTER_VSYNC = 19530;
 
   localparam int WATCHDOG_EDGES = 800000;
+  localparam int MISSED_WATCHDOG_EDGES = 4000000;
+  localparam int MISSED_LIMIT_EDGES = 3800000;
 
   // BUSY falls 5125 cycles after it rises, and it rises 1 to 6 clk cycles after edge 32 of the START write
   localparam int BIST_CYCLES = 5125;
@@ -49,6 +51,14 @@ module pxr_chip_tb;
 
   // every second line 0.6 lines late
   localparam int STRETCH_PIXELS = 630;
+
+  // full lines with 8 blank pixels, and odd source lines of 8 pixels, for the missed-pulse count
+  localparam int COMPACT_LINE_PIXELS = 856;
+  localparam int SHORT_LINE_PIXELS = 8;
+
+  // MISSED_COUNT is read this often until it passes bit 12
+  localparam int MISSED_READ_EDGES = 40000;
+  localparam int MISSED_TARGET = 4097;
 
   // clocks and pins
   real clk_period_ns = 7.2727;
@@ -194,7 +204,7 @@ module pxr_chip_tb;
   // watchdog
   initial begin
     #1.0;
-    #(real'(WATCHDOG_EDGES) * clk_period_ns);
+    #(real'(test_name == "missed_count" ? MISSED_WATCHDOG_EDGES : WATCHDOG_EDGES) * clk_period_ns);
     fail("watchdog: the test did not finish");
     finish_run();
   end
@@ -975,6 +985,59 @@ module pxr_chip_tb;
     expect_register(ADDRESS_STATUS, 16'h0000, "MISSED after writing 1");
   endtask
 
+  // Missed pulses past bit 12 of MISSED_COUNT. Every odd source line is short, so only even lines are
+  // complete and no two complete lines follow each other: LINE_PERIOD stays 0 and the row ramp keeps its
+  // reset step of 0. Each even line's line_done then moves the row down by two while the cache holds the
+  // old rows, which misses the samples until the refill. The count may only rise between reads.
+  task automatic test_missed_count();
+    longint edge_zero;
+    logic [15:0] count;
+    logic [15:0] previous;
+    int periods [8];
+    int reads;
+    periods = '{8680, 8681, 0, 0, 0, 0, 0, 0};
+    power_on();
+    u_monitor.enabled = 1;
+    read_register(ADDRESS_PHASE_OFFSET, offset_default);
+    take_latency(offset_default);
+
+    // least amplitude, so that most of each mirror line is drawn
+    find_edge_zero(edge_zero);
+    u_mirror.start(edge_zero + MIRROR_FIRST, periods, 2);
+    write_register(ADDRESS_AMPLITUDE, 16'(AMPLITUDE_MIN));
+    u_video.image = IMAGE_ROWS;
+    u_video.active_lines = IMAGE_HEIGHT;
+    u_video.line_pixels = COMPACT_LINE_PIXELS;
+    u_video.short_pixels = SHORT_LINE_PIXELS;
+    u_video.start_frame(2);
+    wait_locked(edge_zero + 80000);
+    expect_register(ADDRESS_LINE_PERIOD, 16'h0000, "no two complete lines in a row");
+
+    // read the count until it passes bit 12
+    write_register(ADDRESS_STATUS, STATUS_STICKY);
+    write_register(ADDRESS_MISSED_COUNT, 16'h0000);
+    previous = '0;
+    reads = 0;
+    while (previous < MISSED_TARGET && edges() < MISSED_LIMIT_EDGES && errors == 0) begin
+      wait_edges(MISSED_READ_EDGES);
+      read_register(ADDRESS_MISSED_COUNT, count);
+      reads++;
+      if (count < previous) fail($sformatf("MISSED_COUNT fell from %0d to %0d with no write", previous, count));
+      if (count == previous) fail($sformatf("MISSED_COUNT stayed at %0d over %0d clk edges of row jumps", count, MISSED_READ_EDGES));
+      if (reads % 10 == 0) $display("bench: MISSED_COUNT %0d at clk edge %0d", count, edges());
+      previous = count;
+    end
+    $display("bench: MISSED_COUNT %0d after %0d reads", previous, reads);
+    if (previous < MISSED_TARGET) fail($sformatf("MISSED_COUNT reached only %0d", previous));
+    expect_register(ADDRESS_STATUS, STATUS_LOCKED | STATUS_ROW_LATE | STATUS_MISSED, "row jumps");
+
+    // no line events once the video stops, so a write leaves the count at 0
+    u_video.stop();
+    wait_edges(8000);
+    write_register(ADDRESS_MISSED_COUNT, 16'h0000);
+    expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "after the video stopped");
+  endtask
+
   // registers
 
   task automatic expect_write(input logic [6:0] address, input logic [15:0] data, input logic [15:0] expected);
@@ -1384,6 +1447,7 @@ module pxr_chip_tb;
       "mirror_slow": test_mirror("mirror_slow");
       "offset": test_offset();
       "bist": test_bist();
+      "missed_count": test_missed_count();
       "registers": test_registers();
       "resets": test_resets();
       "latency": test_latency();

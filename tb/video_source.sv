@@ -30,6 +30,11 @@ module video_source (
   // blank pixels added to the end of every second active line
   int stretch_pixels = 0;
 
+  // pixels per line, and the pixels with vid_de high in every odd source line (0 keeps them full)
+  // A short line keeps the full line's blanking.
+  int line_pixels = LINE_PIXELS;
+  int short_pixels = 0;
+
   // frame control
   int start_countdown = 0;
   bit running = 0;
@@ -43,6 +48,8 @@ module video_source (
   int frame_lines = 0;
   int frame_vsync_lines = 0;
   int frame_stretch_pixels = 0;
+  int frame_line_pixels = LINE_PIXELS;
+  int frame_short_pixels = 0;
   int line_in_frame = 0;
   int pixel_index = 0;
   bit capture_pending = 0;
@@ -80,6 +87,22 @@ module video_source (
     drive_idle();
   end
 
+  // pixels with vid_de high in a line of the frame, counting the blank line 0
+  function automatic int width_of(input int line);
+    if (line == 0) return 0;
+    if (frame_short_pixels > 0 && line % 2 == 0) return frame_short_pixels;
+    return IMAGE_WIDTH;
+  endfunction
+
+  // length of a line of the frame in pixel clocks
+  function automatic int length_of(input int line);
+    int length;
+    length = frame_line_pixels;
+    if (line > 0 && width_of(line) < IMAGE_WIDTH) length = width_of(line) + frame_line_pixels - IMAGE_WIDTH;
+    if (line % 2 == 1) length += frame_stretch_pixels;
+    return length;
+  endfunction
+
   // advance one pixel clock; line 0 of a frame is the blank line that carries vsync
   always @(posedge vid_clk) begin
     logic [23:0] value;
@@ -112,6 +135,8 @@ module video_source (
         frame_lines = active_lines;
         frame_vsync_lines = vsync_lines;
         frame_stretch_pixels = stretch_pixels;
+        frame_line_pixels = line_pixels;
+        frame_short_pixels = short_pixels;
         frames++;
       end
 
@@ -120,7 +145,7 @@ module video_source (
       vid_vsync = (line_in_frame == 0 && pixel_index >= VSYNC_START)
                   || (line_in_frame > 0 && line_in_frame < frame_vsync_lines)
                   || (line_in_frame > 0 && line_in_frame == frame_vsync_lines && pixel_index < VSYNC_START);
-      vid_de = line_in_frame > 0 && pixel_index < IMAGE_WIDTH;
+      vid_de = pixel_index < width_of(line_in_frame);
       value = pixel(frame_image, pixel_index, line_in_frame - 1);
       vid_r = vid_de ? value[23:16] : 8'd0;
       vid_g = vid_de ? value[15:8] : 8'd0;
@@ -134,7 +159,7 @@ module video_source (
       end
 
       pixel_index++;
-      if (pixel_index == LINE_PIXELS + (line_in_frame % 2 == 1 ? frame_stretch_pixels : 0)) begin
+      if (pixel_index == length_of(line_in_frame)) begin
         pixel_index = 0;
         line_in_frame++;
         if (line_in_frame > frame_lines) begin

@@ -107,7 +107,7 @@ Open, and why:
   scripts/check_signal_layers.py stands in.
 - The test enable of every clock gate is `test_mode`, so the SRAMs are clocked during shift and no gate enable can
   be observed in capture (design review C3); fixing it changes the RTL after the freeze.
-- Mutant survivors that no port shows are listed in runs/mutants_1b18279.rst.
+- Mutant survivors that no port shows are listed in runs/mutants_missed_count.rst.
 
 ## Running it
 
