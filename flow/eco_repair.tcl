@@ -108,9 +108,10 @@ report_state $step "before repair"
 # The routing stretched the placement's fanout trees: the third pass's scan_en and test_mode trees, built of
 # sg13g2_buf_1, reached 3.28 ns of slew against 2.507 ns at slow after extraction. A stronger driver of the same
 # function keeps every routed net, so the extracted parasitics stay valid. The SRAM inputs' limit is tightest at
-# typical (0.476 ns against 0.595 ns at slow), and the clock pins' at typical too (150 ps). The third pass's worst
-# A_DIN pin read 0.821 ns at slow before this stage and 0.685 ns at typical after it, a sixth less, so this session
-# at slow aims at 0.54 ns for the SRAM inputs and 0.17 ns for the clock pins.
+# fast (0.38 ns against 0.476 ns at typical and 0.595 ns at slow), and the clock pins' at typical (150 ps). On the
+# sixth pass the worst SRAM input read 0.849 ns at fast against 1.175 ns at slow, 0.72 times, and on the seventh a
+# pin sized to 0.54 ns at slow read 0.3895 ns at fast, so this session at slow aims at 0.50 ns for the SRAM inputs
+# and 0.17 ns for the clock pins.
 proc larger_masters {master} {
   if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} {
     return {}
@@ -198,7 +199,7 @@ proc size_for_limits {step} {
 if {$repair eq "limits" && $::env(ECO_SIZE_FOR_LIMITS)} {
   est::set_parasitics_src detailed_routing
   set ::macro_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
-  set ::macro_input_limit 0.54
+  set ::macro_input_limit 0.50
   set_max_transition -clock_path 0.17 [all_clocks]
   report_state $step "limits for this session set"
   puts "$step: [size_for_limits $step] drivers sized up for slew and load"
@@ -208,9 +209,41 @@ if {$repair eq "limits" && $::env(ECO_SIZE_FOR_LIMITS)} {
   set_propagated_clock [all_clocks]
   report_state $step "after sizing for limits"
 }
+# Size in rounds, reading the input's extraction again after each
+# The resizer estimates a resized cell's nets from their routed wires without coupling. On the seventh pass's
+# database that read the worst path at -0.011 ns, where the same cells on the extraction read -0.223 ns (a nor3
+# driving 0.178 pF beside the macro column). The extraction read back after a round shows what the round left.
 if {$repair eq "limits" && $::env(ECO_SIZE_FOR_SETUP)} {
   est::set_parasitics_src detailed_routing
-  repair_timing -setup -sequence sizeup -skip_last_gasp -verbose
+  set best [sta::worst_slack -max]
+  for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
+    repair_timing -setup -sequence sizeup -skip_last_gasp -verbose
+    read_spef [format $::env(ECO_SPEF) $corner]
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+    set worst [sta::worst_slack -max]
+    puts "$step: setup round $round, worst setup [format %.3f $worst] on the input's extraction"
+    if {$worst < $best + 0.005} {
+      break
+    }
+    set best $worst
+  }
+}
+
+# Name the SRAM inputs still over the aim, for a buffer beside each in the last session
+# Sizing cannot help a driver at its largest size. On the seventh pass a buf_16 drove bank 0's A_BIST_ADDR[5]
+# together with three group buffers over 1 mm of the column, 0.578 ns at slow and 0.3895 ns at fast against 0.38.
+if {$repair eq "limits" && [info exists ::env(ECO_SRAM_PINS_FILE)]} {
+  set over {}
+  foreach pin $::macro_inputs {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::macro_input_limit} {
+      lappend over [get_full_name $pin]
+    }
+  }
+  set file [open $::env(ECO_SRAM_PINS_FILE) w]
+  puts $file [join $over \n]
+  close $file
+  puts "$step: [llength $over] SRAM inputs still over $::macro_input_limit ns at slow"
 }
 
 # Name the endpoints whose setup at slow is near failing, for the hold session at fast
@@ -249,6 +282,21 @@ if {$repair eq "hold"} {
     puts "$step: hold repair leaves [llength $guarded] endpoints near failing setup at slow alone"
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+
+# Put a buffer beside each SRAM input that the limits session left over its aim
+# The long net keeps its route to the pin's place, and the pin gets a short net of its own. Only this last session
+# adds cells, since the router's guides load in no later one.
+if {$repair eq "hold" && [info exists ::env(ECO_SRAM_PINS_FILE)]} {
+  set file [open $::env(ECO_SRAM_PINS_FILE)]
+  set names [lsearch -all -inline -not [split [read $file] \n] {}]
+  close $file
+  foreach name $names {
+    set pin [get_pins $name]
+    insert_buffer -buffer_cell $::env(SRAM_INPUT_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name sram_input -net_name sram_input_net
+  }
+  puts "$step: [llength $names] SRAM inputs buffered beside their pins"
 }
 
 # Follow a new cell's output through other new cells to the cells that were there before
@@ -293,7 +341,12 @@ foreach inst [$block getInsts] {
   set x 0
   set y 0
   foreach sink $sinks {
-    lassign [cell_centre [$sink getInst]] pin_x pin_y
+    # A macro's pin stands at its edge, far from its centre.
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      lassign [$sink getAvgXY] found pin_x pin_y
+    } else {
+      lassign [cell_centre [$sink getInst]] pin_x pin_y
+    }
     set x [expr {$x + $pin_x / [llength $sinks]}]
     set y [expr {$y + $pin_y / [llength $sinks]}]
   }
