@@ -47,4 +47,10 @@ sixth_full_pass_routed,routing (closure stage input),-0.545,-21.09,-0.427,0,0,,,
 sixth_full_pass_closure,closure stage (judge PASS),-0.222,-2.42,0.093,0,0,,,d3cc415,sixth_full_pass.rst
 sixth_full_pass,sign-off (SIGNOFF FAIL on the stale clocks row; slack and electrical open),-0.222,-2.419,0.093,0,0,1031895,57447,d3cc415,sixth_full_pass.rst
 sixth_full_pass_signoff_again,sign-off of the same build with the clocks row removed (SIGNOFF OPEN),-0.222,-2.419,0.093,0,0,1031895,57447,38a736c,sixth_full_pass.rst
-mutants_missed_count,RTL (mutants; bench with the missed-pulse run),,,,,,,,ded019d,mutants_missed_count.rst
+mutants_missed_count,RTL (mutants; bench with the missed-pulse run),,,,,,,,fac0045,mutants_missed_count.rst
+seventh_full_pass_global_route,global route (flow repair; both corners; estimates),-0.288,-2.5,0.120,0,,,,ded019d,seventh_full_pass.rst
+seventh_full_pass_routed,routing (closure stage input),-1.028,-65.05,-0.440,0,0,,,ded019d,seventh_full_pass.rst
+seventh_full_pass_closure,closure stage (judge PASS),-0.495,-5.88,0.109,0,0,,,ded019d,seventh_full_pass.rst
+seventh_full_pass,sign-off (SIGNOFF OPEN; slack and electrical open),-0.495,-5.885,0.109,0,0,1037989,57891,ded019d,seventh_full_pass.rst
+closure_rounds_trial_ecoR,closure stage on the seventh pass's layout (sizing rounds),-0.087,-0.621,0.109,,,,,1e7d82c,closure_rounds_trial.rst
+closure_rounds_trial_ecoT,closure stage on the seventh pass's layout (rounds; SRAM input buffer),-0.103,-0.754,0.110,,,,,1e7d82c,closure_rounds_trial.rst
