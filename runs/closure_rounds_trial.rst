@@ -66,14 +66,30 @@ verdict             taken           taken           taken
 
 ecoR has the sizing rounds alone (at most four), and ecoT the rounds, the 0.50 ns aim and the buffer beside the
 pin. A third trial with at most eight rounds (ecoU) stopped its sizing after the fifth round, which gained
-nothing. The 32 slew misses left at fast are the laser pads, whose board load the sign-off judges under its
+nothing, and was stopped during its routing. The 32 slew misses left at fast are the laser pads, whose board load the sign-off judges under its
 macro-pin settings. On ecoT's result at fast no SRAM input is over its limit (worst ``g_bank[9]`` ``A_DIN[26]`` at 0.265 ns, bank 0's
 ``A_BIST_ADDR[5]`` at 0.038 ns).
+
+The committed stage (commit 1e7d82c) was then run the same way on ten threads (ecoV), and its judge gave exactly
+ecoT's figures: func setup at slow -0.103 ns (tns -0.754), hold +0.110 ns at worst, 32 slew misses at fast. The
+sign-off command, run on ecoV's result for the two open groups (``signoff run signoff/pxr_chip.toml -j 10 --only
+slack,electrical`` in a clone whose build folder points at that result):
+
+.. code-block:: text
+
+   OPEN  slack        50 of 51 items passed, 67 s
+           fail setup/func/slow_1p08V_125C: -0.10308 ns (at least 0), u_core.u_sample_path.load_bank[0]$_DFF_PN0_/Q to
+                u_core.u_sample_path.u_tile_cache.cache_line[203]$_DFFE_PN0P_/D; 22 of 8868 endpoints miss, by 0.7544 ns in all
+   FAIL  electrical   28 of 29 items passed, 67 s
+           fail pending/*: nothing fails under the pending row pxr_chip:electrical: remove the row
+
+Every slew, capacitance and fanout item passed, and the only failure of the electrical group is its pending row.
+The row is removed from signoff/pending, so the next whole pass judges the electrical group with nothing pending.
 
 The worst path left after ecoR still starts at ``load_bank[0]``, whose fanout tree of buf_1 and buf_2 cells runs
 along the column, and its launch clock arrives 0.32 ns after the capture clock. Sizing alone does not reach it:
 the stage adds no buffers on setup paths, and the clk skew is the other part. These results come from stage trials
-on one layout, and none of them has been through a whole pass or the sign-off command.
+on one layout, and none of them has been through a whole pass.
 
 Clock balance, second pass
 --------------------------

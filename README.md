@@ -30,9 +30,11 @@ SIGNOFF OPEN: 26 groups passed, and every failure stands under a row of signoff/
 runs/signoff.csv is that run's record, and the pinout, the spare-cell table and the layout picture come from its
 final database.
 
-The open items, each with its row in signoff/pending: func setup at slow (-0.495 ns on 54 endpoints, the tile
-cache's load path along the macro column), one SRAM BIST address input at fast 9.5 ps over its slew limit, and the
-`tool:` row on routing:top_layer.
+The open items of that pass: func setup at slow (-0.495 ns on 54 endpoints, the tile cache's load path along the
+macro column), one SRAM BIST address input at fast 9.5 ps over its slew limit, and the `tool:` row on
+routing:top_layer. The closure stage of commit 1e7d82c, run on that pass's routed database, gave -0.103 ns at slow
+and passed every electrical item in the sign-off command (runs/closure_rounds_trial.rst), so signoff/pending now
+holds only the slack row and the `tool:` row. That stage has not yet been through a whole pass.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -91,10 +93,12 @@ Open, and why:
   routed database that took its result to -0.087 ns, and to -0.103 ns with the SRAM input change below
   (runs/closure_rounds_trial.rst). It has not yet been through a whole pass. The remaining paths need buffers,
   which the closure stage does not add, and part of them is clock skew.
-- One SRAM input at fast, bank 0's `A_BIST_ADDR[5]` 9.5 ps over 0.38 ns. Its driver, a buf_16 that the global-route
-  repair placed, feeds three of the new group buffers and this pin over 1 mm of the column, so sizing cannot help.
-  The closure stage now puts a buffer beside each SRAM input still over its aim after sizing (in the trial, this
-  pin), and aims the SRAM inputs at 0.50 ns at slow rather than 0.54. Not yet through a whole pass.
+- One SRAM input at fast in the seventh pass, bank 0's `A_BIST_ADDR[5]` 9.5 ps over 0.38 ns. Its driver, a buf_16
+  that the global-route repair placed, feeds three of the new group buffers and this pin over 1 mm of the column,
+  so sizing cannot help. The closure stage now puts a buffer beside each SRAM input still over its aim after
+  sizing (in the trial, this pin), and aims the SRAM inputs at 0.50 ns at slow rather than 0.54. On the trial's
+  result the sign-off command passed every electrical item, and the row is removed; a whole pass has yet to
+  confirm it.
 - Clock skew: clk rising edge 0.556 ns at slow against the 0.3 ns aim (0.405 ns in the sixth pass, with the same
   tree before routing). The balance's second pass on clk widens the sinks' spread from 0.49 to 0.75 ns in its
   global-route view and is kept. It pads single registers only, but the full reroute of each measurement brings
