@@ -12,7 +12,7 @@ are described in Spare cells, and the ports and registers are specified in
 the Serenje-PXR interface.
 
 The design is not signed off. The figures marked below as from the second
-or the sixth full pass come from that run's sign-off and will be replaced
+or the seventh full pass come from that run's sign-off and will be replaced
 when the design is run again.
 
 Hand-off views
@@ -304,9 +304,9 @@ Hold ``rst_n`` high during shift and capture. The constraints of both modes
 expect the tester to drive inputs 0 ns to 10 ns after the rising edge of
 ``clk`` and to sample outputs with 10 ns of setup and 0 ns of hold at the
 next rising edge, at 10 pF. A shift simulation through every chain of the
-final netlist passed in the sixth full pass (24 chains, 15,034 bits). In
+final netlist passed in the seventh full pass (24 chains, 15,034 bits). In
 that run setup and hold passed in shift and in capture at every corner
-(worst hold +0.093 ns, shift at fast).
+(worst hold +0.109 ns, shift at fast).
 
 Memory BIST
 ===========
@@ -330,12 +330,12 @@ the simulation of the final netlist in the second full pass.
 What was not checked
 ====================
 
-- Timing is not closed. In the sixth full pass func setup was -0.222 ns
-  at slow on 29 endpoints (the memory BIST's compare path to the far
-  banks) and met at typical (+0.608 ns) and fast (+1.182 ns), hold passed
-  in every mode at every corner, and 34 to 36 SRAM BIST address inputs
-  were over their slew limit at each corner (worst 1.175 ns against
-  0.595 ns at slow). These inputs are used only while the BIST runs.
+- Timing is not closed. In the seventh full pass func setup was -0.495 ns
+  at slow on 54 endpoints (the tile cache's load path along the macro
+  column) and met at typical (+0.647 ns) and fast (+1.215 ns), hold passed
+  in every mode at every corner, and one SRAM BIST address input was over
+  its slew limit at fast (0.3895 ns against 0.38 ns). That input is used
+  only while the BIST runs.
 - The 0.017 mW of the 14 SRAMs comes from the kit's typical SRAM view, the
   only view used for power, with the workload's activity. It is far below
   what the same view's access energy (48 pJ for a write at typical) gives at
