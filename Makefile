@@ -159,10 +159,12 @@ ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/$(ECO_VARIANT)
 ECO_INPUT := $(RESULTS)/6_final.odb
 # A repair session: mode, repair, corner, input and output database
 # Hold is repaired to 0.12 ns, since the new buffers' nets are estimated and routing took up to 0.086 ns of a
-# 0.05 ns margin on the fourth pass (capture at fast, -0.036 ns after routing).
+# 0.05 ns margin on the fourth pass (capture at fast, -0.036 ns after routing). Setup is sized to a 0.10 ns margin,
+# since the routed result read up to 44 ps below the session's own figure on the seventh pass's database.
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_$(1)_$(2)_$(3) \
   ECO_MODE=$(1) ECO_REPAIR=$(2) ECO_CORNER=$(3) ECO_SDC=$(abspath flow/sdc/pxr_chip_$(1).sdc) \
-  ECO_SPEF=$(ECO_RESULTS)/input_%s.spef ECO_HOLD_MARGIN=0.12 ECO_SETUP_ROUNDS=8 ECO_INPUT_ODB=$(4) ECO_OUTPUT_ODB=$(ECO_RESULTS)/$(5)
+  ECO_SPEF=$(ECO_RESULTS)/input_%s.spef ECO_HOLD_MARGIN=0.12 ECO_SETUP_ROUNDS=8 ECO_SETUP_MARGIN=0.10 \
+  ECO_INPUT_ODB=$(4) ECO_OUTPUT_ODB=$(ECO_RESULTS)/$(5)
 .PHONY: eco eco-repair eco-route
 eco:
 	$(MAKE) eco-repair

@@ -213,20 +213,38 @@ if {$repair eq "limits" && $::env(ECO_SIZE_FOR_LIMITS)} {
 # The resizer estimates a resized cell's nets from their routed wires without coupling. On the seventh pass's
 # database that read the worst path at -0.011 ns, where the same cells on the extraction read -0.223 ns (a nor3
 # driving 0.178 pF beside the macro column). The extraction read back after a round shows what the round left.
+# The rounds aim at a margin over zero, since the routed result read 28 to 44 ps below the session's last figure
+# in the trials on the seventh pass's database; a round counts as a gain when the worst slack or the shortfall
+# summed over the endpoints under the margin improves.
+proc margin_shortfall {margin} {
+  set sum 0.0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set sum [expr {$sum + $margin - [get_property $path slack]}]
+  }
+  return $sum
+}
 if {$repair eq "limits" && $::env(ECO_SIZE_FOR_SETUP)} {
   est::set_parasitics_src detailed_routing
+  set margin $::env(ECO_SETUP_MARGIN)
   set best [sta::worst_slack -max]
+  set best_shortfall [margin_shortfall $margin]
+  puts "$step: setup before the rounds, worst setup [format %.3f $best], [format %.3f $best_shortfall] ns under\
+    the margin of $margin ns in all"
   for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
-    repair_timing -setup -sequence sizeup -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin $margin -sequence sizeup -skip_last_gasp -verbose
     read_spef [format $::env(ECO_SPEF) $corner]
     read_sdc $::env(ECO_SDC)
     set_propagated_clock [all_clocks]
     set worst [sta::worst_slack -max]
-    puts "$step: setup round $round, worst setup [format %.3f $worst] on the input's extraction"
-    if {$worst < $best + 0.005} {
+    set shortfall [margin_shortfall $margin]
+    puts "$step: setup round $round, worst setup [format %.3f $worst], [format %.3f $shortfall] ns under the\
+      margin in all, on the input's extraction"
+    if {$worst < $best + 0.005 && $shortfall > $best_shortfall - 0.05} {
       break
     }
-    set best $worst
+    set best [expr {max($best, $worst)}]
+    set best_shortfall [expr {min($best_shortfall, $shortfall)}]
   }
 }
 
