@@ -91,6 +91,53 @@ along the column, and its launch clock arrives 0.32 ns after the capture clock. 
 the stage adds no buffers on setup paths, and the clk skew is the other part. These results come from stage trials
 on one layout, and none of them has been through a whole pass.
 
+Setup sizing to a margin
+------------------------
+
+On ecoV's result the worst path (``load_bank[0]`` to ``cache_line[203]``, -0.103 ns) ran through a ``buf_1``
+driving 0.143 pF with 0.91 ns of slew, which the rounds had not touched: in the session that path was above the
+session's worst figure (-0.059 ns, bank 11's ``A_BIST_ADDR[5]``, which sizing cannot help), so the resizer never
+counted it as violating, and routing then took 28 to 44 ps from the session's figures. The rounds now size to a
+margin of 0.10 ns over zero (``repair_timing -setup -setup_margin``), and a round counts as a gain when either the
+worst slack or the shortfall under the margin, summed over the endpoints, improves (commit 799cfc9). Run the same
+way on three threads (ecoM):
+
+.. code-block:: text
+
+   eco func limits slow: setup before the rounds, worst setup -1.028, 96.426 ns under the margin of 0.10 ns in all
+   eco func limits slow: setup round 1, worst setup -0.074, 2.936 ns under the margin in all, on the input's extraction
+   eco func limits slow: setup round 2, worst setup -0.059, 1.218 ns under the margin in all, on the input's extraction
+   eco func limits slow: setup round 3, worst setup -0.059, 0.607 ns under the margin in all, on the input's extraction
+   eco func limits slow: setup round 4, worst setup -0.059, 0.227 ns under the margin in all, on the input's extraction
+   eco func limits slow: setup round 5, worst setup -0.059, 0.227 ns under the margin in all, on the input's extraction
+
+The rounds resized 172 cells (121, 26, 14 and 11) where ecoV's resized 101. The judge:
+
+==================  ==============  ==============
+Figure              ecoV            Margin (ecoM)
+==================  ==============  ==============
+func slow setup     -0.103          +0.006
+func slow TNS       -0.754          0.000
+func fast setup     +1.281          +1.233
+hold, worst         +0.110          +0.110
+slew misses, fast   32              32
+verdict             taken           taken
+==================  ==============  ==============
+
+The sign-off command on ecoM's result (``--only slack,electrical``, three jobs):
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 137 s
+   FAIL  slack        51 of 52 items passed, 137 s
+           fail pending/*: nothing fails under the pending row pxr_chip:slack: remove the row
+   figures: period_ns=7.2727 setup_slack_ns=0.005976 hold_slack_ns=0.10966
+
+Every timing item passed, so the slack row was removed from signoff/pending (commit 325bbeb). The worst func setup
+path at slow is now ``bist_address_port[5]``, launched on the falling edge of clk, into bank 7's
+``A_BIST_ADDR[5]`` (+0.006 ns); the ``load_bank[0]`` paths have more slack than that. The margin left is 6 ps,
+and this is a trial of the stage on one routed database, not a whole pass.
+
 Clock balance, second pass
 --------------------------
 

@@ -55,3 +55,4 @@ seventh_full_pass,sign-off (SIGNOFF OPEN; slack and electrical open),-0.495,-5.8
 closure_rounds_trial_ecoR,closure stage on the seventh pass's layout (sizing rounds),-0.087,-0.621,0.109,,,,,1e7d82c,closure_rounds_trial.rst
 closure_rounds_trial_ecoT,closure stage on the seventh pass's layout (rounds; SRAM input buffer),-0.103,-0.754,0.110,,,,,1e7d82c,closure_rounds_trial.rst
 closure_rounds_trial_ecoV,closure stage of commit 1e7d82c on the seventh pass's layout (sign-off slack and electrical: electrical passes),-0.103,-0.754,0.110,,,,,1e7d82c,closure_rounds_trial.rst
+closure_margin_trial_ecoM,closure stage of commit 799cfc9 (0.10 ns setup margin) on the seventh pass's layout (sign-off slack and electrical: both pass),0.006,0.000,0.110,,,,,799cfc9,closure_rounds_trial.rst
