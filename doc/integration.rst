@@ -11,9 +11,11 @@ are listed in the Serenje-PXR pinout, the spare cells for a metal-only change
 are described in Spare cells, and the ports and registers are specified in
 the Serenje-PXR interface.
 
-The design is not signed off. The figures marked below as from the second
-or the seventh full pass come from that run's sign-off and will be replaced
-when the design is run again.
+The design is not signed off: the sign-off verdict is open on one item,
+the routing check's count of the signal ports on the bond pads, which the
+project lists as a fault of the check. The figures marked below as from the
+eighth full pass come from that run's sign-off and will be replaced when the
+design is run again.
 
 Hand-off views
 ==============
@@ -107,7 +109,7 @@ through one pair at the fast corner.
 Workload current
 ----------------
 
-The second full pass computed the power at the typical corner with the
+The eighth full pass computed the power at the typical corner with the
 activity of the bench's workload: a Nyquist checkerboard at the full pulse
 rate with continuous buffer writes, which drew 500 samples per 1000 clocks
 and missed no pulse.
@@ -120,25 +122,25 @@ and missed no pulse.
      - Figure
      - Source
    * - Whole chip
-     - 97.5 mW
+     - 102.1 mW
      - power analysis
    * - Core cells on VDD and VSS
-     - 52.6 mW, 43.8 mA
-     - static IR analysis of each rail
+     - 57.2 mW, 47.7 mA
+     - whole chip less pads and SRAMs, at 1.2 V
    * - Pad cells
-     - 44.9 mW
+     - 44.8 mW
      - power analysis, not split by rail
    * - SRAM macros (14)
      - 0.017 mW
      - power analysis, kit's typical view
    * - Static drop at that power
-     - 0.54% (VDD), 0.41% (VSS)
+     - 0.53% (VDD), 0.45% (VSS)
      - sign-off ``ir``
    * - Static drop at 1.25 times that power
      - 0.67%
      - own check
    * - Worst DC current density at 1.25 times that power
-     - 62.6% of the allowed 70% of the LEF limit, on Metal1
+     - 58.5% of the allowed 70% of the LEF limit, on Metal1
      - own check
 
 IOVDD was not analysed. The east loads alone set a bound. A 10 pF load at
@@ -304,9 +306,9 @@ Hold ``rst_n`` high during shift and capture. The constraints of both modes
 expect the tester to drive inputs 0 ns to 10 ns after the rising edge of
 ``clk`` and to sample outputs with 10 ns of setup and 0 ns of hold at the
 next rising edge, at 10 pF. A shift simulation through every chain of the
-final netlist passed in the seventh full pass (24 chains, 15,034 bits). In
+final netlist passed in the eighth full pass (24 chains, 15,034 bits). In
 that run setup and hold passed in shift and in capture at every corner
-(worst hold +0.109 ns, shift at fast).
+(worst hold +0.110 ns, shift at fast).
 
 Memory BIST
 ===========
@@ -325,17 +327,19 @@ During the run the incoming video is dropped and every line-complete flag is
 cleared, so ``ROW_LATE`` is set and the picture is correct again from the
 next input frame. A reset during a run loses the result and leaves the
 buffer contents undefined until the video rewrites them. The BIST passed in
-the simulation of the final netlist in the second full pass.
+the simulation of the final netlist in the eighth full pass.
 
 What was not checked
 ====================
 
-- Timing is not closed. In the seventh full pass func setup was -0.495 ns
-  at slow on 54 endpoints (the tile cache's load path along the macro
-  column) and met at typical (+0.647 ns) and fast (+1.215 ns), hold passed
-  in every mode at every corner, and one SRAM BIST address input was over
-  its slew limit at fast (0.3895 ns against 0.38 ns). That input is used
-  only while the BIST runs.
+- Timing met in every mode at every corner in the eighth full pass, but
+  func setup at slow by 6 ps only (+0.006 ns, a BIST address register on
+  the falling edge of ``clk`` into bank 7's ``A_BIST_ADDR[5]``; the video
+  path's worst is +0.036 ns). Hold passed with at least +0.110 ns. A part
+  at the slow corner has no setup margin beyond the constraints' clock
+  uncertainty.
+- The ``clk`` skew on its rising edge at slow is 0.548 ns, over the
+  project's aim of 0.3 ns; the timing above includes it.
 - The 0.017 mW of the 14 SRAMs comes from the kit's typical SRAM view, the
   only view used for power, with the workload's activity. It is far below
   what the same view's access energy (48 pJ for a write at typical) gives at

@@ -56,3 +56,6 @@ closure_rounds_trial_ecoR,closure stage on the seventh pass's layout (sizing rou
 closure_rounds_trial_ecoT,closure stage on the seventh pass's layout (rounds; SRAM input buffer),-0.103,-0.754,0.110,,,,,1e7d82c,closure_rounds_trial.rst
 closure_rounds_trial_ecoV,closure stage of commit 1e7d82c on the seventh pass's layout (sign-off slack and electrical: electrical passes),-0.103,-0.754,0.110,,,,,1e7d82c,closure_rounds_trial.rst
 closure_margin_trial_ecoM,closure stage of commit 799cfc9 (0.10 ns setup margin) on the seventh pass's layout (sign-off slack and electrical: both pass),0.006,0.000,0.110,,,,,799cfc9,closure_rounds_trial.rst
+eighth_full_pass_routed,routing (closure stage input),-1.028,-65.05,-0.440,0,0,,,325bbeb,eighth_full_pass.rst
+eighth_full_pass_closure,closure stage (judge PASS),0.006,0.000,0.110,0,0,,,325bbeb,eighth_full_pass.rst
+eighth_full_pass,sign-off (SIGNOFF OPEN; only the tool: row on routing open),0.006,0.000,0.110,0,0,1038810,57895,325bbeb,eighth_full_pass.rst

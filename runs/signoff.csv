@@ -4,16 +4,16 @@ pxr_chip,bench_load_end_ns,907538
 pxr_chip,bench_load_start_ns,465692
 pxr_chip,bench_missed_pulses,0
 pxr_chip,bench_samples_per_kclk,500
-pxr_chip,cell_area_um2,1.03799e+06
+pxr_chip,cell_area_um2,1.03881e+06
 pxr_chip,core_area_um2,3.34104e+06
 pxr_chip,die_area_um2,6.76904e+06
 pxr_chip,excepted_endpoints,724
 pxr_chip,exceptions,15
-pxr_chip,hold_slack_ns,0.109211
+pxr_chip,hold_slack_ns,0.109656
 pxr_chip,max_delays_ns,7.27
 pxr_chip,period_ns,7.2727
-pxr_chip,power_mw,102.097
-pxr_chip,setup_slack_ns,-0.494529
+pxr_chip,power_mw,102.099
+pxr_chip,setup_slack_ns,0.005976
 pxr_chip,synth_cells,50255
 pxr_chip,timed_endpoints,33511
-pxr_chip,wire_length_um,4.32062e+06
+pxr_chip,wire_length_um,4.32071e+06

@@ -10,7 +10,7 @@ RM_IHPSG13_1P_256x48 SRAMs and about 37,000 logic cells.
 
 <img src="doc/figures/layout.png" width="200" alt="pxr_chip after routing: pad ring, the column of 14 SRAMs, logic west and east of it, fill cells left out">
 
-*The routed chip of the seventh full pass (`make picture` on the closure stage's `6_final.odb`, fill cells left out):
+*The routed chip of the eighth full pass (`make picture` on the closure stage's `6_final.odb`, fill cells left out):
 the pad ring, the column of 14 SRAMs flipped in pairs with 200 um of rows west of it for the video input and its
 FIFO, the logic (green) west and east of the column and in its channels, and the free rows (red) north and south.*
 
@@ -22,45 +22,44 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. The targets table below comes from the seventh full pass
-(runs/seventh_full_pass.rst): `make signoff` from a clean clone of commit ded019d (RTL of commit 8762c8e), on
-twelve threads, ran from the sources through the layout, the closure stage, the sealed GDS, the hand-off views, one
-complete sign-off run and the own checks, without a hand-run step, in 2 h 50 min, and exited 0. The verdict was
-SIGNOFF OPEN: 26 groups passed, and every failure stands under a row of signoff/pending. Every own check passed.
-runs/signoff.csv is that run's record, and the pinout, the spare-cell table and the layout picture come from its
-final database.
+The design is not signed off: the verdict is SIGNOFF OPEN, with one open item, a `tool:` row. The targets table
+below comes from the eighth full pass (runs/eighth_full_pass.rst): `make signoff` from a clean clone of commit
+325bbeb (RTL of commit 8762c8e), on twelve threads, ran from the sources through the layout, the closure stage,
+the sealed GDS, the hand-off views, one complete sign-off run and the own checks, without a hand-run step, in
+3 h 4 min, and exited 0. 28 groups passed; the one open group, routing, fails only its top_layer item, which stands
+under the `tool:` row of signoff/pending. Every own check passed. runs/signoff.csv is that run's record, and the
+pinout, the spare-cell table and the layout picture come from its final database.
 
-The open items of that pass: func setup at slow (-0.495 ns on 54 endpoints, the tile cache's load path along the
-macro column), one SRAM BIST address input at fast 9.5 ps over its slew limit, and the `tool:` row on
-routing:top_layer. The closure stage of commit 1e7d82c, run on that pass's routed database, gave -0.103 ns at slow
-and passed every electrical item in the sign-off command (runs/closure_rounds_trial.rst), so signoff/pending now
-holds only the slack row and the `tool:` row. That stage has not yet been through a whole pass.
+Setup in func at slow is met by 6 ps (+0.006 ns), on a half-cycle path from a BIST address register into an
+SRAM. The closure stage sizes setup in rounds on the input's extraction to a margin of 0.10 ns (commit 799cfc9),
+which took the routed database from -1.028 to +0.006 ns (runs/closure_rounds_trial.rst,
+runs/eighth_full_pass.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | seventh full pass |
-| Missed pulses in that workload | 0 | 0 | seventh full pass |
-| Bench on the RTL, and on the synthesized and final netlists (gatesim) | all pass | 16 of 16; gatesim 22 of 22, BIST run included | seventh full pass |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% lines, 98.7% branches; 93.3% and 80% of mutants (85% of control mutants with the bench of commit fac0045, runs/mutants_missed_count.rst) | seventh full pass |
-| Equivalence, crossings, structure | pass | pass | seventh full pass |
-| Setup, func | 0 ns or better | -0.495 ns at slow (54 of 8,868 endpoints, 5.89 ns in all); +0.647 typical, +1.215 fast | seventh full pass |
-| Hold, func | 0 ns or better | pass at every corner (+0.115 ns at typical) | seventh full pass |
-| Setup and hold, shift and capture | 0 ns or better | pass at every corner (worst hold +0.109 ns, shift at fast) | seventh full pass |
-| Slew, capacitance, fanout | Liberty's and the SDC's | slow and typical pass; at fast one pin over in each mode (bank 0's `A_BIST_ADDR[5]`, 0.3895 ns against 0.38); capacitance and fanout pass | seventh full pass |
-| Clock-pin slew at typical, port-register skew | 150 ps; 3% of the period in test modes | 145.9 ps, no pin over; port skew passes in every mode | seventh full pass |
-| Clock skew, clk rising edge at slow | aim 0.3 ns | 0.556 ns routed; 0.396 ns at fast; vid_clk 0.267, spi_sck 0.098 | own check, seventh full pass |
-| Static IR drop at the workload's power | 1.6% | 0.53% on VDD (102.1 mW in all) | seventh full pass |
-| Static IR drop at 1.25x that power; DC current density | at most 2%; under 70% of the LEF limit | 0.666%; 58.4% of the 70% on Metal1 | own check, seventh full pass |
-| Decap | at least 4% of row area | 4.02% | own check, seventh full pass |
-| Spare-cell groups | within 150 um of every flop, about 1.5% | 136.1 um, 846 cells in 94 groups, 1.46% | own check, seventh full pass |
-| Scan shift through every chain; no unknown control output after reset | no mismatch; none | 24 chains, 7,093 flops, 15,034 bits compared; 2,132 checks, none unknown | own check, seventh full pass |
-| Routing on Metal1 to Metal5, detailed-route DRC | clean | 0 router violations; no signal wire above Metal5 (own check) | seventh full pass |
-| Antenna | clean | no net over the ratio | seventh full pass |
-| DRC of the final GDS with pad ring, seal ring and fill | clean | clean | seventh full pass |
-| LVS | clean | pass | seventh full pass |
-| Power grid | connected | pass | seventh full pass |
-| Die area | at most 6,769,035 um2 | 1827 x 3705 um, 6,769,035 um2; utilization 52.46% at the floorplan, 60.76% final without decap | own check, seventh full pass |
-| Hand-off views | every view read | 16 checks pass | own check, seventh full pass |
+| Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | eighth full pass |
+| Missed pulses in that workload | 0 | 0 | eighth full pass |
+| Bench on the RTL, and on the synthesized and final netlists (gatesim) | all pass | 17 of 17; gatesim 24 of 24, BIST run included | eighth full pass |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% lines, 98.7% branches; 93.3% of all and 85% of control mutants (five survivors with reasons in runs/mutants_missed_count.rst) | eighth full pass |
+| Equivalence, crossings, structure | pass | pass | eighth full pass |
+| Setup, func | 0 ns or better | +0.006 ns at slow (no endpoint misses); +0.691 typical, +1.233 fast | eighth full pass |
+| Hold, func | 0 ns or better | pass at every corner (+0.114 ns at typical) | eighth full pass |
+| Setup and hold, shift and capture | 0 ns or better | pass at every corner (worst hold +0.110 ns, shift at fast) | eighth full pass |
+| Slew, capacitance, fanout | Liberty's and the SDC's | pass at every corner in every mode (28 of 28 items) | eighth full pass |
+| Clock-pin slew at typical, port-register skew | 150 ps; 3% of the period in test modes | 145.9 ps, no pin over; port skew passes in every mode | eighth full pass |
+| Clock skew, clk rising edge at slow | aim 0.3 ns | 0.548 ns routed; 0.394 ns at fast; vid_clk 0.273, spi_sck 0.098 | own check, eighth full pass |
+| Static IR drop at the workload's power | 1.6% | 0.53% on VDD (102.1 mW in all) | eighth full pass |
+| Static IR drop at 1.25x that power; DC current density | at most 2%; under 70% of the LEF limit | 0.666%; 58.5% of the 70% on Metal1 | own check, eighth full pass |
+| Decap | at least 4% of row area | 4.02% | own check, eighth full pass |
+| Spare-cell groups | within 150 um of every flop, about 1.5% | 136.1 um, 846 cells in 94 groups, 1.46% | own check, eighth full pass |
+| Scan shift through every chain; no unknown control output after reset | no mismatch; none | 24 chains, 7,093 flops, 15,034 bits compared; 2,132 checks, none unknown | own check, eighth full pass |
+| Routing on Metal1 to Metal5, detailed-route DRC | clean | 0 router violations; no signal wire above Metal5 (own check; the sign-off item is the `tool:` row) | eighth full pass |
+| Antenna | clean | no net over the ratio | eighth full pass |
+| DRC of the final GDS with pad ring, seal ring and fill | clean | clean | eighth full pass |
+| LVS | clean | pass | eighth full pass |
+| Power grid | connected | pass | eighth full pass |
+| Die area | at most 6,769,035 um2 | 1827 x 3705 um, 6,769,035 um2; utilization 52.46% at the floorplan, 60.78% final without decap | own check, eighth full pass |
+| Hand-off views | every view read | 16 checks pass | own check, eighth full pass |
 
 ## RTL freeze
 
@@ -77,40 +76,28 @@ bench, its coverage and mutants; the constraints for the func, shift and capture
 sealed GDS with the pad ring, the macro column, the power grid, scan, decap, spare cells, clock trees split to
 eight loads with a balance of their branches, buffers beside far registers and test clock taps, hold repair by mode
 and corner, routing on Metal2 to Metal5 with antenna repair, and fill; design repair with 30% margins on slew and
-load; a closure stage that sizes in place on extracted wires, repairs hold by mode, reroutes what changed along its
-input guides and judges its result against its input in every mode and corner; `make signoff` from a clean
-checkout to its verdict; hold in every mode at every corner; setup in shift and capture, and in func at typical
-and fast; capacitance and fanout; the clock-pin slew and the port-register skew; antennas, DRC and LVS; IR drop;
+load; a closure stage that sizes in place on extracted wires in rounds to a setup margin, buffers SRAM inputs left
+over their aim, repairs hold by mode, reroutes what changed along its input guides and judges its result against
+its input in every mode and corner; `make signoff` from a clean checkout to its verdict; setup and hold in every
+mode at every corner; slew, capacitance and fanout; the clock-pin slew and the port-register skew; antennas, DRC
+and LVS; IR drop;
 the spare-cell reach; the hand-off views at three corners with an own check of each.
 
 Open, and why:
 
-- Func setup at slow, -0.495 ns on 54 endpoints in the seventh pass (-0.222 ns in the sixth, -0.879 ns in the
-  fourth). The worst path is the tile cache's load from `load_bank[0]` into `cache_line[261]`, where a nor3_2 (the
-  largest nor3) drives one load 461 um up the column's east side. The closure stage's setup sizing believed it had
-  reached -0.011 ns, because the resizer estimates a resized cell's nets from their routed wires without coupling.
-  The closure stage now reads the input's extraction again after each round of sizing; on the seventh pass's
-  routed database that took its result to -0.087 ns, and to -0.103 ns with the SRAM input change below
-  (runs/closure_rounds_trial.rst). It has not yet been through a whole pass. The remaining paths need buffers,
-  which the closure stage does not add, and part of them is clock skew.
-- One SRAM input at fast in the seventh pass, bank 0's `A_BIST_ADDR[5]` 9.5 ps over 0.38 ns. Its driver, a buf_16
-  that the global-route repair placed, feeds three of the new group buffers and this pin over 1 mm of the column,
-  so sizing cannot help. The closure stage now puts a buffer beside each SRAM input still over its aim after
-  sizing (in the trial, this pin), and aims the SRAM inputs at 0.50 ns at slow rather than 0.54. On the trial's
-  result the sign-off command passed every electrical item, and the row is removed; a whole pass has yet to
-  confirm it.
-- Clock skew: clk rising edge 0.556 ns at slow against the 0.3 ns aim (0.405 ns in the sixth pass, with the same
-  tree before routing). The balance's second pass on clk widens the sinks' spread from 0.49 to 0.75 ns in its
-  global-route view and is kept. It pads single registers only, but the full reroute of each measurement brings
-  the trunk from the pad's buffers back slower (the clk_core root 1.030 -> 1.240 ns), and why the router does so
-  is not yet found. On the worst setup path the launch register's clock arrives about 0.3 ns after the capture
-  register's.
+- The routing check counts the 69 signal ports on the TopMetal2 bond pads as routing above Metal5. It stands as a
+  `tool:` row in signoff/pending (judged again with signoff 1.6d in the sixth, seventh and eighth passes, same
+  result), and scripts/check_signal_layers.py stands in: no routed segment of a signal net lies above Metal5.
+- Func setup at slow is met by 6 ps only. The worst paths are the BIST address registers on the falling edge of
+  clk into the SRAMs (+0.006 and +0.028 ns) and the tile cache's load from `load_bank[0]` (+0.036 ns).
+- Clock skew: clk rising edge 0.548 ns at slow against the 0.3 ns aim. In the eighth pass's final database the net
+  from the last clk pad buffer to the tree roots, all three in channels between SRAM pairs, leaves the column and
+  runs 2,475 um for a span of about 700 um, and the roots read 0.53 to 0.62 ns on light loads; a detour like this
+  moves with every full reroute, which fits the balance's second pass finding the trunk slower each time. Moving
+  the roots beside the pad buffer, or the trunk out of the channels, has not been tried.
 - Latent: the `test_mode` fanout tree to the clock gates' scan enables is repaired only at placement, since the
   repairs at the tree and at global route read it as a constant. The closure stage's limits sizing takes its
   drivers under their limit, and at sign-off no SCE pin is over it.
-- The routing check counts the 69 signal ports on the TopMetal2 bond pads as routing above Metal5. It stands as a
-  `tool:` row in signoff/pending (tried again with signoff 1.6d in the sixth and seventh passes), and
-  scripts/check_signal_layers.py stands in.
 - The test enable of every clock gate is `test_mode`, so the SRAMs are clocked during shift and no gate enable can
   be observed in capture (design review C3); fixing it changes the RTL after the freeze.
 - Mutant survivors that no port shows are listed in runs/mutants_missed_count.rst.
@@ -130,7 +117,8 @@ no control output may be unknown after reset.
 stage (`make eco`, which runs `make eco-repair` and then `make eco-route`), seal ring and fill (`make final-gds`),
 the hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC
 by mode), the sign-off command on every mode and corner, and the own checks (`make own-checks`, summary in
-build/own/summary.tsv). It took 2 h 50 min on twelve threads (`NUM_CORES=12`) in the seventh pass. Other targets: `make synth`, `make place`,
+build/own/summary.tsv). It took 3 h 4 min on twelve threads (`NUM_CORES=12`) in the eighth pass, 2 h 50 min in
+the seventh. Other targets: `make synth`, `make place`,
 `make stage-timing` (one stage's database in every mode, one corner a session), `make report-groups`,
 `make laser-timing`, `make check-handoff`, `make pinout`, `make spare-table`, `make vectors`, `make picture`.
 
