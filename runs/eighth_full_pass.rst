@@ -135,13 +135,14 @@ Own checks (``make own-checks``) all passed:
    spares         pass: 94 groups, 846 spare cells = 1.46% of 57895 instances, farthest flop 136.1 um from a group (at most 150), at least 2 groups in each of 7 channels
    utilization    pass: die 1827 x 3705 um, 6769035 um2 (at most 6769035); utilization floorplan 52.46%, final 63.43% with decap and 60.78% without
    signal_layers  pass: no signal net routed above Metal5
-   clock_func_slow  pass: func at slow: clk 5795 sinks 3.864/4.159/4.941 ns skew 1.078 ns (by edge: rising 0.548, falling 0.391)
-   clock_func_fast  pass: func at fast: clk 5795 sinks 1.808/1.976/2.452 ns skew 0.644 ns (by edge: rising 0.394, falling 0.293)
+   clock_func_slow  pass: func at slow: clk 5795 sinks 3.864/4.159/4.941 ns skew 1.078 ns (by edge: rising 0.548, falling 0.391), clk_half 33 sinks 7.167/7.203/7.247 ns skew 0.080 ns (by edge: rising 0.080), vid_clk 1227 sinks 2.123/2.232/2.396 ns skew 0.273 ns (by edge: rising 0.273), spi_sck 66 sinks 1.247/1.315/1.345 ns skew 0.098 ns (by edge: rising 0.098)
+   clock_func_fast  pass: func at fast: clk 5795 sinks 1.808/1.976/2.452 ns skew 0.644 ns (by edge: rising 0.394, falling 0.293), clk_half 33 sinks 3.165/3.180/3.210 ns skew 0.045 ns (by edge: rising 0.045), vid_clk 1227 sinks 0.878/0.937/1.023 ns skew 0.146 ns (by edge: rising 0.146), spi_sck 66 sinks 0.517/0.551/0.572 ns skew 0.054 ns (by edge: rising 0.054)
    clock_shift_slow pass: shift at slow: clk 7121 sinks 3.731/4.192/4.941 ns skew 1.211 ns (by edge: rising 0.781, falling 0.391)
    clock_shift_fast pass: shift at fast: clk 7121 sinks 1.734/1.981/2.452 ns skew 0.718 ns (by edge: rising 0.469, falling 0.293)
    power_scaled   pass: worst drop 0.666% of 1.2 V at x1.25 (at most 2%), worst current density 58.5% of 70% of the limit on Metal1
    handoff        pass: 16 hand-off checks, every view read
 
+The clock lines give each clock's sinks as earliest, mean and latest arrival (the insertion delay) and the skew.
 In func at slow vid_clk's skew is 0.273 ns, spi_sck's 0.098 ns and clk_half's 0.080 ns. The sign-off's clock-pin
 slew at typical is 145.9 ps (limit 150 ps).
 
