@@ -1,8 +1,8 @@
 Checks on deliberate faults
 ===========================
 
-Each of the flow's own checks was run once on a deliberately wrong input made from the placed design of the first
-placement, and each stopped the flow.
+Each of the project's own checks was run once on a deliberately wrong input, and each failed on it. The first three
+used the placed design of the first placement; the sections below name their inputs.
 
 Floorplan check, on a database with the lowest macro turned upright (R0) and two west pads swapped, and with
 ``MACRO_PIN_HALO=40`` on the command line:
@@ -59,3 +59,58 @@ the input and must be rejected (exit 1):
    ...
    eco compare: FAIL, 1 of 36 figures worse than the input
    rc=1
+
+Hand-off check
+--------------
+
+``scripts/check_handoff.sh`` (commit 7fb4a3e) was run on a copy of the eighth full pass's hand-off views in which
+the slow Liberty was cut after its first 12,000 bytes and the shift mode's SDC was removed. It must fail on both:
+
+.. code-block:: text
+
+   $ scripts/check_handoff.sh <views with faults> <work>; echo rc=$?
+   check-handoff: pxr_chip_shift.sdc is missing or empty
+   fail: 1 of 13 views missing
+   check-handoff:   fail: Error: 164 .../pxr_chip_slow.lib line 472, syntax error
+   fail: pxr_chip_slow.lib reads in OpenSTA, at the kit's slow conditions
+   fail: pxr_chip_shift.sdc reads on the netlist, no clocks
+   check-handoff: 13 passed, 3 failed (logs in ...)
+   fail: 3 of 16 hand-off checks failed
+   rc=1
+
+The slow Liberty's clock-to-output comparison still passed on the cut file, since the arc of ``spi_miso`` lies in
+its first 12,000 bytes; only the OpenSTA read catches a cut file. On the unchanged views the same check passes all
+16 (runs/eighth_full_pass.rst).
+
+Pinout generator
+----------------
+
+``scripts/pinout.tcl`` (``make pinout``) was run on the eighth full pass's final database with four faulty copies
+of the documents that it reads, and once with the documents as committed. It must refuse to write the pinout on a
+difference of order, side or pad cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 50 10
+
+   * - Fault
+     - Message
+     - Exit
+   * - specification's north order with ``rst_n`` before ``test_mode``
+     - north side: pad 3 is u_pad_test_mode, the specification has u_pad_rst_n
+     - 1
+   * - ``mir_sync`` listed on the south side
+     - north side: pad 6 is u_pad_mir_sync ...; south side: pad 4 is u_pad_spi_sck ...
+     - 1
+   * - interface's pad cell of ``spi_miso`` as sg13g2_IOPadOut16mA
+     - u_pad_spi_miso is sg13g2_IOPadOut4mA, the documents give sg13g2_IOPadOut16mA
+     - 1
+   * - specification's IOVDD and IOVSS pad cells exchanged
+     - 10 differences (each IOVDD and IOVSS pad)
+     - 1
+   * - documents as committed
+     - side, order and cell of all 89 pads agree
+     - 0
+
+In each failing case it printed ``not written`` and left no pinout file. The run on the committed documents
+wrote a table equal to doc/pinout.rst of the eighth pass in every row.
