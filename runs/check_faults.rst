@@ -112,5 +112,10 @@ difference of order, side or pad cell:
      - side, order and cell of all 89 pads agree
      - 0
 
-In each failing case it printed ``not written`` and left no pinout file. The run on the committed documents
+In each failing case it printed ``not written`` and wrote no pinout file. The run on the committed documents
 wrote a table equal to doc/pinout.rst of the eighth pass in every row.
+
+One fault was not seen: with the specification's Pad ring sentence changed to give ``spi_miso`` an
+sg13g2_IOPadOut16mA pad, the generator passed and wrote the pinout. It takes the signal pads' cells from the
+interface's port table and reads the specification's sentence for the supply pads' cells only, so the two
+documents' signal pad cells are not compared with each other.
