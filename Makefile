@@ -285,13 +285,14 @@ PINOUT_ODB ?= $(ECO_RESULTS)/6_final.odb
 PINOUT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
 PINOUT_SPEC ?= doc/spec.rst
+PINOUT_RUN ?=
 .PHONY: pinout spare-table check-handoff
 pinout: $(SRAM_LIBS)
-	ODB=$(PINOUT_ODB) SPEC=$(PINOUT_SPEC) INTERFACE=doc/interface.rst SDC=flow/sdc/pxr_chip_func.sdc \
+	ODB=$(PINOUT_ODB) RUN="$(PINOUT_RUN)" SPEC=$(PINOUT_SPEC) INTERFACE=doc/interface.rst SDC=flow/sdc/pxr_chip_func.sdc \
 	  LIBS="$(PINOUT_LIBS)" OUT=doc/pinout.rst openroad -no_splash -threads 1 -exit scripts/pinout.tcl
 
 spare-table:
-	ODB=$(PINOUT_ODB) OUT=$(OWN_DIR)/spares TABLE=doc/spare_cells_table.rst \
+	ODB=$(PINOUT_ODB) RUN="$(PINOUT_RUN)" OUT=$(OWN_DIR)/spares TABLE=doc/spare_cells_table.rst \
 	  openroad -no_splash -threads 1 -exit scripts/check_spares.tcl
 
 check-handoff: $(SRAM_LIBS)
