@@ -11,11 +11,12 @@ are listed in the Serenje-PXR pinout, the spare cells for a metal-only change
 are described in Spare cells, and the ports and registers are specified in
 the Serenje-PXR interface.
 
-The design is not signed off: the sign-off verdict is open on one item,
-the routing check's count of the signal ports on the bond pads, which the
-project lists as a fault of the check. The figures marked below as from the
-eighth full pass come from that run's sign-off and will be replaced when the
-design is run again.
+This guide describes release 1.0 (commit c9bbcce). The design is not
+signed off: the sign-off verdict is open on one item, the routing check's
+count of the signal ports on the bond pads, which the project lists as a
+fault of the check. The figures below come from the release run, a
+``make signoff`` from a clean checkout of that commit, and from its
+sign-off.
 
 Hand-off views
 ==============
@@ -109,7 +110,7 @@ through one pair at the fast corner.
 Workload current
 ----------------
 
-The eighth full pass computed the power at the typical corner with the
+The release run computed the power at the typical corner with the
 activity of the bench's workload: a Nyquist checkerboard at the full pulse
 rate with continuous buffer writes, which drew 500 samples per 1000 clocks
 and missed no pulse.
@@ -150,9 +151,8 @@ data outputs together draw at most 35 mA. This is an estimate from the board
 load, not a figure of any run.
 
 The project has not sized the board decoupling. Size it for the core current
-above and for the simultaneous edges of the 32 east outputs. The chip's own
-decap target is 4% of the row area, and the present database has none after
-the closure stage (the fix is in the flow and has not been rebuilt).
+above and for the simultaneous edges of the 32 east outputs. On the die,
+decap cells cover 4.02% of the row area (88,626 um2).
 
 Clocks and reset
 ================
@@ -306,7 +306,7 @@ Hold ``rst_n`` high during shift and capture. The constraints of both modes
 expect the tester to drive inputs 0 ns to 10 ns after the rising edge of
 ``clk`` and to sample outputs with 10 ns of setup and 0 ns of hold at the
 next rising edge, at 10 pF. A shift simulation through every chain of the
-final netlist passed in the eighth full pass (24 chains, 15,034 bits). In
+final netlist passed in the release run (24 chains, 15,034 bits). In
 that run setup and hold passed in shift and in capture at every corner
 (worst hold +0.110 ns, shift at fast).
 
@@ -327,12 +327,12 @@ During the run the incoming video is dropped and every line-complete flag is
 cleared, so ``ROW_LATE`` is set and the picture is correct again from the
 next input frame. A reset during a run loses the result and leaves the
 buffer contents undefined until the video rewrites them. The BIST passed in
-the simulation of the final netlist in the eighth full pass.
+the simulation of the final netlist in the release run.
 
 What was not checked
 ====================
 
-- Timing met in every mode at every corner in the eighth full pass, but
+- Timing met in every mode at every corner in the release run, but
   func setup at slow by 6 ps only (+0.006 ns, a BIST address register on
   the falling edge of ``clk`` into bank 7's ``A_BIST_ADDR[5]``; the video
   path's worst is +0.036 ns). Hold passed with at least +0.110 ns. A part

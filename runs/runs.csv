@@ -59,3 +59,6 @@ closure_margin_trial_ecoM,closure stage of commit 799cfc9 (0.10 ns setup margin)
 eighth_full_pass_routed,routing (closure stage input),-1.028,-65.05,-0.440,0,0,,,325bbeb,eighth_full_pass.rst
 eighth_full_pass_closure,closure stage (judge PASS),0.006,0.000,0.110,0,0,,,325bbeb,eighth_full_pass.rst
 eighth_full_pass,sign-off (SIGNOFF OPEN; only the tool: row on routing open),0.006,0.000,0.110,0,0,1038810,57895,325bbeb,eighth_full_pass.rst
+release_1_0_routed,routing (closure stage input),-1.028,-65.05,-0.440,0,0,,,c9bbcce,release_1_0.rst
+release_1_0_closure,closure stage (judge PASS),0.006,0.000,0.110,0,0,,,c9bbcce,release_1_0.rst
+release_1_0,sign-off (SIGNOFF OPEN; only the tool: row on routing open),0.006,0.000,0.110,0,0,1038810,57895,c9bbcce,release_1_0.rst

@@ -6,11 +6,11 @@ directions) and whose slow axis is a linear ramp locked to the input's vertical 
 the source position, filters the 4x4 source pixels around it with a separable Catmull-Rom kernel and sends three
 10-bit laser codes and a valid flag on a forwarded half-rate clock. Registers sit behind an SPI target, and a march
 BIST tests the line buffer. The chip is one flat level in IHP SG13G2 at 137.5 MHz: an 89-pad ring, 14
-RM_IHPSG13_1P_256x48 SRAMs and about 37,000 logic cells.
+RM_IHPSG13_1P_256x48 SRAMs and about 38,700 logic cells.
 
 <img src="doc/figures/layout.png" width="200" alt="pxr_chip after routing: pad ring, the column of 14 SRAMs, logic west and east of it, fill cells left out">
 
-*The routed chip of the eighth full pass (`make picture` on the closure stage's `6_final.odb`, fill cells left out):
+*The routed chip of the release 1.0 run (`make picture` on the closure stage's `6_final.odb`, fill cells left out):
 the pad ring, the column of 14 SRAMs flipped in pairs with 200 um of rows west of it for the video input and its
 FIFO, the logic (green) west and east of the column and in its channels, and the free rows (red) north and south.*
 
@@ -20,46 +20,69 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pinout.rst) and
 [doc/spare_cells.rst](doc/spare_cells.rst). Run records are in [runs/](runs/).
 
-## Status
+## Release 1.0
 
-The design is not signed off: the verdict is SIGNOFF OPEN, with one open item, a `tool:` row. The targets table
-below comes from the eighth full pass (runs/eighth_full_pass.rst): `make signoff` from a clean clone of commit
-325bbeb (RTL of commit 8762c8e), on twelve threads, ran from the sources through the layout, the closure stage,
-the sealed GDS, the hand-off views, one complete sign-off run and the own checks, without a hand-run step, in
-3 h 4 min, and exited 0. 28 groups passed; the one open group, routing, fails only its top_layer item, which stands
-under the `tool:` row of signoff/pending. Every own check passed. runs/signoff.csv is that run's record, and the
-pinout, the spare-cell table and the layout picture come from its final database.
+Release 1.0 is commit c9bbcce (RTL of commit 8762c8e). It is not signed off: its sign-off verdict is SIGNOFF OPEN,
+with one open item that stands as a `tool:` row, and the release bars fail on that item (below).
 
-Setup in func at slow is met by 6 ps (+0.006 ns), on a half-cycle path from a BIST address register into an
-SRAM. The closure stage sizes setup in rounds on the input's extraction to a margin of 0.10 ns (commit 799cfc9),
-which took the routed database from -1.028 to +0.006 ns (runs/closure_rounds_trial.rst,
-runs/eighth_full_pass.rst).
+The release run (runs/release_1_0.rst) was `make signoff` from a clean clone of c9bbcce with an empty build folder,
+on twelve threads, under `env -i`. It ran from the sources through the layout, the closure stage, the sealed GDS,
+the hand-off views, one complete sign-off run and the own checks, without a hand-run step, in 3 h 1 min, and
+exited 0. 28 groups passed; the one open group, routing, fails only its top_layer item. Every own check passed.
+`signoff run signoff/pxr_chip.toml --release` on the same output gave SIGNOFF FAIL (exit 1): 29 passed, record
+included, and routing failed on the same top_layer item, since the release bars let no pending item stand.
 
-| Target | Limit | Measured | Run |
+The targets table, runs/signoff.csv, the pinout, the spare-cell table, the layout picture and the figures in the
+integration notes come from the release run's final database and reports. Its figures equal those of the eighth
+full pass (runs/eighth_full_pass.rst), since the flow runs at a fixed thread count and nothing that it reads
+changed between the two commits.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | eighth full pass |
-| Missed pulses in that workload | 0 | 0 | eighth full pass |
-| Bench on the RTL, and on the synthesized and final netlists (gatesim) | all pass | 17 of 17; gatesim 24 of 24, BIST run included | eighth full pass |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% lines, 98.7% branches; 93.3% of all and 85% of control mutants (five survivors with reasons in runs/mutants_missed_count.rst) | eighth full pass |
-| Equivalence, crossings, structure | pass | pass | eighth full pass |
-| Setup, func | 0 ns or better | +0.006 ns at slow (no endpoint misses); +0.691 typical, +1.233 fast | eighth full pass |
-| Hold, func | 0 ns or better | pass at every corner (+0.114 ns at typical) | eighth full pass |
-| Setup and hold, shift and capture | 0 ns or better | pass at every corner (worst hold +0.110 ns, shift at fast) | eighth full pass |
-| Slew, capacitance, fanout | Liberty's and the SDC's | pass at every corner in every mode (28 of 28 items) | eighth full pass |
-| Clock-pin slew at typical, port-register skew | 150 ps; 3% of the period in test modes | 145.9 ps, no pin over; port skew passes in every mode | eighth full pass |
-| Clock skew, clk rising edge at slow | aim 0.3 ns | 0.548 ns routed; 0.394 ns at fast; vid_clk 0.273, spi_sck 0.098 | own check, eighth full pass |
-| Static IR drop at the workload's power | 1.6% | 0.53% on VDD (102.1 mW in all) | eighth full pass |
-| Static IR drop at 1.25x that power; DC current density | at most 2%; under 70% of the LEF limit | 0.666%; 58.5% of the 70% on Metal1 | own check, eighth full pass |
-| Decap | at least 4% of row area | 4.02% | own check, eighth full pass |
-| Spare-cell groups | within 150 um of every flop, about 1.5% | 136.1 um, 846 cells in 94 groups, 1.46% | own check, eighth full pass |
-| Scan shift through every chain; no unknown control output after reset | no mismatch; none | 24 chains, 7,093 flops, 15,034 bits compared; 2,132 checks, none unknown | own check, eighth full pass |
-| Routing on Metal1 to Metal5, detailed-route DRC | clean | 0 router violations; no signal wire above Metal5 (own check; the sign-off item is the `tool:` row) | eighth full pass |
-| Antenna | clean | no net over the ratio | eighth full pass |
-| DRC of the final GDS with pad ring, seal ring and fill | clean | clean | eighth full pass |
-| LVS | clean | pass | eighth full pass |
-| Power grid | connected | pass | eighth full pass |
-| Die area | at most 6,769,035 um2 | 1827 x 3705 um, 6,769,035 um2; utilization 52.46% at the floorplan, 60.78% final without decap | own check, eighth full pass |
-| Hand-off views | every view read | 16 checks pass | own check, eighth full pass |
+| Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | sign-off |
+| Missed pulses in that workload | 0 | 0 | sign-off |
+| Bench on the RTL, and on the synthesized and final netlists (gatesim) | all pass | 17 of 17; gatesim 24 of 24, BIST run included | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% lines, 98.7% branches; 93.3% of all and 85% of control mutants (five survivors with reasons in runs/mutants_missed_count.rst) | sign-off |
+| Equivalence, crossings, structure | pass | pass | sign-off |
+| Setup, func | 0 ns or better | +0.006 ns at slow (no endpoint misses); +0.691 typical, +1.233 fast | sign-off |
+| Hold, func | 0 ns or better | pass at every corner (+0.114 ns at typical) | sign-off |
+| Setup and hold, shift and capture | 0 ns or better | pass at every corner (worst hold +0.110 ns, shift at fast) | sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's | pass at every corner in every mode (28 of 28 items) | sign-off |
+| Clock-pin slew at typical, port-register skew | 150 ps; 3% of the period in test modes | 145.9 ps, no pin over; port skew passes in every mode | sign-off |
+| Clock skew, clk rising edge at slow | aim 0.3 ns | 0.548 ns; 0.394 ns at fast; vid_clk 0.273, spi_sck 0.098 | own check |
+| Static IR drop at the workload's power | 1.6% | 0.53% on VDD (102.1 mW in all) | sign-off |
+| Static IR drop at 1.25x that power; DC current density | at most 2%; under 70% of the LEF limit | 0.666%; 58.5% of the 70% on Metal1 | own check |
+| Decap | at least 4% of row area | 4.02% | own check |
+| Spare-cell groups | within 150 um of every flop, about 1.5% | 136.1 um, 846 cells in 94 groups, 1.46% | own check |
+| Scan shift through every chain; no unknown control output after reset | no mismatch; none | 24 chains, 7,093 flops, 15,034 bits compared; 2,132 checks, none unknown | own check |
+| Routing on Metal1 to Metal5, detailed-route DRC | clean | 0 router violations; no signal wire above Metal5 (own check; the sign-off item is the `tool:` row) | sign-off, own check |
+| Antenna | clean | no net over the ratio | sign-off |
+| DRC of the final GDS with pad ring, seal ring and fill | clean | clean | sign-off |
+| LVS | clean | pass | sign-off |
+| Power grid | connected | pass | sign-off |
+| Die area | at most 6,769,035 um2 | 1827 x 3705 um, 6,769,035 um2; utilization 52.46% at the floorplan, 60.78% final without decap | own check |
+| Hand-off views | every view read | 16 checks pass | own check |
+
+Every figure in the table is from the release run: "sign-off" is the sign-off command's run within it, and "own
+check" is `make own-checks` on its final database.
+
+### Hand-off views
+
+Chip integration receives these views, which are not committed. `make signoff` builds them from the closure
+stage's final database, and each target below rebuilds its part from that database once `make eco final-gds` has
+run:
+
+| Target | What it writes |
+|---|---|
+| `make handoff` | build/handoff: `pxr_chip.gds` with pad ring, seal ring and fill; the LEF abstract `pxr_chip.lef`; Liberty at slow, typical and fast, each written in a session that loads that corner alone; the netlist `pxr_chip.v`; SPEF at each corner; the SDC of func, shift and capture as the sign-off run reads them |
+| `make check-handoff` | opens every view with the installed tools (16 checks, runs/check_faults.rst shows it failing on a bad input) |
+| `make final-gds` | the sealed and filled GDS that `make handoff` copies |
+| `make pinout` | doc/pinout.rst, every pad in ring order; stops when the database and the specification's pad table differ |
+| `make spare-table` | doc/spare_cells_table.rst, the spare-cell groups with their cells and farthest flop |
+| `make picture` | doc/figures/layout.png |
+
+`make pinout spare-table` read the database given by `PINOUT_ODB` (the release run's, with
+`PINOUT_RUN="release 1.0 run"` to name it in the pages).
 
 ## RTL freeze
 
@@ -80,17 +103,19 @@ load; a closure stage that sizes in place on extracted wires in rounds to a setu
 over their aim, repairs hold by mode, reroutes what changed along its input guides and judges its result against
 its input in every mode and corner; `make signoff` from a clean checkout to its verdict; setup and hold in every
 mode at every corner; slew, capacitance and fanout; the clock-pin slew and the port-register skew; antennas, DRC
-and LVS; IR drop;
-the spare-cell reach; the hand-off views at three corners with an own check of each.
+and LVS; IR drop; the spare-cell reach; the hand-off views at three corners with an own check of each; the pinout
+and the spare-cell map generated from the final database; the release run from a clean checkout.
 
 Open, and why:
 
-- The routing check counts the 69 signal ports on the TopMetal2 bond pads as routing above Metal5. It stands as a
-  `tool:` row in signoff/pending (judged again with signoff 1.6d in the sixth, seventh and eighth passes, same
-  result), and scripts/check_signal_layers.py stands in: no routed segment of a signal net lies above Metal5.
+- Pending row `pxr_chip:routing:top_layer` (`tool:`): the routing check counts the 69 signal ports, whose pins lie
+  on the TopMetal2 bond pads, as routing above Metal5 (69 nets reported, the first `clk` at (914, 3600) um). Judged
+  again with signoff 1.6d in the sixth, seventh and eighth passes, on the eighth pass's output in a run of its own
+  and in the release run, with the same result. scripts/check_signal_layers.py stands in: no routed segment of a
+  signal net lies above Metal5. This item alone keeps the verdict at SIGNOFF OPEN and fails the release bars.
 - Func setup at slow is met by 6 ps only. The worst paths are the BIST address registers on the falling edge of
   clk into the SRAMs (+0.006 and +0.028 ns) and the tile cache's load from `load_bank[0]` (+0.036 ns).
-- Clock skew: clk rising edge 0.548 ns at slow against the 0.3 ns aim. In the eighth pass's final database the net
+- Clock skew: clk rising edge 0.548 ns at slow against the 0.3 ns aim. In the final database the net
   from the last clk pad buffer to the tree roots, all three in channels between SRAM pairs, leaves the column and
   runs 2,475 um for a span of about 700 um, and the roots read 0.53 to 0.62 ns on light loads; a detour like this
   moves with every full reroute, which fits the balance's second pass finding the trunk slower each time. Moving
@@ -117,8 +142,8 @@ no control output may be unknown after reset.
 stage (`make eco`, which runs `make eco-repair` and then `make eco-route`), seal ring and fill (`make final-gds`),
 the hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC
 by mode), the sign-off command on every mode and corner, and the own checks (`make own-checks`, summary in
-build/own/summary.tsv). It took 3 h 4 min on twelve threads (`NUM_CORES=12`) in the eighth pass, 2 h 50 min in
-the seventh. Other targets: `make synth`, `make place`,
+build/own/summary.tsv). It took 3 h 1 min on twelve threads (`NUM_CORES=12`) in the release run, 3 h 4 min in the
+eighth pass. Other targets: `make synth`, `make place`,
 `make stage-timing` (one stage's database in every mode, one corner a session), `make report-groups`,
 `make laser-timing`, `make check-handoff`, `make pinout`, `make spare-table`, `make vectors`, `make picture`.
 
