@@ -81,8 +81,10 @@ run:
 | `make spare-table` | doc/spare_cells_table.rst, the spare-cell groups with their cells and farthest flop |
 | `make picture` | doc/figures/layout.png |
 
-`make pinout spare-table` read the database given by `PINOUT_ODB` (the release run's, with
-`PINOUT_RUN="release 1.0 run"` to name it in the pages).
+The committed pinout and spare-cell table were written by `make pinout spare-table` with `PINOUT_ODB` set to the
+release run's final database and `PINOUT_RUN="release 1.0 run"`, which names the run in the pages. Their
+generators are those of commit 42cddc3, which differ from the release commit's only in that naming and in giving
+the database's path from build/.
 
 ## RTL freeze
 
