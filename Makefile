@@ -140,8 +140,13 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
 
+# The bench on the first ECO's patched RTL
+.PHONY: function-eco1
+function-eco1: eco1-source
+	signoff run signoff/pxr_chip_eco1.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff-ci-eco1
+
 # Everything CI runs, in order of cost
-ci: model-test function ci-flow fourstate
+ci: model-test function function-eco1 ci-flow fourstate
 
 # Small picture of the final layout for the README
 PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
@@ -245,6 +250,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath
 # as the sign-off timing extracts it: the kit's rules, the technology LEF's cut resistances, capacitance scaled.
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_LOGS := build/handoff_logs
+HANDOFF_SDC := flow/sdc
 .PHONY: handoff
 handoff: $(SRAM_LIBS)
 	rm -rf $(HANDOFF)
@@ -252,7 +258,7 @@ handoff: $(SRAM_LIBS)
 	cp $(FINAL_GDS) $(HANDOFF)/pxr_chip.gds
 	NETLIST_ODB=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(HANDOFF)/pxr_chip.v \
 	  openroad -no_splash -threads $(NUM_CORES) -exit flow/handoff_netlist.tcl > $(HANDOFF_LOGS)/netlist.log
-	cp flow/sdc/pxr_chip_func.sdc flow/sdc/pxr_chip_shift.sdc flow/sdc/pxr_chip_capture.sdc $(HANDOFF)/
+	cp $(HANDOFF_SDC)/pxr_chip_func.sdc $(HANDOFF_SDC)/pxr_chip_shift.sdc $(HANDOFF_SDC)/pxr_chip_capture.sdc $(HANDOFF)/
 	for corner in slow typ fast; do \
 	  rm -f $(ECO_RESULTS)/pxr_chip_$$corner.lib; \
 	  $(ECO_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
@@ -264,21 +270,34 @@ handoff: $(SRAM_LIBS)
 	done
 	cp $(ECO_RESULTS)/pxr_chip.lef $(HANDOFF)/
 
-# Full sign-off from the sources: layout, GDS, the sign-off command, then the project's own checks
+# Full sign-off from the sources: release 1.0's layout, GDS and hand-off views, the sign-off command and the
+# project's own checks, then the same for the first ECO on that database
+# Each verdict is kept, so that a miss in release 1.0 does not stop the ECO's run, and the target fails at the end.
 SIGNOFF_DIR := build/signoff/pxr_chip
 OWN_DIR := build/own
-.PHONY: signoff own-checks
+ECO1_SIGNOFF_DIR := build/signoff/pxr_chip_eco1
+ECO1_OWN_DIR := build/own_eco1
+.PHONY: signoff own-checks own-checks-eco1
 signoff:
 	$(MAKE) layout
 	$(MAKE) eco
 	$(MAKE) final-gds
 	$(MAKE) handoff
 	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --record --out $(SIGNOFF_DIR); echo $$? > build/signoff.rc
-	$(MAKE) own-checks
-	test "$$(cat build/signoff.rc)" = 0
+	$(MAKE) own-checks; echo $$? > build/own.rc
+	$(MAKE) eco1
+	signoff run signoff/pxr_chip_eco1.toml -j $(NUM_CORES) --record --out $(ECO1_SIGNOFF_DIR); \
+	  echo $$? > build/signoff_eco1.rc
+	$(MAKE) own-checks-eco1; echo $$? > build/own_eco1.rc
+	grep -H . build/signoff.rc build/own.rc build/signoff_eco1.rc build/own_eco1.rc
+	test "$$(cat build/signoff.rc build/own.rc build/signoff_eco1.rc build/own_eco1.rc | sort -u)" = 0
 
 own-checks:
 	scripts/own_checks.sh $(OWN_DIR) $(SIGNOFF_DIR)
+
+own-checks-eco1:
+	OWN_VARIANT=$(ECO1_VARIANT) OWN_HANDOFF=$(ECO1_HANDOFF) OWN_SRAM_IDLE=1 OWN_CAPTURE_REFERENCE=$(ECO1_SYNTH) \
+	  OWN_USED_SPARES=$(ECO1_RESULTS)/used_spares.txt scripts/own_checks.sh $(ECO1_OWN_DIR) $(ECO1_SIGNOFF_DIR)
 
 # Integration documents and the hand-off check
 PINOUT_ODB ?= $(ECO_RESULTS)/6_final.odb
@@ -291,9 +310,81 @@ pinout: $(SRAM_LIBS)
 	ODB=$(PINOUT_ODB) RUN="$(PINOUT_RUN)" SPEC=$(PINOUT_SPEC) INTERFACE=doc/interface.rst SDC=flow/sdc/pxr_chip_func.sdc \
 	  LIBS="$(PINOUT_LIBS)" OUT=doc/pinout.rst openroad -no_splash -threads 1 -exit scripts/pinout.tcl
 
+SPARE_USED ?=
 spare-table:
-	ODB=$(PINOUT_ODB) RUN="$(PINOUT_RUN)" OUT=$(OWN_DIR)/spares TABLE=doc/spare_cells_table.rst \
+	ODB=$(PINOUT_ODB) RUN="$(PINOUT_RUN)" USED=$(SPARE_USED) OUT=$(OWN_DIR)/spares TABLE=doc/spare_cells_table.rst \
 	  openroad -no_splash -threads 1 -exit scripts/check_spares.tcl
 
 check-handoff: $(SRAM_LIBS)
 	FLOW_HOME=$(FLOW_HOME) SRAM_LIB_DIR=$(WORK_HOME)/lib scripts/check_handoff.sh $(HANDOFF) build/check_handoff
+
+# First ECO on release 1.0: clock-gate test enables from scan_en, and the line buffer's bank gates closed in shift
+# The frozen sources stay as they are. The patch is applied to a copy of the project, which synthesizes the patched
+# RTL as the ECO's reference netlist, and the metal-only change is then made on the release database.
+ECO1 := build/eco1
+ECO1_SOURCE := $(ECO1)/source
+ECO1_SYNTH := $(ECO1_SOURCE)/build/flow/results/ihp-sg13g2/pxr_chip/base/1_2_yosys.v
+.PHONY: eco1-source eco1-synth
+eco1-source:
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r Makefile design.json rtl flow tests tb scripts model $(ECO1_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < eco/pxr_chip_eco1.patch
+	sed 's|"rtl/|"$(ECO1_SOURCE)/rtl/|' design.json > $(ECO1)/design.json
+
+eco1-synth: eco1-source
+	$(MAKE) -C $(ECO1_SOURCE) synth FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+	test -s $(ECO1_SYNTH)
+
+# The metal-only change on the release database, a stage of its own flow variant
+# The connection session moves the pins and drops the changed nets' wires. The routing session routes those nets
+# alone and proves that no cell changed, and a check session runs the router's rule check on the whole block. A
+# held net in a violation with a routed one is released to a new routing session, since the router reads the
+# design once in a session. The flow's final report and GDS steps then take the result.
+ECO1_VARIANT := eco1
+ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/$(ECO1_VARIANT)
+ECO1_START := $(ECO_RESULTS)/6_final.odb
+ECO1_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=$(ECO1_VARIANT) NUM_CORES=$(NUM_CORES)
+.PHONY: eco1-layout
+eco1-layout: $(SRAM_LIBS)
+	test -f $(ECO1_START)
+	rm -rf $(ECO1_RESULTS)
+	mkdir -p $(ECO1_RESULTS)
+	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1_connect.tcl) RUN_LOG_NAME_STEM=eco1_connect \
+	  ECO1_INPUT_ODB=$(ECO1_START) ECO1_REPORT=$(ECO1_RESULTS)/connections.rpt \
+	  ECO1_CHANGED_NETS=$(ECO1_RESULTS)/changed_nets.txt ECO1_USED_SPARES=$(ECO1_RESULTS)/used_spares.txt \
+	  ECO1_OUTPUT_ODB=$(ECO1_RESULTS)/eco1_connect.odb
+	for session in 1 2 3 4 5 6 7 8 9 10; do \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1_route.tcl) RUN_LOG_NAME_STEM=eco1_route_$$session \
+	    ECO1_INPUT_ODB=$(ECO1_RESULTS)/eco1_connect.odb ECO1_CHANGED_NETS=$(ECO1_RESULTS)/changed_nets.txt \
+	    ECO1_RELEASED_NETS=$(ECO1_RESULTS)/released_nets.txt ECO1_ROUTE_ITERATIONS=10 ECO1_ROUTE_ROUNDS=4 \
+	    ECO1_ANTENNA_ROUNDS=3 ECO1_REROUTED_NETS=$(ECO1_RESULTS)/rerouted_nets.txt \
+	    ECO1_OUTPUT_ODB=$(ECO1_RESULTS)/6_1_fill.odb && \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1_check.tcl) RUN_LOG_NAME_STEM=eco1_check_$$session \
+	    ECO1_INPUT_ODB=$(ECO1_RESULTS)/6_1_fill.odb ECO1_REROUTED_NETS=$(ECO1_RESULTS)/rerouted_nets.txt \
+	    ECO1_RELEASED_NETS=$(ECO1_RESULTS)/released_nets.txt && break; \
+	  test -f $(ECO1_RESULTS)/released_nets.txt.again || exit 1; \
+	  rm $(ECO1_RESULTS)/released_nets.txt.again; \
+	  test $$session != 10 || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	$(ECO1_ORFS) do-6_report do-gds
+
+# The ECO's GDS and hand-off views, by the release targets on its variant
+ECO1_GDS := build/final/pxr_chip_eco1.gds
+ECO1_HANDOFF := build/handoff_eco1
+ECO1_VIEWS := ECO_VARIANT=$(ECO1_VARIANT) FINAL_GDS=$(ECO1_GDS) HANDOFF=$(ECO1_HANDOFF) \
+  HANDOFF_LOGS=build/handoff_eco1_logs HANDOFF_SDC=$(ECO1_SOURCE)/flow/sdc
+.PHONY: eco1 eco1-gds eco1-handoff
+eco1:
+	$(MAKE) eco1-synth
+	$(MAKE) eco1-layout
+	$(MAKE) eco1-gds
+	$(MAKE) eco1-handoff
+
+eco1-gds:
+	$(MAKE) final-gds $(ECO1_VIEWS)
+
+eco1-handoff:
+	$(MAKE) handoff $(ECO1_VIEWS)

@@ -7,7 +7,8 @@ through it: area and pad counts against the floorplan, timing budgets across
 clock boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below was shown with a failing case, and the plan was
 fixed. A second review of the fixed plan found five more faults, listed after
-the first fifteen. A later review of the clock structure is at the end.
+the first fifteen. Later reviews of the clock structure and of the first ECO
+are at the end.
 
 The last column names the bench run or sign-off check that covers each fault.
 Bench runs are named by their plusargs.
@@ -292,14 +293,16 @@ project's wire values.
        edge while the ``A_BIST_EN`` and ``A_MEN`` port registers shift
        arbitrary bits, which makes accesses that the macro's datasheet
        forbids. In capture every gate is forced open, so no enable cone of
-       the 135 gates can be observed.
+       the 136 gates can be observed.
      - minor
-     - None in this layout: it changes the RTL of the bank wrapper and the
-       scan structure after the RTL freeze. The fix is to keep the bank
-       gates closed, or ``A_MEN`` low, in test mode, and to drive the other
-       gates' test enable from ``scan_en``. The SRAM contents are not
-       needed after scan, and BIST covers the macros.
-     - Open.
+     - Fixed in release 1.1 by a metal-only ECO on the release 1.0
+       database (the ECO review below). The 122 inferred gates take
+       ``scan_en`` as their test enable, and the bank gates have their test
+       enable tied low and their enable forced low while ``scan_en`` is
+       high, by three spare cells beside each bank.
+     - The scan shift simulation with the SRAM check and the capture test,
+       both on the ECO's final netlist, which fail on release 1.0's
+       (runs/eco1_metal_change.rst).
    * - C4
      - The balance overshoots: a padded branch carries a fixed 0.128 ns per
        buffer down to its sub-branches, so on some branches the late end
@@ -310,3 +313,89 @@ project's wire values.
        padded branch, and to take out a buffer where a branch's earliest
        sink is more than half a step past the target.
      - The clock report of the final layout (skew by edge).
+
+ECO review
+==========
+
+The first ECO (release 1.1, the fix of C3) was reviewed the same way, by a
+reader who had no part in it, with the patched RTL, the ECO scripts, the
+release 1.0 database and a routing of the changed nets made outside the flow.
+The reader worked shift through every chain, a capture with a gate closed,
+the BIST and the bench in func, a reset in test mode, the load and slew of
+the ``scan_en`` tree, and the func setup of the bank enables. No fault was
+found in the chains (all 7,093 scan flops reach ``clk``, none behind a bank
+gate or behind a gate whose test enable is not ``scan_en``), in func
+behaviour or in a reset in test mode, and the ``scan_en`` tree has at most
+8 loads a net with a routed slew of 2.243 ns at slow against 2.507 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The first form of the change put the bank enable through the spare
+       group's ``sg13g2_mux2_1``, about 115 um from the gate. On the
+       reviewer's routing, bank 2's enable (from the falling-edge port
+       registers to GATE, half a period) fell from +0.567 ns to -0.034 ns
+       at slow in func: the mux took 0.416 ns and the longer wire on the
+       enable's NAND 0.150 ns. Banks 1 and 0 kept +0.005 and +0.066 ns.
+     - serious
+     - The enable passes three of the group's gates instead (an inverter
+       of ``scan_en``, a NAND with the enable and an inverter that drives
+       GATE), which are faster than the mux on this path.
+     - Sign-off setup in func at slow on the ECO's database
+       (runs/eco1_metal_change.rst).
+   * - E2
+     - The shift and capture constraints let the tester move ``scan_en`` at
+       the rising edge of ``clk``. The gates' latches close at their own
+       clock arrival, up to 1.86 ns after the pin's edge at fast, and
+       ``scan_en`` reaches some of them sooner: with ``scan_en`` timed as
+       an input, hold fails at 19 inferred gates' test pins (worst
+       -0.852 ns) and at 8 bank GATE pins. A gate whose enable is low then
+       drops the last shift edge for its whole group. No mode times this,
+       since each holds ``scan_en`` constant.
+     - serious
+     - The interface now gives the tester a window of 5 to 10 ns after the
+       rising edge for ``scan_en``. At 10 ns the worst setup from
+       ``scan_en`` still has +4.96 ns (falling-edge flops, slow).
+     - Open: the review's timing run with ``scan_en`` as an input is not
+       part of the flow, and no sign-off mode times the window.
+   * - E3
+     - Release 1.0 has the race of E2 at the scan flops' test enables: with
+       ``scan_en`` at the edge, 550 pins fail hold at slow (worst
+       -1.780 ns) and 5,041 at fast.
+     - serious
+     - The same window as E2. A change 5 ns after the edge covers the
+       worst pin.
+     - Open, as E2.
+   * - E4
+     - ``fanout22334/X`` on the ``scan_en`` tree drives 0.357 pF against
+       its 0.300 pF limit at slow, in release 1.0 as after the ECO. The
+       slew and load checks leave it out, since ``scan_en`` is constant in
+       every mode.
+     - minor
+     - None in a metal-only change: splitting the net needs a buffer. The
+       net is static in every mode, and its slew is within the limit.
+     - Open until a base-layer revision.
+   * - E5
+     - In capture an enabled bank clocks its macro once. The falling-edge
+       port registers, ``A_BIST_EN`` among them, take new values 20 ns
+       before that edge and change again in the next shift cycle, so the
+       access can fall in the cycle before or after a change of
+       ``A_BIST_EN``, which the macro forbids. With random fill about half
+       the patterns break the rule in about half the banks.
+     - minor
+     - Accepted, since the SRAM contents are not needed after scan and no
+       scan flop captures the read data before the next shift edge. The
+       interface gives the pattern rule for production test: load 0 into
+       ``bist_enable`` and into every bank's grant registers, so that no
+       bank is enabled at a capture edge. A bank gate's enable is therefore
+       not observed by scan.
+     - The capture test checks that each bank clocks its macro exactly when
+       its enable says; its SRAM model does not check the rule.
+

@@ -302,13 +302,31 @@ in all.
      - ``clk`` at 40 ns period captures the functional response into the
        chains.
 
+Release 1.1, a metal-only change on the release 1.0 database, sets the clock
+gates as follows. In shift every clock gate in front of scan flops is open,
+and the gates of the 14 SRAMs are closed, so no SRAM sees a clock edge
+whatever the chains hold. In capture every gate follows its functional
+enable. An SRAM that its loaded state enables is accessed once at the capture
+edge, which can fall next to a change of its ``A_BIST_EN`` against the
+macro's rule, and its contents are undefined after a scan test. Memory BIST
+(below) tests the macros.
+
+Where the macro's rule must hold, as in production test, load 0 into
+``bist_enable`` in ``mbist`` and into every bank's ``grant_read`` and
+``grant_write`` registers in the arbiter, so that no SRAM is enabled at the
+capture edge. This holds for one capture cycle per pattern.
+
 Hold ``rst_n`` high during shift and capture. The constraints of both modes
 expect the tester to drive inputs 0 ns to 10 ns after the rising edge of
 ``clk`` and to sample outputs with 10 ns of setup and 0 ns of hold at the
-next rising edge, at 10 pF. A shift simulation through every chain of the
+next rising edge, at 10 pF. Change ``scan_en`` only 5 ns to 10 ns after the
+rising edge of ``clk``, since the clock gates' latches and the scan flops
+close up to about 1.9 ns after the edge at the pin, later than ``scan_en``
+reaches some of them. A shift simulation through every chain of the
 final netlist passed in the release run (24 chains, 15,034 bits). In
 that run setup and hold passed in shift and in capture at every corner
-(worst hold +0.110 ns, shift at fast).
+(worst hold +0.110 ns, shift at fast). Each mode holds ``scan_en``
+constant, so that run did not time the window of ``scan_en``.
 
 Memory BIST
 ===========

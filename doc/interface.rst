@@ -252,6 +252,60 @@ also at 1 the 24 scan chains shift on ``clk`` at up to 25 MHz.
      - ``vid_b[i - 16]``
      - ``las_b[i - 14]``
 
+With ``scan_en`` at 0 the chip is in capture, and a ``clk`` cycle captures
+the functional response into the chains. Every clock gate in the core is open
+in shift and follows its functional enable in capture, except the gates of the
+14 line-buffer banks, which stay closed for the whole of shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - shift (``scan_en`` 1)
+     - capture (``scan_en`` 0)
+   * - Ungated registers
+     - Shift one position per ``clk`` cycle
+     - Take their functional inputs
+   * - Registers behind a clock gate
+     - Shift one position per ``clk`` cycle
+     - Take the capture edge when the gate's enable is 1, otherwise hold
+   * - ``A_CLK`` and ``A_BIST_CLK`` of each SRAM
+     - No edge, whatever the port registers hold
+     - One edge when the ``A_MEN`` or ``A_BIST_MEN`` port register holds 1
+   * - SRAM access
+     - None
+     - A read, a write or a BIST access, as the port registers say
+   * - SRAM contents
+     - Unchanged
+     - Undefined
+
+Change ``scan_en`` only between 5 ns and 10 ns after a rising edge of
+``clk``, in shift and in capture. The clock gates' latches and the scan flops
+close up to about 1.9 ns after the edge at the pin, which is later than
+``scan_en`` reaches some of them. With a change at the edge, some of them
+would already take the new value at that edge.
+
+A bank clocks its macro at the capture edge when its ``A_MEN`` or
+``A_BIST_MEN`` port register holds 1. The port registers beside each macro,
+``A_BIST_EN`` among them, are falling-edge flops. They take new values from
+the loaded state half a cycle (20 ns) before the capture edge, and the falling
+half of the next shift cycle changes them again. A capture access can
+therefore fall in the cycle before or after a change of ``A_BIST_EN``, which
+the macro forbids (Serenje-PXR specification, Sequencing of A_BIST_EN). The
+chip accepts this, since the SRAM contents are not needed after scan and no
+scan flop captures the read data of that access before the next shift edge.
+A bank's read-data register that loads in capture takes undefined data.
+After scan the SRAM contents are undefined until the video rewrites them,
+and memory BIST tests the macros.
+
+Where the macro's rule must hold, as in production test, load 0 into the BIST
+enable register (``bist_enable`` in ``mbist``) and into the ``grant_read``
+and ``grant_write`` registers of every bank in the arbiter. No bank is then
+enabled at the capture edge, and no SRAM is clocked in test mode. This holds
+for one capture cycle per pattern, because in a further capture cycle the
+arbiter and ``mbist`` load these registers from their own state.
+
 
 SPI target
 ==========

@@ -41,7 +41,8 @@ A group ``N`` holds the following instances. Both tie cells drive low.
      - ``sg13g2_tielo``
      - (drive the nets ``spare_N_tie_a_net`` and ``spare_N_tie_b_net``)
 
-Every output is left open. Each tie cell drives at most eight inputs. The
+Every output is left open, except where an ECO has used the cell (below).
+Each tie cell drives at most eight inputs. The
 spare flop is held in reset, since its RESET_B is tied low, so you must
 connect RESET_B to a reset net, or to a tie-high, whenever you use the flop.
 Its CLK must then be taken from a leaf of the clock tree that clocks the
@@ -61,22 +62,44 @@ TopMetal1 and TopMetal2, which carry the power grid and the bond pads. The
 spare cells' pins are on Metal1 inside the cells. The tie nets are routed on
 Metal2 and Metal3 with pin access on Metal1.
 
-A change is made on the final database by a script in an OpenROAD session:
+A change is made on the final database by two scripted sessions, as the
+first ECO does (``make eco1-layout``, ``flow/eco1_connect.tcl`` and
+``flow/eco1_route.tcl``):
 
 1. Pick the group nearest to the logic that you change from the table below.
-2. Disconnect each input that you need from its tie net, and connect it and
-   the output to the nets of the fix. Leave the other inputs tied.
-3. Run the closure stage's routing session (``make eco-route``). It drops
-   the wires of every net whose pins changed since the signatures were
-   written, plans those nets afresh with the global router and routes them
-   with the detailed router, in rounds until no violation remains.
-4. Write the GDS again (``make final-gds``) and run sign-off on it.
+2. In the connection session, clear the dont_touch marking of every cell and
+   net that you reconnect, disconnect each input that you need from its tie
+   net, and connect it and the output to the nets of the fix. Leave the other
+   inputs tied. Drop the wires of every net whose pins changed and write the
+   list of those nets.
+3. In the routing session, every other routed net is held as special
+   wiring, which the detailed router treats as a fixed obstacle, and the
+   changed nets alone are routed. A held net that the router finds in a
+   violation with a changed net (typically a wire laid over a spare output
+   pin while it was open) is released and routed again in a new session.
+   Antenna violations are mended by jumpers to a higher layer, never by
+   diodes. The session then gives the held nets their wires back and checks
+   that no cell was added, moved or resized.
+4. Write the GDS again and run sign-off on it with a ``[frozen]`` table that
+   keeps the base layers.
 
-Note that the routing session repairs antennas by inserting diodes, which
-changes the base layers. In a metal-only change every antenna violation must
-be fixed in metal instead, for example by a jump to a higher layer, so you
-must check the session's log for inserted diodes and treat any as a failure.
-Then compare the base layers of the new GDS with those of the released one.
+Note that the closure stage's routing session (``make eco-route``) repairs
+antennas by inserting diodes, which changes the base layers, so it must not
+be used for a metal-only change.
+
+ECOs on this database
+=====================
+
+The first ECO (release 1.1) uses three gates of each of groups 0 to 13, one
+group beside each line-buffer bank, to hold the bank's clock gate closed in
+scan shift. An inverter inverts a ``scan_en`` net, a NAND combines that with
+the gate's old enable, and a second inverter drives the gate's GATE pin. The
+inverters are the group's inverter, or a NAND or NOR with both inputs joined,
+chosen among the cells whose output pin no other net's wire covers, since an
+open output may have had a wire laid over it. The gate's test enable moves
+to the group's ``spare_N_tie_a_net``, so each ``spare_N_tie_a`` now also
+drives a gate pin. The spare check counts these 56 cells as used, and the
+table marks them.
 
 Group table
 ===========

@@ -1258,15 +1258,61 @@ switched to the chains.
      - ``vid_b[i - 16]``
      - ``las_b[i - 14]``
 
-In test mode every clock multiplexer selects ``clk``, every synchronized
-reset is bypassed to ``rst_n``, and during shift every clock gate is held
-open through its test enable. Falling-edge flops are placed at the head of
+In test mode every clock multiplexer selects ``clk`` and every synchronized
+reset is bypassed to ``rst_n``. Falling-edge flops are placed at the head of
 their chains, and no chain ends on the first stage of a synchronizer.
+
+The clock gates behave as follows in the two test modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 12 28
+
+   * - Gates
+     - Test enable
+     - Enable
+     - shift
+     - capture
+   * - 122 inferred
+     - ``scan_en``
+     - shared load enable of the group
+     - open
+     - follow their enable
+   * - 14 bank gates
+     - tied low
+     - ``A_MEN`` or ``A_BIST_MEN`` port register, and not ``scan_en``
+     - closed
+     - follow their enable
+
+In shift the inferred gates pass every edge to the chains behind them. The
+bank gates stay closed, so no SRAM sees an edge at ``A_CLK`` or
+``A_BIST_CLK`` whatever bits its port registers hold. A bank gate drives
+only its macro's two clock pins, so closing it cuts no chain.
+
+In capture a gated register takes the capture edge only when its gate's
+enable, computed from the loaded state, is high, and otherwise holds. The
+enable cone of each inferred gate can therefore be observed in the chains. A
+bank gate's clock reaches only its macro, and no scan flop captures the
+macro's result, so the bank gates' enables are not observed.
+
+A bank whose ``A_MEN`` or ``A_BIST_MEN`` port register holds 1 at the capture
+edge clocks its macro once, with a read, a write or a BIST access as the port
+registers say. The port registers, ``A_BIST_EN`` among them, are falling-edge
+flops. They take new values half a cycle (20 ns) before the capture edge, and
+the falling half of the next shift cycle changes them again. The access can
+therefore fall in the cycle before or after a change of ``A_BIST_EN``, which
+the macro forbids (Sequencing of A_BIST_EN). The design accepts this, because
+the SRAM contents and read data are not needed after scan and no scan flop
+captures the read data before the next shift edge. The SRAM contents are
+undefined after a scan test, and memory BIST covers the macros. The pattern
+rule that keeps every bank idle at the capture edge, and the tester's timing
+of ``scan_en``, are given in the Serenje-PXR interface under Test pins.
 
 Shift runs at 25 MHz. The capture mode is timed like the other two modes, at
 every corner, and hold is repaired in it after the tree and in the closure
-stage. During shift the tester holds ``rst_n`` high, and ``spi_cs_n`` may take
-any value, since test mode selects the SPI target.
+stage. The capture constraints time every gate's enable path at the 40 ns
+period. During shift the tester holds ``rst_n`` high, and ``spi_cs_n`` may
+take any value, since test mode selects the SPI target.
 
 
 Pad ring
@@ -1458,14 +1504,16 @@ a ``sg13g2_dfrbpq_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, a
 ``sg13g2_inv_1``, a ``sg13g2_mux2_1`` and two ``sg13g2_tielo``. Every input
 is tied low, with at most eight loads on a tie cell, and the outputs are
 left open, so a metal-only change can reconnect them. The cells are named
-``spare_<group>_<role>``. ``scripts/check_spares.tcl`` measures the reach
-and writes the spare-cell map.
+``spare_<group>_<role>``. Release 1.1 uses three gates of each of the 14
+groups in the channels for the bank clock gates (Clock gating).
+``scripts/check_spares.tcl`` measures the reach and writes the spare-cell
+map.
 
 Clock trees
 -----------
 
 Every register and SRAM clock pin sits on one of four trees. ``clk`` enters
-at the north pad and feeds the core logic, the 135 clock gates and, through
+at the north pad and feeds the core logic, the 136 clock gates and, through
 the test multiplexers, the other three trees in test mode. ``vid_clk`` (west
 pad) and ``spi_sck`` (south pad) pass their multiplexers in func mode, and
 ``clk_half`` leaves the divider flop through its own multiplexer. The
@@ -1499,9 +1547,24 @@ Clock gating
 ~~~~~~~~~~~~
 
 Synthesis puts a ``sg13g2_slgcp_1`` in front of every group of at least 8
-registers that share a load enable (121 gates), and the bank wrappers add 14
-more. The test enable of every gate is ``test_mode``, so shift and capture
-clocks pass. The group size is set by the power that a gate saves. In the
+registers that share a load enable (122 gates), and the bank wrappers add 14
+more, 136 in all. The test enable of an inferred gate is ``scan_en``, so the
+gate is open in shift and follows its enable in capture. A bank gate's test
+enable is tied low, and its enable is the OR of the ``A_MEN`` and
+``A_BIST_MEN`` port registers, forced low while ``scan_en`` is high, so the
+gate is closed for the whole of shift and follows the functional enable in
+capture and func. In the layout three cells of the spare-cell group N beside
+the bank make this enable. An inverter inverts a ``scan_en`` net, a NAND
+combines the result with the OR, and a second inverter drives GATE. The
+inverters are the group's ``sg13g2_inv_1``, or a NAND or NOR of the group
+with both inputs joined, chosen so that no other net's wire lies over their
+output pins; the ECO's connection report lists each bank's cells. The gate's
+SCE is on the same group's
+tie-low net. Release 1.0 took ``test_mode`` as the test enable of every gate,
+and release 1.1 made the present connections by a metal-only ECO on its
+database.
+
+The group size is set by the power that a gate saves. In the
 second full pass (instance power at the Nyquist workload) a register behind a
 small gate drew 0.1 to 0.7 uW and a register clocked on every edge about
 4 uW, while a gate drew 2.3 uW (median). A gate on 8 registers therefore saves

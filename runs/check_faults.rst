@@ -119,3 +119,43 @@ One fault was not seen: with the specification's Pad ring sentence changed to gi
 sg13g2_IOPadOut16mA pad, the generator passed and wrote the pinout. It takes the signal pads' cells from the
 interface's port table and reads the specification's sentence for the supply pads' cells only, so the two
 documents' signal pad cells are not compared with each other.
+
+Spare check with an ECO's used cells
+------------------------------------
+
+``scripts/check_spares.tcl`` takes the list of spare cells that an ECO used (``USED``), which must be exactly the
+spare cells wired into the design. It was run on a connection-only database of the first ECO (56 cells used) with
+three lists. With the ECO's own list it passed:
+
+.. code-block:: text
+
+   pass: 94 groups, 818 spare cells = 1.41% of 57895 instances, farthest flop 136.1 um from a group (at most 150), ...
+
+Without a list, and with a list of one used cell, it failed on the other used cells' pins:
+
+.. code-block:: text
+
+   fail: 56 spare pins wired into the design: 94 groups, 846 spare cells = 1.46% of 57895 instances, ...
+   fail: 53 spare pins wired into the design: 94 groups, 845 spare cells = 1.46% of 57895 instances, ...
+
+With a list that also names an unused cell (``spare_0_nor_a``) it failed on that cell:
+
+.. code-block:: text
+
+   fail: 1 cells on the used-cell list are not wired into the design, for example spare_0_nor_a
+
+These runs used an earlier form of the connection plan, with the group's multiplexer in place of the three gates
+(28 cells used, so 846 - 28 = 818 spares); the check itself is unchanged since.
+
+ECO rule check
+--------------
+
+``flow/eco1_check.tcl`` runs the router's rule check on the whole block after an ECO routing session and releases
+each held net that lies in a violation with a routed net. On the first ECO result, whose routing had held every
+other net as special wiring, it found the 26 Metal2 spacing violations that the sign-off routing check had found
+on the same database, and one more that touches no routed net:
+
+.. code-block:: text
+
+   eco1 check: 26 violations touch a routed net, 1 lie elsewhere
+   [ERROR FLW-0998] 25 held nets lie in violations with routed nets; the next routing session routes them again: ...

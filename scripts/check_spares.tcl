@@ -49,6 +49,28 @@ foreach inst [$block getInsts] {
 }
 set spares [llength [join [dict values $groups]]]
 puts "spares: $spares spare cells in [dict size $groups] groups"
+
+# Read the cells that an ECO used, when given
+# Each must be a spare cell wired into the design, and it no longer counts as a spare.
+set used [dict create]
+if {[info exists ::env(USED)] && $::env(USED) ne ""} {
+  if {[catch {open $::env(USED)} file]} {
+    fail "cannot read the used-cell list $::env(USED)"
+  }
+  while {[gets $file name] >= 0} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match spare_* $name]} {
+      close $file
+      fail "the used-cell list names $name, which is not a spare cell of the database"
+    }
+    dict set used $name 1
+  }
+  close $file
+  if {[dict size $used] == 0} {
+    fail "the used-cell list $::env(USED) is empty"
+  }
+  puts "spares: [dict size $used] cells used by an ECO, counted out"
+}
 if {$spares == 0} {
   fail "no spare cells: no instance is named spare_*"
 }
@@ -59,8 +81,10 @@ if {[llength $unplaced]} {
 # Check that no spare cell takes part in the function
 # An input must hang on a tie cell, and an output may reach nothing but other spare cells.
 set wired {}
+set idle_used {}
 dict for {group members} $groups {
   foreach inst $members {
+    set before [llength $wired]
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         continue
@@ -83,9 +107,19 @@ dict for {group members} $groups {
         }
       }
     }
+    if {[dict exists $used [$inst getName]]} {
+      if {[llength $wired] == $before} {
+        lappend idle_used [$inst getName]
+      }
+      set wired [lrange $wired 0 [expr {$before - 1}]]
+    }
   }
 }
 puts "spares: [llength $wired] spare pins wired into the design"
+if {[llength $idle_used]} {
+  fail "[llength $idle_used] cells on the used-cell list are not wired into the design, for example [lindex $idle_used 0]"
+}
+set spares [expr {$spares - [dict size $used]}]
 foreach line [lrange $wired 0 9] {
   puts "  $line"
 }
@@ -278,6 +312,12 @@ if {[info exists ::env(TABLE)] && $::env(TABLE) ne ""} {
   puts $table [format "The database ``%s``%s (written %s) holds %d groups of %d spare cells, %.2f%% of %d instances.\
     Its %d flops lie at most %.1f um from a group centre (``%s``). Channels are numbered from the south." \
     $source $run_text $written [dict size $groups] $spares $share $counted $flops $farthest [string map {\\ {}} $farthest_flop]]
+  if {[dict size $used]} {
+    set used_groups [lsort -unique -dictionary [lmap name [dict keys $used] {regsub {^spare_([^_]+)_.*$} $name {\1}}]]
+    puts $table ""
+    puts $table "The ECO on this database used [dict size $used] cells of groups [join $used_groups {, }], marked \"used\" below.\
+      They are not counted as spares."
+  }
   puts $table ""
   puts $table ".. list-table::"
   puts $table "   :header-rows: 1"
@@ -292,7 +332,11 @@ if {[info exists ::env(TABLE)] && $::env(TABLE) ne ""} {
     lassign [expr {[dict exists $served $group] ? [dict get $served $group] : {0 0.0}}] count reach
     set names {}
     foreach inst [dict get $groups $group] {
-      lappend names [list [$inst getName] [string map {sg13g2_ {}} [[$inst getMaster] getName]]]
+      set cell [string map {sg13g2_ {}} [[$inst getMaster] getName]]
+      if {[dict exists $used [$inst getName]]} {
+        append cell ", used"
+      }
+      lappend names [list [$inst getName] $cell]
     }
     set names [lmap entry [lsort -dictionary -index 0 $names] {format "``%s`` (%s)" {*}$entry}]
     puts $table "   * - $group"

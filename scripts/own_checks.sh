@@ -11,16 +11,21 @@ signoff_dir=$2
 shift 2
 mkdir -p "$out"
 
-results=build/flow/results/ihp-sg13g2/pxr_chip/eco
+# Take the closure stage's database unless an ECO's variant is named
+# An ECO also names its hand-off folder, the spare cells that it used, and the reference netlist of its capture test.
+variant=${OWN_VARIANT:-eco}
+handoff=${OWN_HANDOFF:-build/handoff}
+results=build/flow/results/ihp-sg13g2/pxr_chip/$variant
 floorplan=build/flow/results/ihp-sg13g2/pxr_chip/base/2_floorplan.odb
 export ODB=$results/6_final.odb
 
 # Name each check and its command
 declare -A command
-command[scan_shift]="scripts/scan_shift.sh $results/6_final.v build/scan"
+command[scan_shift]="env SRAM_IDLE=${OWN_SRAM_IDLE:-0} scripts/scan_shift.sh $results/6_final.v $out/scan"
+command[scan_capture]="scripts/scan_capture.sh $results/6_final.v ${OWN_CAPTURE_REFERENCE:-none} $out/capture"
 command[fourstate]="make --no-print-directory fourstate FOURSTATE_NETLIST=$results/6_final.v && sed -n 's/^fourstate: \\(.* checks, 0 failed\\)$/pass: \\1/p' build/fourstate/sim.log"
 command[decap]="openroad -exit -no_splash scripts/check_decap.tcl"
-command[spares]="env OUT=$out/spares openroad -exit -no_splash scripts/check_spares.tcl"
+command[spares]="env OUT=$out/spares USED=${OWN_USED_SPARES:-} openroad -exit -no_splash scripts/check_spares.tcl"
 command[utilization]="env FLOORPLAN_ODB=$floorplan openroad -exit -no_splash scripts/check_utilization.tcl"
 command[signal_layers]="python3 scripts/check_signal_layers.py $results/6_final.def"
 for mode in func shift; do
@@ -29,8 +34,11 @@ for mode in func shift; do
   done
 done
 command[power_scaled]="python3 scripts/check_power.py $signoff_dir"
-command[handoff]="scripts/check_handoff.sh build/handoff build/check_handoff"
+command[handoff]="scripts/check_handoff.sh $handoff $out/check_handoff"
 order="scan_shift fourstate decap spares utilization signal_layers clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast power_scaled handoff"
+if [ -n "${OWN_CAPTURE_REFERENCE:-}" ]; then
+  order="scan_shift scan_capture ${order#scan_shift }"
+fi
 if [ $# -gt 0 ]; then
   order="$*"
 fi

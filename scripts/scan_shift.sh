@@ -62,9 +62,15 @@ verilator --binary --timing -j "$JOBS" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT
   > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; fail "Verilator could not build the simulation (see $build/build.log)"; }
 echo "scan: built in $(( $(date +%s) - start )) s"
 
+# Fail on any macro clock edge in shift when SRAM_IDLE is 1
+options=()
+if [ "${SRAM_IDLE:-0}" = 1 ]; then
+  options+=(+sram_idle)
+fi
+
 # Shift every chain
 # The verdict line is held back and printed last.
-"$build/obj/scan_shift" +chains="$build/chains.txt" 2>&1 | tee "$build/scan.log" | grep -v -E '^(pass|fail): |^- ' || true
+"$build/obj/scan_shift" +chains="$build/chains.txt" "${options[@]}" 2>&1 | tee "$build/scan.log" | grep -v -E '^(pass|fail): |^- ' || true
 verdict=$(grep -E '^(pass|fail): ' "$build/scan.log" | tail -1 || true)
 echo "scan: finished in $(( $(date +%s) - start )) s"
 case $verdict in

@@ -2,11 +2,81 @@
 
 `timescale 1ns/1ps
 
+// macro clock edges seen in shift
+package sram_idle;
+
+  string  paths [$];
+  int     clock_edges [$];
+  int     clock_enabled [$];
+  int     bist_edges [$];
+  int     bist_enabled [$];
+
+  function automatic int enter(input string path);
+    paths.push_back(path);
+    clock_edges.push_back(0);
+    clock_enabled.push_back(0);
+    bist_edges.push_back(0);
+    bist_enabled.push_back(0);
+    return paths.size() - 1;
+  endfunction
+
+endpackage
+
+module sram_idle_monitor (
+  input logic A_CLK,
+  input logic A_BIST_CLK,
+  input logic A_MEN,
+  input logic A_BIST_MEN,
+  input logic scan_enable
+);
+
+  int index;
+
+  // Drop the last name of a hierarchical path
+  function automatic string parent(input string path);
+    int last;
+    last = path.len();
+    for (int position = 0; position < path.len(); position++) begin
+      if (path[position] == ".") begin
+        last = position;
+      end
+    end
+    return path.substr(0, last - 1);
+  endfunction
+
+  // Enter the macro's own path, without this monitor's name
+  // The block declares nothing, so that %m names the monitor and not a block inside it.
+  initial begin
+    index = sram_idle::enter(parent($sformatf("%m")));
+  end
+
+  // Count rising edges with scan_en high
+  always @(posedge A_CLK) begin
+    if (scan_enable) begin
+      sram_idle::clock_edges[index]++;
+      if (A_MEN || A_BIST_MEN) begin
+        sram_idle::clock_enabled[index]++;
+      end
+    end
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    if (scan_enable) begin
+      sram_idle::bist_edges[index]++;
+      if (A_MEN || A_BIST_MEN) begin
+        sram_idle::bist_enabled[index]++;
+      end
+    end
+  end
+
+endmodule
+
 module scan_shift_tb;
 
   localparam int CHAINS = 24;
   localparam int MARGIN = 16;
   localparam int REPORTED = 4;
+  localparam int MACROS = 14;
 
   // tester timing in ns, from the shift constraints' 10 ns input and output delays
   localparam int PERIOD = 40;
@@ -39,6 +109,15 @@ module scan_shift_tb;
   wire        spi_miso;
 
   pxr_chip dut (.*);
+
+  // Watch every line buffer macro wherever it is placed
+  bind RM_IHPSG13_1P_256x48_c2_bm_bist sram_idle_monitor u_sram_idle (
+    .A_CLK       (A_CLK),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_MEN       (A_MEN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .scan_enable (scan_shift_tb.scan_en)
+  );
 
   // chain table from the trace
   int         length [CHAINS];
@@ -165,15 +244,46 @@ module scan_shift_tb;
     end
   endtask
 
+  // Report the macro clock edges seen with scan_en high
+  function automatic string check_sram_idle();
+    int edges = 0;
+    int enabled = 0;
+    int busy = 0;
+    if (sram_idle::paths.size() == 0) begin
+      return "no line buffer macro found in the netlist";
+    end
+    foreach (sram_idle::paths[macro]) begin
+      $display("scan: sram %s: %0d A_CLK and %0d A_BIST_CLK rising edges with scan_en high, %0d and %0d of them with A_MEN or A_BIST_MEN high",
+               sram_idle::paths[macro], sram_idle::clock_edges[macro], sram_idle::bist_edges[macro],
+               sram_idle::clock_enabled[macro], sram_idle::bist_enabled[macro]);
+      edges += sram_idle::clock_edges[macro] + sram_idle::bist_edges[macro];
+      enabled += sram_idle::clock_enabled[macro] + sram_idle::bist_enabled[macro];
+      if (sram_idle::clock_edges[macro] + sram_idle::bist_edges[macro] > 0) begin
+        busy++;
+      end
+    end
+    if (sram_idle::paths.size() != MACROS) begin
+      return $sformatf("found %0d line buffer macros, expected %0d", sram_idle::paths.size(), MACROS);
+    end
+    if (edges > 0) begin
+      return $sformatf("%0d of %0d macros saw %0d clock edges with scan_en high, %0d with A_MEN or A_BIST_MEN high",
+                       busy, MACROS, edges, enabled);
+    end
+    return "";
+  endfunction
+
   initial begin
     string path;
     int    cycles;
+    logic  watch_sram;
+    string sram_failure;
 
     if (!$value$plusargs("chains=%s", path)) begin
       $display("fail: no +chains=FILE given");
       $finish;
     end
     read_chains(path);
+    watch_sram = $test$plusargs("sram_idle");
     for (int chain = 0; chain < CHAINS; chain++) begin
       pattern[chain] = 32'h1234_5678 ^ (32'h9e37_79b9 * (chain + 1));
       compared[chain] = 0;
@@ -190,6 +300,9 @@ module scan_shift_tb;
     end
     rst_n = 1'b1;
     #(PERIOD);
+    if (watch_sram) begin
+      $display("scan: watching %0d line buffer macros for clock edges with scan_en high", sram_idle::paths.size());
+    end
 
     // Shift a pattern through every chain
     shift_phase("shift", cycles);
@@ -207,11 +320,20 @@ module scan_shift_tb;
       $display("scan: chain %0d %s to %s: %0d flops, %0d cycles, %0d bits compared, %0d mismatches",
                chain, scan_in[chain], scan_out[chain], length[chain], delay[chain], compared[chain], mismatches[chain]);
     end
-    if (total_mismatches == 0) begin
-      $display("pass: %0d chains, %0d flops, %0d bits compared around a capture cycle", CHAINS, flops, total_compared);
-    end else begin
+    sram_failure = watch_sram ? check_sram_idle() : "";
+    if (total_mismatches != 0 && sram_failure != "") begin
+      $display("fail: %0d mismatches in %0d of %0d chains, first at %s, and %s", total_mismatches, failing_chains,
+               CHAINS, first_failure, sram_failure);
+    end else if (total_mismatches != 0) begin
       $display("fail: %0d mismatches in %0d of %0d chains, first at %s", total_mismatches, failing_chains, CHAINS,
                first_failure);
+    end else if (sram_failure != "") begin
+      $display("fail: %s", sram_failure);
+    end else if (watch_sram) begin
+      $display("pass: %0d chains, %0d flops, %0d bits compared around a capture cycle, no clock edge at %0d macros in shift",
+               CHAINS, flops, total_compared, MACROS);
+    end else begin
+      $display("pass: %0d chains, %0d flops, %0d bits compared around a capture cycle", CHAINS, flops, total_compared);
     end
     $finish;
   end

@@ -1,0 +1,246 @@
+First ECO on the release 1.0 database: development runs
+=======================================================
+
+The first ECO (release 1.1) fixes design review C3: the 122 inferred clock gates take ``scan_en`` as their test
+enable, and the 14 bank gates have their test enable tied low and their enable forced low while ``scan_en`` is high,
+so that no SRAM sees a clock edge in shift. It is made on the release 1.0 database (closure stage ``6_final.odb``
+of commit c9bbcce) by ``make eco1``: ``eco1-source`` and ``eco1-synth`` apply ``eco/pxr_chip_eco1.patch`` to a copy
+of the project and synthesize the patched RTL as the reference netlist, ``eco1-layout`` makes the change
+(``flow/eco1_connect.tcl``, ``flow/eco1_route.tcl``, ``flow/eco1_check.tcl``), and ``eco1-gds`` and
+``eco1-handoff`` write the sealed GDS and the hand-off views. The runs below were made on a copy of the release
+1.0 build (the release run's own database, commit c9bbcce, twelve threads), with the ECO stages on eight threads,
+on 2026-12-26. None of them is the release 1.1 run.
+
+Connection plan
+---------------
+
+The connection session walks the ``test_mode`` buffer tree from its pad. Six of its subtrees feed only gates'
+test pins (81 of them), so each is moved whole to the nearest ``scan_en`` net with room at its root buffer. The
+other 41 test pins of inferred gates share nets with other loads and are moved one by one. Every ``scan_en`` net
+keeps at most 8 loads. Each bank gate drives only its macro's two clock pins (checked in the session, so closing
+it in shift cuts no chain), and each takes three cells of the spare group beside it in its channel.
+
+.. code-block:: text
+
+   eco1: 136 clock gates; 6 test_mode subtrees hold 81 synthesized gates' test pins, 41 more sit on nets with
+     other loads, and there are 14 bank gates
+   eco1: each bank gate drives only its macro's A_CLK and A_BIST_CLK
+   eco1: bank 2 gate u_core.u_lbuf.g_bank\[2\].u_bank.u_clock_gate.u_gate takes spare group 2, 114.8 um away
+   eco1: 151 nets changed their pins and lose their wires
+
+56 spare cells are used: in each of groups 0 to 13 an inverter of ``scan_en``, a NAND with the old enable, an
+inverter that drives GATE, and the tie cell whose net now holds the gate's test enable low.
+
+Routing: what failed and what replaced it
+-----------------------------------------
+
+The first routing session took the closure stage's approach: drop the changed nets' wires, plan them, and run the
+detailed router on the block. It converged (1,348 violations at the start, 0 after four iterations), but the
+router had also rerouted unchanged nets around the changed ones, and three of those broke the antenna rule
+(``net18771``, which the ECO never touched, among them). A metal-only change can't add the diodes that the closure
+stage would insert. The routing session therefore holds every other routed net as special wiring, which the
+router treats as a fixed obstacle, and routes the changed nets alone. Four problems followed, each with its fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Seen
+     - Fix
+   * - ``Signal 11`` in ``drt::io::Writer::updateDbAccessPoints`` when the router wrote back the access points
+       (the routing itself had finished)
+     - The stored access points of the standard cells are cleared before each detailed route; the router computes
+       them again. The SRAMs keep theirs.
+   * - ``[ERROR DRT-0218] Guide is not connected to design`` for a held net released within the session
+     - The router reads the design once in a session. A held net that lies in a violation with a changed one (most
+       often a wire laid over an open spare output pin) is written to a list, and the next session routes it with
+       the changed nets, with its guides of the first routing.
+   * - Shorts at spare output pins covered by other nets' Metal2 wires, on 8 of 14 groups
+     - The connection session chooses each group's three cells among its inverter, NANDs and NORs so that the
+       fewest nets lie over their outputs, a net that reaches an SRAM pin counting ten: on one trial an SRAM
+       address net released this way could not be routed again beside its macro without a spacing violation.
+   * - Five routed nets over the antenna ratio (four ``test_mode`` nets and one ``scan_en`` net, Metal3 partial
+       ratio up to 374 against 200); the global router's jumpers (``repair_antennas -jumper_only``, margins 20 to
+       95%) found only one of them, since the detailed routes round the held wiring are far longer than its plan
+     - Within two gcells of each violating pin the net's Metal2 and Metal3 guides are cut out and Metal4 and
+       Metal5 guides put in, so the long wire reaches the gate only through an upper layer. One round cleared all
+       five.
+
+The sign-off run on the first result found 26 Metal2 spacing violations between routed and held nets that the
+router had not reported, since it keeps some spacing rules only against regular wires. A check session now runs
+the router's own rule check (``drt::check_drc``) on the whole block after each routing session; it found the same
+26, and each held net in one is released to the next routing session.
+
+Review and the bank enables' timing
+-----------------------------------
+
+The review of the change (doc/design_review.rst, ECO review) found that the first form, with the spare group's
+multiplexer on each bank gate's enable, cost that half-cycle path about 0.6 ns. The enable now passes a NAND and an
+inverter instead. On the first complete result the sign-off timing still failed func setup at slow on banks 0 to
+2 (these paths run from the falling-edge port registers to the gate's GATE pin, half a period):
+
+.. code-block:: text
+
+   FAIL  slack        50 of 51 items passed
+           fail setup/func/slow_1p08V_125C: -0.20012 ns (at least 0), u_core.u_lbuf.g_bank[2].u_bank.enable_port$_DFF_N_/Q
+           to u_core.u_lbuf.g_bank[2].u_bank.u_clock_gate.u_gate/GATE; 4 of 8868 endpoints miss, by 0.352 ns in all
+
+   enable_port$_DFF_N_/Q (sdfrbpq_1)   0.493  8.8465
+   load_slew21405/X (buf_2)            0.247  9.0931
+   _83508_/Y (nand2b_1)                0.385  9.4784   about 115 um to the spare group
+   spare_2_nand_a/Y (nand2_1)          0.165  9.6433
+   spare_2_nand_b/Y (nand2_1)          0.318  9.9610   about 115 um back to the gate
+   library setup time                 -0.289
+   slack                                     -0.2001
+
+The same paths, timed with the sign-off command's own timing script on the release 1.0 database and on this
+result (slow corner, func):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 14 14
+
+   * - Bank
+     - Release 1.0 (ns)
+     - ECO (ns)
+     - Bank
+     - Release 1.0 (ns)
+     - ECO (ns)
+   * - 0
+     - +0.706
+     - -0.113
+     - 7
+     - +0.786
+     - +0.201
+   * - 1
+     - +0.663
+     - -0.030
+     - 8
+     - +0.909
+     - +0.182
+   * - 2
+     - +0.567
+     - -0.200
+     - 9
+     - +0.853
+     - +0.246
+   * - 3
+     - +0.740
+     - +0.070
+     - 10
+     - +0.844
+     - +0.049
+   * - 4
+     - +0.836
+     - +0.142
+     - 11
+     - +0.771
+     - +0.134
+   * - 5
+     - +0.760
+     - +0.184
+     - 12
+     - +0.901
+     - +0.228
+   * - 6
+     - +0.808
+     - +0.082
+     - 13
+     - +0.900
+     - +0.189
+
+The two wires of about 115 um between the gate in the macro column and the spare group beside it, with the
+group's one-fold cells, cost 0.6 to 0.8 ns on every bank. No choice among the group's cells recovers the 0.2 ns of
+bank 2 and a margin: an inverter in place of the joined NAND as the driver would save about 0.1 ns. This is the
+case that the ECO's rules leave to a functional change: a ``sg13g2_nor2b_1`` (``scan_en`` on A, the enable on
+B_N) placed beside each bank gate in a fill cell's place, with the spare tie cell holding the test enable low. That
+change, with its own record of cells added and base layers changed, is the next step; it was not made here.
+
+The other sign-off groups of the first result
+---------------------------------------------
+
+``signoff run signoff/pxr_chip_eco1.toml -j 12`` on the first result (19:07 to 19:37 UTC):
+
+.. code-block:: text
+
+   PASS  lock design size structure placement antenna bench crossings equiv parasitics corners
+   FAIL  slack        50 of 51 items passed (above)
+   PASS  electrical   28 of 28 items passed
+   PASS  grid coverage clocks sdc exceptions constrained
+   FAIL  frozen       6 of 16 items passed
+   PASS  macros power
+   PASS  gatesim      24 of 24 items passed (the BIST run on the ECO's synthesized and final netlists included)
+   PASS  ir
+   FAIL  routing      4 of 6 items passed: 26 Metal2 spacing violations (above), and top_layer (the pxr_chip tool: row)
+   PASS  mutants rtl
+   PASS  lvs          24 of 24 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/M2.b: 26 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (506.50, 1733.58) ...
+   FAIL  goals        7 of 8 items passed
+           fail nets_rerouted: 163 (at most 110)
+   ERROR record       runs/signoff.csv has no row for pxr_chip_eco1
+   SIGNOFF FAIL pxr_chip_eco1 (not signed off): 25 passed; failed: frozen, routing, drc, slack, goals, record
+
+   figures: power_mw=102.11 setup_slack_ns=-0.20012 hold_slack_ns=0.10849 cell_area_um2=1.0388e+06
+            wire_length_um=4.3214e+06
+
+The kit's DRC found the same 26 spacing violations as the routing check (rule M2.b). The goals of no cell added,
+removed, moved or resized passed, and so did the frozen items ports, placement, base layers, pins, pin order and
+outline: the change kept every cell and every base layer. The goal on rerouted nets then stood at 110, the count of
+an earlier plan; the present plan changes 151 nets, and the routing released 13 more (163 counted). Hold and power
+are those of release 1.0 (+0.110 ns and 102.1 mW there).
+
+The frozen table of that run named the layers that may change where it must name those that may not; the ports,
+placement, base layers, pins, pin order and outline passed, and the clock tree reported the 14 bank gates, whose
+test enable moved to a tie net. The table now keeps TopVia1 to TopMetal2 and names the bank gates as the clock
+tree's exception.
+
+Tests of the change on release 1.0
+----------------------------------
+
+Both new tests were run on release 1.0's final netlist (the closure stage's ``6_final.v``), where each must fail,
+with the patched RTL's synthesized netlist as the capture test's reference:
+
+.. code-block:: text
+
+   $ SRAM_IDLE=1 scripts/scan_shift.sh build/flow/results/ihp-sg13g2/pxr_chip/eco/6_final.v ...
+   scan: sram scan_shift_tb.dut.u_core.u_lbuf.g_bank[0].u_bank.u_memory.u_macro: 1219 A_CLK and 1219 A_BIST_CLK
+     rising edges with scan_en high, 908 and 908 of them with A_MEN or A_BIST_MEN high
+   fail: 14 of 14 macros saw 34132 clock edges with scan_en high, 25568 with A_MEN or A_BIST_MEN high
+
+   $ scripts/scan_capture.sh build/flow/results/ihp-sg13g2/pxr_chip/eco/6_final.v build/eco1/source/.../1_2_yosys.v ...
+   capture: 14 of 14 bank gates saw both enables, 67 of 224 bank pulses differed from the reference
+   capture: 113488 register values compared (113200 through the chains), 27836 mismatches, 0 unknown values
+   fail: 27836 of 113488 register values and 67 of 224 bank pulses differ from the reference, 0 unknown
+
+On the first ECO result (its hand-off netlist, written from the routed database) both passed:
+
+.. code-block:: text
+
+   pass: 24 chains, 7093 flops, 15034 bits compared around a capture cycle, no clock edge at 14 macros in shift
+
+   capture: unit u_core.u_vid_in: 4 of 20 inferred gates saw both enables
+   capture: unit u_core.u_sample_path: 13 of 13 inferred gates saw both enables
+   capture: unit u_core: 16 of 28 inferred gates saw both enables
+   capture: unit u_core.u_spi_regs: 2 of 4 inferred gates saw both enables
+   capture: unit u_core.u_lbuf: 17 of 18 inferred gates saw both enables
+   capture: unit u_core.u_pos_gen: 26 of 39 inferred gates saw both enables
+   capture: 14 of 14 bank gates saw both enables, 0 of 224 bank pulses differed from the reference
+   capture: 113488 register values compared (113200 through the chains), 0 mismatches, 0 unknown values
+   pass: 16 patterns, 113488 register values and 224 bank pulses match the reference, both enables at 14 bank
+     gates and in 6 units
+
+The capture test reads 18 registers from their flops directly (the last falling-edge flop of 18 chains, whose
+captured value the next flop overwrites in the same cycle), and Verilator has no unknown value, so its count of
+unknown values cannot be other than 0. 78 of the 122 inferred gates saw both enables in its 16 patterns.
+
+The bench, coverage and mutants passed on the patched RTL (``signoff run signoff/pxr_chip_eco1.toml --only
+lock,design,bench,coverage,mutants``: 17 of 17 bench runs, the same five mutant survivors as release 1.0).
+
+Not done or not checked here
+----------------------------
+
+- The functional change for the bank enables' timing (above).
+- The own checks other than the two tests, and the hand-off check, on an ECO database: the result changes with
+  the next step.
+- The ``scan_en`` window of review items E2 and E3 is not timed by any run.

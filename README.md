@@ -86,6 +86,42 @@ release run's final database and `PINOUT_RUN="release 1.0 run"`, which names the
 generators are those of commit 42cddc3, which differ from the release commit's only in that naming and in giving
 the database's path from build/.
 
+## First ECO (release 1.1), in progress
+
+Release 1.0 takes `test_mode` as the test enable of every clock gate, so in scan shift the 14 line-buffer banks
+clock their SRAMs on every shift edge while the port registers shift arbitrary bits, and in capture no gate's
+enable is observed (design review C3). The first ECO fixes this on the release 1.0 database by a metal-only change:
+the 122 inferred gates take `scan_en` as their test enable, and each bank gate has its test enable tied low and
+its enable forced low while `scan_en` is high, from three spare cells beside the bank. The RTL change is the patch
+eco/pxr_chip_eco1.patch, which make applies to a copy (build/eco1/source) and synthesizes as the ECO's reference
+netlist; the frozen sources still rebuild release 1.0. The ECO has its own sign-off configuration,
+signoff/pxr_chip_eco1.toml, with the same limits, a `[frozen]` table on the release 1.0 database and goals of no
+cell changed.
+
+`make eco1` runs the ECO after the closure stage: the patched copy and its synthesis (`eco1-source`,
+`eco1-synth`), the change (`eco1-layout`: a connection session, then routing sessions that hold every other net's
+wiring and route the changed nets alone, each followed by the router's rule check on the whole block), the sealed
+GDS and the hand-off views (`eco1-gds`, `eco1-handoff`). `make signoff` runs it after release 1.0, then the
+sign-off command on `pxr_chip_eco1` and the own checks on its database (`make own-checks-eco1`), which add the SRAM
+check to the scan shift simulation and the capture test, scripts/scan_capture.sh.
+
+The ECO is not finished (runs/eco1_metal_change.rst, runs on a copy of the release run's build):
+
+| Item | State |
+|---|---|
+| Bench, coverage, mutants on the patched RTL | pass (17 of 17, the same five survivors) |
+| Gatesim with the BIST on the patched RTL's netlist and the ECO's final netlist | pass (24 of 24) on the first result |
+| Equivalence and RTL comparison with the patched RTL | pass on the first result |
+| Scan shift with the SRAM check, and the capture test, on release 1.0's netlist | fail as they must (34,132 SRAM clock edges in shift; 27,836 of 113,488 captured values differ from the reference) |
+| The same on the ECO's final netlist | pass on the first routed result |
+| Func setup at slow | miss on the first result: -0.200 ns on bank 2's enable (banks 0 to 2 miss); the 230 um to and from the spare group and the group's cells cost 0.6 to 0.8 ns on this half-cycle path, so the next step is a cell beside each bank gate, a functional change |
+| Routing | 26 Metal2 spacing violations on the first result between routed and held wires, which the router did not see while the other nets were held; a check session now finds them and releases the held nets, not yet through a sign-off run |
+| Release 1.1 run | not made |
+
+The ECO's review (doc/design_review.rst, ECO review) also asks the tester to move `scan_en` 5 to 10 ns after the
+rising edge of `clk`, which doc/interface.rst now states, and accepts that a capture access can meet a change of
+`A_BIST_EN`, with a pattern rule for production test.
+
 ## RTL freeze
 
 The RTL is frozen at commit 8762c8e: 38,011 logic cells in the synthesized netlist (49,127 cells with buffers and
@@ -126,7 +162,8 @@ Open, and why:
   repairs at the tree and at global route read it as a constant. The closure stage's limits sizing takes its
   drivers under their limit, and at sign-off no SCE pin is over it.
 - The test enable of every clock gate is `test_mode`, so the SRAMs are clocked during shift and no gate enable can
-  be observed in capture (design review C3); fixing it changes the RTL after the freeze.
+  be observed in capture (design review C3). The first ECO, above, fixes it on the release 1.0 database and is not
+  finished.
 - Mutant survivors that no port shows are listed in runs/mutants_missed_count.rst.
 
 ## Running it
@@ -162,7 +199,8 @@ the IHP SG13G2 kit (`$PDK_ROOT`). Build results go to `build/`, which may be a l
 | model/ | the bit-accurate reference model and the vector generator |
 | tests/cases/ | vector files written by the model's generator |
 | tests/fourstate/ | the four-state reset check |
-| tests/scan/ | the scan shift simulation and its chain tracer |
+| tests/scan/ | the scan shift simulation, its chain tracer and the capture test |
+| eco/ | the first ECO's patch to the frozen sources |
 | flow/ | ORFS configuration, SDC files by mode, flow hooks |
 | scripts/ | floorplan check, GDS finishing, own sign-off checks, layout picture, table generators |
 | signoff/ | sign-off configuration and the locked limits |
