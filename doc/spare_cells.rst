@@ -77,9 +77,15 @@ first ECO does (``make eco1-layout``, ``flow/eco1_connect.tcl`` and
    changed nets alone are routed. A held net that the router finds in a
    violation with a changed net (typically a wire laid over a spare output
    pin while it was open) is released and routed again in a new session.
-   Antenna violations are mended by jumpers to a higher layer, never by
-   diodes. The session then gives the held nets their wires back and checks
-   that no cell was added, moved or resized.
+   Antenna violations are mended by lifting the net to Metal4 and Metal5
+   beside the gate, never by diodes. The session then gives the held nets
+   their wires back and checks that no cell was added, moved or resized. A
+   check session runs the router's rule check on the whole block and
+   releases each held net that lies in a violation with a routed one. Note
+   that the held copy of the wiring does not yet include the router's
+   minimum-area patches, so the router can place a new wire too close to
+   one; on the first ECO this left spacing violations that releasing did not
+   clear.
 4. Write the GDS again and run sign-off on it with a ``[frozen]`` table that
    keeps the base layers.
 

@@ -12,8 +12,8 @@ while {[gets $file name] >= 0} {
 close $file
 
 # Check the whole block with every net regular
-# While the unchanged nets were held as special wiring, the router kept some spacing rules only against regular
-# wires: on one trial the sign-off check found 26 Metal2 spacing violations between routed and held nets that the
+# The held copy of the wiring leaves out the router's minimum-area patches, so the router can't see them: on one
+# trial the sign-off check found 26 Metal2 spacing violations between routed nets and held nets' patches that the
 # router had not reported. Each held net in such a violation is released to the next routing session.
 set report $::env(REPORTS_DIR)/eco1_check_drc.rpt
 file delete -force $report

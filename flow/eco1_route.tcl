@@ -136,7 +136,8 @@ puts "eco1 route: [llength $released] nets released by earlier sessions to route
 # unchanged nets beside the changed ones and broke the antenna rule on three of them. A special net is an obstacle
 # that the router never touches, so each routed net that the ECO leaves alone has its wire detached and its shapes
 # copied into special boxes for the routing, and gets its own wire and routing guides back afterwards. The guides
-# are taken off meanwhile, since the router stops on a guide of a net that it does not route.
+# are taken off meanwhile, since the router stops on a guide of a net that it does not route. The path iterator
+# gives segments and vias but not the router's minimum-area patches, which the copy therefore lacks.
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]

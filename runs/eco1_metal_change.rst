@@ -67,9 +67,30 @@ router treats as a fixed obstacle, and routes the changed nets alone. Four probl
        five.
 
 The sign-off run on the first result found 26 Metal2 spacing violations between routed and held nets that the
-router had not reported, since it keeps some spacing rules only against regular wires. A check session now runs
-the router's own rule check (``drt::check_drc``) on the whole block after each routing session; it found the same
-26, and each held net in one is released to the next routing session.
+router had not reported. A check session now runs the router's own rule check (``drt::check_drc``) on the whole
+block after each routing session; on the first result it found the same 26, and each held net in one is released
+to the next routing session.
+
+``make eco1-layout`` from the start with that loop (19:31 to 20:18 UTC) did not converge. Five routing sessions
+released 13 nets, the check then released 25, and five more sessions released 22 more, whose new routes each met
+other held nets. The tenth session routed the 151 changed and 60 released nets with no violation the router saw,
+and the check found 17 new ones, so the stage stopped at its limit of ten sessions:
+
+.. code-block:: text
+
+   eco1 route: 151 changed nets and 60 released nets routed, every other net's wiring held, no cell changed
+   eco1 check: 17 violations touch a routed net, 0 lie elsewhere
+   [ERROR FLW-0998] 16 held nets lie in violations with routed nets; the next routing session routes them again: ...
+
+The cause was then found. The held wiring is copied from each net's wire with ``odb::dbWirePathItr``, which
+gives the segments and vias but leaves out the router's patches (the wire's RECT records, added for minimum area
+beside vias). On ``_00000_`` the iterator gave 9 shapes where the wire holds 3 segments, 6 vias and 2 patches. One
+of the 17 violations, between the routed ``net21526`` and the held ``net26161`` at (969.02, 2140.84) to
+(969.22, 2141.01) um on Metal2, lies against such a patch of ``net26161`` at its via at (969.12, 2141.58) um, which
+the router could not see. Neither the Tcl nor the Python binding of ``dbWireDecoder::getRect`` returns the patch's
+offsets, so the fix, not made here, is to take the patches of the held nets from the DEF writer (``write_def``
+gives each as a RECT statement after its point) and hold them too. Releasing nets does not help, since every new
+route meets other unseen patches.
 
 Review and the bank enables' timing
 -----------------------------------
