@@ -136,12 +136,30 @@ puts "eco1 route: [llength $released] nets released by earlier sessions to route
 # unchanged nets beside the changed ones and broke the antenna rule on three of them. A special net is an obstacle
 # that the router never touches, so each routed net that the ECO leaves alone has its wire detached and its shapes
 # copied into special boxes for the routing, and gets its own wire and routing guides back afterwards. The guides
-# are taken off meanwhile, since the router stops on a guide of a net that it does not route. The path iterator
-# gives segments and vias but not the router's minimum-area patches, which the copy therefore lacks.
+# are taken off meanwhile, since the router stops on a guide of a net that it does not route.
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
 set ::held_index [dict create]
+
+# Read the router's minimum-area patches from the DEF writer
+# The path iterator gives a wire's segments and vias but not its patches, and neither binding of the wire
+# decoder returns a patch's offsets. Without them the router laid new wires too close to held patches.
+set def_file $::env(RESULTS_DIR)/eco1_held.def
+set patch_file $::env(RESULTS_DIR)/eco1_held_patches.tsv
+write_def $def_file
+puts [exec python3 [file join [file dirname [info script]] def_patches.py] $def_file $patch_file]
+set patches [dict create]
+set file [open $patch_file]
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] name layer x0 y0 x1 y1
+  if {[$tech findLayer $layer] eq "NULL"} {
+    utl::error FLW 979 "The patch file names layer $layer, which the technology does not have."
+  }
+  dict lappend patches $name [list [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+}
+close $file
+file delete $def_file
 set shapes 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -163,6 +181,12 @@ foreach net [$block getNets] {
       } else {
         odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
+      incr shapes
+    }
+  }
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      odb::dbSBox_create $special {*}$patch NONE
       incr shapes
     }
   }

@@ -105,9 +105,9 @@ GDS and the hand-off views (`eco1-gds`, `eco1-handoff`). `make signoff` runs it 
 sign-off command on `pxr_chip_eco1` and the own checks on its database (`make own-checks-eco1`), which add the SRAM
 check to the scan shift simulation and the capture test, scripts/scan_capture.sh.
 
-The ECO is not finished, and until it is, `make signoff` stops in the ECO's routing stage, after release 1.0's
-own sign-off run and checks. The figures below come from runs/eco1_metal_change.rst: development runs of the
-scripts of this commit and its parent on a copy of the release run's build, none of them a release run.
+The ECO is not finished. The figures below come from runs/eco1_metal_change.rst: development runs of the scripts
+of this commit and its parents on a copy of the release run's build, none of them a release run. The second
+result was made by the scripts of this commit.
 
 | Item | State |
 |---|---|
@@ -117,7 +117,8 @@ scripts of this commit and its parent on a copy of the release run's build, none
 | Scan shift with the SRAM check, and the capture test, on release 1.0's netlist | fail as they must (34,132 SRAM clock edges in shift; 27,836 of 113,488 captured values differ from the reference) |
 | The same on the ECO's final netlist | pass on the first routed result |
 | Func setup at slow | miss on the first result: -0.200 ns on bank 2's enable (banks 0 to 2 miss); the 230 um to and from the spare group and the group's cells cost 0.6 to 0.8 ns on this half-cycle path, so the next step is a cell beside each bank gate, a functional change |
-| Routing | 26 Metal2 spacing violations on the first result between routed and held wires. The held copy of each net's wiring leaves out the router's minimum-area patches, which the router then could not see; releasing the held nets in violations did not converge in ten sessions. The fix, to hold the patches too, is the next step |
+| Routing | 26 Metal2 spacing violations on the first result: the held copy of each net's wiring left out the router's minimum-area patches. With the patches held (taken from the DEF writer), the second result's rule check, antennas and frozen table pass, with 151 changed and 14 released nets routed and no cell changed |
+| Func setup at slow, second result | -0.198 ns on bank 2, the same cause as above |
 | Release 1.1 run | not made |
 
 The ECO's review (doc/design_review.rst, ECO review) also asks the tester to move `scan_en` 5 to 10 ns after the
