@@ -295,11 +295,11 @@ project's wire values.
        forbids. In capture every gate is forced open, so no enable cone of
        the 136 gates can be observed.
      - minor
-     - Fixed in release 1.1 by a metal-only ECO on the release 1.0
-       database (the ECO review below). The 122 inferred gates take
-       ``scan_en`` as their test enable, and the bank gates have their test
+     - Fixed in release 1.1 by an ECO on the release 1.0 database (the ECO
+       review below). The 122 inferred gates take ``scan_en`` as their test
+       enable by a metal-only change, and the bank gates have their test
        enable tied low and their enable forced low while ``scan_en`` is
-       high, by three spare cells beside each bank.
+       high, by two new gates beside each bank gate (E1).
      - The scan shift simulation with the SRAM check and the capture test,
        both on the ECO's final netlist, which fail on release 1.0's
        (runs/eco1_metal_change.rst).
@@ -328,6 +328,13 @@ gate or behind a gate whose test enable is not ``scan_en``), in func
 behaviour or in a reset in test mode, and the ``scan_en`` tree has at most
 8 loads a net with a routed slew of 2.243 ns at slow against 2.507 ns.
 
+The functional form of the bank enables (E1) was reviewed again on its routed result by a reader who had no part
+in it. The reader traced every bank's GATE net back to its registers by name, through buffers only, and found
+(enable OR BIST enable) AND NOT ``scan_en`` on all 14 banks, the function of the patched RTL. The same trace judged
+on release 1.0 fails, as it must. No scan flop pin other than a test enable changed, no ``scan_en`` net has more
+than 8 loads, and the scan shift simulation with the SRAM check and the capture test passed on the result's
+netlist. Items E6 to E9 are that reader's.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 28 26
@@ -345,9 +352,14 @@ behaviour or in a reset in test mode, and the ``scan_en`` tree has at most
        at slow in func: the mux took 0.416 ns and the longer wire on the
        enable's NAND 0.150 ns. Banks 1 and 0 kept +0.005 and +0.066 ns.
      - serious
-     - The enable passes three of the group's gates instead (an inverter
+     - The enable passed three of the group's gates instead (an inverter
        of ``scan_en``, a NAND with the enable and an inverter that drives
-       GATE), which are faster than the mux on this path.
+       GATE). Routed, that still missed by -0.198 ns on bank 2, since the
+       group is about 100 um from the gate. The ECO therefore places two
+       ``sg13g2_nor2_1`` beside each bank gate in the place of fill cells:
+       the first NORs the two port registers' nets, the second NORs that
+       with ``scan_en`` and drives GATE, and the synthesized NAND2B is left
+       with its output open.
      - Sign-off setup in func at slow on the ECO's database
        (runs/eco1_metal_change.rst).
    * - E2
@@ -379,9 +391,10 @@ behaviour or in a reset in test mode, and the ``scan_en`` tree has at most
        slew and load checks leave it out, since ``scan_en`` is constant in
        every mode.
      - minor
-     - None in a metal-only change: splitting the net needs a buffer. The
-       net is static in every mode, and its slew is within the limit.
-     - Open until a base-layer revision.
+     - None yet. A buffer placed in fill, as the ECO places its two gates
+       beside each bank gate, could split the net. The net is static in
+       every mode, and its slew is within the limit.
+     - Open.
    * - E5
      - In capture an enabled bank clocks its macro once. The falling-edge
        port registers, ``A_BIST_EN`` among them, take new values 20 ns
@@ -398,4 +411,34 @@ behaviour or in a reset in test mode, and the ``scan_en`` tree has at most
        not observed by scan.
      - The capture test checks that each bank clocks its macro exactly when
        its enable says; its SRAM model does not check the rule.
+   * - E6
+     - The synthesized NAND2B that made each bank's enable stays in place
+       with its output open. It still loads the enable register's net on
+       the half-cycle path, and its faults cannot be tested.
+     - minor
+     - Accepted for the ECO. A base-layer revision removes it.
+     - Open.
+   * - E7
+     - Two of the 16 cells that the new gates replace are
+       ``sg13g2_decap_8``, which count toward the 4% of decap. The share
+       falls from 4.0225% to 4.0213%.
+     - minor
+     - Accepted: the share still exceeds 4%. The frozen table names both.
+     - The frozen check and the decap check of the own checks.
+   * - E8
+     - The connection session clears the dont_touch marking of the 14 tie
+       cells that now hold the bank gates' test enables and of their nets,
+       and leaves it cleared, so a later repair step could size or remove
+       them.
+     - minor
+     - Mark them again at the end of the connection session.
+     - Open.
+   * - E9
+     - Each bank gate's test enable hangs on its spare group's tie net,
+       about 120 to 132 um long where the net spanned 19 um before. A
+       coupled glitch on it near the rising clock edge would open the gate.
+       No check times crosstalk.
+     - minor
+     - A tie cell beside the gate, placed like the two new gates.
+     - Open.
 

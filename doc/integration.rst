@@ -302,8 +302,8 @@ in all.
      - ``clk`` at 40 ns period captures the functional response into the
        chains.
 
-The first ECO, a metal-only change on the release 1.0 database that is to be
-release 1.1 and is not finished, sets the clock gates as follows. In shift every clock gate in front of scan flops is open,
+Release 1.1 (the first ECO on the release 1.0 database) sets the clock gates
+as follows. In shift every clock gate in front of scan flops is open,
 and the gates of the 14 SRAMs are closed, so no SRAM sees a clock edge
 whatever the chains hold. In capture every gate follows its functional
 enable. An SRAM that its loaded state enables is accessed once at the capture

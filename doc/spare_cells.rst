@@ -81,11 +81,10 @@ first ECO does (``make eco1-layout``, ``flow/eco1_connect.tcl`` and
    beside the gate, never by diodes. The session then gives the held nets
    their wires back and checks that no cell was added, moved or resized. A
    check session runs the router's rule check on the whole block and
-   releases each held net that lies in a violation with a routed one. Note
-   that the held copy of the wiring does not yet include the router's
-   minimum-area patches, so the router can place a new wire too close to
-   one; on the first ECO this left spacing violations that releasing did not
-   clear.
+   releases each held net that lies in a violation with a routed one. The
+   held copy includes the router's minimum-area patches, read from the DEF
+   writer, since a new wire placed too close to a patch that the router
+   does not see is a spacing violation.
 4. Write the GDS again and run sign-off on it with a ``[frozen]`` table that
    keeps the base layers.
 
@@ -96,16 +95,22 @@ be used for a metal-only change.
 ECOs on this database
 =====================
 
-The first ECO (release 1.1) uses three gates of each of groups 0 to 13, one
-group beside each line-buffer bank, to hold the bank's clock gate closed in
-scan shift. An inverter inverts a ``scan_en`` net, a NAND combines that with
-the gate's old enable, and a second inverter drives the gate's GATE pin. The
-inverters are the group's inverter, or a NAND or NOR with both inputs joined,
-chosen among the cells whose output pin no other net's wire covers, since an
-open output may have had a wire laid over it. The gate's test enable moves
-to the group's ``spare_N_tie_a_net``, so each ``spare_N_tie_a`` now also
-drives a gate pin. The spare check counts these 56 cells as used, and the
-table marks them.
+The first ECO (release 1.1) uses the tie-low cell of each of groups 0 to 13,
+one group beside each line-buffer bank: the bank's clock gate has its test
+enable moved to the group's ``spare_N_tie_a_net``, so each ``spare_N_tie_a``
+now also drives a gate pin. The spare check counts these 14 cells as used,
+and the table marks them.
+
+The ECO first built the bank gate's new enable (the old enable AND NOT
+``scan_en``) from three gates of the same group: an inverter of ``scan_en``,
+a NAND and a second inverter. That change was metal only, but the group lies
+about 100 um from the gate, and the enable's half-cycle path gained about
+230 um of wire and two gates; func setup at the slow corner missed on three
+banks with every choice of the group's cells (runs/eco1_metal_change.rst).
+The bank enables are therefore made by two new gates beside each bank gate,
+in the place of fill cells, and these groups' logic cells stay unused. A
+change on a path with little margin needs a cell beside its load rather
+than a group up to 150 um away.
 
 Group table
 ===========

@@ -1553,16 +1553,17 @@ gate is open in shift and follows its enable in capture. A bank gate's test
 enable is tied low, and its enable is the OR of the ``A_MEN`` and
 ``A_BIST_MEN`` port registers, forced low while ``scan_en`` is high, so the
 gate is closed for the whole of shift and follows the functional enable in
-capture and func. In the layout three cells of the spare-cell group N beside
-the bank make this enable. An inverter inverts a ``scan_en`` net, a NAND
-combines the result with the OR, and a second inverter drives GATE. The
-inverters are the group's ``sg13g2_inv_1``, or a NAND or NOR of the group
-with both inputs joined, chosen so that no other net's wire lies over their
-output pins; the ECO's connection report lists each bank's cells. The gate's
-SCE is on the same group's
-tie-low net. Release 1.0 took ``test_mode`` as the test enable of every gate,
-and release 1.1 made the present connections by a metal-only ECO on its
-database.
+capture and func. In the layout two ``sg13g2_nor2_1`` beside the bank gate
+make this enable: ``eco1_bank_N_enable_nor`` NORs the ``A_MEN`` port
+register's net with the ``A_BIST_MEN`` port register's net, and
+``eco1_bank_N_shift_hold`` NORs that with a ``scan_en`` net and drives GATE.
+The synthesized NAND2B that made the OR is left in place with its output
+open. The gate's SCE is on the tie-low net of the spare-cell group N beside
+the bank. Release 1.0 took ``test_mode`` as the test enable of every gate,
+and release 1.1 made the present connections by an ECO on its database:
+metal only for the test enables, and with the two new gates per bank in the
+place of fill cells for the bank enables, since an enable built from the
+spare cells missed func setup at the slow corner.
 
 The group size is set by the power that a gate saves. In the
 second full pass (instance power at the Nyquist workload) a register behind a

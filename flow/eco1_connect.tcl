@@ -1,4 +1,4 @@
-# Metal-only ECO 1: clock-gate test enables
+# ECO 1: clock-gate test enables
 
 source [file join [file dirname [info script]] netlist_queries.tcl]
 read_db $::env(ECO1_INPUT_ODB)
@@ -222,9 +222,9 @@ foreach iterm $gate_pins {
   move_pin $iterm $net "gate [format %.1f [expr {$distance / 1000.0}]] um:"
 }
 
-# Pair each bank gate with a spare group
-# Each channel holds two bank gates and two groups, one each side of the macro column. Of the two pairings, the one
-# with the shorter enable wiring is taken.
+# Pair each bank gate with the nearest spare group for its tie-low net
+# Each channel holds two bank gates and two groups, one each side of the macro column; each gate takes the nearer
+# group that no other gate has taken.
 set groups {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_mux$} [$inst getName] -> index]} {
@@ -238,54 +238,84 @@ proc group_distance {gate group} {
   return [expr {abs($group_x - $x) + abs($group_y - $y)}]
 }
 
-set bank_gates [lmap iterm $bank_pins {$iterm getInst}]
-set pairs {}
+proc by_height {a b} {
+  return [expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}]
+}
+
+set bank_gates [lsort -command by_height [lmap iterm $bank_pins {$iterm getInst}]]
+set tie_groups [dict create]
 set free_groups $groups
-foreach gate [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $bank_gates] {
+foreach gate $bank_gates {
   set choices [lsort -real -index 0 [lmap group $free_groups {list [group_distance $gate $group] $group}]]
-  lappend pairs [list $gate [lindex $choices 0 1] [lindex $choices 1 1]]
+  dict set tie_groups [$gate getName] [lindex $choices 0 1 0]
   set free_groups [lsearch -all -inline -not -exact $free_groups [lindex $choices 0 1]]
 }
-set chosen {}
-for {set index 0} {$index < [llength $pairs]} {incr index 2} {
-  lassign [lindex $pairs $index] gate_a near_a
-  lassign [lindex $pairs [expr {$index + 1}]] gate_b near_b
-  set straight [expr {[group_distance $gate_a $near_a] + [group_distance $gate_b $near_b]}]
-  set crossed [expr {[group_distance $gate_a $near_b] + [group_distance $gate_b $near_a]}]
-  if {$crossed < $straight} {
-    lappend chosen [list $gate_a $near_b] [list $gate_b $near_a]
-  } else {
-    lappend chosen [list $gate_a $near_a] [list $gate_b $near_b]
+
+# Functional part of the ECO: two new gates beside each bank gate
+# The metal-only form of this change (runs/eco1_metal_change.rst) built the bank gate's enable, the functional
+# enable AND NOT scan_en, from three spare cells of the group beside the bank; the enable's half-cycle path then
+# gained about 230 um of wire and two gates, and func setup at the slow corner missed on three banks with every
+# choice of the group's cells. A single sg13g2_nor2b_1 after the synthesized gate still added 0.16 to 0.21 ns, and
+# the enable path of banks 2 and 5 then missed by up to 0.106 ns in the project's own func constraints, which
+# charge half-cycle paths with the clock's duty-cycle and pad losses. The synthesized enable is a NAND2B of the
+# enable register (A_N) and the inverted BIST enable register (B): A_N OR the inverter's input. Two sg13g2_nor2_1
+# now take the place of fill cells beside the bank gate: the first NORs the NAND2B's A_N net with the inverter's
+# input, and the second NORs that with scan_en and drives GATE, so that the gate's enable is
+# (enable OR BIST enable) AND NOT scan_en through two single-stage gates. The NAND2B is left in place with its
+# output unconnected. No start cell moves. The fill and decap cells under the new gates are removed, and a run of
+# them whose widths add up to the gates' widths exactly is chosen, so that no gap needs new fill. Decap counts as
+# fill here, which takes a little off the 4% of decap.
+set tech [ord::get_db_tech]
+set nor_master [[ord::get_db] findMaster sg13g2_nor2_1]
+set new_masters [list $nor_master $nor_master]
+set new_width [expr {[$nor_master getWidth] * [llength $new_masters]}]
+set reach 40000
+set clearance 300
+
+proc is_fill {inst} {
+  return [regexp {^sg13g2_(fill|decap)_} [master_name $inst]]
+}
+
+# Fill cells near the bank gates, by row, in order along the row
+set x_low [expr {[tcl::mathfunc::min {*}[lmap gate $bank_gates {[$gate getBBox] xMin}]] - $reach}]
+set x_high [expr {[tcl::mathfunc::max {*}[lmap gate $bank_gates {[$gate getBBox] xMax}]] + $reach}]
+proc near_a_gate {box} {
+  global bank_gates reach
+  foreach gate $bank_gates {
+    set gate_box [$gate getBBox]
+    if {abs([$box xMin] - [$gate_box xMin]) <= $reach && abs([$box yMin] - [$gate_box yMin]) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[is_fill $inst] && [near_a_gate [$inst getBBox]]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [$inst getOrient]]
   }
 }
 
-# Find the wiring of other nets on Metal1, Via1 and Metal2 over the spare groups
-# An output pin of a spare cell was unconnected, so the first routing may have laid another net's Metal2 wire over
-# it, which leaves no access to the pin without routing that net again. The cells of each group are therefore
-# chosen among those whose output is free.
-set group_boxes {}
-foreach pair $chosen {
-  set index [lindex $pair 1 0]
-  foreach role {inv nand_a nand_b nor_a nor_b} {
-    lappend group_boxes [[$block findInst spare_${index}_$role] getBBox]
-  }
-}
-set x_low [tcl::mathfunc::min {*}[lmap box $group_boxes {$box xMin}]]
-set x_high [tcl::mathfunc::max {*}[lmap box $group_boxes {$box xMax}]]
-set low_layers [list [[ord::get_db_tech] findLayer Metal1] [[ord::get_db_tech] findLayer Metal2]]
+# Wiring of other nets on Metal1 and Metal2 near the bank gates
+# A Metal1 shape (a wire or a via's bottom) within the new gate's box, or nearer than the clearance beside it,
+# rules the place out, since it would short or crowd the gate's own Metal1. A Metal2 shape over one of its pins
+# costs, since that net would have to be routed again for the pin to be reached.
+set metal1 [$tech findLayer Metal1]
+set metal2 [$tech findLayer Metal2]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
 set covering {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [string match spare_*_tie_?_net [$net getName]]} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
   $paths begin [$net getWire]
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
-      if {[$shape xMax] < $x_low || [$shape xMin] > $x_high} {
+      if {[$shape xMax] < $x_low || [$shape xMin] > $x_high || ![near_a_gate $shape]} {
         continue
       }
       if {[$shape isVia]} {
@@ -297,143 +327,221 @@ foreach net [$block getNets] {
       } else {
         set layer [$shape getTechLayer]
       }
-      if {$layer ni $low_layers} {
+      if {$layer eq $metal1 || $layer eq $metal2} {
+        lappend covering [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $layer $net]
+      }
+    }
+  }
+}
+
+# The new gates' pin boxes, relative to the run's lower left corner, for the orientations of the rows (R0, or MX
+# mirrored in the cells' height)
+proc pin_boxes {orient} {
+  global new_masters
+  set boxes {}
+  set offset 0
+  foreach master $new_masters {
+    set height [$master getHeight]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} {
         continue
       }
-      foreach box $group_boxes {
-        if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
-          lappend covering [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net]
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set x0 [expr {$offset + [$geometry xMin]}]
+          set x1 [expr {$offset + [$geometry xMax]}]
+          if {$orient eq "R0"} {
+            lappend boxes [list $x0 [$geometry yMin] $x1 [$geometry yMax]]
+          } elseif {$orient eq "MX"} {
+            lappend boxes [list $x0 [expr {$height - [$geometry yMax]}] $x1 [expr {$height - [$geometry yMin]}]]
+          } else {
+            utl::error FLW 980 "A row of orientation $orient is not handled."
+          }
+        }
+      }
+    }
+    incr offset [$master getWidth]
+  }
+  return $boxes
+}
+
+# Price a place: none if Metal1 of another net is in the way, else the distance to the gate's enable pin and
+# 100 um for each net with Metal2 over a pin
+proc place_cost {gate x y x_end orient} {
+  global covering metal1 metal2 clearance nor_master new_width
+  set height [$nor_master getHeight]
+  set blockers [dict create]
+  set pins {}
+  foreach box [pin_boxes $orient] {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    lappend pins [list [expr {$x + $box_x0}] [expr {$y + $box_y0}] [expr {$x + $box_x1}] [expr {$y + $box_y1}]]
+  }
+  foreach shape $covering {
+    lassign $shape x0 y0 x1 y1 layer net
+    if {$layer eq $metal1} {
+      if {$x1 > $x - $clearance && $x0 < $x_end + $clearance && $y1 > $y && $y0 < $y + $height} {
+        return ""
+      }
+    } else {
+      foreach pin $pins {
+        lassign $pin px0 py0 px1 py1
+        if {$x1 > $px0 && $x0 < $px1 && $y1 > $py0 && $y0 < $py1} {
+          dict set blockers [$net getName] 1
+        }
+      }
+    }
+  }
+  lassign [pin_point [$gate findITerm GATE]] gate_x gate_y
+  set distance [expr {abs($x + $new_width / 2 - $gate_x) + abs($y + $height / 2 - $gate_y)}]
+  return [expr {$distance + 100000 * [dict size $blockers]}]
+}
+
+# Choose each gate's place: runs of abutting fill and decap cells of the new gates' width
+set taken [dict create]
+set removed_fill {}
+set added_cells {}
+proc choose_place {gate} {
+  global rows new_width taken
+  set best {}
+  set best_cost {}
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set first 0} {$first < [llength $cells]} {incr first} {
+      set width 0
+      set run {}
+      for {set last $first} {$last < [llength $cells]} {incr last} {
+        lassign [lindex $cells $last] cell_x0 cell_x1 name orient
+        if {($last > $first && $cell_x0 != [lindex $cells [expr {$last - 1}] 1]) || [dict exists $taken $name]} {
+          break
+        }
+        lappend run [list $name $orient]
+        incr width [expr {$cell_x1 - $cell_x0}]
+        if {$width >= $new_width} {
           break
         }
       }
-    }
-  }
-}
-
-# Price the wires of other nets that lie over a cell's output pin
-# Each such net would have to be routed again. One that reaches an SRAM pin costs ten, since the router could not
-# route one of those again beside its macro without a spacing violation.
-proc cover_cost {inst} {
-  global covering
-  set nets [dict create]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [$iterm getBBox]
-    foreach shape $covering {
-      lassign $shape x0 y0 x1 y1 net
-      if {$x1 > [$pin xMin] && $x0 < [$pin xMax] && $y1 > [$pin yMin] && $y0 < [$pin yMax]} {
-        dict set nets [$net getName] $net
+      if {$width != $new_width} {
+        continue
+      }
+      set x [lindex $cells $first 0]
+      set orient [lsort -unique [lmap cell $run {lindex $cell 1}]]
+      if {[llength $orient] != 1} {
+        continue
+      }
+      set cost [place_cost $gate $x $y [expr {$x + $new_width}] $orient]
+      if {$cost ne "" && ($best_cost eq "" || $cost < $best_cost)} {
+        set best [list $x $y $orient [lmap cell $run {lindex $cell 0}]]
+        set best_cost $cost
       }
     }
   }
-  set cost 0
-  foreach net [dict values $nets] {
-    set weight 1
-    foreach term [$net getITerms] {
-      if {[[[$term getInst] getMaster] isBlock]} {
-        set weight 10
-      }
-    }
-    incr cost $weight
+  if {$best eq ""} {
+    utl::error FLW 977 "No run of fill cells near [$gate getName] has room for the new gates."
   }
-  return $cost
+  return [list {*}$best $best_cost]
 }
 
-# Choose a group's inverter, combining NAND and driver with the least wiring over their outputs
-# The combining gate must be a NAND. An inverter is the group's inverter, or a NAND or NOR with its inputs joined.
-# Among choices of equal cost, the first in the order below is taken.
-proc choose_cells {index} {
-  set block [ord::get_db_block]
-  set best {}
-  set best_cost {}
-  foreach combine {nand_a nand_b} {
-    set others [lsearch -all -inline -not -exact {inv nand_a nand_b nor_a nor_b} $combine]
-    foreach invert $others {
-      foreach drive $others {
-        if {$drive eq $invert} {
-          continue
-        }
-        set cost 0
-        foreach role [list $invert $combine $drive] {
-          incr cost [cover_cost [$block findInst spare_${index}_$role]]
-        }
-        if {$best_cost eq "" || $cost < $best_cost} {
-          set best [list $invert $combine $drive]
-          set best_cost $cost
-        }
-      }
-    }
-  }
-  if {$best_cost > 0} {
-    puts "eco1: group $index's best choice of cells has other wiring over its outputs, cost $best_cost"
-  }
-  return $best
-}
-
-# Hold each bank gate closed in shift with its group's gates
-# The gate's enable becomes the functional enable AND NOT scan_en: an inverter inverts scan_en, a NAND combines it
-# with the enable, and a second inverter drives GATE. These are faster than the group's multiplexer on this
-# half-cycle path. The gate's test pin moves to the group's tie-low net, so nothing opens the gate in shift.
+# Hold each bank gate closed in shift with its new gates
+# The gate's enable becomes the functional enable AND NOT scan_en, from the new gates beside it, and its test pin
+# moves to the nearest spare group's tie-low net, so that nothing opens the gate in shift.
 set used_spares {}
-foreach pair $chosen {
-  lassign $pair gate group
-  set index [lindex $group 0]
+set bypassed {}
+foreach gate $bank_gates {
   regexp {g_bank\\?\[(\d+)\\?\]} [$gate getName] -> bank
-  lassign [choose_cells $index] invert_role combine_role drive_role
-  set invert [$block findInst spare_${index}_$invert_role]
-  set combine [$block findInst spare_${index}_$combine_role]
-  set drive [$block findInst spare_${index}_$drive_role]
+  set where "bank $bank:"
+  set index [dict get $tie_groups [$gate getName]]
   set tie_a [$block findNet spare_${index}_tie_a_net]
-  set tie_b [$block findNet spare_${index}_tie_b_net]
-  foreach net [list $tie_a $tie_b] {
-    if {[$net getFirstOutput] eq "NULL" || [master_name [[$net getFirstOutput] getInst]] ne "sg13g2_tielo"} {
-      utl::error FLW 973 "Spare group $index has no tie-low cell on its net [$net getName]."
-    }
+  if {[$tie_a getFirstOutput] eq "NULL" || [master_name [[$tie_a getFirstOutput] getInst]] ne "sg13g2_tielo"} {
+    utl::error FLW 973 "Spare group $index has no tie-low cell on its net [$tie_a getName]."
   }
   set tie_cell [[$tie_a getFirstOutput] getInst]
-  foreach object [list $invert $combine $drive $tie_cell $tie_a $tie_b] {
-    $object setDoNotTouch 0
-  }
-  lappend used_spares [$invert getName] [$combine getName] [$drive getName] [$tie_cell getName]
+  $tie_cell setDoNotTouch 0
+  $tie_a setDoNotTouch 0
+  lappend used_spares [$tie_cell getName]
 
+  # The synthesized enable: a NAND2B that drives GATE alone, its B from an inverter
   set gate_pin [$gate findITerm GATE]
   set enable [$gate_pin getNet]
-  set scan_low [odb::dbNet_create $block bank_${bank}_scan_en_n]
-  set enable_low [odb::dbNet_create $block bank_${bank}_gate_enable_n]
-  set gated [odb::dbNet_create $block bank_${bank}_gate_enable]
-  foreach net [list $scan_low $enable_low $gated] {
-    touch $net
+  set combine [[$enable getFirstOutput] getInst]
+  if {[master_name $combine] ne "sg13g2_nand2b_1" || [llength [loads $enable]] != 1} {
+    utl::error FLW 993 "Bank gate [$gate getName]'s enable [$enable getName] is not a NAND2B's output with GATE as\
+      its only load."
   }
-  set where "bank $bank, group $index:"
+  set register_net [[$combine findITerm A_N] getNet]
+  set inverter [[[[$combine findITerm B] getNet] getFirstOutput] getInst]
+  if {![regexp {^sg13g2_inv_} [master_name $inverter]]} {
+    utl::error FLW 994 "The NAND2B [$combine getName]'s B comes from [$inverter getName], not an inverter."
+  }
+  set bist_net [[lindex [input_pins $inverter] 0] getNet]
+
+  # Take the fill cells' place
+  lassign [choose_place $gate] x y orient run cost
+  foreach name $run {
+    set inst [$block findInst $name]
+    dict set taken $name 1
+    lappend removed_fill $name
+    puts $report "$where removed $name [master_name $inst] at [$inst getLocation] [$inst getOrient]"
+    odb::dbInst_destroy $inst
+  }
+  set cells {}
+  set cell_x $x
+  foreach master $new_masters role {enable_nor shift_hold} {
+    set name eco1_bank_${bank}_$role
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setOrient $orient
+    $cell setLocation $cell_x $y
+    $cell setPlacementStatus FIRM
+    foreach supply {VDD VSS} {
+      set net [[$gate findITerm $supply] getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 978 "Bank gate [$gate getName] has no $supply net to copy."
+      }
+      [$cell findITerm $supply] connect $net
+    }
+    lappend added_cells $name
+    lappend cells $cell
+    puts $report "$where added $name [$master getName] at $cell_x $y $orient"
+    incr cell_x [$master getWidth]
+  }
+  lassign $cells first second
+  puts $report "$where the run of fill cells costs [format %.1f [expr {$cost / 1000.0}]] um"
 
   # Tie the test pin low
   move_pin [$gate findITerm SCE] $tie_a $where
 
-  # Invert scan_en
-  set inputs [input_pins $invert]
-  lassign [nearest_net $scan_enable [pin_point [lindex $inputs 0]] [llength $inputs]] net distance
-  move_pin [lindex $inputs 0] $net "$where [format %.1f [expr {$distance / 1000.0}]] um:"
-  foreach iterm [lrange $inputs 1 end] {
-    move_pin $iterm $net $where
+  # The first gate NORs the enable register's net with the BIST enable before its inverter
+  foreach pin {A B} net [list $register_net $bist_net] {
+    touch $net
+    [$first findITerm $pin] connect $net
+    puts $report "$where [$first getName]/$pin on [$net getName]"
   }
-  [$invert findITerm Y] connect $scan_low
+  set enable_low [odb::dbNet_create $block bank_${bank}_enable_n]
+  touch $enable_low
+  [$first findITerm Y] connect $enable_low
 
-  # Combine it with the enable
-  move_pin [$combine findITerm A] $enable $where
-  move_pin [$combine findITerm B] $scan_low $where
-  [$combine findITerm Y] connect $enable_low
-
-  # Drive the gate
-  foreach iterm [input_pins $drive] {
-    move_pin $iterm $enable_low $where
-  }
-  [$drive findITerm Y] connect $gated
+  # The second NORs that with scan_en and drives the bank gate's enable pin
+  [$second findITerm A] connect $enable_low
+  lassign [nearest_net $scan_enable [pin_point [$second findITerm B]] 1] net distance
+  touch $net
+  [$second findITerm B] connect $net
+  puts $report "$where [$second getName]/B on [$net getName], [format %.1f [expr {$distance / 1000.0}]] um"
+  set gated [odb::dbNet_create $block bank_${bank}_gate_enable]
+  touch $gated
+  [$second findITerm Y] connect $gated
   move_pin $gate_pin $gated $where
-  puts $report "$where [$invert getName] inverts scan_en, [$combine getName] combines, [$drive getName] drives\
-    [$gated getName]"
-  puts "eco1: bank $bank gate [$gate getName] takes spare group $index, [format %.1f [expr {[group_distance $gate $group] / 1000.0}]] um away"
+
+  # The synthesized NAND2B keeps its inputs and loses its output net, which has no other pin
+  dict unset changed [$enable getName]
+  [$combine findITerm Y] disconnect
+  if {[llength [$enable getITerms]] || [llength [$enable getBTerms]]} {
+    utl::error FLW 995 "The bypassed enable net [$enable getName] still has pins."
+  }
+  lappend bypassed [$enable getName]
+  puts $report "$where [$combine getName] left in place, its output net [$enable getName] removed"
+  odb::dbNet_destroy $enable
+  puts "eco1: bank $bank gate takes [join [lmap cell $cells {$cell getName}] { and }] at\
+    [format {%.2f %.2f} [expr {$x / 1000.0}] [expr {$y / 1000.0}]] in place of [llength $run] fill cells, tie-low\
+    from spare group $index"
 }
 
 # Check the connections
@@ -479,6 +587,10 @@ close $list
 set list [open $::env(ECO1_USED_SPARES) w]
 puts $list [join $used_spares \n]
 close $list
+set list [open $::env(ECO1_CELLS) w]
+puts $list [join [concat [lmap name $added_cells {list added $name}] [lmap name $removed_fill {list removed $name}]] \n]
+close $list
 close $report
-puts "eco1: [llength $names] nets changed their pins and lose their wires"
+puts "eco1: [llength $names] nets changed their pins and lose their wires, [llength $bypassed] bypassed enable nets\
+  removed: [expr {[llength $names] + [llength $bypassed]}] nets in the plan"
 write_db $::env(ECO1_OUTPUT_ODB)

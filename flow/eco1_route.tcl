@@ -55,38 +55,89 @@ proc violation_nets {report} {
   set nets [dict create]
   set held_offenders [dict create]
   set violations 0
+  set beside_copies 0
   set file [open $report]
-  while {[gets $file line] >= 0} {
+  set lines [split [read $file] \n]
+  close $file
+  lappend lines "violation type: end"
+  set sources {}
+  set bbox {}
+  foreach line $lines {
     if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source [split [string trim $sources]] {
-      if {![string match net:* $source]} {
-        continue
+      # Take the violation read so far
+      if {[llength $sources]} {
+        set found [dict create]
+        set copy_only 0
+        foreach source $sources {
+          if {![string match net:* $source]} {
+            continue
+          }
+          set name [string range $source 4 end]
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+          }
+          if {$net eq "NULL"} {
+            utl::error FLW 981 "Violation report names net $name, which the design does not have."
+          }
+          dict set found $name $net
+          if {[$net isSpecial] && [clear_of_real_wiring $net $bbox]} {
+            set copy_only 1
+          }
+        }
+        if {$copy_only} {
+          incr beside_copies
+        } else {
+          incr violations
+          dict for {name net} $found {
+            if {![$net isSpecial]} {
+              dict set nets $name $net
+            } elseif {[dict exists $::held_index [$net getName]]} {
+              dict set held_offenders [$net getName] $net
+            }
+          }
+        }
       }
-      set name [string range $source 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        utl::error FLW 981 "Violation report names net $name, which the design does not have."
-      }
-      if {![$net isSpecial]} {
-        dict set nets $name $net
-      } elseif {[dict exists $::held_index [$net getName]]} {
-        dict set held_offenders [$net getName] $net
-      }
+      set sources {}
+      set bbox {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> text]} {
+      set sources [split [string trim $text]]
+    } elseif {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $line -> \
+        x0 y0 x1 y1 layer]} {
+      set bbox [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}]]
     }
   }
-  close $file
+  if {$beside_copies} {
+    puts "eco1 route: $beside_copies violations lie only beside the widened copies of segments of nets with a\
+      non-default rule, not at their wiring itself, and are left as they are"
+  }
   if {$violations > 0 && [dict size $nets] + [dict size $held_offenders] == 0} {
     utl::error FLW 982 "Detailed routing left $violations violations that name no signal net."
   }
   return [list [dict values $nets] [dict values $held_offenders]]
+}
+
+# Whether a violation's box on a held net with a non-default rule lies clear of its real wiring
+# The box must lie farther than the layer's minimum spacing from every real segment of the net on its layer, so
+# that it can only be with the widened copy. The check session judges the real wiring without the copies.
+proc clear_of_real_wiring {net bbox} {
+  if {![dict exists $::real_clock_shapes [$net getName]] || [llength $bbox] != 5} {
+    return 0
+  }
+  lassign $bbox layer_name x0 y0 x1 y1
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL" || $layer_name ni {Metal2 Metal3 Metal4 Metal5}} {
+    return 0
+  }
+  set margin [$layer getSpacing]
+  foreach shape [dict get $::real_clock_shapes [$net getName]] {
+    lassign $shape shape_layer sx0 sy0 sx1 sy1
+    if {$shape_layer eq $layer_name && $x1 + $margin > $sx0 && $x0 - $margin < $sx1 && $y1 + $margin > $sy0 && \
+        $y0 - $margin < $sy1} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Read the nets that the connection session changed
@@ -160,12 +211,88 @@ while {[gets $file line] >= 0} {
 }
 close $file
 file delete $def_file
+# Keep the clock nets' non-default spacing
+# The clock tree's trunks are routed with a non-default rule of twice the spacing (0.42 um on Metal2 to Metal5), so
+# the tracks beside them were free, and a held net is held to the default spacing alone. On one result a scan_en net
+# that was routed again took the free track beside the clock pad's buffer chain for 450 um, the chain's load rose
+# by 28 fF, and the shift of the clock's arrival turned release 1.0's worst func setup path (+0.006 ns) into a
+# miss. Each segment on Metal2 to Metal5 of a held net with a non-default rule therefore gets a copy widened on each
+# side by the rule's spacing less the layer's, which the router keeps the default spacing from. The copy is cut
+# where it comes within 1.5 um of a pin of a net to route, whose access it could block. The copies go with the
+# held wiring when it is given back.
+set route_names [concat [dict keys $changed] $released]
+set bin 10000
+set pin_bins [dict create]
+foreach name $route_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set pin [list [expr {[$box xMin] - 1500}] [expr {[$box yMin] - 1500}] [expr {[$box xMax] + 1500}] \
+      [expr {[$box yMax] + 1500}]]
+    for {set bx [expr {[lindex $pin 0] / $bin}]} {$bx <= [lindex $pin 2] / $bin} {incr bx} {
+      for {set by [expr {[lindex $pin 1] / $bin}]} {$by <= [lindex $pin 3] / $bin} {incr by} {
+        dict lappend pin_bins "$bx $by" $pin
+      }
+    }
+  }
+}
+# Pin windows of nets to route that a box overlaps, as intervals along its long side
+proc pin_windows {x0 y0 x1 y1 horizontal} {
+  global pin_bins bin
+  set windows {}
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $pin_bins "$bx $by"]} {
+        continue
+      }
+      foreach pin [dict get $pin_bins "$bx $by"] {
+        lassign $pin px0 py0 px1 py1
+        if {$x1 > $px0 && $x0 < $px1 && $y1 > $py0 && $y0 < $py1} {
+          lappend windows [expr {$horizontal ? [list $px0 $px1] : [list $py0 $py1]}]
+        }
+      }
+    }
+  }
+  return [lsort -integer -index 0 $windows]
+}
+
+# Pieces of a widened box that no pin window overlaps
+proc keepout_pieces {x0 y0 x1 y1 horizontal} {
+  set low [expr {$horizontal ? $x0 : $y0}]
+  set high [expr {$horizontal ? $x1 : $y1}]
+  set pieces {}
+  foreach window [pin_windows $x0 $y0 $x1 $y1 $horizontal] {
+    lassign $window window_low window_high
+    if {$window_low > $low} {
+      lappend pieces [list $low [expr {min($window_low, $high)}]]
+    }
+    set low [expr {max($low, $window_high)}]
+  }
+  if {$low < $high} {
+    lappend pieces [list $low $high]
+  }
+  return [lmap piece $pieces {
+    lassign $piece a b
+    expr {$horizontal ? [list $a $y0 $b $y1] : [list $x0 $a $x1 $b]}
+  }]
+}
+
+set keepout_layers [lmap name {Metal2 Metal3 Metal4 Metal5} {$tech findLayer $name}]
+set keepouts 0
+set keepouts_cut 0
+set ::real_clock_shapes [dict create]
+
 set shapes 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
+  set rule [$net getNonDefaultRule]
+  set clock [expr {$rule ne "NULL"}]
   set special [odb::dbSWire_create $net ROUTED]
   $paths begin $wire
   while {[$paths getNextPath $path]} {
@@ -178,14 +305,48 @@ foreach net [$block getNets] {
           set via [$shape getVia]
         }
         odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+        if {$clock} {
+          foreach via_layer [list [$via getBottomLayer] [$via getTopLayer]] {
+            dict lappend ::real_clock_shapes [$net getName] \
+              [list [$via_layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
       } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        set layer [$shape getTechLayer]
+        odb::dbSBox_create $special $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        if {$clock} {
+          dict lappend ::real_clock_shapes [$net getName] \
+            [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        set reach 0
+        if {$rule ne "NULL" && $layer in $keepout_layers && [$rule getLayerRule $layer] ne "NULL"} {
+          set reach [expr {max(0, [[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing])}]
+        }
+        if {$reach > 0} {
+          set horizontal [expr {[$shape getDX] >= [$shape getDY]}]
+          if {$horizontal} {
+            set box [list [$shape xMin] [expr {[$shape yMin] - $reach}] [$shape xMax] [expr {[$shape yMax] + $reach}]]
+          } else {
+            set box [list [expr {[$shape xMin] - $reach}] [$shape yMin] [expr {[$shape xMax] + $reach}] [$shape yMax]]
+          }
+          set pieces [keepout_pieces {*}$box $horizontal]
+          foreach piece $pieces {
+            odb::dbSBox_create $special $layer {*}$piece NONE
+          }
+          incr keepouts [llength $pieces]
+          if {[llength $pieces] != 1 || $pieces ne [list $box]} {
+            incr keepouts_cut
+          }
+        }
       }
       incr shapes
     }
   }
   if {[dict exists $patches [$net getName]]} {
     foreach patch [dict get $patches [$net getName]] {
+      if {$clock} {
+        dict lappend ::real_clock_shapes [$net getName] [list [[lindex $patch 0] getName] {*}[lrange $patch 1 4]]
+      }
       odb::dbSBox_create $special {*}$patch NONE
       incr shapes
     }
@@ -202,6 +363,8 @@ foreach net [$block getNets] {
   dict set ::held_index [$net getName] [list $net $wire $special $guides]
 }
 puts "eco1 route: [dict size $::held_index] nets held as special wiring, $shapes shapes"
+puts "eco1 route: $keepouts widened copies of segments of nets with a non-default rule, $keepouts_cut segments cut\
+  round pins of nets to route"
 
 # Give a held net its wire and guides back
 proc restore {entry} {

@@ -217,9 +217,158 @@ result (slow corner, func):
 The two wires of about 115 um between the gate in the macro column and the spare group beside it, with the
 group's one-fold cells, cost 0.6 to 0.8 ns on every bank. No choice among the group's cells recovers the 0.2 ns of
 bank 2 and a margin: an inverter in place of the joined NAND as the driver would save about 0.1 ns. This is the
-case that the ECO's rules leave to a functional change: a ``sg13g2_nor2b_1`` (``scan_en`` on A, the enable on
-B_N) placed beside each bank gate in a fill cell's place, with the spare tie cell holding the test enable low. That
-change, with its own record of cells added and base layers changed, is the next step; it was not made here.
+case that the ECO's rules leave to a functional change: new cells beside each bank gate, in the place of fill
+cells, with the spare tie cell holding the test enable low. The second result (below, with the routing held
+whole) missed by the same amount: -0.198 ns on bank 2.
+
+Functional change: new gates beside the bank gates
+--------------------------------------------------
+
+The bank enable's path runs from the falling-edge port registers to the gate's GATE pin in half a period, and its
+launch clock arrives about 1.4 ns after the gate's own, so it has the least margin of the enables. Two forms of a
+new gate beside each bank gate were routed (connection and routing sessions as above, twelve threads):
+
+- A ``sg13g2_nor2b_1`` after the synthesized NAND2B (``scan_en`` on A, the old enable on B_N), in the place of a
+  run of fill cells of its width (two cells) chosen nearest to the gate with no other net's Metal1 in the way and
+  no Metal2 over its pins. The bank enables' setup, timed as above with the sign-off command's timing script: bank
+  2 +0.444 ns, bank 5 +0.536 ns, the least of the 14. In the project's own func constraints
+  (``flow/sdc/pxr_chip_func.sdc``, which charge half-cycle paths with the clock's duty-cycle and pad losses on
+  top of the uncertainty) and OpenSTA on the flow's extraction: bank 2 -0.106 ns (release 1.0 +0.065 ns there),
+  bank 5 -0.014 ns. The NOR2B's B_N input passes an inverter inside the cell, 0.16 to 0.21 ns on this path.
+- Two ``sg13g2_nor2_1`` that bypass the NAND2B: ``eco1_bank_N_enable_nor`` NORs the NAND2B's A_N net (the
+  enable register, buffered) with the input of the inverter that drives its B (the BIST enable register), and
+  ``eco1_bank_N_shift_hold`` NORs that with a ``scan_en`` net and drives GATE. The enable is then
+  (enable OR BIST enable) AND NOT ``scan_en`` through two single-stage gates, the NAND2B keeps its inputs with its
+  output open, and its output net is removed. In the project's func constraints bank 2 has +0.015 ns and every
+  other bank +0.116 ns or more; this form was taken.
+
+.. code-block:: text
+
+   eco1: bank 2 gate takes eco1_bank_2_enable_nor and eco1_bank_2_shift_hold at 858.72 1217.16 in place of 2 fill
+     cells, tie-low from spare group 2
+   eco1: 134 nets changed their pins and lose their wires, 14 bypassed enable nets removed: 148 nets in the plan
+
+The two gates of a bank sit side by side in a run of fill cells 3.84 um wide (16 fill cells for the 14 banks),
+4 to 27 um from the bank gate. ``eco1_bank_N_shift_hold``'s B takes the nearest ``scan_en`` net with room (at most
+8 loads). The spare groups' logic cells stay unused; the ECO uses their tie-low cells (14).
+
+The sign-off command on this result (``-j 8 --record``, 22:17 to 22:49 UTC) passed 27 groups, among them equiv,
+rtl, gatesim (24 of 24, the BIST included), frozen (12 of 12: the base layers with the 28 new cells and 16 removed
+fill cells as exceptions), LVS and the kit's DRC. Two items failed:
+
+.. code-block:: text
+
+   OPEN  slack        50 of 51 items passed
+           fail setup/func/slow_1p08V_125C: -0.01616 ns (at least 0), u_core.u_lbuf.bist_address_port[5]$_DFF_N_/Q
+           to u_core.u_lbuf.g_bank[7].u_bank.u_memory.u_macro/A_BIST_ADDR[5]; 1 of 8868 endpoints miss
+   OPEN  goals        7 of 8 items passed
+           fail nets_rerouted: 155 (at most 148)
+
+The bank enables had +0.517 ns and more. The failing path is release 1.0's worst (+0.006 ns there); the ECO touched
+none of its cells or nets. Its clock arrivals moved: the clock pad's buffer chain (``clk_pad_clk_123136``,
+``clk_pad_clk_223137``) loaded 28 fF and 14 fF more, and the falling-edge launch branch arrived 58 ps later against
+36 ps on the capture branch. The routed wires showed the cause: ``net21543``, a ``scan_en`` net that gained a bank
+gate's new gate and lost two bank gates' test pins, was routed again from scratch and ran 450 um on the track
+beside those two clock nets, where release 1.0 had it beside a leaf net. The goal on rerouted nets had counted the
+plan as the 134 changed nets and left out the 14 removed ones; with them the plan holds 148 nets, and the goal's
+allowance for released held nets (14, as many as the metal-only form released) is added to that.
+
+The cause is the clock tree's non-default rule. Its 417 trunk nets were routed with twice the spacing (0.42 um on
+Metal2 to Metal5), which left the tracks beside them free, and the routing session held them to the default
+spacing alone, so a net routed again could take those tracks. Three forms of a remedy were run:
+
+- Every clock net's segments on Metal2 to Metal5 widened by a pitch each side, and a segment left as it was where
+  it came within 1.5 um of a pin of a net to route: -0.0068 ns on the same path. The long segments of the pad
+  chain pass near such pins, so ``net21543`` kept 79 um beside ``clk_pad_clk_223137``.
+- Two pitches on trunks and one on leaves, the copy cut only round those pins: the router could not keep clear of
+  the copies at 52 places and released 30 held nets, clock nets among them. Stopped; with violations that lie only
+  beside a copy left as they are (below), 24 held nets were still released, and that run was stopped too.
+- The rule's own spacing on the nets that carry it: each held segment of such a net on Metal2 to Metal5 gets a
+  copy widened by the rule's spacing less the layer's (0.21 um each side), cut round the pins of nets to route,
+  and a violation that lies only beside a copy, farther than the layer's minimum spacing from the net's real
+  wiring, releases nothing, since the check session judges the real wiring without the copies. Two routing
+  sessions, 7 held nets released, none of them a clock net: -0.0131 ns on the same path. This form was taken.
+
+The remaining miss is spread over many nets, each by a few femtofarads:
+
+.. code-block:: text
+
+   net driven by                    release 1.0   ECO      delay
+   clk_pad_buffer_clk_023136/X      127.24 fF     134.07   +0.7 ps  (falling, launch)
+   clk_pad_buffer_clk_123137/X      170.51        170.87   +4.2
+   clkbuf_1_0_1_clk_core_regs/X     133.88        138.92   +1.1
+   clkbuf_1_0_2_clk_core_regs/X      30.19         30.87   +4.2
+   clkbuf_2_0_0_clk_core_regs/X      46.15         51.68   +1.7
+   wire26285/X (data)               613.20        620.73   +1.9
+   place20175/X (data)              322.97        322.95   +7.9
+   launch clock +14.8 ps, capture clock +6.5 ps, data path +11.0 ps: slack +0.0060 -> -0.0131 ns
+
+A list of the start's critical paths was also tried, to give their nets a copy widened by a pitch: the 15
+endpoints with less than 0.3 ns of func setup slack in the flow's nominal extraction (where release 1.0's worst
+endpoint reads +0.18 ns), with their data nets and their launch and capture clock paths (215 nets). With those
+nets held like the rest, the router could not keep clear of the copies beside the bank gates' SRAM clock nets and
+released them (15 held nets in three sessions, beyond the budget below), and the third session's router stopped
+on a guide (``DRT-0229 genGuides_split split_indices is empty on Metal2``) while lifting an antenna-violating
+released net. With those nets never released, the same three changed nets stayed in violations through four
+rounds (FLW-0985). With the data nets alone (77), the router stopped on the same DRT-0229 in the antenna round.
+None of the three produced a result, and the list is not part of the flow.
+
+Result of the functional change
+-------------------------------
+
+``make eco1-layout`` with the scripts of the commit that adds this section, on twelve threads, and then
+``eco1-gds``, ``eco1-handoff`` and ``signoff run signoff/pxr_chip_eco1.toml -j 8 --record`` (00:50 to 01:32 UTC
+on 2026-12-27). The same scripts run a second time, on a second copy of the start, gave the same DEF, connection
+report and net lists.
+
+.. code-block:: text
+
+   eco1: 134 nets changed their pins and lose their wires, 14 bypassed enable nets removed: 148 nets in the plan
+   eco1 route: 7348 widened copies of segments of nets with a non-default rule, 245 segments cut round pins of
+     nets to route
+   [ERROR FLW-0991] 6 held nets lie in violations with changed nets; the next session routes them again: ...
+   eco1 route: 134 changed nets and 7 released nets routed, every other net's wiring held, no cell changed
+   eco1 check: no violation touches a routed net
+
+   PASS  lock design size structure placement antenna crossings grid bench equiv parasitics electrical corners
+   FAIL  slack        50 of 51 items passed
+           fail setup/func/slow_1p08V_125C: -0.013144 ns (at least 0), u_core.u_lbuf.bist_address_port[5]$_DFF_N_/Q
+           to u_core.u_lbuf.g_bank[7].u_bank.u_memory.u_macro/A_BIST_ADDR[5]; 1 of 8868 endpoints miss
+   PASS  frozen       12 of 12 items passed
+           note: base_layers: frozen.except allows 44 changes
+           note: clock_tree: frozen.except allows 14 changes
+   PASS  coverage macros clocks exceptions sdc constrained power ir
+   OPEN  routing      5 of 6 items passed (top_layer, the tool: row)
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl mutants
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          24 of 24 items passed
+   PASS  goals        8 of 8 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL pxr_chip_eco1 (not signed off): 28 passed; failed: slack; open: routing
+
+The slack row was added to the pending list while the run was going, after the command had read the list, so the
+run reports the miss as failed rather than open. Frozen figures: 28 cells added, none removed, moved or resized (the
+figures leave fill and decap out), 154 nets rerouted.
+
+Timing of release 1.0 (its release run) and of this result, worst slack in ns, sign-off timing:
+
+==================  ==================  ==================
+Mode, corner        Setup, 1.0 -> ECO   Hold, 1.0 -> ECO
+==================  ==================  ==================
+func slow           +0.006 -> -0.013    +0.162 -> +0.172
+func typical        +0.691 -> +0.677    +0.114 -> +0.120
+func fast           +1.233 -> +1.222    +0.118 -> +0.116
+shift slow          +1.062 -> +1.059    +0.327 -> +0.328
+shift typical       +4.068 -> +4.065    +0.203 -> +0.204
+shift fast          +5.575 -> +5.572    +0.110 -> +0.109
+capture slow        +1.062 -> +1.059    +0.397 -> +0.390
+capture typical     +4.068 -> +4.065    +0.226 -> +0.226
+capture fast        +5.575 -> +5.572    +0.120 -> +0.116
+==================  ==================  ==================
+
+The 14 bank enables (GATE pins) have +0.517 ns (bank 2) and more in func at slow. Power is 102.09 mW against
+102.10 mW.
 
 The other sign-off groups of the first result
 ---------------------------------------------
@@ -305,7 +454,8 @@ lock,design,bench,coverage,mutants``: 17 of 17 bench runs, the same five mutant 
 Not done or not checked here
 ----------------------------
 
-- The functional change for the bank enables' timing (above).
-- The own checks other than the two tests, the hand-off check, and the kit's DRC and LVS on the second result:
-  the result changes with the next step.
+- Func setup at slow on release 1.0's worst path (-0.0131 ns on the result of this commit, above). A remedy has to
+  keep new wires off the path's clock and data nets without boxing the router in beside the SRAM pins, or keep the
+  changed nets' old wiring and route only their new branches; neither is done.
+- Release 1.1 has not been run.
 - The ``scan_en`` window of review items E2 and E3 is not timed by any run.

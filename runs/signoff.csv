@@ -17,3 +17,21 @@ pxr_chip,setup_slack_ns,0.005976
 pxr_chip,synth_cells,50255
 pxr_chip,timed_endpoints,33511
 pxr_chip,wire_length_um,4.32071e+06
+pxr_chip_eco1,bench_cycles,129839
+pxr_chip_eco1,bench_load_end_ns,907538
+pxr_chip_eco1,bench_load_start_ns,465692
+pxr_chip_eco1,bench_missed_pulses,0
+pxr_chip_eco1,bench_samples_per_kclk,500
+pxr_chip_eco1,cell_area_um2,1.03901e+06
+pxr_chip_eco1,core_area_um2,3.34104e+06
+pxr_chip_eco1,die_area_um2,6.76904e+06
+pxr_chip_eco1,excepted_endpoints,724
+pxr_chip_eco1,exceptions,15
+pxr_chip_eco1,hold_slack_ns,0.109482
+pxr_chip_eco1,max_delays_ns,7.27
+pxr_chip_eco1,period_ns,7.2727
+pxr_chip_eco1,power_mw,102.095
+pxr_chip_eco1,setup_slack_ns,-0.013144
+pxr_chip_eco1,synth_cells,50485
+pxr_chip_eco1,timed_endpoints,31845
+pxr_chip_eco1,wire_length_um,4.31857e+06

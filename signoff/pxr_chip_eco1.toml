@@ -12,14 +12,37 @@ gds = "build/final/pxr_chip_eco1.gds"
 start = "build/flow/results/ihp-sg13g2/pxr_chip/eco/6_final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_core.u_lbuf.g_bank*.u_bank.u_clock_gate.u_gate"]
-reason = "the 14 bank clock gates stay in the clock tree with the same cells, places and sinks; their test enable moves from the test_mode tree to a spare group's tie-low net, which the clock_tree item reports as a change"
+except = [
+  "u_core.u_lbuf.g_bank*.u_bank.u_clock_gate.u_gate",
+  "eco1_bank_*_enable_nor",
+  "eco1_bank_*_shift_hold",
+  "FILLER_148_1035",
+  "FILLER_155_1078",
+  "FILLER_228_1049",
+  "decap_228_1880",
+  "FILLER_237_1082",
+  "FILLER_310_984",
+  "FILLER_319_981",
+  "decap_391_2522",
+  "FILLER_391_1011",
+  "FILLER_400_1016",
+  "FILLER_473_1051",
+  "FILLER_483_995",
+  "FILLER_556_1057",
+  "FILLER_565_1000",
+  "FILLER_636_1057",
+  "FILLER_643_992",
+]
+reason = "the 14 bank clock gates stay in the clock tree with the same cells, places and sinks, but their test enable moves from the test_mode tree to a spare group's tie-low net and their enable to the new gates beside them, which the clock_tree item reports as a change; the 28 new gates (eco1_bank_N_enable_nor and eco1_bank_N_shift_hold, sg13g2_nor2_1) take the place of the 16 fill and decap cells listed (two sg13g2_decap_8 among them), since the enable built from spare cells missed func setup at the slow corner (runs/eco1_metal_change.rst)"
 
-# no cell added, removed, moved or resized, and no more nets routed again than the 151 that the connection plan
-# changes
+# 28 new gates in the place of 16 fill and decap cells, no other cell added and no cell removed, moved or resized
+# (the frozen figures leave fill and decap out, and the except list above names them), and no more nets routed
+# again than the plan's budget: the 148 nets of the connection plan (134 whose pins change and the 14 bypassed enable
+# nets, removed), and 14 held nets that the routing sessions may release (a held wire over a new pin or in a
+# violation with a changed net), as many as the metal-only form of the change released for its 151 nets
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 28
 
 [[goal]]
 figure = "cells_removed"
@@ -35,7 +58,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 151
+max = 162
 
 [[mode]]
 name = "func"

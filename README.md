@@ -90,35 +90,40 @@ the database's path from build/.
 
 Release 1.0 takes `test_mode` as the test enable of every clock gate, so in scan shift the 14 line-buffer banks
 clock their SRAMs on every shift edge while the port registers shift arbitrary bits, and in capture no gate's
-enable is observed (design review C3). The first ECO fixes this on the release 1.0 database by a metal-only change:
-the 122 inferred gates take `scan_en` as their test enable, and each bank gate has its test enable tied low and
-its enable forced low while `scan_en` is high, from three spare cells beside the bank. The RTL change is the patch
-eco/pxr_chip_eco1.patch, which make applies to a copy (build/eco1/source) and synthesizes as the ECO's reference
-netlist; the frozen sources still rebuild release 1.0. The ECO has its own sign-off configuration,
-signoff/pxr_chip_eco1.toml, with the same limits, a `[frozen]` table on the release 1.0 database and goals of no
-cell changed.
+enable is observed (design review C3). The first ECO fixes this on the release 1.0 database. By connection alone
+(metal only), the 122 inferred gates take `scan_en` as their test enable and each bank gate's test enable moves to
+the tie-low net of the spare group beside it. Each bank gate's enable is forced low while `scan_en` is high by two
+new `sg13g2_nor2_1` beside the gate, in the place of fill cells: a functional change, made because the same enable
+built from the spare cells missed func setup at slow by 0.198 ns (the record gives the paths). The RTL change is
+the patch eco/pxr_chip_eco1.patch, which make applies to a copy (build/eco1/source) and synthesizes as the ECO's
+reference netlist; the frozen sources still rebuild release 1.0. The ECO has its own sign-off configuration,
+signoff/pxr_chip_eco1.toml, with the same limits, a `[frozen]` table on the release 1.0 database (the 28 new gates
+and the 16 fill cells that they replace are its named exceptions) and goals on the cells and nets changed.
 
 `make eco1` runs the ECO after the closure stage: the patched copy and its synthesis (`eco1-source`,
 `eco1-synth`), the change (`eco1-layout`: a connection session, then routing sessions that hold every other net's
-wiring and route the changed nets alone, each followed by the router's rule check on the whole block), the sealed
-GDS and the hand-off views (`eco1-gds`, `eco1-handoff`). `make signoff` runs it after release 1.0, then the
-sign-off command on `pxr_chip_eco1` and the own checks on its database (`make own-checks-eco1`), which add the SRAM
-check to the scan shift simulation and the capture test, scripts/scan_capture.sh.
+wiring, keep the clock nets' non-default spacing and route the changed nets alone, each followed by the router's
+rule check on the whole block), the sealed GDS and the hand-off views (`eco1-gds`, `eco1-handoff`). `make signoff`
+runs it after release 1.0, then the sign-off command on `pxr_chip_eco1` and the own checks on its database
+(`make own-checks-eco1`), which add the SRAM check to the scan shift simulation and the capture test,
+scripts/scan_capture.sh.
 
-The ECO is not finished. The figures below come from runs/eco1_metal_change.rst: development runs of the scripts
-of this commit and its parents on a copy of the release run's build, none of them a release run. The second
-result was made by the scripts of this commit.
+The ECO is not finished, and release 1.1 has not been run. The figures below come from runs/eco1_metal_change.rst:
+development runs on a copy of the release run's build, none of them a release run. The present result was made
+by the scripts of this commit on twelve threads, and the sign-off command ran on it with `--record`.
 
 | Item | State |
 |---|---|
 | Bench, coverage, mutants on the patched RTL | pass (17 of 17, the same five survivors) |
-| Gatesim with the BIST on the patched RTL's netlist and the ECO's final netlist | pass (24 of 24) on the first result |
-| Equivalence and RTL comparison with the patched RTL | pass on the first result |
 | Scan shift with the SRAM check, and the capture test, on release 1.0's netlist | fail as they must (34,132 SRAM clock edges in shift; 27,836 of 113,488 captured values differ from the reference) |
-| The same on the ECO's final netlist | pass on the first routed result |
-| Func setup at slow | miss on the first result: -0.200 ns on bank 2's enable (banks 0 to 2 miss); the 230 um to and from the spare group and the group's cells cost 0.6 to 0.8 ns on this half-cycle path, so the next step is a cell beside each bank gate, a functional change |
-| Routing | 26 Metal2 spacing violations on the first result: the held copy of each net's wiring left out the router's minimum-area patches. With the patches held (taken from the DEF writer), the second result's rule check, antennas and frozen table pass, with 151 changed and 14 released nets routed and no cell changed |
-| Func setup at slow, second result | -0.198 ns on bank 2, the same cause as above |
+| The same on the ECO's final netlist | pass on the present result (24 chains, no SRAM clock edge in shift; 113,488 values and 224 bank pulses match) |
+| Sign-off on the present result | 28 groups pass, among them equiv, rtl, gatesim (24 of 24, the BIST included), frozen, goals, LVS and the kit's DRC; routing open on the `tool:` row |
+| Frozen figures | 28 cells added (the two gates of each bank), none removed, moved or resized; 154 nets rerouted against a budget of 162; base layers equal to release 1.0's but for the new gates and the 16 fill and decap cells that they replace |
+| Bank enables, func setup at slow | +0.517 ns and more (release 1.0: +0.567); the spare-cell form missed by 0.198 ns |
+| Func setup at slow | miss: -0.013 ns on release 1.0's worst path (+0.006 ns there), the BIST address bit 5 into bank 7, which the ECO does not touch. The wires of the nets routed again add coupling to its clock and data nets, a few femtofarads on each of several nets. The routing keeps the clock trunks' non-default spacing, which brought the miss from -0.016 to -0.013 ns; a list of critical nets held clear did not route |
+| Hold, shift and capture | pass at every corner (worst hold +0.109 ns, shift at fast) |
+| Power | 102.09 mW (release 1.0: 102.10 mW) |
+| Review of the bank enables' new gates | E6 to E9 (dead NAND2B left in place, two decap cells replaced, tie cells' dont_touch left cleared, long test-enable tie wire), minor, open |
 | Release 1.1 run | not made |
 
 The ECO's review (doc/design_review.rst, ECO review) also asks the tester to move `scan_en` 5 to 10 ns after the
@@ -166,7 +171,8 @@ Open, and why:
   drivers under their limit, and at sign-off no SCE pin is over it.
 - The test enable of every clock gate is `test_mode`, so the SRAMs are clocked during shift and no gate enable can
   be observed in capture (design review C3). The first ECO, above, fixes it on the release 1.0 database and is not
-  finished.
+  finished: its result misses func setup at slow by 0.013 ns on release 1.0's worst path, and release 1.1 has not
+  been run.
 - Mutant survivors that no port shows are listed in runs/mutants_missed_count.rst.
 
 ## Running it
