@@ -370,6 +370,25 @@ capture fast        +5.575 -> +5.572    +0.120 -> +0.116
 The 14 bank enables (GATE pins) have +0.517 ns (bank 2) and more in func at slow. Power is 102.09 mW against
 102.10 mW.
 
+``make own-checks-eco1`` on this result (01:33 to 01:44 UTC) passed all 13 checks:
+
+.. code-block:: text
+
+   scan_shift     pass: 24 chains, 7093 flops, 15034 bits compared around a capture cycle, no clock edge at 14
+                  macros in shift
+   scan_capture   pass: 16 patterns, 113488 register values and 224 bank pulses match the reference, both enables
+                  at 14 bank gates and in 6 units
+   fourstate      pass: 2132 checks, 0 failed
+   decap          pass: decap covers 4.02% of the row area (88601 of 2203262 um2, at least 4.0%)
+   spares         pass: 94 groups, 832 spare cells = 1.44% of 57923 instances, farthest flop 136.1 um from a group
+   utilization    pass: final 63.44% with decap and 60.79% without
+   signal_layers  pass: no signal net routed above Metal5
+   clock_*        pass (func and shift, slow and fast)
+   power_scaled   pass: worst drop 0.666% of 1.2 V at x1.25 (at most 2%)
+   handoff        pass: 16 hand-off checks, every view read
+
+The spare check counts the 14 used tie cells out (846 spare cells in release 1.0).
+
 The other sign-off groups of the first result
 ---------------------------------------------
 

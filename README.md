@@ -110,7 +110,8 @@ scripts/scan_capture.sh.
 
 The ECO is not finished, and release 1.1 has not been run. The figures below come from runs/eco1_metal_change.rst:
 development runs on a copy of the release run's build, none of them a release run. The present result was made
-by the scripts of this commit on twelve threads, and the sign-off command ran on it with `--record`.
+by the scripts of commit 3fa35e1 (unchanged since) on twelve threads, and the sign-off command ran on it with
+`--record`.
 
 | Item | State |
 |---|---|
@@ -123,6 +124,7 @@ by the scripts of this commit on twelve threads, and the sign-off command ran on
 | Func setup at slow | miss: -0.013 ns on release 1.0's worst path (+0.006 ns there), the BIST address bit 5 into bank 7, which the ECO does not touch. The wires of the nets routed again add coupling to its clock and data nets, a few femtofarads on each of several nets. The routing keeps the clock trunks' non-default spacing, which brought the miss from -0.016 to -0.013 ns; a list of critical nets held clear did not route |
 | Hold, shift and capture | pass at every corner (worst hold +0.109 ns, shift at fast) |
 | Power | 102.09 mW (release 1.0: 102.10 mW) |
+| Own checks on the present result | all 13 pass, the spare check counting the 14 used tie cells out |
 | Review of the bank enables' new gates | E6 to E9 (dead NAND2B left in place, two decap cells replaced, tie cells' dont_touch left cleared, long test-enable tie wire), minor, open |
 | Release 1.1 run | not made |
 
