@@ -354,13 +354,14 @@ eco1-layout: $(SRAM_LIBS)
 	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1_connect.tcl) RUN_LOG_NAME_STEM=eco1_connect \
 	  ECO1_INPUT_ODB=$(ECO1_START) ECO1_REPORT=$(ECO1_RESULTS)/connections.rpt \
 	  ECO1_CHANGED_NETS=$(ECO1_RESULTS)/changed_nets.txt ECO1_USED_SPARES=$(ECO1_RESULTS)/used_spares.txt \
-	  ECO1_CELLS=$(ECO1_RESULTS)/changed_cells.txt ECO1_OUTPUT_ODB=$(ECO1_RESULTS)/eco1_connect.odb
+	  ECO1_CELLS=$(ECO1_RESULTS)/changed_cells.txt ECO1_GUIDED_NETS=$(ECO1_RESULTS)/guided_nets.txt \
+	  ECO1_OUTPUT_ODB=$(ECO1_RESULTS)/eco1_connect.odb
 	for session in 1 2 3 4 5 6 7 8 9 10; do \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1_route.tcl) RUN_LOG_NAME_STEM=eco1_route_$$session \
 	    ECO1_INPUT_ODB=$(ECO1_RESULTS)/eco1_connect.odb ECO1_CHANGED_NETS=$(ECO1_RESULTS)/changed_nets.txt \
 	    ECO1_RELEASED_NETS=$(ECO1_RESULTS)/released_nets.txt ECO1_ROUTE_ITERATIONS=10 ECO1_ROUTE_ROUNDS=4 \
 	    ECO1_ANTENNA_ROUNDS=3 ECO1_REROUTED_NETS=$(ECO1_RESULTS)/rerouted_nets.txt \
-	    ECO1_OUTPUT_ODB=$(ECO1_RESULTS)/6_1_fill.odb && \
+	    ECO1_GUIDED_NETS=$(ECO1_RESULTS)/guided_nets.txt ECO1_OUTPUT_ODB=$(ECO1_RESULTS)/6_1_fill.odb && \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1_check.tcl) RUN_LOG_NAME_STEM=eco1_check_$$session \
 	    ECO1_INPUT_ODB=$(ECO1_RESULTS)/6_1_fill.odb ECO1_REROUTED_NETS=$(ECO1_RESULTS)/rerouted_nets.txt \
 	    ECO1_RELEASED_NETS=$(ECO1_RESULTS)/released_nets.txt && break; \

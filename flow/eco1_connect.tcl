@@ -1,6 +1,7 @@
 # ECO 1: clock-gate test enables
 
 source [file join [file dirname [info script]] netlist_queries.tcl]
+source [file join [file dirname [info script]] eco1_trim.tcl]
 read_db $::env(ECO1_INPUT_ODB)
 set block [ord::get_db_block]
 set test_mode [pad_core_net test_mode]
@@ -192,10 +193,14 @@ proc nearest_net {root point count} {
   return [list $best $best_distance]
 }
 
-# Record every net whose pins change
+# Record every net whose pins change, with the pins that it had before
 set changed [dict create]
+set pins_before [dict create]
 proc touch {net} {
-  global changed
+  global changed pins_before
+  if {![dict exists $changed [$net getName]]} {
+    dict set pins_before [$net getName] [$net getITerms]
+  }
   dict set changed [$net getName] $net
 }
 
@@ -455,6 +460,8 @@ foreach gate $bank_gates {
     utl::error FLW 973 "Spare group $index has no tie-low cell on its net [$tie_a getName]."
   }
   set tie_cell [[$tie_a getFirstOutput] getInst]
+  # The tie cell and its net carry dont_touch, which a connection can't be made under; both get it back once the
+  # test pin is on the net
   $tie_cell setDoNotTouch 0
   $tie_a setDoNotTouch 0
   lappend used_spares [$tie_cell getName]
@@ -508,6 +515,8 @@ foreach gate $bank_gates {
 
   # Tie the test pin low
   move_pin [$gate findITerm SCE] $tie_a $where
+  $tie_cell setDoNotTouch 1
+  $tie_a setDoNotTouch 1
 
   # The first gate NORs the enable register's net with the BIST enable before its inverter
   foreach pin {A B} net [list $register_net $bist_net] {
@@ -573,17 +582,73 @@ foreach net [tree_nets $test_mode] {
   }
 }
 
-# Drop the wires of every changed net, so that the routing session routes them again
+# Trim the wires of the nets that only lost pins (eco1_trim.tcl), and drop the wires of the others, so that the
+# routing session routes them again
 set names [lsort [dict keys $changed]]
+set trim {}
+foreach name $names {
+  set net [dict get $changed $name]
+  set before [dict get $pins_before $name]
+  set gained [lmap iterm [$net getITerms] {expr {$iterm in $before ? [continue] : $iterm}}]
+  if {[$net getWire] ne "NULL" && [llength $gained] == 0} {
+    lappend trim $name
+  }
+}
+set statements [dict create]
+if {[llength $trim] > 0} {
+  set def_file $::env(RESULTS_DIR)/eco1_trim.def
+  set names_file $::env(RESULTS_DIR)/eco1_trim_nets.txt
+  set routes_file $::env(RESULTS_DIR)/eco1_trim_routes.tsv
+  write_def $def_file
+  set file [open $names_file w]
+  puts $file [join $trim \n]
+  close $file
+  puts [exec python3 [file join [file dirname [info script]] def_routes.py] $def_file $names_file $routes_file]
+  set file [open $routes_file]
+  while {[gets $file line] >= 0} {
+    set items [split $line \t]
+    dict lappend statements [lindex $items 0] [lrange $items 1 end]
+  }
+  close $file
+  file delete $def_file $names_file $routes_file
+}
+set trimmed {}
+set guided {}
 set list [open $::env(ECO1_CHANGED_NETS) w]
 foreach name $names {
   set net [dict get $changed $name]
-  if {[$net getWire] ne "NULL"} {
+  if {$name in $trim} {
+    set lost [lmap iterm [dict get $pins_before $name] {
+      expr {[$iterm getNet] eq $net ? [continue] : $iterm}
+    }]
+    set lines [dict get $statements $name]
+    if {[llength $lines] == 1 && [string match unsupported* [lindex $lines 0 0]]} {
+      set reason "an unread statement ([lindex $lines 0 0])"
+    } else {
+      set reason [trim_wire $net $lost $lines]
+    }
+    if {$reason eq "" && [$net getWire] ne "NULL" && [check_antennas -net $name] > 0} {
+      set reason "the trimmed wire breaks the antenna rule, having lost gates"
+    }
+    if {$reason eq ""} {
+      lappend trimmed $name
+      puts $report "trimmed: $name keeps its wire without the branches to [join [lmap iterm $lost {$iterm getName}] {, }]"
+    } else {
+      puts $report "routed again: $name lost pins only, but $reason; it keeps its routing guides"
+      lappend guided $name
+    }
+  }
+  if {$name ni $trimmed && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   puts $list $name
 }
 close $list
+set list [open $::env(ECO1_GUIDED_NETS) w]
+puts $list [join $guided \n]
+close $list
+puts "eco1: [llength $trimmed] of [llength $trim] nets that only lost pins keep their wires trimmed, the others their\
+  routing guides"
 set list [open $::env(ECO1_USED_SPARES) w]
 puts $list [join $used_spares \n]
 close $list
@@ -591,6 +656,6 @@ set list [open $::env(ECO1_CELLS) w]
 puts $list [join [concat [lmap name $added_cells {list added $name}] [lmap name $removed_fill {list removed $name}]] \n]
 close $list
 close $report
-puts "eco1: [llength $names] nets changed their pins and lose their wires, [llength $bypassed] bypassed enable nets\
-  removed: [expr {[llength $names] + [llength $bypassed]}] nets in the plan"
+puts "eco1: [llength $names] nets changed their pins, [expr {[llength $names] - [llength $trimmed]}] of them lose their\
+  wires, [llength $bypassed] bypassed enable nets removed: [expr {[llength $names] + [llength $bypassed]}] nets in the plan"
 write_db $::env(ECO1_OUTPUT_ODB)

@@ -140,6 +140,17 @@ proc clear_of_real_wiring {net bbox} {
   return 1
 }
 
+# A net's routing guides as lists, to be made again later
+proc saved_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  return $guides
+}
+
 # Read the nets that the connection session changed
 set changed [dict create]
 set file [open $::env(ECO1_CHANGED_NETS)]
@@ -155,6 +166,15 @@ foreach net $unrouted {
 }
 puts "eco1 route: [llength $unrouted] changed nets to route"
 
+# Changed nets that the connection session trimmed keep their wires and are held like the rest
+set trimmed {}
+dict for {name net} $changed {
+  if {[$block findNet $name] ne "NULL" && [[$block findNet $name] getWire] ne "NULL"} {
+    lappend trimmed $name
+  }
+}
+puts "eco1 route: [llength $trimmed] changed nets keep their trimmed wires"
+
 # Read the held nets that an earlier session released
 # The router reads the design once in a session, so a net that was special there can't be routed in it. A session
 # that finds a held net in a violation names it in this list and stops, and the next session routes it with the
@@ -168,19 +188,33 @@ if {[file exists $::env(ECO1_RELEASED_NETS)]} {
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       utl::error FLW 990 "Released net $name is not a routed net of the design."
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    dict set ::released_guides $name $guides
+    dict set ::released_guides $name [saved_guides $net]
     odb::dbWire_destroy [$net getWire]
     lappend released $name
   }
   close $file
 }
 puts "eco1 route: [llength $released] nets released by earlier sessions to route again"
+
+# Nets that only lost pins but could not keep their trimmed wires keep their guides of the first routing
+# Those guides still reach every pin that such a net has, and a route in them keeps near the tracks that the net
+# held in release 1.0. Routed from a plan of their own, three such test_mode nets took tracks beside the data nets of
+# release 1.0's worst func setup path and added 20 fF of coupling to them.
+set file [open $::env(ECO1_GUIDED_NETS)]
+set guided 0
+while {[gets $file name] >= 0} {
+  if {$name eq "" || [dict exists $::released_guides $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+    utl::error FLW 996 "Net $name, to keep its guides, is not a net of the design with guides."
+  }
+  dict set ::released_guides $name [saved_guides $net]
+  incr guided
+}
+close $file
+puts "eco1 route: $guided nets that only lost pins keep their guides of the first routing"
 
 # Hold every other net's wiring as special wiring
 # The detailed router rips up and reroutes whatever lies in its way, and on this database a first trial moved
@@ -220,7 +254,7 @@ file delete $def_file
 # side by the rule's spacing less the layer's, which the router keeps the default spacing from. The copy is cut
 # where it comes within 1.5 um of a pin of a net to route, whose access it could block. The copies go with the
 # held wiring when it is given back.
-set route_names [concat [dict keys $changed] $released]
+set route_names [concat [lmap name [dict keys $changed] {expr {$name in $trimmed ? [continue] : $name}}] $released]
 set bin 10000
 set pin_bins [dict create]
 foreach name $route_names {
@@ -351,11 +385,8 @@ foreach net [$block getNets] {
       incr shapes
     }
   }
-  set guides {}
+  set guides [saved_guides $net]
   foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
     odb::dbGuide_destroy $guide
   }
   $wire detach
@@ -591,6 +622,30 @@ while {1} {
 foreach entry [dict values $::held_index] {
   restore $entry
 }
+
+# Check the antenna rule on the trimmed nets, which were held during the routing
+# A trimmed net has lost gates and metal; one over the ratio is released, so that the next session routes it
+# with the antenna rounds above.
+set over {}
+foreach name $trimmed {
+  if {$name in $released} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[check_antennas -net $name] > 0} {
+    lappend over $name
+  }
+}
+if {[llength $over] > 0} {
+  set file [open $::env(ECO1_RELEASED_NETS) a]
+  puts $file [join $over \n]
+  close $file
+  close [open $::env(ECO1_RELEASED_NETS).again w]
+  utl::error FLW 987 "[llength $over] trimmed nets break the antenna rule; the next session routes them again:\
+    [join $over {, }]"
+}
+puts "eco1 route: [llength [lmap name $trimmed {expr {$name in $released ? [continue] : $name}}]] trimmed nets\
+  meet the antenna rule"
 
 # Prove that no cell was added, removed, moved or resized
 if {[cell_places] ne $cells_before} {
