@@ -432,7 +432,11 @@ netlist. Items E6 to E9 are that reader's.
        them.
      - minor
      - Mark them again at the end of the connection session.
-     - Open.
+     - Fixed: the connection session marks each tie cell and its net
+       again once the test pin is on the net.
+       ``scripts/check_eco1_ties.tcl`` passes on the ECO's layout with the
+       trimmed wires and fails on the result of 3fa35e1 (14 of 14
+       unmarked), runs/eco1_metal_change.rst.
    * - E9
      - Each bank gate's test enable hangs on its spare group's tie net,
        about 120 to 132 um long where the net spanned 19 um before. A

@@ -69,9 +69,16 @@ first ECO does (``make eco1-layout``, ``flow/eco1_connect.tcl`` and
 1. Pick the group nearest to the logic that you change from the table below.
 2. In the connection session, clear the dont_touch marking of every cell and
    net that you reconnect, disconnect each input that you need from its tie
-   net, and connect it and the output to the nets of the fix. Leave the other
-   inputs tied. Drop the wires of every net whose pins changed and write the
-   list of those nets.
+   net, and connect it and the output to the nets of the fix, then mark them
+   again. Leave the other inputs tied. A net that only lost pins keeps its
+   wire, cut back from each lost pin to the junction where the branch left
+   the rest (``flow/eco1_trim.tcl``), if the cut wire still reaches every
+   remaining pin, lies on no lost pin nor over one on the layer above, and
+   meets the antenna rule; otherwise it keeps its routing guides. Drop the
+   wires of every other net whose pins changed and write the lists of those
+   nets. Rerouting a net from scratch moves it to new tracks, and on the
+   first ECO the coupling of such nets turned release 1.0's worst func setup
+   path into a miss.
 3. In the routing session, every other routed net is held as special
    wiring, which the detailed router treats as a fixed obstacle, and the
    changed nets alone are routed. A held net that the router finds in a

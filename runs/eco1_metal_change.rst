@@ -389,6 +389,71 @@ The 14 bank enables (GATE pins) have +0.517 ns (bank 2) and more in func at slow
 
 The spare check counts the 14 used tie cells out (846 spare cells in release 1.0).
 
+Trimmed wires for the nets that only lost pins
+----------------------------------------------
+
+The coupling that the rerouted nets added was read from the sign-off command's own extraction at slow
+(``parasitics/slow_1p08V_125C.spef`` of release 1.0's release run and of the result above), net by net along the
+failing path: for each net of its launch clock, data and capture clock, the coupling capacitance to every other
+net, before and after. Figures are in fF, with the file's unit of 1.12 pF applied:
+
+.. code-block:: text
+
+   victim (driver)                     aggressor   release 1.0   3fa35e1   kind of aggressor
+   net26284 (wire26285/X, data)        net21524    0             8.38      test_mode net, lost two test pins
+   net26284 (wire26285/X, data)        net21530    0             6.13      test_mode net, lost two test pins
+   net26550 (rebuffer26551/X, data)    net21517    0             3.93      test_mode net, lost a subtree and two pins
+   clknet_2_0_0_clk_core_regs (launch) net21526    1.75          8.86      test_mode net, lost two bank gates' pins
+   clknet_1_0_1_clk_core_regs (launch) net22086    0             6.66      scan_en net, gained a shift-hold gate
+   clk_pad_clk_123136 (pad chain)      net21543    total +6.8, lumped to ground by the extraction; the wires show
+                                                   235 um of net21543 on Metal3 at 0.64 um from it
+
+Four of the five named aggressors are ``test_mode`` nets that only lost pins. They had been routed again from a
+plan of their own, so they took new tracks, some beside the path's nets. The connection session now keeps such a
+net's wire and cuts away only the branches to its lost pins (``flow/eco1_trim.tcl``): the DEF writer gives the
+net's segments, vias and patches (``flow/def_routes.py``), an element is cut when it touches no remaining pin and
+its loss parts nothing, starting at the lost pins and working back to the junction, and the cut wire must touch
+every remaining pin, hold together, touch no lost pin nor lie over one on the layer above (where it would block
+the access of the pin's new net), and meet the antenna rule. A net that fails any of these is routed again, with
+its guides of the first routing, which still reach all its pins (``guided_nets.txt``). Both sessions read these
+lists; trimmed nets are held like every other net and checked against the antenna rule again after the routing.
+
+Two guards fired on real nets while the cut was written: the first form, which did not let a pin join the wires
+that reach it, reported ``net21524`` as falling into pieces (its route reaches one pin at two points), and the second,
+which cut only elements with one neighbour, left the via on a lost pin in place, hanging from a Metal2 wire that
+runs past the pin, and the check on lost pins refused it. On the same net, cut by hand in a session of its own,
+the cut wire's DEF statements were the release's minus those of the branch (66 statements, 49 kept, every kept one
+unchanged).
+
+Two layouts on twelve threads, each followed by ``signoff run signoff/pxr_chip_eco1.toml -j 12 --only slack``:
+
+.. code-block:: text
+
+   A: trimming only (the antenna rule checked after the routing, no kept guides)
+   eco1: 14 of 19 nets that only lost pins keep their wires trimmed
+   [ERROR FLW-0987] 1 trimmed nets break the antenna rule; the next session routes them again: net21526
+   eco1 route: 134 changed nets and 7 released nets routed, every other net's wiring held, no cell changed
+   fail setup/func/slow_1p08V_125C: -0.0027 ns ... to u_core.u_lbuf.g_bank[7].u_bank.u_memory.u_macro/A_BIST_ADDR[5]
+
+   B: the antenna rule checked on the cut wire, and the nets that can't be cut keep their first guides
+   eco1: 13 of 19 nets that only lost pins keep their wires trimmed, the others their routing guides
+   eco1 route: 6 nets that only lost pins keep their guides of the first routing
+   eco1 route: 134 changed nets and 6 released nets routed, every other net's wiring held, no cell changed
+   eco1 check: no violation touches a routed net
+   figures: period_ns=7.2727 setup_slack_ns=0.003191 hold_slack_ns=0.10942
+
+In A the three test_mode nets that lie over a lost pin (``net21524``, ``net21517``, ``net21536``) were still routed
+from their own plan and put 8.38, 5.10 and 8.71 fF on the data nets ``net26284``, ``net26550`` and
+``net20174_sram_0_net``. In B the same nets keep their first guides; what is left on the path is 3.93 fF of
+``net21517`` on ``net26550``, 1.00 and 0.85 fF of ``net22086`` on two launch clock nets, and the pad chain's
+6.8 fF, which both clock edges cross. The worst func setup path at slow is release 1.0's, at +0.0032 ns (+0.0060 ns in release 1.0);
+the pending row for it is dropped. B took three routing sessions (six held nets released), A four.
+
+The tie cells that hold the bank gates' test enables, and their nets, are marked dont_touch again once the test pin
+is on the net (review item E8). ``scripts/check_eco1_ties.tcl`` reads the ECO's database and its list of used
+spares: on layout B it passes (14 tie cells and their nets marked, each net holding one bank gate's test pin); on
+the result of 3fa35e1 it fails (14 of 14 unmarked).
+
 The other sign-off groups of the first result
 ---------------------------------------------
 
@@ -473,8 +538,11 @@ lock,design,bench,coverage,mutants``: 17 of 17 bench runs, the same five mutant 
 Not done or not checked here
 ----------------------------
 
-- Func setup at slow on release 1.0's worst path (-0.0131 ns on the result of this commit, above). A remedy has to
-  keep new wires off the path's clock and data nets without boxing the router in beside the SRAM pins, or keep the
-  changed nets' old wiring and route only their new branches; neither is done.
+- Func setup at slow on release 1.0's worst path: -0.0131 ns on the result of 3fa35e1, +0.0032 ns on layout B
+  with the trimmed wires (above), which is thin. The nets that gained pins (``scan_en`` nets, the bank enables) are
+  still routed from a plan of their own, and their coupling is not steered.
+- Layout B was checked by ``--only slack`` alone. The scripts were then committed (37a0519) with the DEF reading
+  and two repeated loops folded into shared code; the layout of the committed scripts, on twelve threads on a
+  second copy of the start, wrote a DEF equal to layout B's in every line but the header.
 - Release 1.1 has not been run.
 - The ``scan_en`` window of review items E2 and E3 is not timed by any run.

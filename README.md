@@ -101,9 +101,9 @@ signoff/pxr_chip_eco1.toml, with the same limits, a `[frozen]` table on the rele
 and the 16 fill cells that they replace are its named exceptions) and goals on the cells and nets changed.
 
 `make eco1` runs the ECO after the closure stage: the patched copy and its synthesis (`eco1-source`,
-`eco1-synth`), the change (`eco1-layout`: a connection session, then routing sessions that hold every other net's
-wiring, keep the clock nets' non-default spacing and route the changed nets alone, each followed by the router's
-rule check on the whole block), the sealed GDS and the hand-off views (`eco1-gds`, `eco1-handoff`). `make signoff`
+`eco1-synth`), the change (`eco1-layout`: a connection session, which also cuts back the wires of the nets that only
+lost pins, then routing sessions that hold every other net's wiring, keep the clock nets' non-default spacing and
+route the changed nets alone, each followed by the router's rule check on the whole block), the sealed GDS and the hand-off views (`eco1-gds`, `eco1-handoff`). `make signoff`
 runs it after release 1.0, then the sign-off command on `pxr_chip_eco1` and the own checks on its database
 (`make own-checks-eco1`), which add the SRAM check to the scan shift simulation and the capture test,
 scripts/scan_capture.sh.
@@ -121,11 +121,11 @@ by the scripts of commit 3fa35e1 (unchanged since) on twelve threads, and the si
 | Sign-off on the present result | 28 groups pass, among them equiv, rtl, gatesim (24 of 24, the BIST included), frozen, goals, LVS and the kit's DRC; routing open on the `tool:` row |
 | Frozen figures | 28 cells added (the two gates of each bank), none removed, moved or resized; 154 nets rerouted against a budget of 162; base layers equal to release 1.0's but for the new gates and the 16 fill and decap cells that they replace |
 | Bank enables, func setup at slow | +0.517 ns and more (release 1.0: +0.567); the spare-cell form missed by 0.198 ns |
-| Func setup at slow | miss: -0.013 ns on release 1.0's worst path (+0.006 ns there), the BIST address bit 5 into bank 7, which the ECO does not touch. The wires of the nets routed again add coupling to its clock and data nets, a few femtofarads on each of several nets. The routing keeps the clock trunks' non-default spacing, which brought the miss from -0.016 to -0.013 ns; a list of critical nets held clear did not route |
+| Func setup at slow | -0.013 ns on the result of 3fa35e1, on release 1.0's worst path (+0.006 ns there), the BIST address bit 5 into bank 7, which the ECO does not touch: the nets routed again added coupling to its clock and data nets. With the wires of the nets that only lost pins cut back rather than routed again (13 of 19), and the rest keeping their first guides, a twelve-thread layout (runs/eco1_metal_change.rst, layout B, whose DEF the committed scripts of 37a0519 repeat) gave +0.003 ns (`--only slack`) |
 | Hold, shift and capture | pass at every corner (worst hold +0.109 ns, shift at fast) |
 | Power | 102.09 mW (release 1.0: 102.10 mW) |
 | Own checks on the present result | all 13 pass, the spare check counting the 14 used tie cells out |
-| Review of the bank enables' new gates | E6 to E9 (dead NAND2B left in place, two decap cells replaced, tie cells' dont_touch left cleared, long test-enable tie wire), minor, open |
+| Review of the bank enables' new gates | E6, E7 and E9 (dead NAND2B left in place, two decap cells replaced, long test-enable tie wire), minor, open; E8 (tie cells' dont_touch) fixed in 37a0519, scripts/check_eco1_ties.tcl |
 | Release 1.1 run | not made |
 
 The ECO's review (doc/design_review.rst, ECO review) also asks the tester to move `scan_en` 5 to 10 ns after the
