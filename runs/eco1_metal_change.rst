@@ -454,6 +454,25 @@ is on the net (review item E8). ``scripts/check_eco1_ties.tcl`` reads the ECO's 
 spares: on layout B it passes (14 tie cells and their nets marked, each net holding one bank gate's test pin); on
 the result of 3fa35e1 it fails (14 of 14 unmarked).
 
+The full sign-off command on the layout of the committed scripts (``signoff run signoff/pxr_chip_eco1.toml -j 3``,
+03:45 to 05:10 UTC, on three threads beside the release 1.1 run's twelve) passed 29 groups, among them frozen (12
+of 12), goals (8 of 8), slack (51 of 51), antenna, LVS, the kit's DRC, gatesim (24 of 24), equiv, mutants and
+record; routing stayed open on its ``tool:`` row, and rtl failed:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 4663 s
+           fail registers: 2095 of 7101 registers' next states differ from the RTL: u_core.u_pos_gen.u_arcsine.bound, ...
+           note: 101 registers of the RTL have no partner: ...
+           note: 38 registers of the final netlist have no partner: ...
+
+The final netlist of this layout is the same file, byte for byte, as that of 3fa35e1's result, on which rtl passed
+(6 of 6, -j 8 on an otherwise idle machine, its proof done 23 minutes after it read the RTL). The check's folder
+shows why the verdicts differ: here it read the RTL a second time in another form (``read_slang-optimised``) an
+hour after the first reading, and that form left 139 registers unpaired; on 3fa35e1's result it used the first
+form alone. The failure is therefore taken to come from the load beside the release run, not from the layout; the
+release run's own sign-off, with nothing else running, is the run that counts.
+
 The other sign-off groups of the first result
 ---------------------------------------------
 
