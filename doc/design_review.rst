@@ -302,7 +302,10 @@ project's wire values.
        high, by two new gates beside each bank gate (E1).
      - The scan shift simulation with the SRAM check and the capture test,
        both on the ECO's final netlist, which fail on release 1.0's
-       (runs/eco1_metal_change.rst).
+       (runs/eco1_metal_change.rst). Closed by the release 1.1 run
+       (runs/release_1_1.rst), where both pass on the ECO's final netlist
+       and the sign-off of ``pxr_chip_eco1`` is open only on its ``tool:``
+       row.
    * - C4
      - The balance overshoots: a padded branch carries a fixed 0.128 ns per
        buffer down to its sub-branches, so on some branches the late end

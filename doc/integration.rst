@@ -11,12 +11,19 @@ are listed in the Serenje-PXR pinout, the spare cells for a metal-only change
 are described in Spare cells, and the ports and registers are specified in
 the Serenje-PXR interface.
 
-This guide describes release 1.0 (commit c9bbcce). The design is not
-signed off: the sign-off verdict is open on one item, the routing check's
-count of the signal ports on the bond pads, which the project lists as a
-fault of the check. The figures below come from the release run, a
-``make signoff`` from a clean checkout of that commit, and from its
-sign-off.
+This guide describes release 1.1 (commit 37a0519): the release 1.0
+database (commit c9bbcce) with the first ECO, which changes the clock
+gates' test enables (Test mode, below) by two new gates per SRAM bank and
+reconnection. The design is not signed off: the sign-off verdict is open on
+one item, the routing check's count of the signal ports on the bond pads,
+which the project lists as a fault of the check. The figures below come
+from the release 1.1 run, a ``make signoff`` from a clean checkout of that
+commit, and from its sign-off on the ECO's database: the power and IR
+drop figures, read again there, equal release 1.0's to the digits shown,
+and the interface timing figures are the constraints', which the ECO does
+not change. The hand-off views of release 1.1 are written by
+``make eco1-handoff`` into ``build/handoff_eco1`` from the ECO's database;
+``make handoff`` writes those of release 1.0.
 
 Hand-off views
 ==============

@@ -563,5 +563,5 @@ Not done or not checked here
 - Layout B was checked by ``--only slack`` alone. The scripts were then committed (37a0519) with the DEF reading
   and two repeated loops folded into shared code; the layout of the committed scripts, on twelve threads on a
   second copy of the start, wrote a DEF equal to layout B's in every line but the header.
-- Release 1.1 has not been run.
+- Release 1.1 was run from commit 37a0519 (runs/release_1_1.rst); the development runs above are not release runs.
 - The ``scan_en`` window of review items E2 and E3 is not timed by any run.

@@ -66,3 +66,4 @@ eco1_first_result,ECO sign-off (SIGNOFF FAIL; setup and routing miss),-0.200,-0.
 eco1_second_result,ECO sign-off subset (routing rules pass; setup miss),-0.198,-0.340,0.108,0,0,,,5ab4838,eco1_metal_change.rst
 eco1_functional_result,ECO sign-off (SIGNOFF FAIL; func setup miss on release 1.0's worst path),-0.013,-0.013,0.109,0,0,1039013,57923,3fa35e1,eco1_metal_change.rst
 eco1_trimmed_result,ECO sign-off on three threads beside the release run (SIGNOFF FAIL: rtl under load; routing open on the tool: row),0.003,0.000,0.109,0,0,1039013,57923,37a0519,eco1_metal_change.rst
+release_1_1,sign-off of pxr_chip_eco1 in the release 1.1 run (SIGNOFF OPEN; only the tool: row on routing open),0.003,0.000,0.109,0,0,1039013,57923,37a0519,release_1_1.rst

@@ -27,11 +27,11 @@ pxr_chip_eco1,core_area_um2,3.34104e+06
 pxr_chip_eco1,die_area_um2,6.76904e+06
 pxr_chip_eco1,excepted_endpoints,724
 pxr_chip_eco1,exceptions,15
-pxr_chip_eco1,hold_slack_ns,0.109482
+pxr_chip_eco1,hold_slack_ns,0.109422
 pxr_chip_eco1,max_delays_ns,7.27
 pxr_chip_eco1,period_ns,7.2727
-pxr_chip_eco1,power_mw,102.095
-pxr_chip_eco1,setup_slack_ns,-0.013144
+pxr_chip_eco1,power_mw,102.088
+pxr_chip_eco1,setup_slack_ns,0.003191
 pxr_chip_eco1,synth_cells,50485
 pxr_chip_eco1,timed_endpoints,31845
-pxr_chip_eco1,wire_length_um,4.31857e+06
+pxr_chip_eco1,wire_length_um,4.31859e+06

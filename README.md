@@ -20,6 +20,92 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pinout.rst) and
 [doc/spare_cells.rst](doc/spare_cells.rst). Run records are in [runs/](runs/).
 
+## Release 1.1
+
+Release 1.1 is commit 37a0519: the release 1.0 database with the first ECO, which fixes design review C3. In
+release 1.0 every clock gate takes `test_mode` as its test enable, so in scan shift the 14 line-buffer banks clock
+their SRAMs on every shift edge while the port registers shift arbitrary bits, and in capture no gate's enable is
+observed. After the ECO the 122 inferred gates take `scan_en` as their test enable, so in capture each follows its
+functional enable, and each bank gate has its test enable tied low and its enable forced low while `scan_en` is
+high, so that no SRAM sees a clock edge in shift. The specification (Test), doc/interface.rst and the integration
+notes' test-mode section describe the new behaviour; the ECO's review is in doc/design_review.rst (ECO review).
+
+The test enables are changed by connection alone: six `test_mode` subtrees that feed only test pins are re-rooted
+on the nearest `scan_en` nets, 41 more test pins move one by one, and each bank gate's test enable moves to the
+tie-low net of the spare group beside it. The bank enables are a functional change: two new `sg13g2_nor2_1` beside
+each bank gate, in the place of 16 fill and decap cells, since the same enable built from the spare cells missed
+func setup at slow by 0.198 ns (runs/eco1_metal_change.rst gives the paths). No cell was moved, resized or removed
+and no diode added. Of the 134 nets whose pins changed, 13 that only lost pins keep their wires cut back to the
+junction, and the rest are routed again with every other net's wiring held; routed from scratch, such nets had
+added enough coupling to release 1.0's worst func setup path (+0.006 ns there) to turn it into a 0.013 ns miss.
+
+`make signoff` rebuilds release 1.0, which stays the base that make rebuilds from the frozen sources (RTL 8762c8e),
+and then runs the ECO on its database: `make eco1` applies eco/pxr_chip_eco1.patch to a copy of the project and
+synthesizes the patched RTL as the ECO's reference netlist (`eco1-source`, `eco1-synth`), makes the change
+(`eco1-layout`: flow/eco1_connect.tcl, flow/eco1_route.tcl, flow/eco1_check.tcl) and writes the sealed GDS and
+the hand-off views from the ECO's database (`eco1-gds`, `eco1-handoff`, into build/final/pxr_chip_eco1.gds and
+build/handoff_eco1). The sign-off command then runs on `pxr_chip` and on `pxr_chip_eco1`
+(signoff/pxr_chip_eco1.toml: the same limits, every mode, and a `[frozen]` table on the release 1.0 database), and
+the own checks on both databases (`make own-checks`, `make own-checks-eco1`, which add the SRAM check to the scan
+shift simulation and the capture test).
+
+The release run (runs/release_1_1.rst) was `make signoff` from a clean clone of 37a0519 with an empty build
+folder, on twelve threads, under `env -i`. It ran from the sources through release 1.0 (layout, closure stage, sealed GDS,
+hand-off views, sign-off and own checks), then the ECO, its sign-off and its own checks, without a hand-run step,
+in 5 h 20 min (two smaller runs shared the machine for the first four hours), and exited 0. Release 1.0 rebuilt
+to the same DEF as its release run and gave SIGNOFF OPEN again (28 passed; routing open on its `tool:` row).
+`pxr_chip_eco1` gave SIGNOFF OPEN: 29 groups passed, among them frozen, goals, equiv, rtl, gatesim, LVS and the
+kit's DRC, and routing is open only on its `tool:` row. Every own check passed on both databases.
+@RELEASELINE@
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | sign-off |
+| Missed pulses in that workload | 0 | 0 | sign-off |
+| Bench on the patched RTL, and on the ECO's synthesized and final netlists (gatesim) | all pass | 17 of 17; gatesim 24 of 24, BIST run included | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% lines, 98.7% branches; 93.3% of all and 85% of control mutants (the five survivors of release 1.0) | sign-off |
+| Equivalence, RTL against final netlist, crossings, structure | pass | pass (rtl 7 of 7) | sign-off |
+| Frozen against release 1.0; the ECO's goals | pass | 12 of 12; 8 of 8 (28 cells added, none removed, moved or resized, 153 nets rerouted of at most 162) | sign-off |
+| Setup, func | 0 ns or better | +0.003 ns at slow (no endpoint misses); +0.689 typical, +1.231 fast | sign-off |
+| Hold, func | 0 ns or better | pass at every corner (+0.116 ns at typical) | sign-off |
+| Setup and hold, shift and capture | 0 ns or better | pass at every corner (worst hold +0.109 ns, shift at fast) | sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's | pass at every corner in every mode (28 of 28 items) | sign-off |
+| Clock-pin slew at typical, port-register skew | 150 ps; 3% of the period in test modes | 145.9 ps, no pin over; port skew passes in every mode | sign-off |
+| Clock skew, clk rising edge at slow | aim 0.3 ns | 0.550 ns; 0.396 ns at fast; vid_clk 0.273, spi_sck 0.098 (release 1.0: 0.548) | own check |
+| Static IR drop at the workload's power | 1.6% | 0.53% on VDD (102.09 mW in all) | sign-off |
+| Static IR drop at 1.25x that power; DC current density | at most 2%; under 70% of the LEF limit | 0.666%; 58.5% of the 70% on Metal1 | own check |
+| Decap | at least 4% of row area | 4.02% (two decap cells replaced by the new gates) | own check |
+| Spare-cell groups | within 150 um of every flop, about 1.5% | 136.1 um, 832 cells in 94 groups, 1.44% (the 14 used tie cells counted out) | own check |
+| Scan shift through every chain with no SRAM clock edge; no unknown control output after reset | no mismatch; none | 24 chains, 7,093 flops, 15,034 bits compared, no clock edge at the 14 SRAMs in shift; 2,132 checks, none unknown | own check |
+| Capture with the gate enables observed | every value as the patched RTL's netlist | 16 patterns: 113,488 register values and 224 bank pulses match; both enables seen at the 14 bank gates and in 6 units | own check |
+| Routing on Metal1 to Metal5, detailed-route DRC | clean | 0 router violations; no signal wire above Metal5 (own check; the sign-off item is the `tool:` row) | sign-off, own check |
+| Antenna | clean | no net over the ratio | sign-off |
+| DRC of the final GDS with pad ring, seal ring and fill | clean | clean | sign-off |
+| LVS | clean | pass | sign-off |
+| Power grid | connected | pass | sign-off |
+| Die area | at most 6,769,035 um2 | 1827 x 3705 um, 6,769,035 um2; utilization 52.46% at the floorplan, 60.79% final without decap | own check |
+| Hand-off views | every view read | 16 checks pass on the views written from the ECO's database | own check |
+
+Every figure in the table is from the release 1.1 run: "sign-off" is the sign-off command's run on
+`pxr_chip_eco1` within it, and "own check" is `make own-checks-eco1` on the ECO's final database.
+
+Frozen figures against release 1.0 (the frozen check): 28 cells added (the two gates of each bank), none removed,
+moved or resized (fill and decap left out of the count), 153 nets rerouted against a goal of at most 162, and
+the base layers, pins, pin order, outline and clock tree equal to release 1.0's except where the frozen table names
+the new gates, the 16 fill and decap cells that they replace and the 14 bank gates.
+
+Open in release 1.1:
+
+- The `tool:` rows on routing:top_layer for `pxr_chip` and `pxr_chip_eco1` (the bond-pad ports, as in release
+  1.0); under the release bars they fail.
+- Func setup at slow holds by 3 ps on release 1.0's worst path. The nets that gained pins (`scan_en` nets, the bank
+  enables) are routed from a plan of their own, so their coupling is not steered.
+- Review items E2 and E3 (the `scan_en` window, which no run times), E4 (a `scan_en` buffer over its load limit,
+  static in every mode), E6 (the bypassed NAND2B left in place), E7 (two decap cells replaced, decap still 4.02%)
+  and E9 (each bank gate's test enable on a tie net of about 120 to 132 um).
+- The scan shift and capture tests were seen to fail on release 1.0's netlist (runs/eco1_metal_change.rst) in
+  development runs, not in the release run.
+
 ## Release 1.0
 
 Release 1.0 is commit c9bbcce (RTL of commit 8762c8e). It is not signed off: its sign-off verdict is SIGNOFF OPEN,
@@ -32,9 +118,9 @@ exited 0. 28 groups passed; the one open group, routing, fails only its top_laye
 `signoff run signoff/pxr_chip.toml --release` on the same output gave SIGNOFF FAIL (exit 1): 29 passed, record
 included, and routing failed on the same top_layer item, since the release bars let no pending item stand.
 
-The targets table, runs/signoff.csv, the pinout, the spare-cell table, the layout picture and the figures in the
-integration notes come from the release run's final database and reports. Its figures equal those of the eighth
-full pass (runs/eighth_full_pass.rst), since the flow runs at a fixed thread count and nothing that it reads
+The targets table, runs/signoff.csv's rows for `pxr_chip` and the layout picture come from the release run's
+final database and reports; the pinout, the spare-cell table and the integration notes now describe release 1.1. The release run's
+figures equal those of the eighth full pass (runs/eighth_full_pass.rst), since the flow runs at a fixed thread count and nothing that it reads
 changed between the two commits.
 
 | Target | Limit | Measured | Source |
@@ -82,55 +168,8 @@ run:
 | `make picture` | doc/figures/layout.png |
 
 The committed pinout and spare-cell table were written by `make pinout spare-table` with `PINOUT_ODB` set to the
-release run's final database and `PINOUT_RUN="release 1.0 run"`, which names the run in the pages. Their
-generators are those of commit 42cddc3, which differ from the release commit's only in that naming and in giving
-the database's path from build/.
-
-## First ECO (release 1.1), in progress
-
-Release 1.0 takes `test_mode` as the test enable of every clock gate, so in scan shift the 14 line-buffer banks
-clock their SRAMs on every shift edge while the port registers shift arbitrary bits, and in capture no gate's
-enable is observed (design review C3). The first ECO fixes this on the release 1.0 database. By connection alone
-(metal only), the 122 inferred gates take `scan_en` as their test enable and each bank gate's test enable moves to
-the tie-low net of the spare group beside it. Each bank gate's enable is forced low while `scan_en` is high by two
-new `sg13g2_nor2_1` beside the gate, in the place of fill cells: a functional change, made because the same enable
-built from the spare cells missed func setup at slow by 0.198 ns (the record gives the paths). The RTL change is
-the patch eco/pxr_chip_eco1.patch, which make applies to a copy (build/eco1/source) and synthesizes as the ECO's
-reference netlist; the frozen sources still rebuild release 1.0. The ECO has its own sign-off configuration,
-signoff/pxr_chip_eco1.toml, with the same limits, a `[frozen]` table on the release 1.0 database (the 28 new gates
-and the 16 fill cells that they replace are its named exceptions) and goals on the cells and nets changed.
-
-`make eco1` runs the ECO after the closure stage: the patched copy and its synthesis (`eco1-source`,
-`eco1-synth`), the change (`eco1-layout`: a connection session, which also cuts back the wires of the nets that only
-lost pins, then routing sessions that hold every other net's wiring, keep the clock nets' non-default spacing and
-route the changed nets alone, each followed by the router's rule check on the whole block), the sealed GDS and the hand-off views (`eco1-gds`, `eco1-handoff`). `make signoff`
-runs it after release 1.0, then the sign-off command on `pxr_chip_eco1` and the own checks on its database
-(`make own-checks-eco1`), which add the SRAM check to the scan shift simulation and the capture test,
-scripts/scan_capture.sh.
-
-The ECO is not finished, and release 1.1 has not been run. The figures below come from runs/eco1_metal_change.rst:
-development runs on a copy of the release run's build, none of them a release run. The present result was made
-by the scripts of commit 3fa35e1 (unchanged since) on twelve threads, and the sign-off command ran on it with
-`--record`.
-
-| Item | State |
-|---|---|
-| Bench, coverage, mutants on the patched RTL | pass (17 of 17, the same five survivors) |
-| Scan shift with the SRAM check, and the capture test, on release 1.0's netlist | fail as they must (34,132 SRAM clock edges in shift; 27,836 of 113,488 captured values differ from the reference) |
-| The same on the ECO's final netlist | pass on the present result (24 chains, no SRAM clock edge in shift; 113,488 values and 224 bank pulses match) |
-| Sign-off on the present result | 28 groups pass, among them equiv, rtl, gatesim (24 of 24, the BIST included), frozen, goals, LVS and the kit's DRC; routing open on the `tool:` row |
-| Frozen figures | 28 cells added (the two gates of each bank), none removed, moved or resized; 154 nets rerouted against a budget of 162; base layers equal to release 1.0's but for the new gates and the 16 fill and decap cells that they replace |
-| Bank enables, func setup at slow | +0.517 ns and more (release 1.0: +0.567); the spare-cell form missed by 0.198 ns |
-| Func setup at slow | -0.013 ns on the result of 3fa35e1, on release 1.0's worst path (+0.006 ns there), the BIST address bit 5 into bank 7, which the ECO does not touch: the nets routed again added coupling to its clock and data nets. With the wires of the nets that only lost pins cut back rather than routed again (13 of 19), and the rest keeping their first guides, a twelve-thread layout (runs/eco1_metal_change.rst, layout B, whose DEF the committed scripts of 37a0519 repeat) gave +0.003 ns (`--only slack`) |
-| Hold, shift and capture | pass at every corner (worst hold +0.109 ns, shift at fast) |
-| Power | 102.09 mW (release 1.0: 102.10 mW) |
-| Own checks on the present result | all 13 pass, the spare check counting the 14 used tie cells out |
-| Review of the bank enables' new gates | E6, E7 and E9 (dead NAND2B left in place, two decap cells replaced, long test-enable tie wire), minor, open; E8 (tie cells' dont_touch) fixed in 37a0519, scripts/check_eco1_ties.tcl |
-| Release 1.1 run | not made |
-
-The ECO's review (doc/design_review.rst, ECO review) also asks the tester to move `scan_en` 5 to 10 ns after the
-rising edge of `clk`, which doc/interface.rst now states, and accepts that a capture access can meet a change of
-`A_BIST_EN`, with a pattern rule for production test.
+release 1.1 run's ECO database, `SPARE_USED` to its `used_spares.txt` and `PINOUT_RUN="release 1.1 run"`, which
+names the run in the pages; the spare table marks the 14 tie cells that the ECO used.
 
 ## RTL freeze
 
@@ -152,7 +191,9 @@ over their aim, repairs hold by mode, reroutes what changed along its input guid
 its input in every mode and corner; `make signoff` from a clean checkout to its verdict; setup and hold in every
 mode at every corner; slew, capacitance and fanout; the clock-pin slew and the port-register skew; antennas, DRC
 and LVS; IR drop; the spare-cell reach; the hand-off views at three corners with an own check of each; the pinout
-and the spare-cell map generated from the final database; the release run from a clean checkout.
+and the spare-cell map generated from the final database; the release run from a clean checkout; the first ECO on
+the release 1.0 database (scan enables of the clock gates, SRAMs idle in shift) with its own sign-off configuration,
+frozen check, scan shift and capture tests, and the release 1.1 run.
 
 Open, and why:
 
@@ -171,10 +212,9 @@ Open, and why:
 - Latent: the `test_mode` fanout tree to the clock gates' scan enables is repaired only at placement, since the
   repairs at the tree and at global route read it as a constant. The closure stage's limits sizing takes its
   drivers under their limit, and at sign-off no SCE pin is over it.
-- The test enable of every clock gate is `test_mode`, so the SRAMs are clocked during shift and no gate enable can
-  be observed in capture (design review C3). The first ECO, above, fixes it on the release 1.0 database and is not
-  finished: its result misses func setup at slow by 0.013 ns on release 1.0's worst path, and release 1.1 has not
-  been run.
+- In release 1.0 the test enable of every clock gate is `test_mode`, so the SRAMs are clocked during shift and no
+  gate enable can be observed in capture (design review C3). Release 1.1 fixes it by the first ECO; its own open
+  items are listed in its section above.
 - Mutant survivors that no port shows are listed in runs/mutants_missed_count.rst.
 
 ## Running it
@@ -192,8 +232,10 @@ no control output may be unknown after reset.
 stage (`make eco`, which runs `make eco-repair` and then `make eco-route`), seal ring and fill (`make final-gds`),
 the hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC
 by mode), the sign-off command on every mode and corner, and the own checks (`make own-checks`, summary in
-build/own/summary.tsv). It took 3 h 1 min on twelve threads (`NUM_CORES=12`) in the release run, 3 h 4 min in the
-eighth pass. Other targets: `make synth`, `make place`,
+build/own/summary.tsv), then the first ECO on that database (`make eco1`), the sign-off command on `pxr_chip_eco1` and
+the own checks on the ECO's database (`make own-checks-eco1`, build/own_eco1/summary.tsv). On twelve threads
+(`NUM_CORES=12`) it took 5 h 20 min in the release 1.1 run, which shared the machine for four hours; the release 1.0
+part alone took 3 h 1 min in the release 1.0 run. Other targets: `make synth`, `make place`,
 `make stage-timing` (one stage's database in every mode, one corner a session), `make report-groups`,
 `make laser-timing`, `make check-handoff`, `make pinout`, `make spare-table`, `make vectors`, `make picture`.
 
