@@ -153,5 +153,37 @@ spare-table`` with ``PINOUT_ODB`` set to it, ``SPARE_USED`` to its ``used_spares
 1.1 run"``): the pinout generator found the 89 pads as in release 1.0, and the spare table marks the 14 used tie
 cells. The hand-off views of release 1.1 are build/handoff_eco1, written from the ECO's database.
 
-@RELEASE@
+Release bars
+------------
+
+``signoff run signoff/pxr_chip_eco1.toml --release -j 12 --out build/signoff/release_eco1`` was run in the same
+clone on the release run's output, under ``env -i``, from 08:33 to 09:08 UTC; it started when the ECO's sign-off
+run ended, beside the ECO's own checks. Its verdict is SIGNOFF FAIL, exit 1:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 557 s
+           fail top_layer: 69 nets above Metal5: clk on TopMetal2 at 914.000 3600.000 um, ... [open: tool: ...]
+   PASS  rtl          7 of 7 items passed, 861 s
+   PASS  drc          3 of 3 items passed, 1142 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          24 of 24 items passed, 2082 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL pxr_chip_eco1 (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults
+
+As in release 1.0, the release bars let no pending item stand, so the ``tool:`` row on routing:top_layer turns the
+verdict from OPEN to FAIL. Every other group passed, slack (51 of 51) and frozen (12 of 12) among them, and
+``record`` found the run's 20 main figures within their bounds of runs/signoff.csv as this run had recorded it.
+The sign-off run within ``make signoff`` ran the kit's main and extra rules and passed drc, 3 of 3.
+
+What is left
+------------
+
+- The ``tool:`` rows on routing:top_layer for ``pxr_chip`` and ``pxr_chip_eco1``.
+- Func setup at slow holds by 3 ps (+0.003191 ns) on release 1.0's worst path.
+- Review items E2, E3, E4, E6, E7 and E9 (doc/design_review.rst).
+- The two new tests were seen to fail on release 1.0's netlist in development runs; this run ran them on the
+  ECO's netlist alone.
+
 

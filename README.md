@@ -34,7 +34,7 @@ The test enables are changed by connection alone: six `test_mode` subtrees that 
 on the nearest `scan_en` nets, 41 more test pins move one by one, and each bank gate's test enable moves to the
 tie-low net of the spare group beside it. The bank enables are a functional change: two new `sg13g2_nor2_1` beside
 each bank gate, in the place of 16 fill and decap cells, since the same enable built from the spare cells missed
-func setup at slow by 0.198 ns (runs/eco1_metal_change.rst gives the paths). No cell was moved, resized or removed
+func setup at slow by 0.198 ns (runs/eco1_metal_change.rst gives the paths). No other cell was moved, resized or removed
 and no diode added. Of the 134 nets whose pins changed, 13 that only lost pins keep their wires cut back to the
 junction, and the rest are routed again with every other net's wiring held; routed from scratch, such nets had
 added enough coupling to release 1.0's worst func setup path (+0.006 ns there) to turn it into a 0.013 ns miss.
@@ -56,7 +56,9 @@ in 5 h 20 min (two smaller runs shared the machine for the first four hours), an
 to the same DEF as its release run and gave SIGNOFF OPEN again (28 passed; routing open on its `tool:` row).
 `pxr_chip_eco1` gave SIGNOFF OPEN: 29 groups passed, among them frozen, goals, equiv, rtl, gatesim, LVS and the
 kit's DRC, and routing is open only on its `tool:` row. Every own check passed on both databases.
-@RELEASELINE@
+`signoff run signoff/pxr_chip_eco1.toml --release` on the same output gave SIGNOFF FAIL (exit 1): 30 passed,
+record included, and routing failed on the same top_layer item, since the release bars let no pending item stand,
+as in release 1.0.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
