@@ -4,7 +4,6 @@
     "rtl/pxr_pkg.sv",
     "rtl/cdc_sync.sv",
     "rtl/reset_sync.sv",
-    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sram_256x48.sv",
     "rtl/vid_fifo.sv",
@@ -94,9 +93,9 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/rev2/config.mk",
     "sdc": [
-      "flow/sdc/pxr_chip_func.sdc"
+      "flow/rev2/pxr_chip_func.sdc"
     ]
   },
   "goal": {

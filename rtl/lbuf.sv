@@ -5,7 +5,7 @@ module lbuf
 (
   input  logic                             clk,
   input  logic                             rst_n,
-  input  logic                             test_mode,
+  input  logic                             scan_en,
 
   // fill port
   input  logic                             fill_valid,
@@ -98,7 +98,7 @@ module lbuf
     lbuf_bank u_bank (
       .clk               (clk),
       .rst_n             (rst_n),
-      .test_mode         (test_mode),
+      .scan_en           (scan_en),
       .grant_read        (grant_read[b]),
       .grant_write       (grant_write[b]),
       .grant_address     (grant_address[b]),

@@ -5,7 +5,7 @@ module lbuf_bank
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    test_mode,
+  input  logic                    scan_en,
 
   // grant from the arbiter
   input  logic                    grant_read,
@@ -76,11 +76,12 @@ module lbuf_bank
   assign bist_data_port = {(WORD_BITS / 2){bist_odd_port, bist_even_port}};
 
   // gate the macro clock to its accesses
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (enable_port || bist_enable_port),
-    .test_enable (test_mode),
-    .gclk        (memory_clk)
+  // The gate stays closed for the whole of scan shift, since the port registers then hold shifted bits that the
+  // macro must never see as an access. It is the kit's gate without a test enable, so no tie net can open it.
+  sg13g2_lgcp_1 u_clock_gate (
+    .CLK  (clk),
+    .GATE ((enable_port || bist_enable_port) && !scan_en),
+    .GCLK (memory_clk)
   );
 
   // access the macro

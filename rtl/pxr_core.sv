@@ -181,7 +181,7 @@ module pxr_core
   lbuf u_lbuf (
     .clk           (clk),
     .rst_n         (rst_clk_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .fill_valid    (fill_valid),
     .fill_parity   (fill_parity),
     .fill_address  (fill_address),

@@ -1,0 +1,22 @@
+# pxr_chip_rev2 flow settings
+
+REV2_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+include $(REV2_DIR)/../config.mk
+
+# Synthesis: the inferred clock gates' test enable on scan_en
+export SYNTH_SCRIPT = $(REV2_DIR)/synth.tcl
+
+# Placement: scan chains, then the bank gates beside their macros
+export POST_GLOBAL_PLACE_TCL = $(REV2_DIR)/global_place_hook.tcl
+
+# Clock distribution of clk (flow/rev2/clock_plan.tcl): a trunk from the pad to the root east of the column, a
+# branch for each side and half, and taps of at most CLOCK_TAP_LOADS loads, below which the tree builder works
+export PRE_CTS_TCL = $(REV2_DIR)/clock_plan.tcl
+export CLOCK_PLAN_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_SPACING = 1000
+export CLOCK_TAP_LOADS = 320
+export CLOCK_TAP_SPAN = 800
+
+# The trunk replaces the release's buffers from the clk pad to its tree's roots
+export CLOCK_PAD_BUFFER_PORTS =

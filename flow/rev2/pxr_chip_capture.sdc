@@ -1,0 +1,60 @@
+# pxr_chip_rev2 scan capture mode
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Capture clock, north pad, at the shift rate
+# In test mode the clock muxes put clk on every register, clk_half, vid_clk and spi_sck alike, so paths between the
+# functional clock domains are timed as paths of one clock.
+set clk_period 40.0
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup [expr {ceil(0.03 * $clk_period * 1e4) / 1e4}] [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_input_transition 0.12 [get_ports clk]
+
+# Mode pins
+# Hold test_mode high: the clock muxes pass clk and the resets bypass their synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# Hold rst_n high, since the tester keeps the reset released while it captures.
+set_case_analysis 1 [get_ports rst_n]
+
+# Scan enable, north pad
+# The tester moves scan_en between 5 and 10 ns after the rising edge of clk at the pins, into and out of capture.
+# It is timed from its pad to every scan flop's test enable, every clock gate's test pin and the bank gates.
+# SCAN_EN_WINDOW moves both ends, for the case of a tester that changes scan_en at the edge.
+set scan_en_window {5.0 10.0}
+if {[info exists ::env(SCAN_EN_WINDOW)]} {
+  set scan_en_window $::env(SCAN_EN_WINDOW)
+}
+set_input_transition 0.5 [get_ports scan_en]
+set_input_delay -clock clk -min [lindex $scan_en_window 0] [get_ports scan_en]
+set_input_delay -clock clk -max [lindex $scan_en_window 1] [get_ports scan_en]
+
+# Scan inputs
+# The kit's scan flops give the checks on SCD no condition on SCE, so the scan paths would be timed here too.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"]
+if {[llength $scan_flops]} {
+  # Drop the checks on the scan input: in the capture cycle every scan flop takes D, and the scan paths belong to shift mode.
+  set_disable_timing -from CLK -to SCD $scan_flops
+}
+
+# SRAM read data
+# The kit's SRAM views give A_DOUT a load limit of 6.4e-14 pF, which no net meets, so hold it to the 0.064 pF at which their tables end.
+set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist"] -filter "direction == output"]
+set_max_capacitance 0.064 $sram_outputs
+
+# Board loads
+set_load 10.0 [get_ports {las_r[*] las_g[*] las_b[*] las_valid las_clk}]
+set_load 1.0 [get_ports spi_miso]
+
+# Tester inputs and outputs against the capture clock
+# The tester drives every input and strobes every output on the same clock.
+set tester_inputs [get_ports {vid_r[*] vid_g[*] vid_b[*] vid_hsync vid_vsync vid_de mir_sync spi_cs_n spi_mosi}]
+set tester_outputs [get_ports {las_r[*] las_g[*] las_b[*] las_valid las_clk spi_miso}]
+set_input_transition 0.5 [get_ports {vid_r[*] vid_g[*] vid_b[*] vid_hsync vid_vsync vid_de vid_clk mir_sync spi_sck spi_cs_n spi_mosi}]
+set_input_delay -clock clk -max 10.0 $tester_inputs
+set_input_delay -clock clk -min 0.0 $tester_inputs
+set_output_delay -clock clk -max 10.0 $tester_outputs
+set_output_delay -clock clk -min 0.0 $tester_outputs

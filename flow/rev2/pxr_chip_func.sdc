@@ -1,0 +1,1 @@
+../sdc/pxr_chip_func.sdc
