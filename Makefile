@@ -1,11 +1,14 @@
-# pxr_chip build
+# pxr_chip_rev2 build
+# Release 1.1 (release 1.0 and its first ECO) builds from its own files: make signoff-1.1.
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= rev2
+DESIGN_CONFIG := $(abspath flow/rev2/config.mk)
+MODE_SDC_DIR := flow/rev2
 WORK_HOME := $(abspath build/flow)
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/$(FLOW_VARIANT)
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place place-repair layout check-constraints check-floorplan report-groups signoff-early ci-flow clean-flow
@@ -42,21 +45,25 @@ layout: $(SRAM_LIBS)
 	$(ORFS) finish
 
 # Hold at the fast corner alone in func mode, then in shift and capture, each in a session of its own
+# Capture times scan_en within the tester's window, so its session first repairs the scan_en tree's slew and load.
 # The result replaces the flow's copy of the tree stage, so that global routing starts from it.
 MODE_HOLD_ODB := $(RESULTS)/4_2_capture_hold.odb
 MODE_HOLD = $(ORFS) run RUN_SCRIPT=$(abspath flow/mode_hold.tcl)
 .PHONY: mode-hold
 mode-hold: $(MODE_HOLD_ODB)
 
-$(MODE_HOLD_ODB): $(RESULTS)/4_1_cts.odb flow/mode_hold.tcl flow/corner_views.tcl flow/sdc/pxr_chip_func.sdc \
-  flow/sdc/pxr_chip_shift.sdc flow/sdc/pxr_chip_capture.sdc
-	rm -f $(RESULTS)/4_2_func_fast_hold.odb $(RESULTS)/4_2_shift_hold.odb $@
-	$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_func_fast_hold MODE_SDC=$(abspath flow/sdc/pxr_chip_func.sdc) MODE_CORNER=fast \
+$(MODE_HOLD_ODB): $(RESULTS)/4_1_cts.odb flow/mode_hold.tcl flow/rev2/mode_limits.tcl flow/corner_views.tcl \
+  $(MODE_SDC_DIR)/pxr_chip_func.sdc $(MODE_SDC_DIR)/pxr_chip_shift.sdc $(MODE_SDC_DIR)/pxr_chip_capture.sdc
+	rm -f $(RESULTS)/4_2_func_fast_hold.odb $(RESULTS)/4_2_shift_hold.odb $(RESULTS)/4_2_capture_limits.odb $@
+	$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_func_fast_hold MODE_SDC=$(abspath $(MODE_SDC_DIR)/pxr_chip_func.sdc) MODE_CORNER=fast \
 	  MODE_INPUT_ODB=4_1_cts.odb MODE_OUTPUT_ODB=4_2_func_fast_hold.odb
-	$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_shift_hold MODE_SDC=$(abspath flow/sdc/pxr_chip_shift.sdc) \
+	$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_shift_hold MODE_SDC=$(abspath $(MODE_SDC_DIR)/pxr_chip_shift.sdc) \
 	  MODE_INPUT_ODB=4_2_func_fast_hold.odb MODE_OUTPUT_ODB=4_2_shift_hold.odb
-	$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_capture_hold MODE_SDC=$(abspath flow/sdc/pxr_chip_capture.sdc) \
-	  MODE_INPUT_ODB=4_2_shift_hold.odb MODE_OUTPUT_ODB=4_2_capture_hold.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/rev2/mode_limits.tcl) RUN_LOG_NAME_STEM=4_2_capture_limits \
+	  MODE_SDC=$(abspath $(MODE_SDC_DIR)/pxr_chip_capture.sdc) MODE_CORNER=slow \
+	  MODE_INPUT_ODB=4_2_shift_hold.odb MODE_OUTPUT_ODB=4_2_capture_limits.odb
+	$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_capture_hold MODE_SDC=$(abspath $(MODE_SDC_DIR)/pxr_chip_capture.sdc) \
+	  MODE_INPUT_ODB=4_2_capture_limits.odb MODE_OUTPUT_ODB=4_2_capture_hold.odb
 	cp $@ $(RESULTS)/4_cts.odb
 
 # Placed design against its constraints, and against the floorplan and scan targets
@@ -86,13 +93,13 @@ STAGE_ODB ?= 5_1_grt.odb
 stage-timing:
 	for mode in func shift capture; do for corner in slow fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/stage_timing.tcl) RUN_LOG_NAME_STEM=stage_timing_$${mode}_$$corner \
-	    STAGE_CORNER=$$corner STAGE_SDC=$(abspath flow/sdc/pxr_chip_$$mode.sdc) REPORT_ODB=$(STAGE_ODB) || exit 1; \
+	    STAGE_CORNER=$$corner STAGE_SDC=$(abspath $(MODE_SDC_DIR))/pxr_chip_$$mode.sdc REPORT_ODB=$(STAGE_ODB) || exit 1; \
 	done; done
 	grep -h '^stage timing:' $(WORK_HOME)/logs/ihp-sg13g2/pxr_chip/$(FLOW_VARIANT)/stage_timing_*.log
 
 # Constraints and taps of the placed design, by the sign-off tool
 signoff-early:
-	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
+	signoff run signoff/pxr_chip_rev2.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
 # Continuous integration: the flow to global placement and its checks
 ci-flow: place
@@ -138,28 +145,39 @@ fourstate:
 # Sign-off checks that need only the sources
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 function:
-	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
+	signoff run signoff/pxr_chip_rev2.toml -j $(NUM_CORES) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
 
-# The bench on the first ECO's patched RTL
-.PHONY: function-eco1
-function-eco1: eco1-source
-	signoff run signoff/pxr_chip_eco1.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff-ci-eco1
+# The files that release 1.1's build reads, against its commit
+.PHONY: release-files
+release-files:
+	scripts/release_files.sh check
 
 # Everything CI runs, in order of cost
-ci: model-test function function-eco1 ci-flow fourstate
+ci: model-test release-files function ci-flow fourstate
 
 # Small picture of the final layout for the README
 PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
-PICTURE_PNG ?= doc/figures/layout.png
+PICTURE_PNG ?= doc/figures/layout_rev2.png
 picture:
 	mkdir -p build/picture
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/layout.def openroad -exit -no_splash scripts/picture_def.tcl
 	klayout -zz -rd src=build/picture/layout.def -rd out=$(PICTURE_PNG) -rd width=400 -rd height=820 \
 	  -r scripts/layout_picture.py
 
+# Picture of the clk trunk, root, branches and taps over the floorplan, after the tree unless CLOCK_PICTURE_ODB names another stage
+CLOCK_PICTURE_ODB ?= $(RESULTS)/4_1_cts.odb
+CLOCK_PICTURE_PNG ?= doc/figures/clock_plan.png
+.PHONY: clock-picture
+clock-picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(CLOCK_PICTURE_ODB) PICTURE_SEGMENTS=build/picture/clock_plan.txt PICTURE_TAPS=1 \
+	  openroad -exit -no_splash scripts/clock_picture.tcl
+	klayout -zz -rd src=build/picture/clock_plan.txt -rd out=$(CLOCK_PICTURE_PNG) -rd width=400 -rd height=820 \
+	  -r scripts/clock_picture.py
+
 # Closure on the routed database: repair in func, shift and capture, then route what changed and judge the result
 # The result is the flow's fill stage of its own variant, which the flow's final report and GDS steps then take.
-ECO_VARIANT ?= eco
+ECO_VARIANT ?= rev2_eco
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/$(ECO_VARIANT)
 ECO_INPUT := $(RESULTS)/6_final.odb
 # A repair session: mode, repair, corner, input and output database
@@ -167,7 +185,7 @@ ECO_INPUT := $(RESULTS)/6_final.odb
 # 0.05 ns margin on the fourth pass (capture at fast, -0.036 ns after routing). Setup is sized to a 0.10 ns margin,
 # since the routed result read up to 44 ps below the session's own figure on the seventh pass's database.
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_$(1)_$(2)_$(3) \
-  ECO_MODE=$(1) ECO_REPAIR=$(2) ECO_CORNER=$(3) ECO_SDC=$(abspath flow/sdc/pxr_chip_$(1).sdc) \
+  ECO_MODE=$(1) ECO_REPAIR=$(2) ECO_CORNER=$(3) ECO_SDC=$(abspath $(MODE_SDC_DIR))/pxr_chip_$(1).sdc \
   ECO_SPEF=$(ECO_RESULTS)/input_%s.spef ECO_HOLD_MARGIN=0.12 ECO_SETUP_ROUNDS=8 ECO_SETUP_MARGIN=0.10 \
   ECO_INPUT_ODB=$(4) ECO_OUTPUT_ODB=$(ECO_RESULTS)/$(5)
 .PHONY: eco eco-repair eco-route
@@ -186,7 +204,7 @@ define eco_judge
 	  for mode in func shift capture; do \
 	    echo "eco judge: timing $(2) in $$mode at $$corner"; \
 	    $(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(abspath flow/eco_judge.tcl) RUN_LOG_NAME_STEM=eco_judge_$(2)_$${mode}_$$corner \
-	      ECO_INPUT_ODB=$(1) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_SDC=$(abspath flow/sdc/pxr_chip_$$mode.sdc) \
+	      ECO_INPUT_ODB=$(1) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_SDC=$(abspath $(MODE_SDC_DIR))/pxr_chip_$$mode.sdc \
 	      ECO_SPEF=$(ECO_RESULTS)/$(2)_$$corner.spef ECO_FIGURES=$(ECO_RESULTS)/$(2)_$${mode}_$$corner.figures >/dev/null & \
 	    pids="$$pids $$!"; \
 	  done; \
@@ -234,7 +252,7 @@ eco-route:
 	$(ECO_ORFS) do-6_report do-gds
 
 # Sealed and filled GDS for sign-off and hand-off
-FINAL_GDS := build/final/pxr_chip.gds
+FINAL_GDS := build/final/pxr_chip_rev2.gds
 .PHONY: final-gds
 final-gds:
 	mkdir -p build/final
@@ -244,13 +262,13 @@ final-gds:
 
 # Hand-off views: GDS, netlist, SPEF, constraints, and an abstract with one timing view per corner
 HANDOFF := build/handoff
-ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
+ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 # Each corner's Liberty comes from a session that loads that corner's views alone. Each corner's SPEF is extracted
 # as the sign-off timing extracts it: the kit's rules, the technology LEF's cut resistances, capacitance scaled.
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_LOGS := build/handoff_logs
-HANDOFF_SDC := flow/sdc
+HANDOFF_SDC := $(MODE_SDC_DIR)
 .PHONY: handoff
 handoff: $(SRAM_LIBS)
 	rm -rf $(HANDOFF)
@@ -270,34 +288,38 @@ handoff: $(SRAM_LIBS)
 	done
 	cp $(ECO_RESULTS)/pxr_chip.lef $(HANDOFF)/
 
-# Full sign-off from the sources: release 1.0's layout, GDS and hand-off views, the sign-off command and the
-# project's own checks, then the same for the first ECO on that database
-# Each verdict is kept, so that a miss in release 1.0 does not stop the ECO's run, and the target fails at the end.
-SIGNOFF_DIR := build/signoff/pxr_chip
+# Full sign-off from the sources: the revision's layout, GDS and hand-off views, the sign-off command and the
+# project's own checks on its final database
+# Each verdict is kept, so that a miss in the sign-off command does not stop the own checks, and the target fails at the end.
+SIGNOFF_DIR := build/signoff/pxr_chip_rev2
 OWN_DIR := build/own
-ECO1_SIGNOFF_DIR := build/signoff/pxr_chip_eco1
-ECO1_OWN_DIR := build/own_eco1
-.PHONY: signoff own-checks own-checks-eco1
+.PHONY: signoff own-checks
 signoff:
 	$(MAKE) layout
 	$(MAKE) eco
 	$(MAKE) final-gds
 	$(MAKE) handoff
-	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --record --out $(SIGNOFF_DIR); echo $$? > build/signoff.rc
+	signoff run signoff/pxr_chip_rev2.toml -j $(NUM_CORES) --record --out $(SIGNOFF_DIR); echo $$? > build/signoff.rc
 	$(MAKE) own-checks; echo $$? > build/own.rc
-	$(MAKE) eco1
-	signoff run signoff/pxr_chip_eco1.toml -j $(NUM_CORES) --record --out $(ECO1_SIGNOFF_DIR); \
-	  echo $$? > build/signoff_eco1.rc
-	$(MAKE) own-checks-eco1; echo $$? > build/own_eco1.rc
-	grep -H . build/signoff.rc build/own.rc build/signoff_eco1.rc build/own_eco1.rc
-	test "$$(cat build/signoff.rc build/own.rc build/signoff_eco1.rc build/own_eco1.rc | sort -u)" = 0
+	grep -H . build/signoff.rc build/own.rc
+	test "$$(cat build/signoff.rc build/own.rc | sort -u)" = 0
 
+# Own checks on the closure stage's database, with the SRAM check in shift and the capture test against synthesis
 own-checks:
-	scripts/own_checks.sh $(OWN_DIR) $(SIGNOFF_DIR)
+	OWN_VARIANT=$(ECO_VARIANT) OWN_FLOORPLAN=$(RESULTS)/2_floorplan.odb OWN_SRAM_IDLE=1 \
+	  OWN_CAPTURE_REFERENCE=$(RESULTS)/1_2_yosys.v scripts/own_checks.sh $(OWN_DIR) $(SIGNOFF_DIR)
 
-own-checks-eco1:
-	OWN_VARIANT=$(ECO1_VARIANT) OWN_HANDOFF=$(ECO1_HANDOFF) OWN_SRAM_IDLE=1 OWN_CAPTURE_REFERENCE=$(ECO1_SYNTH) \
-	  OWN_USED_SPARES=$(ECO1_RESULTS)/used_spares.txt scripts/own_checks.sh $(ECO1_OWN_DIR) $(ECO1_SIGNOFF_DIR)
+# Release 1.1 from its own files: release 1.0's layout and sign-off, then the first ECO's, in a project of its own
+RELEASE_1_1 := build/release_1_1
+.PHONY: signoff-1.1 scan-en-case
+signoff-1.1:
+	rm -rf $(RELEASE_1_1)
+	scripts/release_files.sh copy $(RELEASE_1_1)
+	$(MAKE) -C $(RELEASE_1_1) signoff FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+
+# scan_en timed from its pad on release 1.1's layout: at the clock edge, and within the tester's window
+scan-en-case:
+	scripts/scan_en_case.sh $(RELEASE_1_1) build/scan_en_case $(NUM_CORES)
 
 # Integration documents and the hand-off check
 PINOUT_ODB ?= $(ECO_RESULTS)/6_final.odb
@@ -307,7 +329,7 @@ PINOUT_SPEC ?= doc/spec.rst
 PINOUT_RUN ?=
 .PHONY: pinout spare-table check-handoff
 pinout: $(SRAM_LIBS)
-	ODB=$(PINOUT_ODB) RUN="$(PINOUT_RUN)" SPEC=$(PINOUT_SPEC) INTERFACE=doc/interface.rst SDC=flow/sdc/pxr_chip_func.sdc \
+	ODB=$(PINOUT_ODB) RUN="$(PINOUT_RUN)" SPEC=$(PINOUT_SPEC) INTERFACE=doc/interface.rst SDC=$(MODE_SDC_DIR)/pxr_chip_func.sdc \
 	  LIBS="$(PINOUT_LIBS)" OUT=doc/pinout.rst openroad -no_splash -threads 1 -exit scripts/pinout.tcl
 
 SPARE_USED ?=
@@ -317,75 +339,3 @@ spare-table:
 
 check-handoff: $(SRAM_LIBS)
 	FLOW_HOME=$(FLOW_HOME) SRAM_LIB_DIR=$(WORK_HOME)/lib scripts/check_handoff.sh $(HANDOFF) build/check_handoff
-
-# First ECO on release 1.0: clock-gate test enables from scan_en, and the line buffer's bank gates closed in shift
-# The frozen sources stay as they are. The patch is applied to a copy of the project, which synthesizes the patched
-# RTL as the ECO's reference netlist, and the metal-only change is then made on the release database.
-ECO1 := build/eco1
-ECO1_SOURCE := $(ECO1)/source
-ECO1_SYNTH := $(ECO1_SOURCE)/build/flow/results/ihp-sg13g2/pxr_chip/base/1_2_yosys.v
-.PHONY: eco1-source eco1-synth
-eco1-source:
-	rm -rf $(ECO1_SOURCE)
-	mkdir -p $(ECO1_SOURCE)
-	cp -r Makefile design.json rtl flow tests tb scripts model $(ECO1_SOURCE)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < eco/pxr_chip_eco1.patch
-	sed 's|"rtl/|"$(ECO1_SOURCE)/rtl/|' design.json > $(ECO1)/design.json
-
-eco1-synth: eco1-source
-	$(MAKE) -C $(ECO1_SOURCE) synth FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
-	test -s $(ECO1_SYNTH)
-
-# The metal-only change on the release database, a stage of its own flow variant
-# The connection session moves the pins and drops the changed nets' wires. The routing session routes those nets
-# alone and proves that no cell changed, and a check session runs the router's rule check on the whole block. A
-# held net in a violation with a routed one is released to a new routing session, since the router reads the
-# design once in a session. The flow's final report and GDS steps then take the result.
-ECO1_VARIANT := eco1
-ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/$(ECO1_VARIANT)
-ECO1_START := $(ECO_RESULTS)/6_final.odb
-ECO1_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
-  FLOW_VARIANT=$(ECO1_VARIANT) NUM_CORES=$(NUM_CORES)
-.PHONY: eco1-layout
-eco1-layout: $(SRAM_LIBS)
-	test -f $(ECO1_START)
-	rm -rf $(ECO1_RESULTS)
-	mkdir -p $(ECO1_RESULTS)
-	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1_connect.tcl) RUN_LOG_NAME_STEM=eco1_connect \
-	  ECO1_INPUT_ODB=$(ECO1_START) ECO1_REPORT=$(ECO1_RESULTS)/connections.rpt \
-	  ECO1_CHANGED_NETS=$(ECO1_RESULTS)/changed_nets.txt ECO1_USED_SPARES=$(ECO1_RESULTS)/used_spares.txt \
-	  ECO1_CELLS=$(ECO1_RESULTS)/changed_cells.txt ECO1_GUIDED_NETS=$(ECO1_RESULTS)/guided_nets.txt \
-	  ECO1_OUTPUT_ODB=$(ECO1_RESULTS)/eco1_connect.odb
-	for session in 1 2 3 4 5 6 7 8 9 10; do \
-	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1_route.tcl) RUN_LOG_NAME_STEM=eco1_route_$$session \
-	    ECO1_INPUT_ODB=$(ECO1_RESULTS)/eco1_connect.odb ECO1_CHANGED_NETS=$(ECO1_RESULTS)/changed_nets.txt \
-	    ECO1_RELEASED_NETS=$(ECO1_RESULTS)/released_nets.txt ECO1_ROUTE_ITERATIONS=10 ECO1_ROUTE_ROUNDS=4 \
-	    ECO1_ANTENNA_ROUNDS=3 ECO1_REROUTED_NETS=$(ECO1_RESULTS)/rerouted_nets.txt \
-	    ECO1_GUIDED_NETS=$(ECO1_RESULTS)/guided_nets.txt ECO1_OUTPUT_ODB=$(ECO1_RESULTS)/6_1_fill.odb && \
-	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1_check.tcl) RUN_LOG_NAME_STEM=eco1_check_$$session \
-	    ECO1_INPUT_ODB=$(ECO1_RESULTS)/6_1_fill.odb ECO1_REROUTED_NETS=$(ECO1_RESULTS)/rerouted_nets.txt \
-	    ECO1_RELEASED_NETS=$(ECO1_RESULTS)/released_nets.txt && break; \
-	  test -f $(ECO1_RESULTS)/released_nets.txt.again || exit 1; \
-	  rm $(ECO1_RESULTS)/released_nets.txt.again; \
-	  test $$session != 10 || exit 1; \
-	done
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	$(ECO1_ORFS) do-6_report do-gds
-
-# The ECO's GDS and hand-off views, by the release targets on its variant
-ECO1_GDS := build/final/pxr_chip_eco1.gds
-ECO1_HANDOFF := build/handoff_eco1
-ECO1_VIEWS := ECO_VARIANT=$(ECO1_VARIANT) FINAL_GDS=$(ECO1_GDS) HANDOFF=$(ECO1_HANDOFF) \
-  HANDOFF_LOGS=build/handoff_eco1_logs HANDOFF_SDC=$(ECO1_SOURCE)/flow/sdc
-.PHONY: eco1 eco1-gds eco1-handoff
-eco1:
-	$(MAKE) eco1-synth
-	$(MAKE) eco1-layout
-	$(MAKE) eco1-gds
-	$(MAKE) eco1-handoff
-
-eco1-gds:
-	$(MAKE) final-gds $(ECO1_VIEWS)
-
-eco1-handoff:
-	$(MAKE) handoff $(ECO1_VIEWS)

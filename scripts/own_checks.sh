@@ -16,7 +16,7 @@ mkdir -p "$out"
 variant=${OWN_VARIANT:-eco}
 handoff=${OWN_HANDOFF:-build/handoff}
 results=build/flow/results/ihp-sg13g2/pxr_chip/$variant
-floorplan=build/flow/results/ihp-sg13g2/pxr_chip/base/2_floorplan.odb
+floorplan=${OWN_FLOORPLAN:-build/flow/results/ihp-sg13g2/pxr_chip/base/2_floorplan.odb}
 export ODB=$results/6_final.odb
 
 # Name each check and its command

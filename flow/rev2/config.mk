@@ -4,6 +4,9 @@ REV2_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 include $(REV2_DIR)/../config.mk
 
+# The release's scripts find their neighbours in the design folder
+export DESIGN_DIR = $(FLOW_DIR)
+
 # Synthesis: the inferred clock gates' test enable on scan_en
 export SYNTH_SCRIPT = $(REV2_DIR)/synth.tcl
 
@@ -17,6 +20,7 @@ export CLOCK_PLAN_CELL = sg13g2_buf_16
 export CLOCK_TRUNK_SPACING = 1000
 export CLOCK_TAP_LOADS = 320
 export CLOCK_TAP_SPAN = 800
+export CLOCK_GATE_SPAN = 400
 
 # The trunk replaces the release's buffers from the clk pad to its tree's roots
 export CLOCK_PAD_BUFFER_PORTS =
