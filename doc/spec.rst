@@ -1279,7 +1279,7 @@ The clock gates behave as follows in the two test modes.
      - open
      - follow their enable
    * - 14 bank gates
-     - tied low
+     - none
      - ``A_MEN`` or ``A_BIST_MEN`` port register, and not ``scan_en``
      - closed
      - follow their enable
@@ -1504,8 +1504,8 @@ a ``sg13g2_dfrbpq_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, a
 ``sg13g2_inv_1``, a ``sg13g2_mux2_1`` and two ``sg13g2_tielo``. Every input
 is tied low, with at most eight loads on a tie cell, and the outputs are
 left open, so a metal-only change can reconnect them. The cells are named
-``spare_<group>_<role>``. Release 1.1 uses three gates of each of the 14
-groups in the channels for the bank clock gates (Clock gating).
+``spare_<group>_<role>``. Release 1.1 used three gates of each of the 14
+groups in the channels for its bank clock gates, and the revision uses none.
 ``scripts/check_spares.tcl`` measures the reach and writes the spare-cell
 map.
 
@@ -1513,8 +1513,8 @@ Clock trees
 -----------
 
 Every register and SRAM clock pin sits on one of four trees. ``clk`` enters
-at the north pad and feeds the core logic, the 136 clock gates and, through
-the test multiplexers, the other three trees in test mode. ``vid_clk`` (west
+at the north pad and feeds the core logic, the clock gates and, through the
+test multiplexers, the other three trees in test mode. ``vid_clk`` (west
 pad) and ``spi_sck`` (south pad) pass their multiplexers in func mode, and
 ``clk_half`` leaves the divider flop through its own multiplexer. The
 multiplexers are ``sg13g2_mux2_2`` cells behind the ``clock_mux`` wrapper.
@@ -1528,7 +1528,7 @@ multiplexers are ``sg13g2_mux2_2`` cells behind the ``clock_mux`` wrapper.
      - Root
    * - ``clk``
      - 5,767 registers and 28 SRAM pins
-     - ``u_pad_clk``, then the tree builder's trunk from the core centre
+     - ``clk_root``, at the end of the trunk from ``u_pad_clk``
    * - ``vid_clk``
      - 1,227 registers
      - output of ``u_vid_clk_mux``
@@ -1540,47 +1540,102 @@ multiplexers are ``sg13g2_mux2_2`` cells behind the ``clock_mux`` wrapper.
      - output of ``u_clk_half_mux``
 
 Each SRAM has two clock pins (``A_CLK`` and ``A_BIST_CLK``), both behind its
-bank's clock gate, so the 28 SRAM pins are balanced as register sinks of the
-14 bank gates.
+bank's clock gate.
+
+Distribution of clk
+~~~~~~~~~~~~~~~~~~~
+
+The upper levels of ``clk`` are placed by ``flow/rev2/clock_plan.tcl`` ahead of
+the tree builder, all in ``sg13g2_buf_16`` on nets with twice the width and
+spacing on Metal4 and Metal5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Cells
+     - Placement
+   * - Trunk
+     - ``clk_trunk_0``, ``clk_trunk_1``
+     - The first at the core's north edge below the pad (x 914 um), the
+       second on the way to the root. The trunk runs east along that edge
+       to the column's east side and then south, one L of about 1.8 mm, with
+       a buffer at most 1 mm apart (``CLOCK_TRUNK_SPACING``).
+   * - Root
+     - ``clk_root``
+     - At the height of the centroid of clk's loads, moved east off the
+       macro column to its edge (about x 1162, y 1780 um).
+   * - Branches
+     - ``clk_branch_<side>_<half>_<n>``
+     - One for each side of the column (west, east, and the column's
+       channels) and each half (north and south of the root), at the centre
+       of its taps, at most eight taps each. The channels' branches stand at
+       the column's east edge.
+   * - Taps
+     - ``clk_tap_<side>_<half>_<n>_<m>``
+     - One at the centre of each group of loads: every channel between a
+       pair of macros has one (its two bank gates and their port
+       registers), and the rest of the core west and east of the column's
+       middle is cut into groups of at most 320 loads within 800 um
+       (``CLOCK_TAP_LOADS``, ``CLOCK_TAP_SPAN``).
+
+The root stands near the centroid of the loads, which lies over the macro
+column, rather than in a channel between two macros, where the tree builder
+had put its roots, on light loads with long nets to the strips. The tree
+builder then works below each tap, with clusters of at most 8 sinks within
+60 um and buffers at most 200 um apart. Its clusters stay within a tap, so a
+channel's bank gates and port registers share every level down to their
+channel's tap. The falling-edge port registers launch the half-cycle paths
+into their macro's pins, and the common path with the macro's clock then
+earns back the derate on about 1.4 ns of shared tree.
+
+A clock gate whose registers spread over more than 400 um
+(``CLOCK_GATE_SPAN``) is cloned ahead of the tree: each group of its
+registers within that span gets a gate of its own at the group's centre, on
+the same enable and test enable, and the gate joins the tap of its
+neighbours. The video FIFO's storage gates drive registers along 1.6 mm of
+the west strip, and the tile cache's and tile fetch's gates registers over
+the whole east half, so 44 gates get 215 clones. The enables that now reach
+several gates are buffered right after the cloning.
+
+The plan expects at the slow corner, with placement estimates, about 0.6 ns
+from the pad to the root, 1.4 ns to the taps, and 2.0 to 2.6 ns at the
+registers, gated ones about 0.3 ns later than ungated ones before the
+balance. The aims are a skew of at most 0.3 ns on each edge in func and in
+shift and no sink later than 4.0 ns, at the slow corner on the routed and
+extracted layout, as ``scripts/clock_report.tcl`` measures them.
 
 Clock gating
 ~~~~~~~~~~~~
 
 Synthesis puts a ``sg13g2_slgcp_1`` in front of every group of at least 8
-registers that share a load enable (122 gates), and the bank wrappers add 14
-more, 136 in all. The test enable of an inferred gate is ``scan_en``, so the
-gate is open in shift and follows its enable in capture. A bank gate's test
-enable is tied low, and its enable is the OR of the ``A_MEN`` and
-``A_BIST_MEN`` port registers, forced low while ``scan_en`` is high, so the
-gate is closed for the whole of shift and follows the functional enable in
-capture and func. In the layout two ``sg13g2_nor2_1`` beside the bank gate
-make this enable: ``eco1_bank_N_enable_nor`` NORs the ``A_MEN`` port
-register's net with the ``A_BIST_MEN`` port register's net, and
-``eco1_bank_N_shift_hold`` NORs that with a ``scan_en`` net and drives GATE.
-The synthesized NAND2B that made the OR is left in place with its output
-open. The gate's SCE is on the tie-low net of the spare-cell group N beside
-the bank. Release 1.0 took ``test_mode`` as the test enable of every gate,
-and release 1.1 made the present connections by an ECO on its database:
-metal only for the test enables, and with the two new gates per bank in the
-place of fill cells for the bank enables, since an enable built from the
-spare cells missed func setup at the slow corner.
+registers that share a load enable (122 gates) and connects its test enable to
+``scan_en``, so the gate is open in shift and follows its enable in capture.
+Each bank wrapper adds its own gate, a ``sg13g2_lgcp_1``, which has no test
+enable. Its enable is the OR of the ``A_MEN`` and ``A_BIST_MEN`` port
+registers and NOT ``scan_en``, so the gate is closed for the whole of shift
+and follows the functional enable in capture and func. The placement step
+puts each bank gate in its channel right at the macro's clock pins, which lie
+at the middle of the pin edge, so the gated clock net is a few microns long.
+
+This is the function of release 1.1 written into the RTL, for design review
+C3, E6 and E9. Release 1.0 took ``test_mode`` as the test enable of every
+gate, and release 1.1 changed that by an ECO on the release 1.0 database: the
+inferred gates' test pins moved to ``scan_en`` in metal, and two
+``sg13g2_nor2_1`` beside each bank gate made its enable, while the
+synthesized NAND2B that had made the OR stayed with its output open (E6) and
+the bank gate's test enable hung on a spare group's tie net, 120 to 132 um
+long (E9). The revision has neither: the enable is synthesized as one cone,
+and a bank gate has no test pin to tie.
 
 The group size is set by the power that a gate saves. In the
 second full pass (instance power at the Nyquist workload) a register behind a
 small gate drew 0.1 to 0.7 uW and a register clocked on every edge about
 4 uW, while a gate drew 2.3 uW (median). A gate on 8 registers therefore saves
 24 to 29 uW, and the 75 gates on fewer than 32 registers save 3.1 to 3.7 mW
-together, against the chip's 97 mW. The balance below pads early groups at
-their clock input with buffers of about 6 uW each, up to six for the
-earliest, so the smallest gates gain little or nothing. Most padding sits
-above several gates and ungated registers at once, though, and removing the
-small gates would put 990 enable multiplexers (18,000 um2) into the data
-paths. The gates stay.
-
-The placer puts each gate among its registers, since the gate's output net
-has the most pins of any net on it. Where a group spreads, as the video FIFO
-storage does along the west edge of the macro column, the subtree below the
-gate spreads with it and is deeper.
+together, against the chip's 97 mW. Removing the small gates would put 990
+enable multiplexers (18,000 um2) into the data paths, so the gates stay.
 
 Tree building
 ~~~~~~~~~~~~~
@@ -1588,13 +1643,11 @@ Tree building
 The tree builder clusters at most 8 sinks within 60 um and puts buffers at
 most 200 um apart, with ``sg13g2_buf_16`` throughout. The kit's Liberty
 allows a fanout of 8 on clock nets too, so no tree net drives more than 8
-inputs. The builder balances each gate's own subtree, but not the subtrees of
-different gates against each other or against the ungated registers. On the
-second pass's tree (slow corner, placement estimates with the wire values of
-``flow/layer_rc.tcl``) the ``clk`` sinks on the rising edge arrived between
-2.17 and 3.02 ns. Groups behind small gates arrived early, and those behind
-the gates on 210 and 465 registers, whose subtrees are five levels deep,
-arrived late.
+inputs. It is given the taps' nets, each gate's output and each
+multiplexer's output, and builds a tree below each. Below a tap it builds one
+tree for the gates and one for the registers. It balances each tree, but not
+the trees against each other, so a gate's registers arrive later than the
+ungated registers of the same tap by the gate and the levels below it.
 
 Balance
 ~~~~~~~

@@ -28,6 +28,7 @@ command[decap]="openroad -exit -no_splash scripts/check_decap.tcl"
 command[spares]="env OUT=$out/spares USED=${OWN_USED_SPARES:-} openroad -exit -no_splash scripts/check_spares.tcl"
 command[utilization]="env FLOORPLAN_ODB=$floorplan openroad -exit -no_splash scripts/check_utilization.tcl"
 command[signal_layers]="python3 scripts/check_signal_layers.py $results/6_final.def"
+command[dead_gates]="openroad -exit -no_splash scripts/check_dead_gates.tcl"
 for mode in func shift; do
   for corner in slow_1p08V_125C fast_1p32V_m40C; do
     command[clock_${mode}_${corner%%_*}]="env ODB=$signoff_dir/layout/final.odb MODE=$mode CORNER=${corner%%_*} SPEF=$signoff_dir/parasitics/$corner.spef openroad -exit -no_splash scripts/clock_report.tcl"
@@ -35,7 +36,7 @@ for mode in func shift; do
 done
 command[power_scaled]="python3 scripts/check_power.py $signoff_dir"
 command[handoff]="scripts/check_handoff.sh $handoff $out/check_handoff"
-order="scan_shift fourstate decap spares utilization signal_layers clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast power_scaled handoff"
+order="scan_shift fourstate decap spares utilization signal_layers dead_gates clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast power_scaled handoff"
 if [ -n "${OWN_CAPTURE_REFERENCE:-}" ]; then
   order="scan_shift scan_capture ${order#scan_shift }"
 fi

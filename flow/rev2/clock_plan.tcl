@@ -48,6 +48,40 @@ proc clock_buffer {name x y input loads} {
 }
 
 set ::plan_nets {}
+# Merge each group of fewer than the given loads into the group with the nearest centre
+# A clone with one to three registers would drive them straight, since the tree builder skips so small a net.
+proc merge_small_groups {groups least} {
+  set kept {}
+  set small {}
+  foreach group $groups {
+    if {[llength $group] < $least} {
+      lappend small $group
+    } else {
+      lappend kept $group
+    }
+  }
+  if {![llength $kept]} {
+    return [list [concat {*}$groups]]
+  }
+  foreach group $small {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    set best 0
+    set best_distance ""
+    for {set index 0} {$index < [llength $kept]} {incr index} {
+      set other [lindex $kept $index]
+      set distance [expr {abs([tcl::mathop::+ {*}[lmap load $other {lindex $load 1}]] / [llength $other] - $x) + \
+        abs([tcl::mathop::+ {*}[lmap load $other {lindex $load 2}]] / [llength $other] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lset kept $best [concat [lindex $kept $best] $group]
+  }
+  return $kept
+}
+
 # Clone the clock gates whose registers spread
 # The placer puts a gate among registers that can span the die: the video FIFO's storage gates (on vid_clk) drive
 # registers along 1.6 mm of the west strip, and the tile cache's and tile fetch's gates registers over the whole east
@@ -69,7 +103,7 @@ foreach gate [$block getInsts] {
       lappend loads [list $iterm $x $y]
     }
   }
-  set groups [split_loads $loads [llength $loads] [ord::microns_to_dbu $::env(CLOCK_GATE_SPAN)]]
+  set groups [merge_small_groups [split_loads $loads [llength $loads] [ord::microns_to_dbu $::env(CLOCK_GATE_SPAN)]] 4]
   if {[llength $groups] < 2} {
     continue
   }

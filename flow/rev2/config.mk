@@ -16,6 +16,7 @@ export POST_GLOBAL_PLACE_TCL = $(REV2_DIR)/global_place_hook.tcl
 # Clock distribution of clk (flow/rev2/clock_plan.tcl): a trunk from the pad to the root east of the column, a
 # branch for each side and half, and taps of at most CLOCK_TAP_LOADS loads, below which the tree builder works
 export PRE_CTS_TCL = $(REV2_DIR)/clock_plan.tcl
+export POST_CTS_TCL = $(REV2_DIR)/post_cts.tcl
 export CLOCK_PLAN_CELL = sg13g2_buf_16
 export CLOCK_TRUNK_SPACING = 1000
 export CLOCK_TAP_LOADS = 320

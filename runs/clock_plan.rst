@@ -1,0 +1,99 @@
+Clock plan of the revision
+==========================
+
+Release 1.1's ``clk`` tree reached its sinks 3.87 to 4.42 ns after the pad's rising edge at the slow corner on the
+routed layout (skew 0.550 ns), and its falling-edge sinks 4.56 to 4.95 ns after the falling edge. The net from the
+last pad buffer ran 2,475 um to four roots in the channels between SRAM pairs, the tree builder's H-tree put a
+repeater every 200 um, and the balance then padded the ungated registers with up to seven buffers. The falling-edge
+SRAM port registers and their macros shared only the pad and its buffers, so the derate of about 4 ns of tree on each
+side came off release 1.1's worst func path, ``bist_address_port[5]`` into bank 7 (+0.003 ns).
+
+The revision's plan (specification, Distribution of clk) puts a trunk of two buffers from the pad to a root beside
+the column at the height of the load centroid, six branches and 20 taps above the tree builder, one tap for each
+channel. Each trial below ran the tree stage of the revision's flow on the same placed database (``3_place.odb`` of
+the revision's RTL), at the slow corner. The balance's figures are its own, on a global route of the whole design;
+the others come from placement estimates, read by a script outside the flow, rising-edge ``clk`` sinks only.
+
+.. list-table:: Tree-stage trials on the revision's placement, ``clk`` at slow
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Before balance
+     - After balance
+     - Cause found
+   * - A
+     - trunk, root, branches and taps
+     - 1.947 to 4.257 ns
+     - 3.813 to 4.283 ns, 1,031 buffers
+     - gates whose registers span the die: a subtree of 506 sinks, 1,544 um of wire a sink, 7 to 8 levels
+   * - B
+     - A, and gates cloned per 400 um group of registers
+     - 1.917 to 2.964 ns
+     - 2.731 to 3.005 ns, 517 buffers
+     - func setup -0.83 ns after the tree's repair: an enable gate drove 15 clones over 0.69 pF (4.42 ns slew)
+   * - C
+     - B, and the ``vid_clk`` gates cloned too
+     - 1.910 to 3.051 ns
+     - 2.815 to 3.286 ns, 978 buffers
+     - the third balance pass added 351 buffers and moved the latest sink later
+   * - D
+     - B with groups of at most 16 registers within 150 um
+     - 2.099 to 3.036 ns
+     - not run
+     - 612 clones; gated registers 0.32 ns after ungated ones (medians 2.40 and 2.08 ns)
+   * - E
+     - a buffer after each spread gate and a tap per group, in place of clones
+     - 1.905 to 3.753 ns
+     - not run
+     - gated registers up to 1.8 ns after ungated ones, through the gate, its buffer and 1 mm of wire
+   * - F
+     - C, with the enables repaired after cloning
+     - 2.033 to 3.135 ns
+     - 2.947 to 3.249 ns, 819 buffers
+     - see below
+
+The tree builder's ``-balance_levels`` gave the same first balance figures as trial C to the picosecond and was
+left out. Trial E was stopped at the balance's first figure, and trial D before the balance.
+
+On trial E's tree, before any repair, the half-cycle path of release 1.1's worst func path had +1.87 ns at slow on
+placement estimates. The port register and bank 7's macro now share the trunk, the root and the column's branch,
+and the channel taps put the launch 2.51 ns after the falling edge and the capture 2.06 ns after the rising edge:
+
+.. code-block:: text
+
+   Startpoint: u_core.u_lbuf.bist_address_port[5]$_DFF_N_ (rising edge-triggered flip-flop clocked by clk')
+      0.30    5.14 v clk_root/X (sg13g2_buf_16)
+      0.30    5.44 v clk_branch_column_south_0/X (sg13g2_buf_16)
+      0.22    5.67 v clk_tap_column_south_0_0/X (sg13g2_buf_16)
+      0.00    6.15 ^ u_core.u_lbuf.bist_address_port[5]$_DFF_N_/CLK (sg13g2_sdfrbpq_2)
+              7.36   data arrival time
+      0.33    8.41 ^ clk_branch_column_north_0/X (sg13g2_buf_16)
+      0.26    8.67 ^ clk_tap_column_north_0_0/X (sg13g2_buf_16)
+      0.20    9.09 ^ u_core.u_lbuf.g_bank[7].u_bank.u_clock_gate/GCLK (sg13g2_lgcp_1)
+      0.00    9.33 ^ u_core.u_lbuf.g_bank[7].u_bank.u_memory.u_macro/A_BIST_CLK (RM_IHPSG13_1P_256x48_c2_bm_bist)
+              1.87   slack (MET)
+
+Trial F is the plan of commit f9416ba, the first that the revision's flow runs on. At the tree stage the own clock
+report (``scripts/clock_report.tcl`` on ``4_1_cts.odb``, placement estimates, so it fails for want of extracted
+parasitics) and the stage timing (``make stage-timing STAGE_ODB=4_1_cts.odb``) read:
+
+.. code-block:: text
+
+   clocks: clk       5501 sinks on the rising edge, insertion min 2.195 mean 2.682 max 3.237 ns, skew 1.042 ns
+   clocks: clk        294 sinks on the falling edge, insertion min 2.832 mean 3.058 max 3.255 ns, skew 0.424 ns
+   clocks: clk has 13 sinks on nets that no tree buffer drives, for example u_core.u_lbuf.u_arb.write_data[17]$_DFFE_PN0P_/CLK
+   shift at slow: clk 7093 sinks 2.195/2.773/3.255 ns skew 1.060 ns (by edge: rising 1.011, falling 0.424)
+   func at slow: ... vid_clk 1227 sinks 1.924/2.016/2.106 ns skew 0.182 ns, spi_sck 66 sinks ... skew 0.086 ns
+   stage timing: pxr_chip_func slow 4_1_cts.odb: setup -0.062 ns (tns -0.13), hold -2.531 ns (tns -75.90)
+   stage timing: pxr_chip_capture slow 4_1_cts.odb: setup 2.126 ns (tns 0.00), hold -2.905 ns (tns -77.12)
+
+The latest ``clk`` sink, 3.26 ns, is 0.8 ns under the aim and 1.2 ns under release 1.1's. The two estimates of the
+skew disagree: the balance, on a global route, left the sinks between 2.947 and 3.249 ns, while the placement estimate
+puts the earliest at 2.195 ns. Release 1.1's balance had read 0.19 ns on its tree and its routed layout 0.55 ns, so
+neither estimate decides the aim, and the routed layout is measured next. The hold misses at this stage are the
+``clk`` to ``clk_half`` paths and the capture paths that the hold stage after the tree repairs, as in release 1.1.
+
+The 13 sinks hang on clones of one to three registers, which the tree builder skips. The clock plan now merges a
+group of fewer than four registers into the nearest group of the same gate (182 clones in place of 215). That change
+came after trial F and is not in the layout of the first full pass.

@@ -181,6 +181,12 @@ with a core of 1116 x 2994 um, and the flow reports the utilization that each ne
 changes need a reason from a report, a review or a failing test. The synthesis setting of commit 63e0b55 (the Kogge-Stone carry map) changes the
 netlist of the same RTL (50,289 cells at synthesis against 49,161); the fourth pass used the earlier synthesis.
 
+The second base-layer revision (`pxr_chip_rev2`) changes the RTL once more, for design review C3, E6 and E9: release
+1.1's function, which its ECO patched onto the release 1.0 database, is written into `rtl/lbuf_bank.sv`, `rtl/lbuf.sv`
+and `rtl/pxr_core.sv`. Each bank gate is a `sg13g2_lgcp_1` with no test enable, enabled by its port registers and not
+`scan_en`, and synthesis (flow/rev2/synth.tcl) connects the inferred gates' test enables to `scan_en`. The bench
+passes unchanged on it. The released versions of the changed files are kept under releases/1.1/.
+
 ## What is closed and what is open
 
 Closed: the full-size RTL with the specification, interface, design review and reference model; the self-checking
