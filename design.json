@@ -4,6 +4,7 @@
     "rtl/pxr_pkg.sv",
     "rtl/cdc_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sram_256x48.sv",
     "rtl/vid_fifo.sv",

@@ -378,8 +378,13 @@ netlist. Items E6 to E9 are that reader's.
      - The interface now gives the tester a window of 5 to 10 ns after the
        rising edge for ``scan_en``. At 10 ns the worst setup from
        ``scan_en`` still has +4.96 ns (falling-edge flops, slow).
-     - Open: the review's timing run with ``scan_en`` as an input is not
-       part of the flow, and no sign-off mode times the window.
+     - Release 1.1's layout timed with ``scan_en`` from its pad, in capture
+       at every corner (runs/scan_en_window.rst): hold fails by up to
+       -1.864 ns with ``scan_en`` at the clock edge and passes within the
+       window (+3.136 ns at slow, +3.773 ns at fast). The revision's
+       capture mode times the window at sign-off
+       (``flow/rev2/pxr_chip_capture.sdc``), and its flow repairs hold
+       against it. Open until the revision's sign-off run.
    * - E3
      - Release 1.0 has the race of E2 at the scan flops' test enables: with
        ``scan_en`` at the edge, 550 pins fail hold at slow (worst
@@ -387,17 +392,22 @@ netlist. Items E6 to E9 are that reader's.
      - serious
      - The same window as E2. A change 5 ns after the edge covers the
        worst pin.
-     - Open, as E2.
+     - As E2: the scan flops' test enables are the worst endpoints of the
+       edge case on release 1.1's layout (runs/scan_en_window.rst). Open
+       until the revision's sign-off run.
    * - E4
      - ``fanout22334/X`` on the ``scan_en`` tree drives 0.357 pF against
        its 0.300 pF limit at slow, in release 1.0 as after the ECO. The
        slew and load checks leave it out, since ``scan_en`` is constant in
        every mode.
      - minor
-     - None yet. A buffer placed in fill, as the ECO places its two gates
-       beside each bank gate, could split the net. The net is static in
-       every mode, and its slew is within the limit.
-     - Open.
+     - In the revision the capture mode times ``scan_en``, so the flow
+       repairs its tree's slew and load in that mode after the clock tree
+       (``flow/rev2/mode_limits.tcl``), and the sign-off ``electrical``
+       check reads it there. On the revision's tree-stage database that
+       session found 43 slew, 29 fanout and 15 load misses at slow, the
+       ``scan_en`` nets among them, and left only the laser pads' board
+       loads. Open until the revision's sign-off run.
    * - E5
      - In capture an enabled bank clocks its macro once. The falling-edge
        port registers, ``A_BIST_EN`` among them, take new values 20 ns
@@ -419,8 +429,11 @@ netlist. Items E6 to E9 are that reader's.
        with its output open. It still loads the enable register's net on
        the half-cycle path, and its faults cannot be tested.
      - minor
-     - Accepted for the ECO. A base-layer revision removes it.
-     - Open.
+     - Accepted for the ECO. The revision synthesizes the bank enable as
+       one cone, with nothing left beside it.
+     - Fixed in the revision. ``scripts/check_dead_gates.tcl`` (an own
+       check) finds no logic cell without a load on the revision's tree
+       stage and the 14 NAND2B on release 1.1's final database.
    * - E7
      - Two of the 16 cells that the new gates replace are
        ``sg13g2_decap_8``, which count toward the 4% of decap. The share
@@ -446,6 +459,190 @@ netlist. Items E6 to E9 are that reader's.
        coupled glitch on it near the rising clock edge would open the gate.
        No check times crosstalk.
      - minor
-     - A tie cell beside the gate, placed like the two new gates.
-     - Open.
+     - A tie cell beside the gate, placed like the two new gates. In the
+       revision the floorplan gives each bank gate a tie cell of its own and
+       the placement puts it beside the gate, in the gate's row at the
+       macro's clock pins.
+     - Fixed in the revision (``flow/rev2/floorplan_hook.tcl`` and
+       ``flow/rev2/global_place_hook.tcl``). The scan shift simulation with
+       the SRAM check covers the gate closed in shift.
 
+Revision review
+===============
+
+The second base-layer revision (``pxr_chip_rev2``) was reviewed by a reader who
+had no part in it, on its plan, its RTL and scripts and its first tree-stage
+database (commit f9416ba's plan, trial F of runs/clock_plan.rst), with short
+single-thread timing scripts on placement estimates. Nothing was routed or
+extracted for the review, and no simulation was run. The reader worked
+through the clock tree in func, shift and capture, a reset in test mode, the
+BIST at speed, ``scan_en`` at both ends of its window, a bank gate closed
+through shift and the half-cycle paths, and found no fault in these:
+
+- The 215 clones keep their original's enable and take ``scan_en`` as their
+  test enable, with no pin unconnected, and the worst clock-gating setup at
+  slow in func is +0.047 ns.
+- All 14 bank GATE pins compute (enable OR BIST enable) AND NOT ``scan_en``.
+- With ``scan_en`` at either end of its window, hold is at least +4.594 ns
+  and setup at least +2.258 ns, at the scan flops' test enables, the gates'
+  test pins and the bank GATE pins.
+- With ``scan_en`` high no SRAM clock pin is clocked, and every change of
+  ``scan_en`` reaches the bank gates while their latches are closed.
+- The half-cycle paths into the macros hold by +2.587 ns at slow and
+  +3.240 ns at fast. The BIST at speed has +0.220 ns on its tightest path
+  apart from R1.
+- In shift and capture the four trees' rising-edge sinks arrive at 2.285 to
+  3.309 ns at slow.
+
+The 13 sinks without a tree buffer and the one tree buffer that drove
+nothing, which the reader also found, were already removed by the scripts of
+commit b3c970b, which the reader read but did not run. The failing cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The SRAM read paths have no margin left. From ``A_DOUT`` into
+       ``bank_rdata`` the setup slack at slow in func is +0.019 ns on bank 4
+       (``A_DOUT[17]`` to ``bank_rdata[209]``) and +0.174 to +0.550 ns on
+       the other banks, against the revision's goal of
+       +0.10 ns for ``setup_slack_func_slow_1p08V_125C_ns``. The macro
+       clocks are the latest rising sinks in the design, 2.845 to 3.327 ns
+       (the 97th percentile of all rising ``clk`` sinks is 2.928 ns), while
+       the 672 ``bank_rdata`` registers that take ``A_DOUT`` one cycle later
+       are clocked at 2.312 to 2.865 ns. Two steps of the
+       plan add the difference. The balance puts 4 or 5 ``sg13g2_buf_4``
+       directly in front of every bank gate's CLK (0.680 ns on bank 4), and
+       the tree builder, which is given each bank gate's GCLK net, puts three
+       ``sg13g2_buf_16`` between every gate and its two macro pins (14 of 14,
+       0.266 ns on bank 4). The specification says that
+       the gated clock net is a few microns long.
+     - serious
+     - The revision's bank gates are ``clock_gate`` wrappers again (R8), so
+       the balance passes through them and balances the macro pins as sinks,
+       and the clock plan drives each macro's two pins from one buffer
+       beside its gate, with the gate's net left out of the tree builder's
+       list. A target of their own for the macro pins was not tried.
+     - Open until the revision's routed sign-off: setup in func at slow with
+       its goal of +0.10 ns.
+   * - R2
+     - Not every port register shares its macro's clock down to the channel
+       tap, as the specification says. 29 of the 238 bank-own falling-edge
+       port registers (18 ``address_port``, 8 ``bist_even_port``, 3
+       ``bist_odd_port`` in 10 of the 14 banks) are placed at x 506 to
+       545 um, just west of the column's edge at 556 um. ``zone_of`` counts
+       them in the west zone, so they hang on ``clk_tap_west_north_0_0``,
+       ``clk_tap_west_south_0_1`` and ``clk_tap_west_south_0_2``
+      . The 48 write data and 8 BIST address port
+       registers feed all 14 macros and cannot share a channel tap. These 85
+       registers share only the pad, the trunk and the root with their
+       macro, a reconvergence credit of 0.088 ns at slow against 0.145 to
+       0.179 ns through a channel tap. The worst
+       half-cycle setup into a macro starts at them: ``write_data[9]`` into
+       bank 12's ``A_DIN[9]`` at +0.873 ns, and bank 11's
+       ``bist_odd_port`` into its macro at +1.031 ns.
+     - minor
+     - Not done. The specification now says that these registers share only
+       the pad, the trunk and the root with the macros.
+     - Open. Sign-off setup in func at slow.
+   * - R3
+     - No mode times the release of ``rst_n`` in test mode, and the
+       interface gives the tester no rule for it. Shift and capture hold
+       ``rst_n`` at 1, while in test mode it reaches all 6,799 reset pins
+       directly, at 1.5 to 10.4 ns at slow. With the capture constraints and
+       ``rst_n`` released at the ``clk`` edge, removal fails at 43 reset
+       pins at fast (worst -0.576 ns at ``u_rst_spi.stage1``) and at 11 at
+       slow (worst -1.016 ns), so registers leave reset in different cycles.
+       Released 5 to 10 ns after the rising edge, removal has +4.424 ns
+       (fast) and +3.984 ns (slow) and recovery +20.903 ns at slow
+      .
+     - minor
+     - Not done: the interface's Test pins now ask for the ``scan_en`` window
+       for a release of ``rst_n`` in test mode, and no mode times it.
+     - Open. The reviewer's timing of the window on the tree-stage database
+       (+3.984 ns removal at slow) is not part of the flow.
+   * - R4
+     - Read from the RTL and the interface, not simulated. The port
+       registers have no reset, and ``lbuf_bank.sv`` relies on every reset
+       spanning a falling edge, while the interface says that no clock needs
+       to run during reset. If ``clk`` stops low while ``rst_n`` is low, the
+       first edge afterwards is a rising one. The bank gate's latch is open
+       while ``clk`` is low, so any bank whose ``enable_port`` or
+       ``bist_enable_port`` still holds 1 from before the reset, or holds it
+       at random after power-up, makes an access with the old address, data
+       and ``A_BIST_EN``. ``rst_clk_n`` still holds ``lbuf`` in reset at
+       that edge, so the RTL assertion does not look. The next falling edge
+       clears ``bist_mode_port`` and can change ``A_BIST_EN`` in the cycle
+       after that access, which the macro forbids. The same holds in test
+       mode with ``scan_en`` low. It is unchanged from release 1.1.
+     - minor
+     - Not done. Unchanged from release 1.1.
+     - Open.
+   * - R5
+     - The plan leaves the divider where the placer put it. ``pulse_phase``
+       sits at (1059, 730) um and ``u_clk_half_mux`` at (1175, 1682) um,
+       about 1,070 um apart on the dont-touch net ``u_core.pulse_phase``
+      . The slew at the multiplexer's A0 is
+       0.756 ns at slow, the multiplexer takes 0.799 ns, and its output
+       slew is 0.449 ns. The ``clk_half`` registers are clocked at 5.377 to
+       5.520 ns at slow and 2.359 to 2.415 ns at fast, about 2.75 ns and
+       1.15 ns after the mean of the ``clk`` sinks (the project's clock
+       logs). Hold from ``clk`` into
+       ``clk_half`` reads -2.531 ns at slow and -0.990 ns at fast at this
+       stage, and removal into ``u_rst_half`` -1.967 ns at slow. The repair
+       session at the fast corner alone has to add delay that covers the
+       slow corner too.
+     - minor
+     - Not done.
+     - Open. The hold stage after the tree repairs these paths at the fast
+       corner; sign-off hold at slow covers them.
+   * - R6
+     - The upper levels carry slow edges. At the typical corner 13 clock
+       pins see more than 150 ps, the limit that C1
+       applied to a tree root's input: the 8 loads of ``clk_root``'s net
+       (0.171 to 0.217 ns, 0.696 pF at slow), 3 loads of the
+       ``clk_branch_west_south_0`` net (0.183 to 0.197 ns) and 2 loads on
+       the ``clk_half`` multiplexer's output (0.274 ns). That branch stands
+       at (1163, 1130) um on the column's east edge, while its three taps
+       and 1,041 sinks lie at x 413 to 915 um, because ``east_of_column``
+       moves any point over the column to the east edge whatever its side
+      . Register clock pins stay at or
+       below 0.060 ns at typical, so the sign-off bar passes on these
+       estimates.
+     - minor
+     - A west group's branch over the column now goes to the column's west
+       edge. The root's fanout and the ``clk_half`` multiplexer's output are
+       as they were.
+     - Open until sign-off ``clocks`` on the routed layout.
+   * - R7
+     - The balance adds 1,266 ``sg13g2_buf_4`` (819 on ``clk``, 431 on
+       ``vid_clk``, 13 on ``clk_half`` and 3 on ``spi_sck``), where the
+       specification's Balance section gives 393, 314 and 3. 656 of them
+       pad 630 single registers, 279 sit in front of tree buffers, 214 in
+       front of inferred gates and clones, 60 in front of the bank gates and
+       32 in front of planned taps and branches. At C2's
+       figure of about 6 uW a buffer the ``clk`` padding draws about
+       4.9 mW, more than the 3.1 to 3.7 mW that the 75 small gates save,
+       and the 215 clones add about 0.5 mW at 2.3 uW a gate. The Clock
+       gating section does not count the padding, although C2's fix says it
+       does. The latest sink still rises, from 3.135 to 3.249 ns (C4).
+     - minor
+     - Not done. The balance buffers are counted in the run records.
+     - Open. Sign-off ``power`` and ``ir`` on the final layout.
+   * - R8
+     - ``lbuf_bank.sv`` instantiates the kit's ``sg13g2_lgcp_1`` directly,
+       and the ``clock_gate`` wrapper is no longer in ``rtl/``. The
+       requirements put clock gates behind wrappers.
+     - minor
+     - Fixed: ``lbuf_bank`` instantiates ``clock_gate`` (``sg13g2_slgcp_1``)
+       with its test enable tied low, synthesis leaves that pin alone, and the
+       floorplan gives each bank gate a tie cell of its own, which the
+       placement puts beside the gate.
+     - The bench on the revision's RTL, and the scan shift simulation with
+       the SRAM check on the revision's final netlist.

@@ -284,7 +284,10 @@ Change ``scan_en`` only between 5 ns and 10 ns after a rising edge of
 ``clk``, in shift and in capture. The clock gates' latches and the scan flops
 close up to about 1.9 ns after the edge at the pin, which is later than
 ``scan_en`` reaches some of them. With a change at the edge, some of them
-would already take the new value at that edge.
+would already take the new value at that edge. Release ``rst_n`` in test mode
+in the same window, or with ``clk`` stopped, because in test mode it reaches
+every reset pin directly and the registers would otherwise leave reset in
+different cycles.
 
 A bank clocks its macro at the capture edge when its ``A_MEN`` or
 ``A_BIST_MEN`` port register holds 1. The port registers beside each macro,

@@ -1279,7 +1279,7 @@ The clock gates behave as follows in the two test modes.
      - open
      - follow their enable
    * - 14 bank gates
-     - none
+     - tied low
      - ``A_MEN`` or ``A_BIST_MEN`` port register, and not ``scan_en``
      - closed
      - follow their enable
@@ -1585,10 +1585,17 @@ column, rather than in a channel between two macros, where the tree builder
 had put its roots, on light loads with long nets to the strips. The tree
 builder then works below each tap, with clusters of at most 8 sinks within
 60 um and buffers at most 200 um apart. Its clusters stay within a tap, so a
-channel's bank gates and port registers share every level down to their
-channel's tap. The falling-edge port registers launch the half-cycle paths
-into their macro's pins, and the common path with the macro's clock then
-earns back the derate on about 1.4 ns of shared tree.
+channel's bank gates and the port registers placed in that channel share
+every level down to their channel's tap. The falling-edge port registers
+launch the half-cycle paths into their macro's pins, and the common path with
+the macro's clock then earns back the derate on about 1.4 ns of shared tree.
+Port registers placed just west of the column hang on a west tap, and the
+write data and BIST address registers, which feed all 14 macros, share only
+the pad, the trunk and the root with them.
+
+Each bank gate drives its macro's two clock pins through one buffer beside
+it, and the gate's net is left out of the tree builder's list, since the gate
+stands between its pins.
 
 A clock gate whose registers spread over more than 400 um
 (``CLOCK_GATE_SPAN``) is cloned ahead of the tree: each group of its
@@ -1612,12 +1619,13 @@ Clock gating
 Synthesis puts a ``sg13g2_slgcp_1`` in front of every group of at least 8
 registers that share a load enable (122 gates) and connects its test enable to
 ``scan_en``, so the gate is open in shift and follows its enable in capture.
-Each bank wrapper adds its own gate, a ``sg13g2_lgcp_1``, which has no test
-enable. Its enable is the OR of the ``A_MEN`` and ``A_BIST_MEN`` port
+Each bank adds its own gate through the ``clock_gate`` wrapper, with its test
+enable tied low. Its enable is the OR of the ``A_MEN`` and ``A_BIST_MEN`` port
 registers and NOT ``scan_en``, so the gate is closed for the whole of shift
-and follows the functional enable in capture and func. The placement step
-puts each bank gate in its channel right at the macro's clock pins, which lie
-at the middle of the pin edge, so the gated clock net is a few microns long.
+and follows the functional enable in capture and func. Synthesis leaves the
+bank gates' test enables alone, the floorplan gives each its own tie cell,
+and the placement step puts the gate in its channel right at the macro's clock
+pins, which lie at the middle of the pin edge, with its tie cell beside it.
 
 This is the function of release 1.1 written into the RTL, for design review
 C3, E6 and E9. Release 1.0 took ``test_mode`` as the test enable of every
@@ -1627,7 +1635,7 @@ inferred gates' test pins moved to ``scan_en`` in metal, and two
 synthesized NAND2B that had made the OR stayed with its output open (E6) and
 the bank gate's test enable hung on a spare group's tie net, 120 to 132 um
 long (E9). The revision has neither: the enable is synthesized as one cone,
-and a bank gate has no test pin to tie.
+and the tie net is a few microns long.
 
 The group size is set by the power that a gate saves. In the
 second full pass (instance power at the Nyquist workload) a register behind a

@@ -77,11 +77,12 @@ module lbuf_bank
 
   // gate the macro clock to its accesses
   // The gate stays closed for the whole of scan shift, since the port registers then hold shifted bits that the
-  // macro must never see as an access. It is the kit's gate without a test enable, so no tie net can open it.
-  sg13g2_lgcp_1 u_clock_gate (
-    .CLK  (clk),
-    .GATE ((enable_port || bist_enable_port) && !scan_en),
-    .GCLK (memory_clk)
+  // macro must never see as an access. Its test enable is tied low for the same reason.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      ((enable_port || bist_enable_port) && !scan_en),
+    .test_enable (1'b0),
+    .gclk        (memory_clk)
   );
 
   // access the macro

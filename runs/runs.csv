@@ -67,3 +67,7 @@ eco1_second_result,ECO sign-off subset (routing rules pass; setup miss),-0.198,-
 eco1_functional_result,ECO sign-off (SIGNOFF FAIL; func setup miss on release 1.0's worst path),-0.013,-0.013,0.109,0,0,1039013,57923,3fa35e1,eco1_metal_change.rst
 eco1_trimmed_result,ECO sign-off on three threads beside the release run (SIGNOFF FAIL: rtl under load; routing open on the tool: row),0.003,0.000,0.109,0,0,1039013,57923,37a0519,eco1_metal_change.rst
 release_1_1,sign-off of pxr_chip_eco1 in the release 1.1 run (SIGNOFF OPEN; only the tool: row on routing open),0.003,0.000,0.109,0,0,1039013,57923,37a0519,release_1_1.rst
+scan_en_window,slack check of release 1.1's layout in capture with scan_en from its pad (edge: hold fails; window: passes),1.058,0.000,-1.864,0,,,,f9416ba,scan_en_window.rst
+clock_plan_a,tree stage (trunk root branches taps; stopped before repair),,,,,,,,f84f452,clock_plan.rst
+clock_plan_b,tree stage with repair (gate clones; placement estimate),-0.83,-16.94,,,,,,f84f452,clock_plan.rst
+clock_plan_f,tree stage with repair (clones with enables repaired; placement estimate),-0.062,-0.13,-2.531,,,,,f9416ba,clock_plan.rst

@@ -20,19 +20,21 @@ for line in open(src):
         x, y = values
         top.shapes(layers[name]).insert(pya.Box(x - 6000, y - 6000, x + 6000, y + 6000))
     elif kind == "wire":
-        top.shapes(layers[name]).insert(pya.Box(*values).enlarged(1500))
+        top.shapes(layers[name]).insert(pya.Box(*values).enlarged(4000))
     elif kind == "line":
         x0, y0, x1, y1 = values
-        top.shapes(layers[name]).insert(pya.Path([pya.Point(x0, y0), pya.Point(x1, y0), pya.Point(x1, y1)], 3000))
+        top.shapes(layers[name]).insert(pya.Path([pya.Point(x0, y0), pya.Point(x1, y0), pya.Point(x1, y1)], 8000))
 
 view = pya.LayoutView()
 view.show_layout(layout, False)
+view.clear_layers()
 for name, layer in layers.items():
     properties = pya.LayerPropertiesNode()
     properties.source = f"{list(layers).index(name) + 1}/0"
     properties.fill_color = colors[name]
     properties.frame_color = colors[name]
-    properties.dither_pattern = 0 if name not in ("die", "core") else 1
+    properties.dither_pattern = 1 if name in ("die", "core") else 0
+    properties.width = 1
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

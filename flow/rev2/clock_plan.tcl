@@ -146,6 +146,22 @@ puts "clock plan: $cloned clock gates with registers beyond [format %.0f $::env(
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
+# Drive each macro's two clock pins from one buffer beside its bank gate
+# The tree builder put two levels of buffers between a bank gate and its macro's pins, a few microns apart, which
+# made the macro's clock later than the registers that capture its read data.
+set macro_buffers 0
+foreach gate [$block getInsts] {
+  if {![string match *.u_clock_gate.u_gate [$gate getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  lassign [[$gate findITerm GCLK] getAvgXY] found x y
+  set pins [lmap iterm [$gated_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  clock_buffer [string map {.u_clock_gate.u_gate .u_macro_clock} [$gate getName]] $x $y $gated_net $pins
+  incr macro_buffers
+}
+puts "clock plan: $macro_buffers bank gates drive their macro's clock pins through one buffer"
+
 # Find the macro column and its channels
 set macros {}
 foreach inst [$block getInsts] {
@@ -211,13 +227,23 @@ proc east_of_column {x y} {
   return [list $x $y]
 }
 
+# Move a point over the column to the nearer of its edges
+proc off_column {x y} {
+  upvar column_x_min x_min column_x_max x_max column_y_min y_min column_y_max y_max
+  set halo [ord::microns_to_dbu [expr {$::env(MACRO_SIDE_HALO) + 10}]]
+  if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+    set x [expr {$x - $x_min < $x_max - $x ? $x_min - $halo : $x_max + $halo}]
+  }
+  return [list $x $y]
+}
+
 # Keep a tap off the macros
-# A tap over a macro goes to the column's east edge at the same height.
+# A tap over a macro goes to the nearer edge of the column at the same height.
 proc off_macros {x y} {
   upvar macros macros
   foreach box $macros {
     if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      return [uplevel 1 [list east_of_column $x $y]]
+      return [uplevel 1 [list off_column $x $y]]
     }
   }
   return [list $x $y]
@@ -285,9 +311,9 @@ dict for {group members} $groups {
     set branch_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set branch_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     if {[string match column_* $group]} {
-      set branch_x $column_x_max
+      set branch_x [expr {$column_x_max + [ord::microns_to_dbu [expr {$::env(MACRO_SIDE_HALO) + 10}]]}]
     }
-    lassign [east_of_column $branch_x $branch_y] branch_x branch_y
+    lassign [off_column $branch_x $branch_y] branch_x branch_y
     set branch [clock_buffer clk_branch_${group}_$part $branch_x $branch_y $root_net {}]
     incr branch_count
     set branch_net [[$branch findITerm X] getNet]
@@ -318,13 +344,13 @@ foreach net $::plan_nets {
   assign_ndr -ndr clock_plan -net [$net getName]
 }
 
-# Build the trees below the taps, behind every clock gate and behind the clock muxes
+# Build the trees below the taps, behind every clock gate but the bank gates, and behind the clock muxes
 # Given a list of nets, the tree builder leaves every other net alone, so each gate's output and each mux's output
 # are listed too.
 set tree_nets $tap_nets
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match *gcp_1 $master]} {
+  if {$master eq "sg13g2_slgcp_1" && ![string match *.u_clock_gate.u_gate [$inst getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
   if {[string match *u_mux [$inst getName]] && $master eq "sg13g2_mux2_2"} {

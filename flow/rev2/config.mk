@@ -10,7 +10,10 @@ export DESIGN_DIR = $(FLOW_DIR)
 # Synthesis: the inferred clock gates' test enable on scan_en
 export SYNTH_SCRIPT = $(REV2_DIR)/synth.tcl
 
-# Placement: scan chains, then the bank gates beside their macros
+# Floorplan: the release's netlist edits, with each bank gate's test enable on its own tie cell
+export POST_FLOORPLAN_TCL = $(REV2_DIR)/floorplan_hook.tcl
+
+# Placement: scan chains, then the bank gates and their tie cells beside their macros
 export POST_GLOBAL_PLACE_TCL = $(REV2_DIR)/global_place_hook.tcl
 
 # Clock distribution of clk (flow/rev2/clock_plan.tcl): a trunk from the pad to the root east of the column, a

@@ -3,11 +3,11 @@
 source [file join [file dirname [info script]] .. synth.tcl]
 
 # Take scan_en as the inferred gates' test enable
-# The release script ties it low, and its floorplan moved the pin to test_mode. Here each gate's pin moves to the
-# scan_en pad's net, and the netlist is written again.
+# The release script ties it low, and its floorplan moved the pin to test_mode. Here each inferred gate's pin moves
+# to the scan_en pad's net, and the netlist is written again. The bank gates keep theirs tied low.
 tee -q -o $::env(RESULTS_DIR)/clock_gates.txt select -list t:sg13g2_slgcp_1
 set list [open $::env(RESULTS_DIR)/clock_gates.txt]
-set gates [split [string trim [read $list]] "\n"]
+set gates [lsearch -all -inline -not [split [string trim [read $list]] "\n"] *u_clock_gate.u_gate]
 close $list
 yosys cd $::env(DESIGN_NAME)
 foreach gate $gates {

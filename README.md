@@ -20,6 +20,34 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pinout.rst) and
 [doc/spare_cells.rst](doc/spare_cells.rst). Run records are in [runs/](runs/).
 
+## Revision 2 (release 1.2, in progress)
+
+`pxr_chip_rev2` is the second base-layer revision, for the next mask set: release 1.1's function with the same
+pinout, pad ring, outline, package and board, and new base layers. Its RTL carries the first ECO's function in the
+sources (design review C3, E6 and E9): each bank gate is closed by `scan_en` and has its test enable tied low by a
+tie cell beside it, and synthesis connects the inferred gates' test enables to `scan_en`. Its capture mode times `scan_en` from
+its pad within the tester's window of 5 to 10 ns after the rising edge (review E2, E3), and the flow repairs the
+`scan_en` tree against that mode (E4). Its `clk` distribution is planned ahead of the tree builder (specification,
+Distribution of clk): a trunk of two buffers from the pad to a root beside the macro column at the height of the load
+centroid, six branches and 20 taps, one tap for each channel between SRAM pairs, and spread clock gates cloned per
+group of registers. The bench passes unchanged on the revision's RTL, with coverage and mutants.
+
+Commit f9416ba's plan at the tree stage (runs/clock_plan.rst) put the latest `clk` sink at 3.26 ns at slow and func
+setup at slow at -0.062 ns, both on placement estimates and before routing and closure (release 1.1's routed and
+extracted layout: 4.95 ns). On release
+1.1's layout `scan_en` at the clock edge fails hold by up to 1.864 ns and passes within the window by 3.136 ns or more
+(runs/scan_en_window.rst). The revision has not yet been routed and signed off, so none of its sign-off figures
+exist, and release 1.2 has not been made.
+
+<img src="doc/figures/clock_plan.png" width="200" alt="clk trunk, root, branches and taps over the floorplan">
+
+*The `clk` trunk (red), root (orange), branches (blue) and taps (green) over the macro column, drawn as lines from
+each driver to its loads on commit f9416ba's tree-stage database (`make clock-picture`).*
+
+`make signoff` builds the revision; `make signoff-1.1` builds release 1.1 (release 1.0 and its first ECO) from its
+own files in build/release_1_1, after `scripts/release_files.sh` has checked that each of the 129 files that its
+build reads equals commit 37a0519 (CI runs the same check).
+
 ## Release 1.1
 
 Release 1.1 is commit 37a0519: the release 1.0 database with the first ECO, which fixes design review C3. In
@@ -183,8 +211,8 @@ netlist of the same RTL (50,289 cells at synthesis against 49,161); the fourth p
 
 The second base-layer revision (`pxr_chip_rev2`) changes the RTL once more, for design review C3, E6 and E9: release
 1.1's function, which its ECO patched onto the release 1.0 database, is written into `rtl/lbuf_bank.sv`, `rtl/lbuf.sv`
-and `rtl/pxr_core.sv`. Each bank gate is a `sg13g2_lgcp_1` with no test enable, enabled by its port registers and not
-`scan_en`, and synthesis (flow/rev2/synth.tcl) connects the inferred gates' test enables to `scan_en`. The bench
+and `rtl/pxr_core.sv`. Each bank gate is enabled by its port registers and not `scan_en`, with its test enable tied low,
+and synthesis (flow/rev2/synth.tcl) connects the inferred gates' test enables to `scan_en`. The bench
 passes unchanged on it. The released versions of the changed files are kept under releases/1.1/.
 
 ## What is closed and what is open
@@ -231,21 +259,23 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's self-test, the sign-off checks that need only the sources (`lock`, `design`,
-`bench`, `coverage`, `mutants`), the flow through global placement with its constraint, supply and floorplan checks and
-`signoff run --early` on the placed database, and a four-state Icarus simulation of the synthesized netlist in which
-no control output may be unknown after reset.
+It runs the reference model's self-test, the check that release 1.1's build files equal commit 37a0519, the sign-off
+checks that need only the sources on the revision (`lock`, `design`, `bench`, `coverage`, `mutants`), the revision's
+flow through global placement with its constraint, supply and floorplan checks and `signoff run --early` on the
+placed database, and a four-state Icarus simulation of the synthesized netlist in which no control output may be
+unknown after reset.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to the merged GDS (`make layout`), the closure
+`make signoff` rebuilds the revision from a clean checkout: the flow to the merged GDS (`make layout`), the closure
 stage (`make eco`, which runs `make eco-repair` and then `make eco-route`), seal ring and fill (`make final-gds`),
 the hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC
-by mode), the sign-off command on every mode and corner, and the own checks (`make own-checks`, summary in
-build/own/summary.tsv), then the first ECO on that database (`make eco1`), the sign-off command on `pxr_chip_eco1` and
-the own checks on the ECO's database (`make own-checks-eco1`, build/own_eco1/summary.tsv). On twelve threads
-(`NUM_CORES=12`) it took 5 h 20 min in the release 1.1 run, which shared the machine for four hours; the release 1.0
-part alone took 3 h 1 min in the release 1.0 run. Other targets: `make synth`, `make place`,
+by mode), the sign-off command on `pxr_chip_rev2` in every mode and corner, and the own checks (`make own-checks`,
+summary in build/own/summary.tsv). `make signoff-1.1` lays out release 1.1's files in build/release_1_1 and runs its
+own `make signoff` there: release 1.0's layout, sign-off and own checks, then the first ECO on that database
+(`pxr_chip_eco1`). On twelve threads (`NUM_CORES=12`) that took 5 h 20 min in the release 1.1 run.
+`make scan-en-case` times `scan_en` from its pad on that build, at the clock edge and within its window. Other targets: `make synth`, `make place`,
 `make stage-timing` (one stage's database in every mode, one corner a session), `make report-groups`,
-`make laser-timing`, `make check-handoff`, `make pinout`, `make spare-table`, `make vectors`, `make picture`.
+`make laser-timing`, `make check-handoff`, `make pinout`, `make spare-table`, `make vectors`, `make picture`,
+`make clock-picture`.
 
 Tools needed, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 and
@@ -261,8 +291,9 @@ the IHP SG13G2 kit (`$PDK_ROOT`). Build results go to `build/`, which may be a l
 | tests/cases/ | vector files written by the model's generator |
 | tests/fourstate/ | the four-state reset check |
 | tests/scan/ | the scan shift simulation, its chain tracer and the capture test |
-| eco/ | the first ECO's patch to the frozen sources |
-| flow/ | ORFS configuration, SDC files by mode, flow hooks |
+| eco/ | the first ECO's patch to release 1.0's sources |
+| flow/ | ORFS configuration, SDC files by mode, flow hooks; flow/rev2/ holds the revision's own settings and hooks |
+| releases/1.1/ | release 1.1's Makefile and the other released files that the head has changed, and the manifest of its build files |
 | scripts/ | floorplan check, GDS finishing, own sign-off checks, layout picture, table generators |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review |
