@@ -97,3 +97,29 @@ neither estimate decides the aim, and the routed layout is measured next. The ho
 The 13 sinks hang on clones of one to three registers, which the tree builder skips. The clock plan now merges a
 group of fewer than four registers into the nearest group of the same gate (182 clones in place of 215). That change
 came after trial F and is not in the layout of the first full pass.
+
+Routing trial F's layout
+------------------------
+
+The flow of commit f9416ba, run on trial F's tree stage from a clone (``make signoff`` on twelve threads), passed the
+hold stages after the tree, global routing (no overflow) and stopped in detailed routing:
+
+.. code-block:: text
+
+   [ERROR DRT-0222] Pin clkbuf_1_0__f_clk_tap_east_south_0_1_net/X is not visited by any guide
+   Error: detail_route.tcl, 54 DRT-0222
+
+The buffer had lost every sink to the far-sink buffers and the balance, so its output net had no load and no
+routing guide. The dead-gate check (``scripts/check_dead_gates.tcl``) names the same buffer on the tree stage's
+database, and the revision's ``flow/rev2/post_cts.tcl`` now removes tree buffers that drive nothing (commit
+b3c970b).
+
+Trial H
+-------
+
+The review of the plan (design review, Revision review) found the SRAM read paths short of margin (R1): the balance
+padded each bank gate's input as if it were a sink, since the bank gate had become a cell that the balance does not
+walk through, and the tree builder put two buffers between each bank gate and its macro's pins. Trial H is commit
+9993770: the bank gates behind the ``clock_gate`` wrapper again (``sg13g2_slgcp_1`` with a tie cell of its own),
+one buffer from each bank gate to its macro's pins, the west branches on the column's west edge, small clone groups
+merged, tree buffers with no load removed, and the balance's buffers placed at the pin that each delays.

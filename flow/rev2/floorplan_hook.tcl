@@ -14,6 +14,10 @@ foreach gate [$block getInsts] {
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_cell] [$gate getName]_tie]
   set tie_net [odb::dbNet_create $block [$gate getName]_test_enable]
   [$tie findITerm $tie_port] connect $tie_net
+  # Join the supplies now, since the grid's global connection passes over cells marked dont_touch
+  foreach supply {VDD VSS} {
+    [$tie findITerm $supply] connect [$block findNet $supply]
+  }
   [$gate findITerm SCE] disconnect
   [$gate findITerm SCE] connect $tie_net
   $tie setDoNotTouch 1
