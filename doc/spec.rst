@@ -1672,11 +1672,13 @@ buffers change. The latest 3% of sinks set no target, since padding every
 other sink up to them would cost more buffers than it saves skew. A padding
 buffer drives one input, so its slew stays well under the clock pin limit.
 
-On the second pass's tree this brought the rising-edge ``clk`` sinks to
-2.93 to 3.12 ns (skew 0.19 ns, against 0.85) with 393 buffers, the
-``vid_clk`` sinks to a skew of 0.16 ns with 314 and the ``spi_sck`` sinks to
-0.10 ns with 3. A gate padded at its clock input gives its enable path the
-same extra time. The routed design is measured by
+The revision places each padding buffer at the pin that it delays
+(``flow/rev2/post_cts.tcl``). Placed at the driver's side, as in release 1.1,
+the first buffer of a chain drove the whole wire to its load, took up to
+0.37 ns for its step of 0.128 ns, and the balance overshot its target by up
+to 0.19 ns. The figures of each trial of the revision's tree are in the run
+records (runs/clock_plan.rst). A gate padded at its clock input gives its
+enable path the same extra time. The routed design is measured by
 ``scripts/clock_report.tcl`` with the extracted parasitics. The aim is a
 ``clk`` skew of 0.3 ns or less at the slow corner in func mode. Registers on
 the falling edge are counted from that edge, so the pad's duty-cycle
@@ -1728,8 +1730,13 @@ latencies when both corners are loaded.
      - slow and fast
      - hold on the scan paths
    * - capture
+     - slow alone
+     - slew, load and fanout, with ``scan_en`` timed within the tester's
+       window, so that its tree is repaired too
+   * - capture
      - slow and fast
-     - hold between the func domains, which share ``clk`` in test mode
+     - hold between the func domains, which share ``clk`` in test mode,
+       and from ``scan_en`` within its window
 
 Two ``sg13g2_dlygate4sd3_1`` cells sit ahead of each of the 31 laser data
 pads. They hold the codes against the ``las_clk`` edge that launched them,

@@ -71,3 +71,4 @@ scan_en_window,slack check of release 1.1's layout in capture with scan_en from 
 clock_plan_a,tree stage (trunk root branches taps; stopped before repair),,,,,,,,f84f452,clock_plan.rst
 clock_plan_b,tree stage with repair (gate clones; placement estimate),-0.83,-16.94,,,,,,f84f452,clock_plan.rst
 clock_plan_f,tree stage with repair (clones with enables repaired; placement estimate),-0.062,-0.13,-2.531,,,,,f9416ba,clock_plan.rst
+clock_plan_f_route,detailed routing of trial F's layout (stopped: DRT-0222 on a tree buffer with no load),,,,0,,,,f9416ba,clock_plan.rst

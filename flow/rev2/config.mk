@@ -28,3 +28,7 @@ export CLOCK_GATE_SPAN = 400
 
 # The trunk replaces the release's buffers from the clk pad to its tree's roots
 export CLOCK_PAD_BUFFER_PORTS =
+
+# Stage reports: the stock metrics report adds minutes to each stage, and the stage timing and the own checks read
+# the stages that matter
+export SKIP_REPORT_METRICS = 1

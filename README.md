@@ -231,7 +231,19 @@ and the spare-cell map generated from the final database; the release run from a
 the release 1.0 database (scan enables of the clock gates, SRAMs idle in shift) with its own sign-off configuration,
 frozen check, scan shift and capture tests, and the release 1.1 run.
 
-Open, and why:
+Open for the revision (`pxr_chip_rev2`), and why:
+
+- The revision has not yet passed through routing, the closure stage and the sign-off command, so its targets
+  (func setup at slow of at least +0.10 ns, hold in every mode and corner, `clk` skew of at most 0.3 ns per edge in
+  func and shift, the latest `clk` sink at or under 4.0 ns, and every target that release 1.1 met) are not measured
+  on a routed layout yet, and release 1.2 has not been made. Design review E2, E3 and E4 stay open until that run.
+- The balance still overshoots its target on the revision's tree (design review C4 and R7): on trial H the latest
+  `clk` sink rose from 2.990 to 3.257 ns while it padded 545 sinks' branches, and the `vid_clk` tree took 614 padding
+  buffers. The plan's gated registers arrive later than the ungated ones of the same tap, which the padding pays for.
+- Review items R2 to R7 of the revision review are open (design review, Revision review), R3 and R4 with an interface
+  rule in place of a timed check.
+
+Open for releases 1.0 and 1.1, and why:
 
 - Pending row `pxr_chip:routing:top_layer` (`tool:`): the routing check counts the 69 signal ports, whose pins lie
   on the TopMetal2 bond pads, as routing above Metal5 (69 nets reported, the first `clk` at (914, 3600) um). Judged
