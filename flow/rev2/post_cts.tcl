@@ -19,20 +19,26 @@ rename insert_buffer {}
 rename release_insert_buffer insert_buffer
 
 # Remove the clock buffers left with no load
-# The far-sink buffers and the balance can take every sink of a tree leaf, which then drives an empty net.
+# The far-sink buffers and the balance can take every sink of a tree leaf, which then drives an empty net, and its
+# removal can leave its own driver with none, so the search repeats until it finds no such buffer.
 set removed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || ![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set net [$output getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || ![string match clkbuf_* [$inst getName]]} {
+      continue
     }
-    incr removed
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      incr found
+    }
   }
 }
 puts "cts: $removed tree buffers with no load removed"
