@@ -123,3 +123,38 @@ walk through, and the tree builder put two buffers between each bank gate and it
 9993770: the bank gates behind the ``clock_gate`` wrapper again (``sg13g2_slgcp_1`` with a tie cell of its own),
 one buffer from each bank gate to its macro's pins, the west branches on the column's west edge, small clone groups
 merged, tree buffers with no load removed, and the balance's buffers placed at the pin that each delays.
+
+At the tree stage (``balance:`` lines of the stage, then the own clock report and a timing session on placement
+estimates):
+
+.. code-block:: text
+
+   clock plan: 43 clock gates with registers beyond 400 um cloned into 141 more gates
+   clock plan: 14 bank gates drive their macro's clock pins through one buffer
+   balance: clk, 5795 sinks from 2.132 to 2.990 ns, target 2.957 ns (percentile 97)
+   balance: clk, pass 1, 405 buffers, sinks from 2.635 to 3.200 ns
+   balance: clk, pass 3, 15 buffers, sinks from 2.886 to 3.257 ns
+   balance: u_core.u_vid_clk_mux.u_mux, 1227 sinks from 1.328 to 1.880 ns, target 1.832 ns (percentile 97)
+   balance: u_core.u_vid_clk_mux.u_mux, pass 1, 614 buffers, sinks from 1.591 to 1.899 ns
+   cts: 1 tree buffers with no load removed
+   clocks: clk       5501 sinks on the rising edge, insertion min 2.225 mean 2.621 max 2.807 ns, skew 0.582 ns
+   clocks: clk        294 sinks on the falling edge, insertion min 2.839 mean 3.064 max 3.234 ns, skew 0.395 ns
+   shift at slow: clk 7093 sinks 2.225/2.739/3.261 ns skew 1.036 ns (by edge: rising 1.036, falling 0.395)
+   u_core.u_sample_path.u_hfilt.total[71]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    9.16    9.66   -0.50 (VIOLATED)
+   tns max -0.62
+
+Against trial F, the rising-edge skew in func at slow fell from 1.042 to 0.582 ns on placement estimates, and no sink
+hangs on a net without a tree buffer. Three endpoints miss setup, all in one adder of ``u_hfilt`` (-0.50, -0.10 and
+-0.02 ns), against trial F's -0.062 ns over two endpoints, and every other endpoint meets it. In shift the
+rising-edge skew stays at 1.036 ns. The test clock taps join the other trees to ``clk``'s where their own latency
+allows, and the ``vid_clk`` multiplexer takes ``clk`` 0.72 ns later than its tree wanted:
+
+.. code-block:: text
+
+   balance: u_core.u_vid_clk_mux.u_mux tree 1.581 ns, clk wanted at 1.376 ns, tap moved to clk_branch_west_north_0_net
+     with 4 branch buffers, 0 buffers, arrival 2.097 ns, slew 0.041 ns
+
+The ``vid_clk`` multiplexer's ``clk`` input needs a tap of its own on the trunk or the root, at about 1.4 ns, for
+shift to meet the skew aim; the plan has none yet. The removal of the leaf buffer with no load had left its
+own driver without a load: the dead-gate check found it on the stage's database, and the removal now repeats until
+none is left (commit 591c783, applied to this database in place before it was routed).

@@ -197,8 +197,14 @@ proc zone_of {x y} {
   return channel_[expr {min($pair - 1, max(0, int(($y - $y_min) / (($y_max - $y_min) / $pair))))}]
 }
 set zones [dict create]
+set test_inputs {}
 foreach iterm [$clk_net getITerms] {
   if {[$iterm isOutputSignal]} {
+    continue
+  }
+  # The test multiplexers' clk inputs get taps of their own below
+  if {[[$iterm getMTerm] getName] eq "A1" && [string match *u_mux [[$iterm getInst] getName]]} {
+    lappend test_inputs $iterm
     continue
   }
   lassign [$iterm getAvgXY] found x y
@@ -334,6 +340,19 @@ dict for {group members} $groups {
     }
   }
 }
+# Test taps: a branch beside the root and a tap beside each test multiplexer
+# In shift and capture each multiplexer passes clk into a whole tree of its own (vid_clk's takes about 1.6 ns), so
+# its clk input must come early. Hung on a tap among registers, the balance then padded that tap's branch, and the
+# multiplexer's input ended 0.7 ns later than its tree wanted.
+set test_branch [clock_buffer clk_branch_test $root_x $root_y $root_net {}]
+incr branch_count
+foreach iterm $test_inputs {
+  lassign [$iterm getAvgXY] found x y
+  clock_buffer clk_tap_test_[lindex [split [[$iterm getInst] getName] .] end-1] $x $y \
+    [[$test_branch findITerm X] getNet] [list $iterm]
+  incr tap_count
+}
+
 puts "clock plan: clk pad to the root at [format {%.0f %.0f} [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] um\
   over [format %.0f [ord::dbu_to_microns $trunk_length]] um through [expr {$stages + 1}] buffers, $branch_count branches,\
   $tap_count taps"

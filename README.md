@@ -46,7 +46,8 @@ each driver to its loads on commit f9416ba's tree-stage database (`make clock-pi
 
 `make signoff` builds the revision; `make signoff-1.1` builds release 1.1 (release 1.0 and its first ECO) from its
 own files in build/release_1_1, after `scripts/release_files.sh` has checked that each of the 129 files that its
-build reads equals commit 37a0519 (CI runs the same check).
+build reads equals commit 37a0519 (CI runs the same check, which fails on an edited copy: runs/release_files.rst).
+The target's layout of the files equals the release 1.1 run's clone; the whole target has not been run since.
 
 ## Release 1.1
 
