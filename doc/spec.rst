@@ -1579,6 +1579,10 @@ spacing on Metal4 and Metal5.
        registers), and the rest of the core west and east of the column's
        middle is cut into groups of at most 320 loads within 800 um
        (``CLOCK_TAP_LOADS``, ``CLOCK_TAP_SPAN``).
+   * - Test taps
+     - ``clk_branch_test``, ``clk_tap_test_<mux>``
+     - A seventh branch beside the root, and one tap beside each test
+       multiplexer, which drives its ``clk`` input alone.
 
 The root stands near the centroid of the loads, which lies over the macro
 column, rather than in a channel between two macros, where the tree builder
@@ -1596,6 +1600,11 @@ the pad, the trunk and the root with them.
 Each bank gate drives its macro's two clock pins through one buffer beside
 it, and the gate's net is left out of the tree builder's list, since the gate
 stands between its pins.
+
+In shift and capture each test multiplexer passes ``clk`` into a whole tree
+of its own, ``vid_clk``'s taking about 1.6 ns, so its ``clk`` input must
+arrive early, at about 1.4 ns at slow. The test taps give it that point
+without a detour through a region's branch, which the balance may pad.
 
 A clock gate whose registers spread over more than 400 um
 (``CLOCK_GATE_SPAN``) is cloned ahead of the tree: each group of its
