@@ -158,3 +158,40 @@ The ``vid_clk`` multiplexer's ``clk`` input needs a tap of its own on the trunk 
 shift to meet the skew aim; the plan has none yet. The removal of the leaf buffer with no load had left its
 own driver without a load: the dead-gate check found it on the stage's database, and the removal now repeats until
 none is left (commit 591c783, applied to this database in place before it was routed).
+
+Trial I
+-------
+
+Trial I is trial H with the test taps of commit bba8896: the three test multiplexers' ``clk`` inputs on a branch
+beside the root, each through a tap beside its multiplexer. It ran the tree stage on trial H's placement on one
+thread and was stopped once the balance had placed the test taps, before the repair. The balance then found each
+multiplexer's input where its tree wants it, or nearly:
+
+.. list-table:: ``clk`` arrival at each test multiplexer's input at slow, against what its tree wants
+   :header-rows: 1
+
+   * - Multiplexer
+     - Trial H, wanted
+     - Trial H, arrival
+     - Trial I, wanted
+     - Trial I, arrival
+   * - ``u_vid_clk_mux``
+     - 1.376 ns
+     - 2.097 ns (moved to a west branch, four buffers)
+     - 1.506 ns
+     - 1.643 ns (kept)
+   * - ``u_spi_sck_mux``
+     - 1.804 ns
+     - 2.049 ns (moved to an east tap, one buffer)
+     - 1.931 ns
+     - 1.943 ns (kept, one pad)
+   * - ``u_clk_half_mux``
+     - 0.898 ns
+     - 1.275 ns (moved to the root's net, one buffer)
+     - 1.024 ns
+     - 1.559 ns (moved to the test branch's net, one buffer)
+
+The ``clk`` balance of trial I padded more (919 buffers, sinks at 3.001 to 3.336 ns after it) than trial H's (545,
+2.886 to 3.257 ns) from a start of 2.191 to 3.124 ns. The ``clk_half`` multiplexer, whose tree takes 2.06 ns, wants
+``clk`` earlier than any branch gives it, so its tap now hangs on the root's net itself (commit after bba8896); that
+change has not been run.

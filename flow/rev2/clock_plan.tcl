@@ -340,16 +340,18 @@ dict for {group members} $groups {
     }
   }
 }
-# Test taps: a branch beside the root and a tap beside each test multiplexer
+# Test taps: a tap beside each test multiplexer, on a branch beside the root
 # In shift and capture each multiplexer passes clk into a whole tree of its own (vid_clk's takes about 1.6 ns), so
 # its clk input must come early. Hung on a tap among registers, the balance then padded that tap's branch, and the
-# multiplexer's input ended 0.7 ns later than its tree wanted.
+# multiplexer's input ended 0.7 ns later than its tree wanted. The clk_half multiplexer, whose tree takes about
+# 2.1 ns, wants clk at about 1.0 ns, so its tap hangs on the root's net itself.
 set test_branch [clock_buffer clk_branch_test $root_x $root_y $root_net {}]
 incr branch_count
 foreach iterm $test_inputs {
   lassign [$iterm getAvgXY] found x y
-  clock_buffer clk_tap_test_[lindex [split [[$iterm getInst] getName] .] end-1] $x $y \
-    [[$test_branch findITerm X] getNet] [list $iterm]
+  set mux [lindex [split [[$iterm getInst] getName] .] end-1]
+  set source [expr {$mux eq "u_clk_half_mux" ? $root_net : [[$test_branch findITerm X] getNet]}]
+  clock_buffer clk_tap_test_$mux $x $y $source [list $iterm]
   incr tap_count
 }
 
