@@ -72,3 +72,5 @@ clock_plan_a,tree stage (trunk root branches taps; stopped before repair),,,,,,,
 clock_plan_b,tree stage with repair (gate clones; placement estimate),-0.83,-16.94,,,,,,f84f452,clock_plan.rst
 clock_plan_f,tree stage with repair (clones with enables repaired; placement estimate),-0.062,-0.13,-2.531,,,,,f9416ba,clock_plan.rst
 clock_plan_f_route,detailed routing of trial F's layout (stopped: DRT-0222 on a tree buffer with no load),,,,0,,,,f9416ba,clock_plan.rst
+clock_plan_h,tree stage with repair (bank gates behind the wrapper; placement estimate),-0.496,-0.62,-2.600,,,,,591c783,clock_plan.rst
+clock_plan_i,tree stage with test taps (stopped after the balance),,,,,,,,bba8896,clock_plan.rst
