@@ -195,3 +195,34 @@ The ``clk`` balance of trial I padded more (919 buffers, sinks at 3.001 to 3.336
 2.886 to 3.257 ns) from a start of 2.191 to 3.124 ns. The ``clk_half`` multiplexer, whose tree takes 2.06 ns, wants
 ``clk`` earlier than any branch gives it, so its tap now hangs on the root's net itself (commit after bba8896); that
 change has not been run.
+
+Routing trial H's layout
+------------------------
+
+The flow of commit 591c783 ran from trial H's tree stage in a clone (``make signoff`` on thirteen threads, started at
+13:00 UTC). The hold stages after the tree repaired func at fast from -1.04 to +0.12 ns, shift from -1.86 to +0.12 ns
+and capture from -3.02 to +0.12 ns. The capture session that times ``scan_en`` found 8 slew, 28 fanout and 2 load
+misses at slow and inserted 61 buffers in 32 nets, after which only the pads' outside pins with their board loads
+were over a limit. Global routing ended with no overflow and 5,340,938 um of wire (release 1.0's: 5,353,394 um).
+
+The stage timing on the global route (``make stage-timing``, global-route parasitics, one corner a session):
+
+.. code-block:: text
+
+   stage timing: pxr_chip_func slow 5_1_grt.odb: setup -0.950 ns (tns -9.50), hold -0.080 ns (tns -0.09)
+   stage timing: pxr_chip_func fast 5_1_grt.odb: setup 1.200 ns (tns 0.00), hold -0.004 ns (tns -0.00)
+   stage timing: pxr_chip_shift slow 5_1_grt.odb: setup 1.912 ns (tns 0.00), hold 0.126 ns (tns 0.00)
+   stage timing: pxr_chip_shift fast 5_1_grt.odb: setup 6.000 ns (tns 0.00), hold -0.125 ns (tns -0.32)
+   stage timing: pxr_chip_capture slow 5_1_grt.odb: setup 1.912 ns (tns 0.00), hold 0.112 ns (tns 0.00)
+   stage timing: pxr_chip_capture fast 5_1_grt.odb: setup 6.000 ns (tns 0.00), hold -0.228 ns (tns -3.23)
+
+The worst func path at slow is the ``u_hfilt`` adder of the tree stage, ``pair_sum[49]`` to ``total[71]``, which
+now launches 0.67 ns after it captures: its launch register hangs on ``clk_tap_east_south_0_3`` (3.414 ns at the
+register) and its capture register on ``clk_tap_east_north_0_1`` (2.741 ns). On the global route the east branches'
+nets read 0.73 ns where placement had read about 0.3 ns, so the two halves of the east strip no longer meet, and the
+filter's registers straddle them. The balance measured its targets before the hold stages and this route.
+
+Detailed routing did not converge in the time left: after twelve iterations and 91 minutes it stood at 179
+violations (release 1.0's base had 13 at its ninth iteration and none at its fourteenth), and the run was ended with
+the session. Its cause was not found; the double-width clock nets of the plan in the channels are the first
+suspect. No routed or extracted figure of the revision exists yet.

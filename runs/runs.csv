@@ -74,3 +74,5 @@ clock_plan_f,tree stage with repair (clones with enables repaired; placement est
 clock_plan_f_route,detailed routing of trial F's layout (stopped: DRT-0222 on a tree buffer with no load),,,,0,,,,f9416ba,clock_plan.rst
 clock_plan_h,tree stage with repair (bank gates behind the wrapper; placement estimate),-0.496,-0.62,-2.600,,,,,591c783,clock_plan.rst
 clock_plan_i,tree stage with test taps (stopped after the balance),,,,,,,,bba8896,clock_plan.rst
+clock_plan_h_grt,global route of trial H's layout (no overflow; stage timing on global-route parasitics),-0.950,-9.50,-0.228,0,,,,591c783,clock_plan.rst
+clock_plan_h_route,detailed routing of trial H's layout (179 violations after 12 iterations; ended with the session),,,,0,179,,,591c783,clock_plan.rst

@@ -232,6 +232,14 @@ and the spare-cell map generated from the final database; the release run from a
 the release 1.0 database (scan enables of the clock gates, SRAMs idle in shift) with its own sign-off configuration,
 frozen check, scan shift and capture tests, and the release 1.1 run.
 
+Closed for the revision (`pxr_chip_rev2`): its RTL with release 1.1's function, which passes the bench unchanged
+with coverage and mutants; its flow through the clock tree with the planned `clk` distribution, the bank gates and
+their tie cells beside their macros (review E6 and E9 fixed, a dead-gate own check that fails on release 1.1's open
+NAND2B), capture constraints that time `scan_en` within its window and a capture session that repairs its tree;
+`scan_en` at the clock edge and within its window on release 1.1's layout; the check that release 1.1's build files
+equal commit 37a0519, in CI; a CI rehearsal of the revision (runs/ci_rehearsal_rev2.rst); the review of the plan
+and its first tree stage (design review, Revision review).
+
 Open for the revision (`pxr_chip_rev2`), and why:
 
 - The revision has not yet passed through routing, the closure stage and the sign-off command, so its targets
