@@ -223,6 +223,6 @@ nets read 0.73 ns where placement had read about 0.3 ns, so the two halves of th
 filter's registers straddle them. The balance measured its targets before the hold stages and this route.
 
 Detailed routing did not converge in the time left: after twelve iterations and 91 minutes it stood at 179
-violations (release 1.0's base had 13 at its ninth iteration and none at its fourteenth), and the run was ended with
-the session. Its cause was not found; the double-width clock nets of the plan in the channels are the first
+violations, where release 1.0's base had fallen to 65 after eight iterations and to none after thirteen, and the run
+was ended with the session. Its cause was not found; the double-width clock nets of the plan in the channels are the first
 suspect. No routed or extracted figure of the revision exists yet.
