@@ -32,17 +32,20 @@ Distribution of clk): a trunk of two buffers from the pad to a root beside the m
 centroid, six branches and 20 taps, one tap for each channel between SRAM pairs, and spread clock gates cloned per
 group of registers. The bench passes unchanged on the revision's RTL, with coverage and mutants.
 
-Commit f9416ba's plan at the tree stage (runs/clock_plan.rst) put the latest `clk` sink at 3.26 ns at slow and func
-setup at slow at -0.062 ns, both on placement estimates and before routing and closure (release 1.1's routed and
-extracted layout: 4.95 ns). On release
+The plan was judged at the tree stage in trials A to I (runs/clock_plan.rst), each with its cause found in the paths
+and the tree. On trial H, the plan of commit 591c783, the latest `clk` sink is at 3.26 ns at slow and the rising-edge
+skew in func 0.58 ns, both on placement estimates, and func setup at slow misses by 0.50 ns on one adder; release
+1.1's routed and extracted layout had its latest sink at 4.95 ns and a rising-edge skew of 0.550 ns. On the global
+route of trial H, func setup at slow reads -0.950 ns, because two halves of the east strip's tree no longer meet, and
+its detailed routing did not converge in the time left (179 violations after twelve iterations). So the revision has
+no routed or extracted figure yet, none of its sign-off figures exist, and release 1.2 has not been made. On release
 1.1's layout `scan_en` at the clock edge fails hold by up to 1.864 ns and passes within the window by 3.136 ns or more
-(runs/scan_en_window.rst). The revision has not yet been routed and signed off, so none of its sign-off figures
-exist, and release 1.2 has not been made.
+(runs/scan_en_window.rst).
 
 <img src="doc/figures/clock_plan.png" width="200" alt="clk trunk, root, branches and taps over the floorplan">
 
 *The `clk` trunk (red), root (orange), branches (blue) and taps (green) over the macro column, drawn as lines from
-each driver to its loads on commit f9416ba's tree-stage database (`make clock-picture`).*
+each driver to its loads on trial F's tree-stage database (commit f9416ba, `make clock-picture`).*
 
 `make signoff` builds the revision; `make signoff-1.1` builds release 1.1 (release 1.0 and its first ECO) from its
 own files in build/release_1_1, after `scripts/release_files.sh` has checked that each of the 129 files that its
@@ -247,8 +250,14 @@ Open for the revision (`pxr_chip_rev2`), and why:
   func and shift, the latest `clk` sink at or under 4.0 ns, and every target that release 1.1 met) are not measured
   on a routed layout yet, and release 1.2 has not been made. Design review E2, E3 and E4 stay open until that run.
 - The balance still overshoots its target on the revision's tree (design review C4 and R7): on trial H the latest
-  `clk` sink rose from 2.990 to 3.257 ns while it padded 545 sinks' branches, and the `vid_clk` tree took 614 padding
-  buffers. The plan's gated registers arrive later than the ungated ones of the same tap, which the padding pays for.
+  `clk` sink rose from 2.990 to 3.257 ns while it added 545 buffers, and the `vid_clk` tree took 614 padding buffers.
+  The plan's gated registers arrive later than the ungated ones of the same tap, which the padding pays for. Placing
+  each padding buffer at its pin did not stop the overshoot; the balance measures on a fresh global route in each
+  pass, whose detours move, which is the next suspect.
+- Trial H's detailed routing did not converge (179 violations after twelve iterations), with the cause not found,
+  and its global route shows the east strip's two branches 0.67 ns apart on a func path. The clk aims therefore stand
+  after three attempts at the tree stage (trials F, H and I) without a routed figure; the next attempt balances the
+  branches on the global route after the hold stages.
 - Review items R2 to R7 of the revision review are open (design review, Revision review), R3 and R4 with an interface
   rule in place of a timed check.
 
