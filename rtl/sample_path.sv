@@ -53,6 +53,7 @@ module sample_path
   logic [23:0]        window [4][4];
   logic               sample_strobe;
   logic               sample_active;
+  logic               plan_black;
   logic [6:0]         weight_x_outer [2];
   logic [10:0]        weight_x_inner [2];
   logic [6:0]         weight_y_outer [2];
@@ -87,7 +88,8 @@ module sample_path
     .load_row        (load_row),
     .load_bank       (load_bank),
     .load_black      (load_black),
-    .load_late       (load_late)
+    .load_late       (load_late),
+    .plan_black      (plan_black)
   );
 
   // Cache and window select
@@ -101,6 +103,7 @@ module sample_path
     .load_bank     (load_bank),
     .load_black    (load_black),
     .load_late     (load_late),
+    .plan_black    (plan_black),
     .xy_sample     (xy_sample),
     .xy_active     (xy_active),
     .xy_column     (xy_column),

@@ -14,6 +14,7 @@ module tile_cache
   input  logic [3:0]         load_bank [4],
   input  logic [3:0]         load_black,
   input  logic               load_late,
+  input  logic               plan_black,
 
   // sample position, x and y stage
   input  logic               xy_sample,
@@ -41,6 +42,7 @@ module tile_cache
   logic [6:0]         tag_high [4];
   logic signed [9:0]  tag_row [4];
   logic               tag_late [4];
+  logic               tag_black [4];
   logic [47:0]        cache_line [4][4];
   logic [1:0]         load_slot;
 
@@ -58,9 +60,11 @@ module tile_cache
   logic [23:0]        window_next [4][4];
   logic [3:0]         present;
   logic [3:0]         substituted;
+  logic [3:0]         black;
   logic               check_active;
   logic [3:0]         check_present;
   logic [3:0]         check_substituted;
+  logic               check_black;
 
   // Clamp a window column to the image.
   function automatic logic [9:0] clamp_column(input logic signed [10:0] column, input int offset);
@@ -82,6 +86,7 @@ module tile_cache
         tag_high[s] <= '0;
         tag_row[s] <= '0;
         tag_late[s] <= 1'b0;
+        tag_black[s] <= 1'b0;
         for (int j = 0; j < 4; j++) begin
           cache_line[s][j] <= '0;
         end
@@ -91,6 +96,7 @@ module tile_cache
       tag_high[load_slot] <= load_pair[8:2];
       tag_row[load_slot] <= load_row;
       tag_late[load_slot] <= load_late;
+      tag_black[load_slot] <= &load_black;
       for (int j = 0; j < 4; j++) begin
         cache_line[load_slot][j] <= load_black[j] ? '0 : bank_rdata[load_bank[j]];
       end
@@ -205,6 +211,7 @@ module tile_cache
       end
       present[k] = rows_present[column_slot[k]] && tag_high[column_slot[k]] == column_high[k];
       substituted[k] = tag_late[column_slot[k]];
+      black[k] = tag_black[column_slot[k]];
     end
   end
 
@@ -245,18 +252,21 @@ module tile_cache
   end
 
   // Register the column checks and reduce them one clock later
+  // A window drawn from slots loaded black while no line is complete is black, as it should be, so it is not missed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_active <= 1'b0;
       check_present <= '0;
       check_substituted <= '0;
+      check_black <= 1'b0;
       missed <= 1'b0;
       row_late <= 1'b0;
     end else begin
       check_active <= check && select_active;
       check_present <= present;
       check_substituted <= substituted;
-      missed <= check_active && !(&check_present);
+      check_black <= plan_black && (&black);
+      missed <= check_active && !(&check_present) && !check_black;
       row_late <= check_active && (|check_substituted);
     end
   end

@@ -31,11 +31,15 @@ module tile_fetch
   output logic signed [9:0]  load_row,
   output logic [3:0]         load_bank [4],
   output logic [3:0]         load_black,
-  output logic               load_late
+  output logic               load_late,
+
+  // every window row black, with the plan
+  output logic               plan_black
 );
 
   localparam int LAST_PAIR = PAIRS_PER_LINE - 1;
   localparam int LAST_LINE = IMAGE_HEIGHT - 1;
+  localparam int DONE_PAIRS = SLOTS * (SLOTS - 1) / 2;
 
   typedef struct packed {
     logic [8:0]        pair;
@@ -60,6 +64,11 @@ module tile_fetch
       return 9'(LAST_PAIR);
     end
     return 9'(column >>> 1);
+  endfunction
+
+  // Number the slot pairs a > b.
+  function automatic int pair_index(input int a, input int b);
+    return a * (a - 1) / 2 + b;
   endfunction
 
   // Reduce a line number modulo 7 by summing its octal digits.
@@ -94,8 +103,10 @@ module tile_fetch
   logic signed [9:0]  plan_row;
   row_plan_t          plan;
   row_plan_t          next_plan;
+  logic [SLOTS-1:0]   slot_done;
+  logic [DONE_PAIRS-1:0] done_after;
+  logic [2:0]         done_slot;
   logic [2:0]         newest_slot;
-  logic               newest_seen;
   logic               newest_valid;
 
   logic               cache_valid [4];
@@ -173,18 +184,59 @@ module tile_fetch
     end
   end
 
-  // Track the newest complete line
+  // Order the slots by their last line_done
+  // Bit pair_index(a, b) of done_after, for a > b, is set when slot a's line_done came after slot b's. A slot takes part only once it
+  // has had a line_done since reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      newest_slot <= '0;
-      newest_seen <= 1'b0;
+      slot_done <= '0;
+      done_after <= '0;
     end else if (line_done) begin
-      newest_slot <= slot_of(line_done_index);
-      newest_seen <= 1'b1;
+      slot_done[done_slot] <= 1'b1;
+      for (int a = 1; a < SLOTS; a++) begin
+        for (int b = 0; b < a; b++) begin
+          if (3'(a) == done_slot) begin
+            done_after[pair_index(a, b)] <= 1'b1;
+          end else if (3'(b) == done_slot) begin
+            done_after[pair_index(a, b)] <= 1'b0;
+          end
+        end
+      end
     end
   end
 
-  assign newest_valid = newest_seen && slot_complete[newest_slot];
+  assign done_slot = slot_of(line_done_index);
+
+  // Pick the complete slot whose line_done came last
+  always_comb begin
+    logic [SLOTS-1:0] ready;
+    logic [SLOTS-1:0] newest;
+    ready = slot_done & slot_complete;
+    newest_slot = '0;
+    for (int a = 0; a < SLOTS; a++) begin
+      newest[a] = ready[a];
+      for (int b = 0; b < SLOTS; b++) begin
+        if (b < a && ready[b] && !done_after[pair_index(a, b)]) begin
+          newest[a] = 1'b0;
+        end else if (b > a && ready[b] && done_after[pair_index(b, a)]) begin
+          newest[a] = 1'b0;
+        end
+      end
+      if (newest[a]) begin
+        newest_slot = 3'(a);
+      end
+    end
+    newest_valid = |ready;
+  end
+
+  // Flag a plan with every row black
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_black <= 1'b0;
+    end else begin
+      plan_black <= !newest_valid;
+    end
+  end
 
   // Plan the buffer slot of each window row
   // The plan trails the target row by three clocks. A row crossing falls in

@@ -16,8 +16,11 @@ export POST_FLOORPLAN_TCL = $(REV2_DIR)/floorplan_hook.tcl
 # Placement: scan chains, then the bank gates and their tie cells beside their macros
 export POST_GLOBAL_PLACE_TCL = $(REV2_DIR)/global_place_hook.tcl
 
-# Clock distribution of clk (flow/rev2/clock_plan.tcl): a trunk from the pad to the root east of the column, a
-# branch for each side and half, and taps of at most CLOCK_TAP_LOADS loads, below which the tree builder works
+# Clock distribution of clk: the release's tree from the pad buffers, balance and repair (flow/post_cts.tcl)
+# CLOCK_PLAN=1 builds the planned trunk, branches and taps of flow/rev2/clock_plan.tcl instead. It was judged at the
+# tree stage and global route only, and its detailed routing has not converged.
+CLOCK_PLAN ?= 0
+ifeq ($(CLOCK_PLAN),1)
 export PRE_CTS_TCL = $(REV2_DIR)/clock_plan.tcl
 export POST_CTS_TCL = $(REV2_DIR)/post_cts.tcl
 export CLOCK_PLAN_CELL = sg13g2_buf_16
@@ -25,9 +28,8 @@ export CLOCK_TRUNK_SPACING = 1000
 export CLOCK_TAP_LOADS = 320
 export CLOCK_TAP_SPAN = 800
 export CLOCK_GATE_SPAN = 400
-
-# The trunk replaces the release's buffers from the clk pad to its tree's roots
 export CLOCK_PAD_BUFFER_PORTS =
+endif
 
 # Stage reports: the stock metrics report adds minutes to each stage, and the stage timing and the own checks read
 # the stages that matter

@@ -123,8 +123,9 @@ set_output_delay -clock [get_clocks clk] 0.0 [get_ports las_clk]
 # MISO is launched on the rising edge after the master has sampled, and taken at the next rising edge.
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
 set_input_transition 0.5 $spi_inputs
-set_input_delay -clock [get_clocks spi_sck] -max 20.0 $spi_inputs
-set_input_delay -clock [get_clocks spi_sck] -min 0.0 $spi_inputs
+# MOSI and CS_N change after the master's falling edge, which leaves 5 ns to the next rising edge.
+set_input_delay -clock [get_clocks spi_sck] -clock_fall -max 20.0 $spi_inputs
+set_input_delay -clock [get_clocks spi_sck] -clock_fall -min 0.0 $spi_inputs
 set_load 1.0 [get_ports spi_miso]
 set_output_delay -clock [get_clocks spi_sck] -max 20.0 [get_ports spi_miso]
 set_output_delay -clock [get_clocks spi_sck] -min 0.0 [get_ports spi_miso]
