@@ -1,5 +1,5 @@
 # pxr_chip_rev2 build
-# Release 1.1 (release 1.0 and its first ECO) builds from its own files: make signoff-1.1.
+# Releases 1.0 and 1.1 build from their own commits (c9bbcce and 37a0519) with make signoff there.
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
@@ -147,13 +147,8 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/pxr_chip_rev2.toml -j $(NUM_CORES) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
 
-# The files that release 1.1's build reads, against its commit
-.PHONY: release-files
-release-files:
-	scripts/release_files.sh check
-
 # Everything CI runs, in order of cost
-ci: model-test release-files function ci-flow fourstate
+ci: model-test function ci-flow fourstate
 
 # Small picture of the final layout for the README
 PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
@@ -309,15 +304,10 @@ own-checks:
 	OWN_VARIANT=$(ECO_VARIANT) OWN_FLOORPLAN=$(RESULTS)/2_floorplan.odb OWN_SRAM_IDLE=1 \
 	  OWN_CAPTURE_REFERENCE=$(RESULTS)/1_2_yosys.v scripts/own_checks.sh $(OWN_DIR) $(SIGNOFF_DIR)
 
-# Release 1.1 from its own files: release 1.0's layout and sign-off, then the first ECO's, in a project of its own
-RELEASE_1_1 := build/release_1_1
-.PHONY: signoff-1.1 scan-en-case
-signoff-1.1:
-	rm -rf $(RELEASE_1_1)
-	scripts/release_files.sh copy $(RELEASE_1_1)
-	$(MAKE) -C $(RELEASE_1_1) signoff FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
-
-# scan_en timed from its pad on release 1.1's layout: at the clock edge, and within the tester's window
+# scan_en timed from its pad on release 1.1's layout, at the clock edge and within the tester's window
+# RELEASE_1_1 is a checkout of commit 37a0519 in which make signoff has run.
+RELEASE_1_1 ?= build/release_1_1
+.PHONY: scan-en-case
 scan-en-case:
 	scripts/scan_en_case.sh $(RELEASE_1_1) build/scan_en_case $(NUM_CORES)
 

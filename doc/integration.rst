@@ -174,7 +174,9 @@ Clocks and reset
    * - ``clk``
      - 137.5 MHz
      - Duty cycle 45% to 55% at the pin, 0.12 ns input transition. 25 MHz
-       in shift and capture.
+       in shift and capture. Below 137.5 MHz in func mode the line buffer
+       can fall behind the video, which drops pairs and sets
+       ``FIFO_OVERFLOW``.
    * - ``vid_clk``
      - 33.3 MHz
      - 0.5 ns input transition, asynchronous to ``clk``
@@ -193,13 +195,13 @@ Bring the chip up in this order:
    low, but the video input leaves reset only on ``vid_clk`` edges, and its
    ``clk`` side stays in reset while ``vid_clk`` is stopped.
 3. Hold ``rst_n`` low for at least 30 ns, then release it. Each domain
-   leaves reset two edges of its own clock later. ``las_clk`` starts with
-   the core, and the laser-code registers leave reset two ``clk_half`` edges
-   after it.
+   leaves reset two edges of its own clock later. ``las_clk`` first rises
+   at the 3rd ``clk`` edge after ``rst_n`` rises, and the laser-code
+   registers leave reset two ``clk_half`` edges after it.
 4. Program the registers over SPI (below) and start ``mir_sync``. Keep each
-   of its levels at least 15 ns long, its period at least 8192 ``clk``
-   cycles, and the jitter of its rising edge within about one ``clk``
-   period.
+   of its levels at least 15 ns long, its period within 8192 to 32767
+   ``clk`` cycles (4.2 kHz to 16.8 kHz), and the jitter of its rising edge
+   within about one ``clk`` period.
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer in
 each domain, so it has no timing relation to any clock. ``mir_sync`` is

@@ -64,7 +64,9 @@ Ports
      - in
      - north
      - ``sg13g2_IOPadIn``
-     - Core clock, 137.5 MHz. Scan clock in test mode.
+     - Core clock, 137.5 MHz in func mode. Below it the line buffer can
+       fall behind the video, which drops pairs and sets
+       ``FIFO_OVERFLOW``. Scan clock in test mode.
    * - ``rst_n``
      - 1
      - in
@@ -178,7 +180,8 @@ source line, counted from 0 after ``vid_vsync``, and the first pixel with
 
 The chip stores lines 0 to 479 and columns 0 to 847. Later lines of a frame
 and later pixels of a line are ignored, and nothing is stored after reset
-until the first rising edge of ``vid_vsync``. A line with fewer than 848
+until the first rising edge of ``vid_vsync``. A ``vid_vsync`` that is high
+when the video input leaves reset counts as a rising edge. A line with fewer than 848
 pixels, or one that lost a pair to a full FIFO, is never complete, and the
 newest complete line is drawn in its place.
 
@@ -212,9 +215,10 @@ Mirror sync and reset
 Hold it high and low for at least 2 ``clk`` periods (15 ns) each. The chip
 averages the period over the last 16 periods and locks its phase to
 ``mir_sync``. Keep the jitter of its rising edge within about +-1 ``clk``
-period (+-7 ns). The chip needs a period of at least 8192 ``clk`` cycles
-(16.8 kHz at most); below that the phase step saturates and LOCKED
-never sets.
+period (+-7 ns). The chip needs a period of 8192 to 32767 ``clk`` cycles
+(4.2 kHz to 16.8 kHz). Below 8192 the phase step saturates and the position
+is not specified. A ``mir_sync`` that is high when the core leaves reset
+counts as a rising edge at the release.
 
 ``STATUS.LOCKED`` rises at the 5th rising edge after reset. It falls at an
 edge more than 2^24 phase units (33.9 clocks) from the expected phase, and at
@@ -487,7 +491,8 @@ written.
      - ``LINE_PERIOD``
      - RO
      - 0x0000
-     - [15:0] last measured input line period in ``clk`` cycles
+     - [15:0] last measured input line period in ``clk`` cycles,
+       saturating at 65535
 
 The ``PHASE_OFFSET`` reset value is 0x2D65 for the pipeline latency of 18
 clocks. ``CONFIG`` and the ``PHASE_OFFSET`` default change if the lane count
@@ -514,7 +519,8 @@ CTRL
    * - 2
      - CORE_RESET
      - The position generator, tile fetch and cache, filters and laser
-       output are held in reset, with ``las_clk`` stopped low.
+       output are held in reset, with ``las_clk`` stopped low. LOCKED,
+       ``MIRROR_PERIOD`` and ``LINE_PERIOD`` read 0 until measured again.
 
 Each reset bit acts from the ``clk`` cycle in which the write takes effect
 until a write clears it. The register file itself is not reset by either
@@ -569,7 +575,8 @@ STATUS
      - W1C
      - an active sample was drawn from a row that stood in for a line that
        was not complete (the newest complete line, or black when no line was
-       complete)
+       complete), in any of the sample's four window rows, whatever its
+       weight
    * - 2
      - FIFO_OVERFLOW
      - W1C

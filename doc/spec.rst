@@ -695,6 +695,9 @@ fraction bits. Ly is the number of cycles between the last two
 ``line_done`` events whose line numbers follow each other (``LINE_PERIOD``).
 vstep is written at the end of cycle L + 17 for a ``line_done`` in cycle L.
 It is 16 bits wide, saturates at 65535 for Ly <= 128 and is 0 after reset.
+vstep is written only for a ``line_done`` whose line follows the one before
+it, and stays 0 until then. Ly saturates at 65535, and vstep is taken from
+the saturated value.
 
 .. code-block:: text
 
@@ -852,6 +855,15 @@ grant edge of its write. ``frame_start`` marks pair 0 of line 0.
 ``line_done`` marks pair 423 of line k and carries k, even for a damaged
 line.
 
+A pair is written into the FIFO at the ``vid_clk`` edge after the one that
+samples its second pixel at the pins. Its write pointer reaches the ``clk``
+side at the 1st or 2nd ``clk`` edge after that through the pointer
+synchronizer, the word enters the request register two edges later, and it
+is granted at the next edge unless fills take its bank, for at most 8
+clocks (FIFO depth). The grant, and with it ``line_done``, ``frame_start``
+and the complete flag, therefore comes at the 4th to the 13th ``clk`` edge
+after the ``vid_clk`` edge that writes the pair into the FIFO.
+
 Bank arbiter
 ------------
 
@@ -957,8 +969,8 @@ Window rows
 The window rows are ``row - 1`` to ``row + 2``, clamped to 0 .. 479. For a
 window row r a fill reads slot r mod 7 when that slot holds line r and its
 complete flag is set. Otherwise the fill reads the newest complete line,
-the one completed last, keeps its normal timing and marks the row as
-substituted. When no line is complete the window row is black (zero), which
+the line completed last among those whose complete flag is still set, keeps
+its normal timing and marks the row as substituted. When no line is complete the window row is black (zero), which
 is a substitution too. An active sample drawn from a substituted row sets
 ``ROW_LATE``. The cache slots are refilled one at a time, so at the switch
 to a substitute one sample can take some columns from the old row and some
@@ -976,7 +988,9 @@ Each cache slot records the row for which it was filled. While ``ty`` is 0,
 a slot filled for ``row - 1`` is read one row down. Its rows ``row - 1`` to
 ``row + 1`` are then in place, and only the bottom row is stale, which has a
 zero weight. ``tile_fetch`` refills all four slots with the new window rows within 32 sample starts,
-before ``ty`` leaves 0, so a row change costs no stall. A slot still filled
+before ``ty`` leaves 0, so a row change costs no stall. The first bin lasts
+32 sample starts only when Ly is at least 4096, so the input line period
+must be at least 4096 ``clk`` cycles (992 ``vid_clk`` periods). A slot still filled
 for the old row after the bin is not resident. Fills for new pairs go before
 fills that only refresh rows.
 
@@ -1000,7 +1014,9 @@ a pair is stale or still pending, is a missed pulse. It adds one to
 ``MISSED_COUNT`` and sets ``STATUS.MISSED``. The sample is still drawn from
 what the cache holds. With 4 lanes a sample's vertical stage can issue in
 either clock of its pulse slot, so a window that becomes resident one clock
-late is not a missed pulse.
+late is not a missed pulse. While no line is complete every window row is
+black, and a window whose cache slots were all filled black is drawn
+correctly, so it is not a missed pulse either.
 
 
 Filter
@@ -1182,11 +1198,13 @@ While the logic behind a port is in reset the port accepts no transfer.
    * - Video input
      - ``rst_n``, ``VID_RESET``
      - Nothing is captured or written. After the release no line is stored
-       until the next rising edge of ``vid_vsync``.
+       until the next rising edge of ``vid_vsync``. A ``vid_vsync`` that is
+       high when the video input leaves reset counts as a rising edge.
    * - ``mir_sync``
      - ``rst_n``, ``CORE_RESET``
      - Edges are ignored. After the release the lock starts again from the
-       1st edge.
+       1st edge. A ``mir_sync`` that is high when the core leaves reset
+       counts as a rising edge at the release.
    * - Laser output
      - ``rst_n``, ``CORE_RESET``
      - Codes and ``las_valid`` are 0. ``las_clk`` stops low, because the
@@ -1203,8 +1221,10 @@ Release
 -------
 
 After ``rst_n`` rises, each domain leaves reset two edges of its own clock
-later. The pulse divider starts with the core, and the laser-code registers
-leave reset two ``clk_half`` edges after that. The video input combines its
+later. The pulse divider starts with the core. ``las_clk`` first rises at
+the 3rd ``clk`` edge after ``rst_n`` rises, or after the write that clears
+``CORE_RESET`` takes effect, and the laser-code registers leave reset two
+``clk_half`` edges after that. The video input combines its
 two resets in a second pair of synchronizers, so each side leaves reset two
 edges of its own clock after both ``rst_video_n`` and ``rst_video_pix_n``
 have been released. The capture registers therefore take their first value
@@ -1219,6 +1239,12 @@ asynchronously by ``rst_n`` and by ``spi_cs_n``, so a frame never waits for
 address, data and request are held in registers that only ``rst_n`` clears,
 until ``clk`` has taken them. Raising ``spi_cs_n`` right after the 32nd bit
 cannot lose the write.
+
+The ``spi_sck`` side can leave reset while ``clk`` is stopped and the
+``clk`` side is still in reset. For its first three edges after reset the
+``clk`` side takes the request toggle as it stands, without a request, and
+acknowledges it, so the two ends of the handshake agree and a frame that
+toggled it during the reset is not carried out.
 
 After a core reset the output stays dark until the lock is regained, four
 mirror periods after the 1st ``mir_sync`` edge. The geometry shadows hold
@@ -1528,7 +1554,7 @@ multiplexers are ``sg13g2_mux2_2`` cells behind the ``clock_mux`` wrapper.
      - Root
    * - ``clk``
      - 5,767 registers and 28 SRAM pins
-     - ``clk_root``, at the end of the trunk from ``u_pad_clk``
+     - ``u_pad_clk``, then its buffers and the tree builder's trunk
    * - ``vid_clk``
      - 1,227 registers
      - output of ``u_vid_clk_mux``
@@ -1545,82 +1571,21 @@ bank's clock gate.
 Distribution of clk
 ~~~~~~~~~~~~~~~~~~~
 
-The upper levels of ``clk`` are placed by ``flow/rev2/clock_plan.tcl`` ahead of
-the tree builder, all in ``sg13g2_buf_16`` on nets with twice the width and
-spacing on Metal4 and Metal5.
+The ``clk`` pad drives a buffer at the core's north edge below it, and
+repeaters at most 700 um apart (``CLOCK_PAD_BUFFER_SPACING``) carry the net
+on a straight line to the centre of the tree's loads
+(``flow/pad_clock_buffers.tcl``, all ``sg13g2_buf_16``). The tree builder
+puts its trunk and root buffers below the last of them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 30 56
-
-   * - Level
-     - Cells
-     - Placement
-   * - Trunk
-     - ``clk_trunk_0``, ``clk_trunk_1``
-     - The first at the core's north edge below the pad (x 914 um), the
-       second on the way to the root. The trunk runs east along that edge
-       to the column's east side and then south, one L of about 1.8 mm, with
-       a buffer at most 1 mm apart (``CLOCK_TRUNK_SPACING``).
-   * - Root
-     - ``clk_root``
-     - At the height of the centroid of clk's loads, moved east off the
-       macro column to its edge (about x 1162, y 1780 um).
-   * - Branches
-     - ``clk_branch_<side>_<half>_<n>``
-     - One for each side of the column (west, east, and the column's
-       channels) and each half (north and south of the root), at the centre
-       of its taps, at most eight taps each. The channels' branches stand at
-       the column's east edge.
-   * - Taps
-     - ``clk_tap_<side>_<half>_<n>_<m>``
-     - One at the centre of each group of loads: every channel between a
-       pair of macros has one (its two bank gates and their port
-       registers), and the rest of the core west and east of the column's
-       middle is cut into groups of at most 320 loads within 800 um
-       (``CLOCK_TAP_LOADS``, ``CLOCK_TAP_SPAN``).
-   * - Test taps
-     - ``clk_branch_test``, ``clk_tap_test_<mux>``
-     - A seventh branch beside the root, and one tap beside each test
-       multiplexer, which drives its ``clk`` input alone.
-
-The root stands near the centroid of the loads, which lies over the macro
-column, rather than in a channel between two macros, where the tree builder
-had put its roots, on light loads with long nets to the strips. The tree
-builder then works below each tap, with clusters of at most 8 sinks within
-60 um and buffers at most 200 um apart. Its clusters stay within a tap, so a
-channel's bank gates and the port registers placed in that channel share
-every level down to their channel's tap. The falling-edge port registers
-launch the half-cycle paths into their macro's pins, and the common path with
-the macro's clock then earns back the derate on about 1.4 ns of shared tree.
-Port registers placed just west of the column hang on a west tap, and the
-write data and BIST address registers, which feed all 14 macros, share only
-the pad, the trunk and the root with them.
-
-Each bank gate drives its macro's two clock pins through one buffer beside
-it, and the gate's net is left out of the tree builder's list, since the gate
-stands between its pins.
-
-In shift and capture each test multiplexer passes ``clk`` into a whole tree
-of its own, ``vid_clk``'s taking about 1.6 ns, so its ``clk`` input must
-arrive early, at about 1.4 ns at slow. The test taps give it that point
-without a detour through a region's branch, which the balance may pad.
-
-A clock gate whose registers spread over more than 400 um
-(``CLOCK_GATE_SPAN``) is cloned ahead of the tree: each group of its
-registers within that span gets a gate of its own at the group's centre, on
-the same enable and test enable, and the gate joins the tap of its
-neighbours. The video FIFO's storage gates drive registers along 1.6 mm of
-the west strip, and the tile cache's and tile fetch's gates registers over
-the whole east half, so 44 gates get 215 clones. The enables that now reach
-several gates are buffered right after the cloning.
-
-The plan expects at the slow corner, with placement estimates, about 0.6 ns
-from the pad to the root, 1.4 ns to the taps, and 2.0 to 2.6 ns at the
-registers, gated ones about 0.3 ns later than ungated ones before the
-balance. The aims are a skew of at most 0.3 ns on each edge in func and in
-shift and no sink later than 4.0 ns, at the slow corner on the routed and
-extracted layout, as ``scripts/clock_report.tcl`` measures them.
+``CLOCK_PLAN=1`` builds a planned distribution instead
+(``flow/rev2/clock_plan.tcl``): a trunk of two buffers to a root beside the
+macro column at the height of the load centroid, a branch for each side and
+half, a tap for each channel between SRAM pairs and for each group of at most
+320 loads elsewhere, test taps for the test multiplexers, and clones of
+clock gates whose registers spread over more than 400 um. It was judged at
+the tree stage and at global route only (runs/clock_plan.rst), and its
+detailed routing did not converge, so the revision is built with the
+distribution above.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -1660,11 +1625,13 @@ Tree building
 The tree builder clusters at most 8 sinks within 60 um and puts buffers at
 most 200 um apart, with ``sg13g2_buf_16`` throughout. The kit's Liberty
 allows a fanout of 8 on clock nets too, so no tree net drives more than 8
-inputs. It is given the taps' nets, each gate's output and each
-multiplexer's output, and builds a tree below each. Below a tap it builds one
-tree for the gates and one for the registers. It balances each tree, but not
-the trees against each other, so a gate's registers arrive later than the
-ungated registers of the same tap by the gate and the levels below it.
+inputs. The builder balances each gate's own subtree, but not the subtrees of
+different gates against each other or against the ungated registers. On the
+second pass's tree (slow corner, placement estimates with the wire values of
+``flow/layer_rc.tcl``) the ``clk`` sinks on the rising edge arrived between
+2.17 and 3.02 ns. Groups behind small gates arrived early, and those behind
+the gates on 210 and 465 registers, whose subtrees are five levels deep,
+arrived late.
 
 Balance
 ~~~~~~~
@@ -1681,13 +1648,11 @@ buffers change. The latest 3% of sinks set no target, since padding every
 other sink up to them would cost more buffers than it saves skew. A padding
 buffer drives one input, so its slew stays well under the clock pin limit.
 
-The revision places each padding buffer at the pin that it delays
-(``flow/rev2/post_cts.tcl``). Placed at the driver's side, as in release 1.1,
-the first buffer of a chain drove the whole wire to its load, took up to
-0.37 ns for its step of 0.128 ns, and the balance overshot its target by up
-to 0.19 ns. The figures of each trial of the revision's tree are in the run
-records (runs/clock_plan.rst). A gate padded at its clock input gives its
-enable path the same extra time. The routed design is measured by
+On the second pass's tree this brought the rising-edge ``clk`` sinks to
+2.93 to 3.12 ns (skew 0.19 ns, against 0.85) with 393 buffers, the
+``vid_clk`` sinks to a skew of 0.16 ns with 314 and the ``spi_sck`` sinks to
+0.10 ns with 3. A gate padded at its clock input gives its enable path the
+same extra time. The routed design is measured by
 ``scripts/clock_report.tcl`` with the extracted parasitics. The aim is a
 ``clk`` skew of 0.3 ns or less at the slow corner in func mode. Registers on
 the falling edge are counted from that edge, so the pad's duty-cycle
