@@ -1,0 +1,391 @@
+# pxr_chip build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+WORK_HOME := $(abspath build/flow)
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/$(FLOW_VARIANT)
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place place-repair layout check-constraints check-floorplan report-groups signoff-early ci-flow clean-flow
+
+# SRAM timing views for the flow
+# The kit's views give A_DOUT a max_capacitance of 6.4e-14, a figure in farads in a library in picofarads, which
+# the resizer reads as no load at all. The copies take the 0.064 pF at which the tables end.
+SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(WORK_HOME)/lib/$(SRAM)_$(corner).lib)
+
+$(WORK_HOME)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
+# Flow stages, global placement last
+synth: $(SRAM_LIBS)
+	$(ORFS) synth
+
+floorplan: $(SRAM_LIBS)
+	$(ORFS) floorplan
+
+place: $(SRAM_LIBS)
+	$(ORFS) 3_3_place_gp
+
+# Placement with slew, load and timing repair
+place-repair: $(SRAM_LIBS)
+	$(ORFS) 3_6_place_repair_timing
+
+# Clock trees, hold repair by corner and mode, routing, fill cells and the merged GDS
+layout: $(SRAM_LIBS)
+	$(ORFS) cts
+	$(MAKE) mode-hold
+	$(ORFS) finish
+
+# Hold at the fast corner alone in func mode, then in shift and capture, each in a session of its own
+# The result replaces the flow's copy of the tree stage, so that global routing starts from it.
+MODE_HOLD_ODB := $(RESULTS)/4_2_capture_hold.odb
+MODE_HOLD = $(ORFS) run RUN_SCRIPT=$(abspath flow/mode_hold.tcl)
+.PHONY: mode-hold
+mode-hold: $(MODE_HOLD_ODB)
+
+$(MODE_HOLD_ODB): $(RESULTS)/4_1_cts.odb flow/mode_hold.tcl flow/corner_views.tcl flow/sdc/pxr_chip_func.sdc \
+  flow/sdc/pxr_chip_shift.sdc flow/sdc/pxr_chip_capture.sdc
+	rm -f $(RESULTS)/4_2_func_fast_hold.odb $(RESULTS)/4_2_shift_hold.odb $@
+	$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_func_fast_hold MODE_SDC=$(abspath flow/sdc/pxr_chip_func.sdc) MODE_CORNER=fast \
+	  MODE_INPUT_ODB=4_1_cts.odb MODE_OUTPUT_ODB=4_2_func_fast_hold.odb
+	$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_shift_hold MODE_SDC=$(abspath flow/sdc/pxr_chip_shift.sdc) \
+	  MODE_INPUT_ODB=4_2_func_fast_hold.odb MODE_OUTPUT_ODB=4_2_shift_hold.odb
+	$(MODE_HOLD) RUN_LOG_NAME_STEM=4_2_capture_hold MODE_SDC=$(abspath flow/sdc/pxr_chip_capture.sdc) \
+	  MODE_INPUT_ODB=4_2_shift_hold.odb MODE_OUTPUT_ODB=4_2_capture_hold.odb
+	cp $@ $(RESULTS)/4_cts.odb
+
+# Placed design against its constraints, and against the floorplan and scan targets
+check-constraints: $(SRAM_LIBS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_constraints.tcl) RUN_LOG_NAME_STEM=check_constraints
+
+check-floorplan: $(SRAM_LIBS)
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
+
+# Worst setup path of each timing group, after global placement unless REPORT_ODB names another stage
+REPORT_ODB ?= 3_3_place_gp.odb
+report-groups: $(SRAM_LIBS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_groups.tcl) RUN_LOG_NAME_STEM=report_groups REPORT_ODB=$(REPORT_ODB)
+
+# Laser output setup and hold, one corner a session, after the tree unless LASER_ODB names another stage
+LASER_ODB ?= 4_1_cts.odb
+.PHONY: laser-timing
+laser-timing:
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/laser_timing.tcl) RUN_LOG_NAME_STEM=laser_timing_$$corner \
+	    LASER_CORNER=$$corner REPORT_ODB=$(LASER_ODB); \
+	done
+
+# Setup and hold of one stage in every mode, one corner a session, after global routing unless STAGE_ODB names another
+STAGE_ODB ?= 5_1_grt.odb
+.PHONY: stage-timing
+stage-timing:
+	for mode in func shift capture; do for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/stage_timing.tcl) RUN_LOG_NAME_STEM=stage_timing_$${mode}_$$corner \
+	    STAGE_CORNER=$$corner STAGE_SDC=$(abspath flow/sdc/pxr_chip_$$mode.sdc) REPORT_ODB=$(STAGE_ODB) || exit 1; \
+	done; done
+	grep -h '^stage timing:' $(WORK_HOME)/logs/ihp-sg13g2/pxr_chip/$(FLOW_VARIANT)/stage_timing_*.log
+
+# Constraints and taps of the placed design, by the sign-off tool
+signoff-early:
+	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
+
+# Continuous integration: the flow to global placement and its checks
+ci-flow: place
+	$(MAKE) check-constraints
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan
+
+clean-flow:
+	rm -rf $(WORK_HOME)/*/ihp-sg13g2/pxr_chip/$(FLOW_VARIANT)
+
+# Reference model self-test
+PYTHON ?= python3
+
+.PHONY: model-test vectors fourstate function ci
+
+model-test:
+	$(PYTHON) -m model.test_model
+
+# Vector files from the reference model
+vectors:
+	$(PYTHON) -m model.gen_vectors
+
+# Four-state reset check in Icarus, on the synthesized netlist with the kit's cell, pad and SRAM models
+PDK_ROOT ?= /opt/pdk
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FOURSTATE_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+FOURSTATE_NETLIST ?= $(RESULTS)/1_2_yosys.v
+
+fourstate:
+	test -f $(FOURSTATE_NETLIST) || $(MAKE) synth
+	mkdir -p build/fourstate
+	rm -f build/fourstate/sim.vvp
+	iverilog -g2012 -DFUNCTIONAL -s pxr_fourstate_tb -o build/fourstate/sim.vvp \
+	  $(FOURSTATE_NETLIST) tests/fourstate/pxr_fourstate_tb.sv $(FOURSTATE_MODELS) 2>&1 \
+	  | grep -v 'sorry: ifnone' || true
+	vvp -n build/fourstate/sim.vvp | tee build/fourstate/sim.log
+	grep -q '^1 passed, 0 failed$$' build/fourstate/sim.log
+
+# Sign-off checks that need only the sources
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+function:
+	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
+
+# The bench on the first ECO's patched RTL
+.PHONY: function-eco1
+function-eco1: eco1-source
+	signoff run signoff/pxr_chip_eco1.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff-ci-eco1
+
+# Everything CI runs, in order of cost
+ci: model-test function function-eco1 ci-flow fourstate
+
+# Small picture of the final layout for the README
+PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_PNG ?= doc/figures/layout.png
+picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/layout.def openroad -exit -no_splash scripts/picture_def.tcl
+	klayout -zz -rd src=build/picture/layout.def -rd out=$(PICTURE_PNG) -rd width=400 -rd height=820 \
+	  -r scripts/layout_picture.py
+
+# Closure on the routed database: repair in func, shift and capture, then route what changed and judge the result
+# The result is the flow's fill stage of its own variant, which the flow's final report and GDS steps then take.
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/$(ECO_VARIANT)
+ECO_INPUT := $(RESULTS)/6_final.odb
+# A repair session: mode, repair, corner, input and output database
+# Hold is repaired to 0.12 ns, since the new buffers' nets are estimated and routing took up to 0.086 ns of a
+# 0.05 ns margin on the fourth pass (capture at fast, -0.036 ns after routing). Setup is sized to a 0.10 ns margin,
+# since the routed result read up to 44 ps below the session's own figure on the seventh pass's database.
+ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_$(1)_$(2)_$(3) \
+  ECO_MODE=$(1) ECO_REPAIR=$(2) ECO_CORNER=$(3) ECO_SDC=$(abspath flow/sdc/pxr_chip_$(1).sdc) \
+  ECO_SPEF=$(ECO_RESULTS)/input_%s.spef ECO_HOLD_MARGIN=0.12 ECO_SETUP_ROUNDS=8 ECO_SETUP_MARGIN=0.10 \
+  ECO_INPUT_ODB=$(4) ECO_OUTPUT_ODB=$(ECO_RESULTS)/$(5)
+.PHONY: eco eco-repair eco-route
+eco:
+	$(MAKE) eco-repair
+	$(MAKE) eco-route
+
+# Judge a database in every mode at both corners
+# Each corner is extracted once, and its three modes are then timed side by side, one thread each.
+define eco_judge
+	@for corner in slow fast; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=eco_extract_$(2)_$$corner \
+	    ECO_INPUT_ODB=$(1) ECO_CORNER=$$corner ECO_SPEF=$(ECO_RESULTS)/$(2)_$$corner.spef >/dev/null || exit 1; \
+	  test -s $(ECO_RESULTS)/$(2)_$$corner.spef || exit 1; \
+	  pids=; \
+	  for mode in func shift capture; do \
+	    echo "eco judge: timing $(2) in $$mode at $$corner"; \
+	    $(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(abspath flow/eco_judge.tcl) RUN_LOG_NAME_STEM=eco_judge_$(2)_$${mode}_$$corner \
+	      ECO_INPUT_ODB=$(1) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_SDC=$(abspath flow/sdc/pxr_chip_$$mode.sdc) \
+	      ECO_SPEF=$(ECO_RESULTS)/$(2)_$$corner.spef ECO_FIGURES=$(ECO_RESULTS)/$(2)_$${mode}_$$corner.figures >/dev/null & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || exit 1; done; \
+	done
+endef
+
+# Judge the input, size for setup at slow, then repair hold
+# Shift comes last, at both corners, since the router's guides load in no later session once hold buffers are added.
+eco-repair:
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/*.spef $(ECO_RESULTS)/*.figures $(ECO_RESULTS)/eco_judgement.rpt \
+	  $(ECO_RESULTS)/setup_guard.txt $(ECO_RESULTS)/sram_pins.txt
+	$(call eco_judge,$(ECO_INPUT),input)
+	$(call ECO_SESSION,func,limits,slow,$(ECO_INPUT),eco_func_limits.odb) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
+	  ECO_GUIDES=$(ECO_RESULTS)/guides.txt ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt ECO_SETUP_GUARD=1.0 \
+	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt
+	$(call ECO_SESSION,func,hold,fast,$(ECO_RESULTS)/eco_func_limits.odb,eco_func.odb) \
+	  ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt
+	$(call ECO_SESSION,shift,hold,both,$(ECO_RESULTS)/eco_func.odb,eco_shift.odb) CORNERS="slow fast" ECO_CAPTURE_TOO=1 \
+	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt
+
+# Route, then judge the result against the input in every mode and corner
+# A result worse in any figure is rejected: the routed input then goes on unchanged as this variant's fill stage,
+# so that the stage never hands on a mode or corner worse than it found. The judgement report says which was taken.
+# A judge that can't read its figures stops the flow.
+eco-route:
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/result_*.figures $(ECO_RESULTS)/eco_judgement.rpt
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
+	  ECO_GUIDES=$(ECO_RESULTS)/guides.txt \
+	  ECO_ROUTE_ITERATIONS=10 ECO_ROUTE_ROUNDS=4 ECO_ANTENNA_ROUNDS=5 \
+	  ECO_INPUT_ODB=$(ECO_RESULTS)/eco_shift.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(call eco_judge,$(ECO_RESULTS)/6_1_fill.odb,result)
+	tclsh flow/eco_compare.tcl $(ECO_RESULTS) input result $(ECO_RESULTS)/eco_judgement.rpt; rc=$$?; \
+	if [ $$rc = 0 ]; then \
+	  echo "eco: result taken" | tee -a $(ECO_RESULTS)/eco_judgement.rpt; \
+	elif [ $$rc = 1 ]; then \
+	  cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill_rejected.odb; \
+	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/; \
+	  echo "eco: result rejected, the routed input goes on unchanged" | tee -a $(ECO_RESULTS)/eco_judgement.rpt; \
+	else \
+	  exit 1; \
+	fi
+	$(ECO_ORFS) do-6_report do-gds
+
+# Sealed and filled GDS for sign-off and hand-off
+FINAL_GDS := build/final/pxr_chip.gds
+.PHONY: final-gds
+final-gds:
+	mkdir -p build/final
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(FINAL_GDS) \
+	  -rd threads=$(NUM_CORES)
+
+# Hand-off views: GDS, netlist, SPEF, constraints, and an abstract with one timing view per corner
+HANDOFF := build/handoff
+ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+# Each corner's Liberty comes from a session that loads that corner's views alone. Each corner's SPEF is extracted
+# as the sign-off timing extracts it: the kit's rules, the technology LEF's cut resistances, capacitance scaled.
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_LOGS := build/handoff_logs
+HANDOFF_SDC := flow/sdc
+.PHONY: handoff
+handoff: $(SRAM_LIBS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	cp $(FINAL_GDS) $(HANDOFF)/pxr_chip.gds
+	NETLIST_ODB=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(HANDOFF)/pxr_chip.v \
+	  openroad -no_splash -threads $(NUM_CORES) -exit flow/handoff_netlist.tcl > $(HANDOFF_LOGS)/netlist.log
+	cp $(HANDOFF_SDC)/pxr_chip_func.sdc $(HANDOFF_SDC)/pxr_chip_shift.sdc $(HANDOFF_SDC)/pxr_chip_capture.sdc $(HANDOFF)/
+	for corner in slow typ fast; do \
+	  rm -f $(ECO_RESULTS)/pxr_chip_$$corner.lib; \
+	  $(ECO_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(ECO_RESULTS)/pxr_chip_$$corner.lib $(HANDOFF)/ || exit 1; \
+	  SPEF_ODB=$(ECO_RESULTS)/6_final.odb SPEF_CORNER=$$corner SPEF_RULES=$(HANDOFF_PLATFORM)/rcx_patterns.rules \
+	    SPEF_TECH_LEF=$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef SPEF_OUT=$(HANDOFF)/pxr_chip_$$corner.spef \
+	    openroad -no_splash -threads $(NUM_CORES) -exit flow/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$$corner.log || exit 1; \
+	  test -s $(HANDOFF)/pxr_chip_$$corner.spef || exit 1; \
+	done
+	cp $(ECO_RESULTS)/pxr_chip.lef $(HANDOFF)/
+
+# Full sign-off from the sources: release 1.0's layout, GDS and hand-off views, the sign-off command and the
+# project's own checks, then the same for the first ECO on that database
+# Each verdict is kept, so that a miss in release 1.0 does not stop the ECO's run, and the target fails at the end.
+SIGNOFF_DIR := build/signoff/pxr_chip
+OWN_DIR := build/own
+ECO1_SIGNOFF_DIR := build/signoff/pxr_chip_eco1
+ECO1_OWN_DIR := build/own_eco1
+.PHONY: signoff own-checks own-checks-eco1
+signoff:
+	$(MAKE) layout
+	$(MAKE) eco
+	$(MAKE) final-gds
+	$(MAKE) handoff
+	signoff run signoff/pxr_chip.toml -j $(NUM_CORES) --record --out $(SIGNOFF_DIR); echo $$? > build/signoff.rc
+	$(MAKE) own-checks; echo $$? > build/own.rc
+	$(MAKE) eco1
+	signoff run signoff/pxr_chip_eco1.toml -j $(NUM_CORES) --record --out $(ECO1_SIGNOFF_DIR); \
+	  echo $$? > build/signoff_eco1.rc
+	$(MAKE) own-checks-eco1; echo $$? > build/own_eco1.rc
+	grep -H . build/signoff.rc build/own.rc build/signoff_eco1.rc build/own_eco1.rc
+	test "$$(cat build/signoff.rc build/own.rc build/signoff_eco1.rc build/own_eco1.rc | sort -u)" = 0
+
+own-checks:
+	scripts/own_checks.sh $(OWN_DIR) $(SIGNOFF_DIR)
+
+own-checks-eco1:
+	OWN_VARIANT=$(ECO1_VARIANT) OWN_HANDOFF=$(ECO1_HANDOFF) OWN_SRAM_IDLE=1 OWN_CAPTURE_REFERENCE=$(ECO1_SYNTH) \
+	  OWN_USED_SPARES=$(ECO1_RESULTS)/used_spares.txt scripts/own_checks.sh $(ECO1_OWN_DIR) $(ECO1_SIGNOFF_DIR)
+
+# Integration documents and the hand-off check
+PINOUT_ODB ?= $(ECO_RESULTS)/6_final.odb
+PINOUT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
+PINOUT_SPEC ?= doc/spec.rst
+PINOUT_RUN ?=
+.PHONY: pinout spare-table check-handoff
+pinout: $(SRAM_LIBS)
+	ODB=$(PINOUT_ODB) RUN="$(PINOUT_RUN)" SPEC=$(PINOUT_SPEC) INTERFACE=doc/interface.rst SDC=flow/sdc/pxr_chip_func.sdc \
+	  LIBS="$(PINOUT_LIBS)" OUT=doc/pinout.rst openroad -no_splash -threads 1 -exit scripts/pinout.tcl
+
+SPARE_USED ?=
+spare-table:
+	ODB=$(PINOUT_ODB) RUN="$(PINOUT_RUN)" USED=$(SPARE_USED) OUT=$(OWN_DIR)/spares TABLE=doc/spare_cells_table.rst \
+	  openroad -no_splash -threads 1 -exit scripts/check_spares.tcl
+
+check-handoff: $(SRAM_LIBS)
+	FLOW_HOME=$(FLOW_HOME) SRAM_LIB_DIR=$(WORK_HOME)/lib scripts/check_handoff.sh $(HANDOFF) build/check_handoff
+
+# First ECO on release 1.0: clock-gate test enables from scan_en, and the line buffer's bank gates closed in shift
+# The frozen sources stay as they are. The patch is applied to a copy of the project, which synthesizes the patched
+# RTL as the ECO's reference netlist, and the metal-only change is then made on the release database.
+ECO1 := build/eco1
+ECO1_SOURCE := $(ECO1)/source
+ECO1_SYNTH := $(ECO1_SOURCE)/build/flow/results/ihp-sg13g2/pxr_chip/base/1_2_yosys.v
+.PHONY: eco1-source eco1-synth
+eco1-source:
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r Makefile design.json rtl flow tests tb scripts model $(ECO1_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < eco/pxr_chip_eco1.patch
+	sed 's|"rtl/|"$(ECO1_SOURCE)/rtl/|' design.json > $(ECO1)/design.json
+
+eco1-synth: eco1-source
+	$(MAKE) -C $(ECO1_SOURCE) synth FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+	test -s $(ECO1_SYNTH)
+
+# The metal-only change on the release database, a stage of its own flow variant
+# The connection session moves the pins and drops the changed nets' wires. The routing session routes those nets
+# alone and proves that no cell changed, and a check session runs the router's rule check on the whole block. A
+# held net in a violation with a routed one is released to a new routing session, since the router reads the
+# design once in a session. The flow's final report and GDS steps then take the result.
+ECO1_VARIANT := eco1
+ECO1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pxr_chip/$(ECO1_VARIANT)
+ECO1_START := $(ECO_RESULTS)/6_final.odb
+ECO1_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
+  FLOW_VARIANT=$(ECO1_VARIANT) NUM_CORES=$(NUM_CORES)
+.PHONY: eco1-layout
+eco1-layout: $(SRAM_LIBS)
+	test -f $(ECO1_START)
+	rm -rf $(ECO1_RESULTS)
+	mkdir -p $(ECO1_RESULTS)
+	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1_connect.tcl) RUN_LOG_NAME_STEM=eco1_connect \
+	  ECO1_INPUT_ODB=$(ECO1_START) ECO1_REPORT=$(ECO1_RESULTS)/connections.rpt \
+	  ECO1_CHANGED_NETS=$(ECO1_RESULTS)/changed_nets.txt ECO1_USED_SPARES=$(ECO1_RESULTS)/used_spares.txt \
+	  ECO1_CELLS=$(ECO1_RESULTS)/changed_cells.txt ECO1_GUIDED_NETS=$(ECO1_RESULTS)/guided_nets.txt \
+	  ECO1_OUTPUT_ODB=$(ECO1_RESULTS)/eco1_connect.odb
+	for session in 1 2 3 4 5 6 7 8 9 10; do \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1_route.tcl) RUN_LOG_NAME_STEM=eco1_route_$$session \
+	    ECO1_INPUT_ODB=$(ECO1_RESULTS)/eco1_connect.odb ECO1_CHANGED_NETS=$(ECO1_RESULTS)/changed_nets.txt \
+	    ECO1_RELEASED_NETS=$(ECO1_RESULTS)/released_nets.txt ECO1_ROUTE_ITERATIONS=10 ECO1_ROUTE_ROUNDS=4 \
+	    ECO1_ANTENNA_ROUNDS=3 ECO1_REROUTED_NETS=$(ECO1_RESULTS)/rerouted_nets.txt \
+	    ECO1_GUIDED_NETS=$(ECO1_RESULTS)/guided_nets.txt ECO1_OUTPUT_ODB=$(ECO1_RESULTS)/6_1_fill.odb && \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath flow/eco1_check.tcl) RUN_LOG_NAME_STEM=eco1_check_$$session \
+	    ECO1_INPUT_ODB=$(ECO1_RESULTS)/6_1_fill.odb ECO1_REROUTED_NETS=$(ECO1_RESULTS)/rerouted_nets.txt \
+	    ECO1_RELEASED_NETS=$(ECO1_RESULTS)/released_nets.txt && break; \
+	  test -f $(ECO1_RESULTS)/released_nets.txt.again || exit 1; \
+	  rm $(ECO1_RESULTS)/released_nets.txt.again; \
+	  test $$session != 10 || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	$(ECO1_ORFS) do-6_report do-gds
+
+# The ECO's GDS and hand-off views, by the release targets on its variant
+ECO1_GDS := build/final/pxr_chip_eco1.gds
+ECO1_HANDOFF := build/handoff_eco1
+ECO1_VIEWS := ECO_VARIANT=$(ECO1_VARIANT) FINAL_GDS=$(ECO1_GDS) HANDOFF=$(ECO1_HANDOFF) \
+  HANDOFF_LOGS=build/handoff_eco1_logs HANDOFF_SDC=$(ECO1_SOURCE)/flow/sdc
+.PHONY: eco1 eco1-gds eco1-handoff
+eco1:
+	$(MAKE) eco1-synth
+	$(MAKE) eco1-layout
+	$(MAKE) eco1-gds
+	$(MAKE) eco1-handoff
+
+eco1-gds:
+	$(MAKE) final-gds $(ECO1_VIEWS)
+
+eco1-handoff:
+	$(MAKE) handoff $(ECO1_VIEWS)
