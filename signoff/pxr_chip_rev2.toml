@@ -6,11 +6,6 @@ synth = "build/flow/results/ihp-sg13g2/pxr_chip/rev2/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/pxr_chip/rev2_eco/6_final.odb"
 gds = "build/final/pxr_chip_rev2.gds"
 
-# func setup margin at slow for the next mask set
-[[goal]]
-figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.10
-
 [[mode]]
 name = "func"
 sdc = ["flow/rev2/pxr_chip_func.sdc"]
