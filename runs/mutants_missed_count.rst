@@ -39,7 +39,11 @@ Gate-level runs                  22 of 22 pass                 24 of 24 pass (54
 Survivors
 ---------
 
-Five survivors stay. For each, no output that the specification defines differs, as far as the RTL shows:
+Five survivors stay in the sign-off command's count. For 26, 28 and 92 no output that the specification defines
+differs, as far as the RTL shows. 91 and 93 change ``BIST_FAIL`` and ``BIST_STATUS.PASS`` once a macro has a fault,
+which none of the command's benches can inject. The project's own BIST fault check (``scripts/bist_fault.sh``, key
+``bist_fault_rtl``, with ``bist_fault`` on the final netlist) injects one and catches both. It is not one of the
+command's benches, so the command still counts them as survivors.
 
 - 26 (``write_valid`` stuck at 1 in the arbiter's address select) changes ``grant_address`` only for a bank that
   has no grant in the next cycle. Every real access loads its address in the cycle of its grant, so only the
@@ -50,11 +54,17 @@ Five survivors stay. For each, no output that the specification defines differs,
   cycles of reset. Under 92 slots 1 and 2 stay invalid after the reset burst and become valid during the beam's
   sweeps, which start at the second mirror edge, still before LOCKED.
 - 91 (``second_op`` stuck at 1 in the march's write select) turns every march read into a write of its expected
-  value. The test takes the same 5,125 cycles and leaves the same contents, and with a fault-free macro every
-  compare it skips would pass. The bench cannot inject a fault into the macro.
+  value, so no read is compared. The run takes the same 5,125 cycles, and with fault-free macros it ends with PASS
+  as it does without the mutant. With a faulty macro ``BIST_FAIL`` stays 0 and PASS rises. The BIST fault check
+  fails in each of its 17 runs with a faulty macro, for example
+  ``bank6_output_bit17_at1: fail: BIST_STATUS 0x0006, BIST_FAIL 0x0000, expected 0x0002, 0x0040``.
 - 93 (bank 6's ``bist_write_port`` stuck at 1) is ignored by the macro while ``A_BIST_EN`` is low. During the
-  test a read with the write enable on writes the expected value and returns it, so contents, compare and
-  duration are unchanged.
+  test every read of bank 6 is also a write of the expected value, and the macro returns the data just written. A
+  stuck storage bit in bank 6 is therefore never seen, and with one ``BIST_FAIL`` bit 6 stays 0 and PASS rises. A
+  stuck data output bit is still seen, because it corrupts the written-through data too. The BIST fault check fails in its run with a
+  stuck storage bit in bank 6,
+  ``bank6_word213_bit30_at0: fail: BIST_STATUS 0x0006, BIST_FAIL 0x0000, expected 0x0002, 0x0040``, while its
+  runs with a stuck output bit pass.
 
 Gate-level simulation of the new run was measured on the sixth full pass's netlists only. The next full pass
 runs it on its own.

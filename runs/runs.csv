@@ -76,3 +76,4 @@ clock_plan_h,tree stage with repair (bank gates behind the wrapper; placement es
 clock_plan_i,tree stage with test taps (stopped after the balance),,,,,,,,bba8896,clock_plan.rst
 clock_plan_h_grt,global route of trial H's layout (no overflow; stage timing on global-route parasitics),-0.950,-9.50,-0.228,0,,,,591c783,clock_plan.rst
 clock_plan_h_route,detailed routing of trial H's layout (179 violations after 12 iterations; ended with the session),,,,0,179,,,591c783,clock_plan.rst
+bist_fault,synthesis (BIST fault check; 19 of 19 runs pass on RTL and netlist),,,,,,,,c3fd0d0,bist_fault.rst

@@ -36,7 +36,9 @@ for mode in func shift; do
 done
 command[power_scaled]="python3 scripts/check_power.py $signoff_dir"
 command[handoff]="scripts/check_handoff.sh $handoff $out/check_handoff"
-order="scan_shift fourstate decap spares utilization signal_layers dead_gates clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast power_scaled handoff"
+command[bist_fault_rtl]="scripts/bist_fault.sh . $out/bist_fault_rtl"
+command[bist_fault]="scripts/bist_fault.sh $results/6_final.v $out/bist_fault"
+order="scan_shift fourstate bist_fault_rtl bist_fault decap spares utilization signal_layers dead_gates clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast power_scaled handoff"
 if [ -n "${OWN_CAPTURE_REFERENCE:-}" ]; then
   order="scan_shift scan_capture ${order#scan_shift }"
 fi
