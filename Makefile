@@ -147,8 +147,13 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/pxr_chip_rev2.toml -j $(NUM_CORES) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
 
+# Memory BIST with a stuck bit in one bank's SRAM, on the RTL
+.PHONY: bist-fault
+bist-fault:
+	JOBS=$(NUM_CORES) scripts/bist_fault.sh . build/bist_fault/rtl
+
 # Everything CI runs, in order of cost
-ci: model-test function ci-flow fourstate
+ci: model-test function bist-fault ci-flow fourstate
 
 # Small picture of the final layout for the README
 PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
