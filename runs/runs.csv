@@ -77,3 +77,4 @@ clock_plan_i,tree stage with test taps (stopped after the balance),,,,,,,,bba889
 clock_plan_h_grt,global route of trial H's layout (no overflow; stage timing on global-route parasitics),-0.950,-9.50,-0.228,0,,,,591c783,clock_plan.rst
 clock_plan_h_route,detailed routing of trial H's layout (179 violations after 12 iterations; ended with the session),,,,0,179,,,591c783,clock_plan.rst
 bist_fault,synthesis (BIST fault check; 19 of 19 runs pass on RTL and netlist),,,,,,,,c3fd0d0,bist_fault.rst
+rtl_mends,RTL and bench (three RTL faults mended; 12 runs, 17 of 17 items; coverage 99.5%/98.7%; mutants 93.3%/85%),,,,,,,,88a8b30,rtl_mends.rst

@@ -23,6 +23,10 @@ module pxr_chip_tb;
   // video line starts are placed this far into a mirror line
   localparam int LINE_START_PLACE = 1085;
 
+  // Placed here instead, a line's last pair arrives in the middle of a drawn mirror line: 848 pixels
+  // take 3502 clk cycles, and the drawn part of a mirror line is centred at 2170 at the reset geometry.
+  localparam int DONE_MID_LINE_PLACE = 3000;
+
   // Line starts: the loop error is at most 0.29 clk settled, 2/7 either way from periods that alternate by
   // one clock, and 2.6 d after a history fill from a period d off the mean (d <= 0.5 here): 1.9 clk in all.
   // The first sample of a line falls in a 2-clk slot, +-1 edge about the expected place.
@@ -48,6 +52,20 @@ module pxr_chip_tb;
   // the next frame's line 0 overwrites slot 0 at about 846 clk edges after its vsync
   localparam int STAND_IN_FROM = 1100;
   localparam int STAND_IN_TO = 6400;
+
+  // frames of 8 lines wrap onto slot 0 while their last rows are drawn; line 0 is done and the rows
+  // are dark again by this many clk edges after vsync
+  localparam int WRAP_FRAME_LINES = 8;
+  localparam int WRAP_CHECKED_TO = 5200;
+
+  // BIST started 200 pixels into line 6 of a 20-line frame; line 7's line_done moves the window
+  // in a drawn mirror line, and its rows are black from this many clk edges after line 7 is captured
+  localparam int BIST_FRAME_LINES = 20;
+  localparam int BIST_FRAME_LAG = 40;
+  localparam int BIST_LINE = 6;
+  localparam int BIST_PIXEL = 200;
+  localparam int BLACK_AFTER_CAPTURE = 300;
+  localparam int MISSED_READ_PIXEL = 300;
 
   // every second line 0.6 lines late
   localparam int STRETCH_PIXELS = 630;
@@ -165,10 +183,15 @@ module pxr_chip_tb;
     .las_clk   (las_clk)
   );
 
-  // core clock from +period_ns
+  // core clock from +period_ns; it stops low while clk_running is 0
+  bit clk_running = 1;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 7.2727;
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk_running || clk) clk = ~clk;
+    end
   end
 
   // assert rst_n before the first clock edge
@@ -185,12 +208,17 @@ module pxr_chip_tb;
     forever #(VID_PERIOD_NS / 2.0) vid_clk = ~vid_clk;
   end
 
-  // hand each captured line to the row reference
+  // hand each started and captured line to the row reference
+  int starts_forwarded = 0;
   int lines_forwarded = 0;
   int frames_seen = 0;
   longint last_vsync_edge = -1;
 
   always @(posedge clk) begin
+    while (starts_forwarded < u_video.lines_started) begin
+      u_rows.line_started(u_video.started_number[starts_forwarded % 4096], u_video.started_image[starts_forwarded % 4096]);
+      starts_forwarded++;
+    end
     while (lines_forwarded < u_video.lines_captured) begin
       u_rows.line_captured(u_video.line_number[lines_forwarded % 4096], u_video.line_image[lines_forwarded % 4096]);
       lines_forwarded++;
@@ -227,6 +255,24 @@ module pxr_chip_tb;
 
   task automatic wait_edges(input longint count);
     wait_edge(edges() + count);
+  endtask
+
+  // wait for the next frame's vsync
+  task automatic wait_frame_start(output longint vsync_edge);
+    longint from_edge;
+    from_edge = edges();
+    while (!(last_vsync_edge > from_edge)) @(negedge clk);
+    vsync_edge = last_vsync_edge;
+  endtask
+
+  // wait until the video source drives the given pixel of a source line
+  task automatic wait_pixel(input int line, input int pixel);
+    while (!(u_video.line_in_frame == line + 1 && u_video.pixel_index >= pixel)) @(negedge clk);
+  endtask
+
+  // wait until the last pixel of a source line has been captured
+  task automatic wait_captured(input int line);
+    while (u_video.line_number[(u_video.lines_captured - 1) % 4096] != line) @(negedge clk);
   endtask
 
   task automatic write_register(input logic [6:0] address, input logic [15:0] data);
@@ -283,6 +329,7 @@ module pxr_chip_tb;
     #(real'($urandom_range(0, 60000)) / 1000.0);
     rst_n = 1'b1;
     release_edge = edges();
+    u_rows.clear_lines();
   endtask
 
   // hold rst_n low for its minimum length, released at a random phase of every clock
@@ -293,6 +340,7 @@ module pxr_chip_tb;
     #(RESET_MIN_NS);
     rst_n = 1'b1;
     release_edge = edges();
+    u_rows.clear_lines();
   endtask
 
   // input line period in clk cycles
@@ -323,14 +371,15 @@ module pxr_chip_tb;
     u_rows.latency = latency;
   endtask
 
-  // start a frame whose line 0 begins a fixed distance into a mirror line
-  task automatic place_frame(input image_t image, input int lines, input longint first_rise, input real period);
+  // start a frame whose line 0 begins a set distance into a mirror line
+  task automatic place_frame(input image_t image, input int lines, input longint first_rise, input real period,
+                             input int place = LINE_START_PLACE);
     longint target;
     longint half;
     int pixel_clocks;
     int frames;
     half = longint'(period / 2.0);
-    target = first_rise + 2 + LINE_START_PLACE;
+    target = first_rise + 2 + place;
     while (target < edges() + 1200) target += half;
     u_video.stop();
     u_video.image = image;
@@ -881,6 +930,7 @@ module pxr_chip_tb;
     start_edge = edges();
     write_register(ADDRESS_BIST_CTRL, BIST_START);
     start_time = u_spi.last_edge_time;
+    u_rows.clear_lines();
     expect_register(ADDRESS_BIST_STATUS, BIST_BUSY, "BIST in traffic, running");
     write_register(ADDRESS_BIST_CTRL, BIST_START);
     read_with_edge_8_at(start_time + real'(BIST_END_LATEST - READ_TAKEN_EARLIEST + READ_MARGIN) * clk_period_ns,
@@ -890,6 +940,7 @@ module pxr_chip_tb;
                      BIST_END_LATEST + READ_MARGIN));
     end
     expect_register(ADDRESS_BIST_FAIL, 16'h0000, "BIST in traffic");
+    u_rows.clear_lines();
     read_register(ADDRESS_MISSED_COUNT, missed);
     $display("bench: %0d missed pulses around BIST", missed);
 
@@ -921,21 +972,17 @@ module pxr_chip_tb;
     // from the newest complete line, the cut frame's last
     last_line = u_video.line_number[(u_video.lines_captured - 1) % 4096];
     if (last_line % 7 != 3) fail($sformatf("the cut frame ends on line %0d", last_line));
-    u_rows.late_line = last_line - 3;
-    u_rows.stand_in_line = last_line;
     fork
       begin
         wait_edge(vsync_edge + STAND_IN_FROM);
-        u_rows.standing_in = 1;
         u_rows.checking = 1;
-        checked_before = u_rows.checked;
+        checked_before = u_rows.stand_in_checked;
         wait_edge(vsync_edge + STAND_IN_TO);
         u_rows.checking = 0;
-        u_rows.standing_in = 0;
-        $display("bench: %0d samples drawn with line %0d standing in for line %0d", u_rows.checked - checked_before,
+        $display("bench: %0d samples drawn with line %0d standing in for line %0d", u_rows.stand_in_checked - checked_before,
                  last_line, last_line - 3);
-        if (u_rows.checked - checked_before < 300) begin
-          fail($sformatf("only %0d samples checked with a stand-in row", u_rows.checked - checked_before));
+        if (u_rows.stand_in_checked - checked_before < 300) begin
+          fail($sformatf("only %0d samples checked with a stand-in row", u_rows.stand_in_checked - checked_before));
         end
       end
       begin
@@ -950,6 +997,9 @@ module pxr_chip_tb;
     expect_register(ADDRESS_STATUS, STATUS_LOCKED, "ROW_LATE after writing 1");
     wait_edge(vsync_edge + DRAWN_AFTER_VSYNC + 4340);
     expect_register(ADDRESS_STATUS, STATUS_LOCKED, "frame after the cut");
+
+    frame_wraps();
+    bist_in_line();
 
     // missed pulses: with a lag above one line, a line that arrives 0.6 lines late moves the rows
     // back by one while the cache holds the rows below; two such lines place one in the drawn part
@@ -983,6 +1033,94 @@ module pxr_chip_tb;
     expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "MISSED_COUNT after a write");
     write_register(ADDRESS_STATUS, STATUS_MISSED);
     expect_register(ADDRESS_STATUS, 16'h0000, "MISSED after writing 1");
+  endtask
+
+  // Frames of 8 lines put line 7 into slot 0, which the next frame's line 0 takes while rows 4 to 7
+  // are in the window. Until line 0 is done row 7 is read from the newest complete line, line 6. At the
+  // first wrap v rises through row 5, and at the second, into the frame of the BIST phase, v is held
+  // below row 6 while the video pauses.
+  task automatic frame_wraps();
+    longint vsync_edge;
+    int stand_ins;
+
+    // first 8-line frame
+    u_video.active_lines = WRAP_FRAME_LINES;
+    u_video.request_next_frame();
+    wait_frame_start(vsync_edge);
+    wait_edge(vsync_edge + 2 * 4340);
+    u_rows.checking = 1;
+
+    // wrap into the second 8-line frame
+    stand_ins = u_rows.stand_in_checked;
+    wait_frame_start(vsync_edge);
+    wait_edge(vsync_edge + WRAP_CHECKED_TO);
+    check_wrap(u_rows.stand_in_checked - stand_ins, "first");
+
+    // lag of the next frame, and status sticky bits cleared
+    wait_edge(vsync_edge + 2 * 4340);
+    write_register(ADDRESS_FRAME_LAG, 16'(BIST_FRAME_LAG));
+    write_register(ADDRESS_STATUS, STATUS_STICKY);
+
+    // pause after line 7, then wrap into the 20-line frame
+    wait_captured(WRAP_FRAME_LINES - 1);
+    stand_ins = u_rows.stand_in_checked;
+    place_frame(IMAGE_ROWS, BIST_FRAME_LINES, u_mirror.rise_edge, 8680.5, DONE_MID_LINE_PLACE);
+    vsync_edge = last_vsync_edge;
+    u_rows.lag = BIST_FRAME_LAG;
+    wait_edge(vsync_edge + WRAP_CHECKED_TO);
+    u_rows.checking = 0;
+    check_wrap(u_rows.stand_in_checked - stand_ins, "second");
+    expect_field(ADDRESS_STATUS, STATUS_LOCKED | STATUS_ROW_LATE, STATUS_LOCKED | STATUS_ROW_LATE, "stand-in at a frame wrap");
+  endtask
+
+  task automatic check_wrap(input int stand_ins, input string wrap);
+    $display("bench: %0d samples drawn with a stand-in row at the %s frame wrap", stand_ins, wrap);
+    if (stand_ins < 300) fail($sformatf("only %0d samples checked with a stand-in row at the %s frame wrap", stand_ins, wrap));
+  endtask
+
+  // BIST 200 pixels into line 6 drops line 6's last pair, and line 7 loses its first pairs. No line is
+  // complete from the start until line 8 is done, so after line 7's line_done moves the window every
+  // window row is black. Samples drawn from black rows are not missed pulses.
+  task automatic bist_in_line();
+    longint black_before;
+
+    // start in line 6
+    wait_pixel(BIST_LINE, BIST_PIXEL);
+    write_register(ADDRESS_MISSED_COUNT, 16'h0000);
+    write_register(ADDRESS_STATUS, STATUS_MISSED);
+    write_register(ADDRESS_BIST_CTRL, BIST_START);
+    u_rows.clear_lines();
+    wait_edges(BIST_END_LATEST);
+    u_rows.clear_lines();
+    expect_register(ADDRESS_BIST_STATUS, BIST_DONE | BIST_PASS, "BIST in line 6");
+
+    // black rows from line 7's line_done until line 8 is done, with nothing missed
+    wait_captured(BIST_LINE + 1);
+    wait_edges(BLACK_AFTER_CAPTURE);
+    black_before = u_monitor.black_samples;
+    u_monitor.expect_black = 1;
+    fork
+      begin
+        wait_captured(BIST_LINE + 2);
+        u_monitor.expect_black = 0;
+      end
+      begin
+        wait_pixel(BIST_LINE + 2, MISSED_READ_PIXEL);
+        expect_register(ADDRESS_MISSED_COUNT, 16'h0000, "black rows after BIST");
+        expect_register(ADDRESS_STATUS, STATUS_LOCKED | STATUS_ROW_LATE, "black rows after BIST");
+      end
+    join
+    $display("bench: %0d valid samples drawn black after BIST in line %0d", u_monitor.black_samples - black_before, BIST_LINE);
+    if (u_monitor.black_samples - black_before < 500) begin
+      fail($sformatf("only %0d valid samples checked black after BIST", u_monitor.black_samples - black_before));
+    end
+
+    // clear what the stand-ins for line 7 raised once it has left the window at line 12's line_done
+    u_video.active_lines = FRAME_LINES;
+    wait_captured(BIST_LINE + 6);
+    wait_edges(BLACK_AFTER_CAPTURE);
+    write_register(ADDRESS_STATUS, STATUS_STICKY);
+    write_register(ADDRESS_MISSED_COUNT, 16'h0000);
   endtask
 
   // Missed pulses past bit 12 of MISSED_COUNT. Every odd source line is short, so only even lines are
@@ -1207,6 +1345,45 @@ module pxr_chip_tb;
       end
     join
     expect_register(ADDRESS_FRAME_LAG, 16'd77, "write right after rst_n");
+
+    // frames that reach edge 32 while the clk domain is still in reset
+    frames_in_clk_reset(0, 1);
+    frames_in_clk_reset(0, 2);
+    frames_in_clk_reset(0, 3);
+    frames_in_clk_reset(1, 0);
+    frames_in_clk_reset(1, 1);
+  endtask
+
+  // With clk stopped, rst_n releases the SPI side alone. Reads in that state return 0 and writes do
+  // nothing, and once clk runs the transfers see the registers as they are.
+  task automatic frames_in_clk_reset(input int reads, input int writes);
+    logic [15:0] data;
+    string label;
+    label = $sformatf("%0d reads and %0d writes of FRAME_LAG with the clk domain in reset", reads, writes);
+
+    // stop clk low, then the shortest rst_n
+    clk_running = 0;
+    if (clk) @(negedge clk);
+    rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+
+    // frames with no clk edge
+    for (int i = 0; i < reads; i++) begin
+      read_register(ADDRESS_ID, data);
+      if (data !== 16'h0000) fail($sformatf("%s: ID reads 0x%04h, expected 0x0000", label, data));
+    end
+    for (int i = 0; i < writes; i++) begin
+      write_register(ADDRESS_FRAME_LAG, 16'(40 + i));
+    end
+
+    // start clk; 40 cycles later the register file holds its reset values and answers
+    clk_running = 1;
+    wait_edges(40);
+    expect_register(ADDRESS_FRAME_LAG, 16'(FRAME_LAG_RESET), label);
+    expect_register(ADDRESS_ID, ID_VALUE, label);
+    expect_write(ADDRESS_FRAME_LAG, 16'(80 + writes), 16'(80 + writes));
+    $display("bench: %s checked", label);
   endtask
 
   // resets
@@ -1228,6 +1405,7 @@ module pxr_chip_tb;
       #(RESET_MIN_NS);
       rst_n = 1'b1;
       release_edge = edges();
+      u_rows.clear_lines();
     end
     u_mirror.start(release_edge + 3, periods, 2);
     u_video.image = IMAGE_ROWS;
@@ -1269,7 +1447,9 @@ module pxr_chip_tb;
     checked_before = u_rows.checked;
     reset_edge = edges();
     write_register(ADDRESS_CTRL, CTRL_OUT_EN | CTRL_VID_RESET);
+    u_rows.clear_lines();
     write_register(ADDRESS_CTRL, CTRL_OUT_EN);
+    u_rows.clear_lines();
     release_time = u_spi.last_edge_time + real'(SOFT_RELEASE_CLOCKS) * clk_period_ns;
     if ($realtime < release_time) #(release_time - $realtime);
     u_video.stop();
@@ -1389,6 +1569,7 @@ module pxr_chip_tb;
     u_mirror.stop();
     write_register(ADDRESS_CTRL, CTRL_OUT_EN);
     u_rows.reset_state();
+    u_rows.clear_lines();
     expect_register(ADDRESS_MIRROR_PERIOD, 16'h0000, "after both soft resets");
     expect_register(ADDRESS_STATUS, 16'h0000, "after both soft resets");
     write_register(ADDRESS_CTRL, CTRL_OUT_EN | CTRL_VID_RESET | CTRL_CORE_RESET);

@@ -112,20 +112,14 @@ package pxr_tb_pkg;
   endfunction
 
   // laser code of one color of an image that is the same in every column
-  // A window row of line late_line is read from line stand_in_line, as a substituted row is.
-  function automatic int row_image_code(image_t image, int row, int ty, int color, int late_line = -1,
-                                        int stand_in_line = -1);
+  // Window row k is read from source line lines[k], or is black where that is negative.
+  function automatic int row_image_code(image_t image, int lines [4], int ty, int color);
     longint vertical;
     longint filtered;
-    int source_row;
     logic [23:0] value;
     vertical = 0;
     for (int k = 0; k < 4; k++) begin
-      source_row = row - 1 + k;
-      if (source_row < 0) source_row = 0;
-      if (source_row > IMAGE_HEIGHT - 1) source_row = IMAGE_HEIGHT - 1;
-      if (source_row == late_line) source_row = stand_in_line;
-      value = pixel(image, 0, source_row);
+      value = lines[k] < 0 ? 24'h000000 : pixel(image, 0, lines[k]);
       vertical += longint'(weight(ty, k)) * longint'(value[8 * color +: 8]);
     end
     filtered = (vertical + 32) >>> 6;

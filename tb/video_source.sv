@@ -44,6 +44,7 @@ module video_source (
   int frames = 0;
   int lines_sent = 0;
   int lines_captured = 0;
+  int lines_started = 0;
   image_t frame_image = IMAGE_COLUMNS;
   int frame_lines = 0;
   int frame_vsync_lines = 0;
@@ -53,8 +54,11 @@ module video_source (
   int line_in_frame = 0;
   int pixel_index = 0;
   bit capture_pending = 0;
+  bit start_pending = 0;
   int line_number [LINE_RECORDS];
   image_t line_image [LINE_RECORDS];
+  int started_number [LINE_RECORDS];
+  image_t started_image [LINE_RECORDS];
 
   // start from rest with vsync rising, captured at the given vid_clk edge from now
   task automatic start_frame(input int edges);
@@ -72,6 +76,7 @@ module video_source (
     start_countdown = 0;
     next_frame_requested = 0;
     capture_pending = 0;
+    start_pending = 0;
   endtask
 
   task automatic drive_idle();
@@ -107,7 +112,11 @@ module video_source (
   always @(posedge vid_clk) begin
     logic [23:0] value;
 
-    // count the line whose last pixel this edge captured
+    // count the line whose first pair or last pixel this edge captured
+    if (start_pending) begin
+      start_pending = 0;
+      lines_started++;
+    end
     if (capture_pending) begin
       capture_pending = 0;
       lines_captured++;
@@ -151,6 +160,11 @@ module video_source (
       vid_g = vid_de ? value[15:8] : 8'd0;
       vid_b = vid_de ? value[7:0] : 8'd0;
 
+      if (vid_de && pixel_index == 1) begin
+        started_number[lines_started % LINE_RECORDS] = line_in_frame - 1;
+        started_image[lines_started % LINE_RECORDS] = frame_image;
+        start_pending = 1;
+      end
       if (vid_de && pixel_index == IMAGE_WIDTH - 1) begin
         line_number[lines_sent % LINE_RECORDS] = line_in_frame - 1;
         line_image[lines_sent % LINE_RECORDS] = frame_image;
