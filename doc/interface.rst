@@ -284,8 +284,10 @@ in shift and follows its functional enable in capture, except the gates of the
      - Unchanged
      - Undefined
 
-Change ``scan_en`` only between 5 ns and 10 ns after a rising edge of
-``clk``, in shift and in capture. The clock gates' latches and the scan flops
+Change ``scan_en``, ``spi_cs_n`` and ``spi_mosi`` only between 5 ns and
+10 ns after a rising edge of ``clk``, in shift and in capture. The SPI
+registers are clocked from ``clk`` through the ``spi_sck`` tree in test mode,
+about 4 ns after the pin at the slow corner. The clock gates' latches and the scan flops
 close up to about 1.9 ns after the edge at the pin, which is later than
 ``scan_en`` reaches some of them. With a change at the edge, some of them
 would already take the new value at that edge. Release ``rst_n`` in test mode

@@ -118,6 +118,17 @@ name = "scan_en"
 modes = ["capture"]
 input_ns = [5.0, 10.0]
 
+# the tester's window for the SPI inputs in test mode, whose registers clk reaches late
+[[timing.port]]
+name = "spi_mosi"
+modes = ["shift", "capture"]
+input_ns = [5.0, 10.0]
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["shift", "capture"]
+input_ns = [5.0, 10.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]

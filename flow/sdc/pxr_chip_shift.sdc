@@ -38,10 +38,17 @@ set_load 1.0 [get_ports spi_miso]
 # Tester inputs and outputs against the shift clock
 # The scan chains enter on the video pads and leave on the laser pads. The other inputs and outputs are driven
 # and strobed by the tester on the same clock.
-set tester_inputs [get_ports {vid_r[*] vid_g[*] vid_b[*] vid_hsync vid_vsync vid_de mir_sync spi_cs_n spi_mosi}]
+set tester_inputs [get_ports {vid_r[*] vid_g[*] vid_b[*] vid_hsync vid_vsync vid_de mir_sync}]
 set tester_outputs [get_ports {las_r[*] las_g[*] las_b[*] las_valid las_clk spi_miso}]
 set_input_transition 0.5 [get_ports {vid_r[*] vid_g[*] vid_b[*] vid_hsync vid_vsync vid_de vid_clk mir_sync spi_sck spi_cs_n spi_mosi}]
 set_input_delay -clock clk -max 10.0 $tester_inputs
 set_input_delay -clock clk -min 0.0 $tester_inputs
+
+# Drive the SPI inputs 5 to 10 ns after the rising edge
+# In test mode their registers are clocked from clk through the spi_sck tree, about 4 ns after the pin at slow. A
+# change at the edge would need that much delay on the inputs, which func mode's 5 ns from the falling edge of
+# spi_sck cannot spare.
+set_input_delay -clock clk -min 5.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock clk -max 10.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock clk -max 10.0 $tester_outputs
 set_output_delay -clock clk -min 0.0 $tester_outputs
