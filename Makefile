@@ -213,6 +213,8 @@ define eco_judge
 endef
 
 # Judge the input, size for setup at slow, then repair hold
+# A second limits session in capture sizes the scan_en tree, which func leaves out as a constant. On the revision's
+# first pass an antenna diode from routing put one of its buffers at 306.6 fF against 300 fF in capture at slow.
 # Shift comes last, at both corners, since the router's guides load in no later session once hold buffers are added.
 eco-repair:
 	mkdir -p $(ECO_RESULTS)
@@ -222,7 +224,8 @@ eco-repair:
 	$(call ECO_SESSION,func,limits,slow,$(ECO_INPUT),eco_func_limits.odb) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
 	  ECO_GUIDES=$(ECO_RESULTS)/guides.txt ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt ECO_SETUP_GUARD=1.0 \
 	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt
-	$(call ECO_SESSION,func,hold,fast,$(ECO_RESULTS)/eco_func_limits.odb,eco_func.odb) \
+	$(call ECO_SESSION,capture,limits,slow,$(ECO_RESULTS)/eco_func_limits.odb,eco_capture_limits.odb)
+	$(call ECO_SESSION,func,hold,fast,$(ECO_RESULTS)/eco_capture_limits.odb,eco_func.odb) \
 	  ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt
 	$(call ECO_SESSION,shift,hold,both,$(ECO_RESULTS)/eco_func.odb,eco_shift.odb) CORNERS="slow fast" ECO_CAPTURE_TOO=1 \
 	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt

@@ -39,7 +39,7 @@ module spi_regs (
   logic        request_toggle;
   logic        request_synced;
   logic        request_seen;
-  logic [2:0]  request_settle;
+  logic [1:0]  request_settle;
   logic        request_ready;
   logic        request_new;
   logic        write;
@@ -82,18 +82,21 @@ module spi_regs (
 
   // take the toggle as seen until the synchronizer holds it
   // A frame that toggles while this side is in reset must not run once it leaves reset, so for the first three
-  // edges the toggle is followed without a request and acknowledged as it stands.
+  // edges the toggle is followed without a request and acknowledged as it stands. A count, unlike a shift register
+  // of ones, has no twin elsewhere for synthesis to merge it with.
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       request_settle <= '0;
       request_seen <= 1'b0;
     end else begin
-      request_settle <= {request_settle[1:0], 1'b1};
+      if (!request_ready) begin
+        request_settle <= request_settle + 2'd1;
+      end
       request_seen <= request_synced;
     end
   end
 
-  assign request_ready = request_settle[2];
+  assign request_ready = request_settle == 2'd3;
   assign request_new = request_ready && request_synced != request_seen;
   assign write = request_new && !request_read;
   assign read = request_new && request_read;

@@ -78,3 +78,5 @@ clock_plan_h_grt,global route of trial H's layout (no overflow; stage timing on 
 clock_plan_h_route,detailed routing of trial H's layout (179 violations after 12 iterations; ended with the session),,,,0,179,,,591c783,clock_plan.rst
 bist_fault,synthesis (BIST fault check; 19 of 19 runs pass on RTL and netlist),,,,,,,,c3fd0d0,bist_fault.rst
 rtl_mends,RTL and bench (three RTL faults mended; 12 runs, 17 of 17 items; coverage 99.5%/98.7%; mutants 93.3%/85%),,,,,,,,88a8b30,rtl_mends.rst
+rev2_first_pass,sign-off (closure stage's result rejected; SIGNOFF FAIL on slack electrical rtl routing goals),-0.429,-6.04,-1.630,0,0,1028057,57136,88a8b30,rev2_first_pass.rst
+rev2_grt_spi_window,global route with the test-mode SPI window (placement and tree of the first pass),-0.381,-6.04,-0.219,0,,,,445e632,rev2_first_pass.rst
