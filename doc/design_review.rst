@@ -494,6 +494,10 @@ through shift and the half-cycle paths, and found no fault in these:
 - In shift and capture the four trees' rising-edge sinks arrive at 2.285 to
   3.309 ns at slow.
 
+The revision is now built with the release's ``clk`` distribution, and the
+planned one stays in the flow behind ``CLOCK_PLAN=1``. R1, R2, R5, R6 and R7
+apply to that plan, and R3, R4 and R8 to the revision as built.
+
 The 13 sinks without a tree buffer and the one tree buffer that drove
 nothing, which the reader also found, were already removed by the scripts of
 commit b3c970b, which the reader read but did not run. The failing cases:

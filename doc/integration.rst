@@ -25,6 +25,15 @@ not change. The hand-off views of release 1.1 are written by
 ``make eco1-handoff`` into ``build/handoff_eco1`` from the ECO's database;
 ``make handoff`` writes those of release 1.0.
 
+Releases 1.0 and 1.1 carry four faults that the second base-layer revision
+(``pxr_chip_rev2``, not yet released) mends. An SPI write that completes
+while ``clk`` is stopped in reset is carried out once ``clk`` runs. At a
+frame wrap a window row that needs a stand-in is drawn black until the new
+line 0 is done. Samples drawn from black rows after a BIST run count as
+missed pulses. Their constraints time ``spi_cs_n`` and ``spi_mosi`` from
+the rising edge of ``spi_sck``, so their setup figures are 25 ns too kind.
+Where the revision differs for the board or the tester, this guide says so.
+
 Hand-off views
 ==============
 
@@ -328,8 +337,10 @@ capture edge. This holds for one capture cycle per pattern.
 Hold ``rst_n`` high during shift and capture. The constraints of both modes
 expect the tester to drive inputs 0 ns to 10 ns after the rising edge of
 ``clk`` and to sample outputs with 10 ns of setup and 0 ns of hold at the
-next rising edge, at 10 pF. Change ``scan_en`` only 5 ns to 10 ns after the
-rising edge of ``clk``, since the clock gates' latches and the scan flops
+next rising edge, at 10 pF. For the revision, change ``spi_cs_n`` and
+``spi_mosi`` only 5 ns to 10 ns after the rising edge, since ``clk`` reaches
+the SPI registers about 4 ns after the pin in test mode. Change ``scan_en``
+only 5 ns to 10 ns after the rising edge of ``clk``, since the clock gates' latches and the scan flops
 close up to about 1.9 ns after the edge at the pin, later than ``scan_en``
 reaches some of them. A shift simulation through every chain of the
 final netlist passed in the release run (24 chains, 15,034 bits). In

@@ -20,37 +20,50 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pinout.rst) and
 [doc/spare_cells.rst](doc/spare_cells.rst). Run records are in [runs/](runs/).
 
-## Revision 2 (release 1.2, in progress)
+## Revision 2 (release 1.2, not yet made)
 
-`pxr_chip_rev2` is the second base-layer revision, for the next mask set: release 1.1's function with the same
-pinout, pad ring, outline, package and board, and new base layers. Its RTL carries the first ECO's function in the
-sources (design review C3, E6 and E9): each bank gate is closed by `scan_en` and has its test enable tied low by a
-tie cell beside it, and synthesis connects the inferred gates' test enables to `scan_en`. Its capture mode times `scan_en` from
-its pad within the tester's window of 5 to 10 ns after the rising edge (review E2, E3), and the flow repairs the
-`scan_en` tree against that mode (E4). Its `clk` distribution is planned ahead of the tree builder (specification,
-Distribution of clk): a trunk of two buffers from the pad to a root beside the macro column at the height of the load
-centroid, six branches and 20 taps, one tap for each channel between SRAM pairs, and spread clock gates cloned per
-group of registers. The bench passes unchanged on the revision's RTL, with coverage and mutants.
+`pxr_chip_rev2` is the second base-layer revision, for the next mask set, with the same pinout, pad ring, outline,
+package and board as releases 1.0 and 1.1. Its RTL carries release 1.1's function in the sources (design review C3,
+E6 and E9): each bank gate is closed by `scan_en` and has its test enable tied low by a tie cell beside it, and
+synthesis connects the inferred gates' test enables to `scan_en`. Its capture mode times `scan_en` from its pad
+within the tester's window of 5 to 10 ns after the rising edge (review E2, E3), and the flow repairs the `scan_en`
+tree in that mode (E4). It also mends four faults that releases 1.0 and 1.1 carry (runs/rtl_mends.rst):
 
-The plan was judged at the tree stage in trials A to I (runs/clock_plan.rst), each with its cause found in the paths
-and the tree. On trial H, the plan of commit 591c783, the latest `clk` sink is at 3.26 ns at slow and the rising-edge
-skew in func 0.58 ns, both on placement estimates, and func setup at slow misses by 0.50 ns on one adder; release
-1.1's routed and extracted layout had its latest sink at 4.95 ns and a rising-edge skew of 0.550 ns. On the global
-route of trial H, func setup at slow reads -0.950 ns, because two halves of the east strip's tree no longer meet, and
-its detailed routing did not converge in the time left (179 violations after twelve iterations). So the revision has
-no routed or extracted figure yet, none of its sign-off figures exist, and release 1.2 has not been made. On release
-1.1's layout `scan_en` at the clock edge fails hold by up to 1.864 ns and passes within the window by 3.136 ns or more
-(runs/scan_en_window.rst).
+- An SPI write that reaches edge 32 while the `clk` domain is still in reset (`clk` stopped) is carried out once
+  `clk` runs, where the interface says that it writes nothing.
+- At a frame wrap, a window row that needs a stand-in is drawn black from the new line 0's first word until its
+  `line_done`, although complete lines remain.
+- Samples drawn from black rows after a BIST run are counted as missed pulses.
+- The func constraints time `spi_cs_n` and `spi_mosi` from the rising edge of `spi_sck`, 25 ns too loosely; they
+  change after the falling edge.
 
-<img src="doc/figures/clock_plan.png" width="200" alt="clk trunk, root, branches and taps over the floorplan">
+The revision is laid out with release 1.1's `clk` distribution (pad buffers, the tree builder's trunk, the balance).
+A planned distribution with a trunk, branches and taps stays in the flow behind `CLOCK_PLAN=1`; it was judged at the
+tree stage and at global route in trials A to I (runs/clock_plan.rst) and its detailed routing did not converge, so
+it is not part of the revision.
 
-*The `clk` trunk (red), root (orange), branches (blue) and taps (green) over the macro column, drawn as lines from
-each driver to its loads on trial F's tree-stage database (commit f9416ba, `make clock-picture`).*
+The revision's first full pass, `make signoff` from a clean clone of commit 88a8b30 on eleven threads
+(runs/rev2_first_pass.rst), ran through routing, the closure stage, the sealed GDS, the hand-off views and the
+sign-off command without a hand-run step, and ended SIGNOFF FAIL. DRC, LVS, the bench, gatesim (24 of 24),
+coverage, mutants, equivalence with synthesis, crossings, clocks, power (102.8 mW) and IR drop (0.56%) passed. It
+failed on these, each with its fix now committed but not yet through a full pass:
 
-`make signoff` builds the revision; `make signoff-1.1` builds release 1.1 (release 1.0 and its first ECO) from its
-own files in build/release_1_1, after `scripts/release_files.sh` has checked that each of the 129 files that its
-build reads equals commit 37a0519 (CI runs the same check, which fails on an edited copy: runs/release_files.rst).
-The target's layout of the files equals the release 1.1 run's clone; the whole target has not been run since.
+| Item | Figure on the first pass | Cause | Fix |
+|---|---|---|---|
+| slack | func setup at slow -0.429 ns; capture hold at slow -1.630 ns; shift hold at fast -0.240 ns | The closure stage's result, +0.021 ns of func setup after its sizing, was rejected at -3.068 ns: capture hold had put nine delay cells on `spi_mosi`, whose test-mode timing from the `clk` edge left no room for func mode's 5 ns from the falling edge of `spi_sck` | The tester drives `spi_cs_n` and `spi_mosi` 5 to 10 ns after the rising edge in shift and capture (445e632); global route of the same placement then reads capture hold at slow -0.074 ns instead of -1.709 ns |
+| electrical | one `scan_en` buffer at 306.6 fF against 300 fF in capture at slow | An antenna diode added in routing, on a net that the closure stage's func-mode sizing leaves out | A limits session in capture in the closure stage (0764b36), which sized that buffer on the pass's database |
+| rtl | 2,181 of 7,149 registers not proved | Synthesis merged the first bit of the SPI settle shift register with `lbuf_arb`'s `ready`, and the check found no partner | The settle is a count (0764b36); the check passes on a floorplan-stage netlist |
+| routing | 69 nets above Metal5 | The signal ports on the TopMetal2 bond pads, as in releases 1.0 and 1.1 | `tool:` row `pxr_chip_rev2:routing:top_layer`; scripts/check_signal_layers.py stands in |
+| goals | -0.429 ns against +0.10 ns | The aim of the planned clock tree, no longer in the configuration (7744f40) | None needed |
+
+<img src="doc/figures/layout_rev2.png" width="200" alt="pxr_chip_rev2 after routing on its first full pass: pad ring, SRAM column, logic west and east of it">
+
+*The revision's routed layout on its first full pass (`make picture` on the closure stage's `6_final.odb` of the
+clean clone of 88a8b30, fill cells left out). The closure stage's result was rejected, so this is the routed input.*
+
+Release 1.2 therefore has not been made: the next full pass from a clean checkout, then
+`signoff run signoff/pxr_chip_rev2.toml --release` on its output, the pinout, spare-cell map and integration notes
+regenerated from it, and a layout picture of the revision.
 
 ## Release 1.1
 
@@ -71,8 +84,8 @@ and no diode added. Of the 134 nets whose pins changed, 13 that only lost pins k
 junction, and the rest are routed again with every other net's wiring held; routed from scratch, such nets had
 added enough coupling to release 1.0's worst func setup path (+0.006 ns there) to turn it into a 0.013 ns miss.
 
-`make signoff` rebuilds release 1.0, which stays the base that make rebuilds from the frozen sources (RTL 8762c8e),
-and then runs the ECO on its database: `make eco1` applies eco/pxr_chip_eco1.patch to a copy of the project and
+Release 1.1 builds at its own commit: in a checkout of 37a0519, `make signoff` rebuilds release 1.0 from the
+frozen sources (RTL 8762c8e) and then runs the ECO on its database: `make eco1` applies eco/pxr_chip_eco1.patch to a copy of the project and
 synthesizes the patched RTL as the ECO's reference netlist (`eco1-source`, `eco1-synth`), makes the change
 (`eco1-layout`: flow/eco1_connect.tcl, flow/eco1_route.tcl, flow/eco1_check.tcl) and writes the sealed GDS and
 the hand-off views from the ECO's database (`eco1-gds`, `eco1-handoff`, into build/final/pxr_chip_eco1.gds and
@@ -142,7 +155,7 @@ Open in release 1.1:
 
 ## Release 1.0
 
-Release 1.0 is commit c9bbcce (RTL of commit 8762c8e). It is not signed off: its sign-off verdict is SIGNOFF OPEN,
+Release 1.0 is commit c9bbcce (RTL of commit 8762c8e), and `make signoff` in a checkout of it builds it. It is not signed off: its sign-off verdict is SIGNOFF OPEN,
 with one open item that stands as a `tool:` row, and the release bars fail on that item (below).
 
 The release run (runs/release_1_0.rst) was `make signoff` from a clean clone of c9bbcce with an empty build folder,
@@ -213,11 +226,16 @@ with a core of 1116 x 2994 um, and the flow reports the utilization that each ne
 changes need a reason from a report, a review or a failing test. The synthesis setting of commit 63e0b55 (the Kogge-Stone carry map) changes the
 netlist of the same RTL (50,289 cells at synthesis against 49,161); the fourth pass used the earlier synthesis.
 
-The second base-layer revision (`pxr_chip_rev2`) changes the RTL once more, for design review C3, E6 and E9: release
-1.1's function, which its ECO patched onto the release 1.0 database, is written into `rtl/lbuf_bank.sv`, `rtl/lbuf.sv`
-and `rtl/pxr_core.sv`. Each bank gate is enabled by its port registers and not `scan_en`, with its test enable tied low,
-and synthesis (flow/rev2/synth.tcl) connects the inferred gates' test enables to `scan_en`. The bench
-passes unchanged on it. The released versions of the changed files are kept under releases/1.1/.
+The second base-layer revision (`pxr_chip_rev2`) changes the RTL twice more. For design review C3, E6 and E9,
+release 1.1's function, which its ECO patched onto the release 1.0 database, is written into `rtl/lbuf_bank.sv`,
+`rtl/lbuf.sv` and `rtl/pxr_core.sv`: each bank gate is enabled by its port registers and not `scan_en`, with its test
+enable tied low, and synthesis (flow/rev2/synth.tcl) connects the inferred gates' test enables to `scan_en`. Commit
+88a8b30 then mends three faults that the bench's new checks show (`rtl/spi_regs.sv`, `rtl/tile_fetch.sv`,
+`rtl/tile_cache.sv`, `rtl/sample_path.sv`; runs/rtl_mends.rst), and commit 0764b36 makes the SPI settle a count, so
+that synthesis does not merge it (runs/rev2_first_pass.rst). Release 1.1's Makefile and
+the released versions of the files that the revision changed first stay under releases/1.1/, with a manifest that
+scripts/release_files.sh checks against commit 37a0519; the later changes are not copied there, so release 1.1
+builds at 37a0519 and neither the head's build nor CI reads those copies.
 
 ## What is closed and what is open
 
@@ -235,31 +253,33 @@ and the spare-cell map generated from the final database; the release run from a
 the release 1.0 database (scan enables of the clock gates, SRAMs idle in shift) with its own sign-off configuration,
 frozen check, scan shift and capture tests, and the release 1.1 run.
 
-Closed for the revision (`pxr_chip_rev2`): its RTL with release 1.1's function, which passes the bench unchanged
-with coverage and mutants; its flow through the clock tree with the planned `clk` distribution, the bank gates and
-their tie cells beside their macros (review E6 and E9 fixed, a dead-gate own check that fails on release 1.1's open
-NAND2B), capture constraints that time `scan_en` within its window and a capture session that repairs its tree;
-`scan_en` at the clock edge and within its window on release 1.1's layout; the check that release 1.1's build files
-equal commit 37a0519, in CI; a CI rehearsal of the revision (runs/ci_rehearsal_rev2.rst); the review of the plan
-and its first tree stage (design review, Revision review).
+Closed for the revision (`pxr_chip_rev2`): its RTL with release 1.1's function and the three mended faults (SPI
+handshake after reset, stand-in line, missed pulses in black rows), with a bench check of each that fails on the old
+RTL (runs/rtl_mends.rst), coverage and mutants; the SPI inputs timed from the falling edge in func mode and in a 5 to
+10 ns window in test mode; the BIST fault check, which puts a stuck bit into one bank's SRAM and runs on the RTL in CI
+and on the final netlist among the own checks (runs/bist_fault.rst: 19 of 19 runs on the RTL and on the first pass's
+final netlist, fails with the compare removed, catches mutants 91 and 93); the bank gates and their tie cells beside
+their macros (review E6 and E9 fixed, a dead-gate own check that fails on release 1.1's open NAND2B); capture
+constraints that time `scan_en` within its window and sessions that repair its tree; `scan_en` at the clock edge
+and within its window on release 1.1's layout; a first full pass through sign-off (runs/rev2_first_pass.rst); the
+review of the planned clock tree (design review, Revision review); the interface's mirror period range and the
+behaviours that it and the specification left open.
 
 Open for the revision (`pxr_chip_rev2`), and why:
 
-- The revision has not yet passed through routing, the closure stage and the sign-off command, so its targets
-  (func setup at slow of at least +0.10 ns, hold in every mode and corner, `clk` skew of at most 0.3 ns per edge in
-  func and shift, the latest `clk` sink at or under 4.0 ns, and every target that release 1.1 met) are not measured
-  on a routed layout yet, and release 1.2 has not been made. Design review E2, E3 and E4 stay open until that run.
-- The balance still overshoots its target on the revision's tree (design review C4 and R7): on trial H the latest
-  `clk` sink rose from 2.990 to 3.257 ns while it added 545 buffers, and the `vid_clk` tree took 614 padding buffers.
-  The plan's gated registers arrive later than the ungated ones of the same tap, which the padding pays for. Placing
-  each padding buffer at its pin did not stop the overshoot; the balance measures on a fresh global route in each
-  pass, whose detours move, which is the next suspect.
-- Trial H's detailed routing did not converge (179 violations after twelve iterations), with the cause not found,
-  and its global route shows the east strip's two branches 0.67 ns apart on a func path. The clk aims therefore stand
-  after three attempts at the tree stage (trials F, H and I) without a routed figure; the next attempt balances the
-  branches on the global route after the hold stages.
-- Review items R2 to R7 of the revision review are open (design review, Revision review), R3 and R4 with an interface
-  rule in place of a timed check.
+- Release 1.2 has not been made. The first full pass failed slack, electrical and rtl (table in Revision 2 above).
+  The fixes are committed and were tried on that pass's databases and on a floorplan-stage netlist, but no full pass
+  has run with them: the next one, from a clean checkout, is about four hours on eleven threads, and did not fit in
+  this session after the first. Every target of the requirements therefore stays to be measured on the revision's
+  final layout, and design review E2, E3 and E4 stay open until it passes sign-off.
+- Routing on the first pass took 2 h 11 min (four antenna rounds, one stuck at 44 shorts in a channel mouth for two
+  iterations before it cleared), against 1 h 8 min for release 1.0.
+- The planned `clk` distribution (`CLOCK_PLAN=1`) was not routed to convergence, and its aims (skew of 0.3 ns per
+  edge, latest sink 4.0 ns) are not claimed for the revision, which uses the release's tree (0.548 ns of rising-edge
+  skew at slow on release 1.0). Review items R1, R2, R5, R6 and R7 concern that plan; R3 and R4 are open for the
+  revision as built, with an interface rule in place of a timed check.
+- The BIST fault check models single stuck bits only, and its netlist form has run on the first pass's final
+  netlist, not on a released one.
 
 Open for releases 1.0 and 1.1, and why:
 
@@ -281,7 +301,13 @@ Open for releases 1.0 and 1.1, and why:
 - In release 1.0 the test enable of every clock gate is `test_mode`, so the SRAMs are clocked during shift and no
   gate enable can be observed in capture (design review C3). Release 1.1 fixes it by the first ECO; its own open
   items are listed in its section above.
-- Mutant survivors that no port shows are listed in runs/mutants_missed_count.rst.
+- Five mutants survive the sign-off command's mutant check, each listed with its reason in
+  runs/mutants_missed_count.rst. No port shows three of them (26, 28 and 92). The other two (91 and 93, in the memory
+  BIST) change `BIST_FAIL` and `BIST_STATUS.PASS` only when a macro has a fault, which the command's benches cannot
+  inject. The project's own check `bist_fault_rtl` (scripts/bist_fault.sh) injects such faults and catches both.
+- Releases 1.0 and 1.1 carry the four faults that the revision mends (Revision 2 above): an SPI write completed while
+  `clk` is stopped in reset is carried out, a stand-in row is drawn black at a frame wrap, samples from black rows
+  after BIST count as missed pulses, and `spi_cs_n` and `spi_mosi` are timed from the wrong edge of `spi_sck`.
 
 ## Running it
 
@@ -289,23 +315,22 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's self-test, the check that release 1.1's build files equal commit 37a0519, the sign-off
-checks that need only the sources on the revision (`lock`, `design`, `bench`, `coverage`, `mutants`), the revision's
-flow through global placement with its constraint, supply and floorplan checks and `signoff run --early` on the
-placed database, and a four-state Icarus simulation of the synthesized netlist in which no control output may be
-unknown after reset.
+It runs the reference model's self-test, the sign-off checks that need only the sources on the revision (`lock`,
+`design`, `bench`, `coverage`, `mutants`), the BIST fault check on the RTL (`make bist-fault`), the revision's flow
+through global placement with its constraint, supply and floorplan checks and `signoff run --early` on the placed
+database, and a four-state Icarus simulation of the synthesized netlist in which no control output may be unknown
+after reset.
 
 `make signoff` rebuilds the revision from a clean checkout: the flow to the merged GDS (`make layout`), the closure
 stage (`make eco`, which runs `make eco-repair` and then `make eco-route`), seal ring and fill (`make final-gds`),
 the hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC
 by mode), the sign-off command on `pxr_chip_rev2` in every mode and corner, and the own checks (`make own-checks`,
-summary in build/own/summary.tsv). `make signoff-1.1` lays out release 1.1's files in build/release_1_1 and runs its
-own `make signoff` there: release 1.0's layout, sign-off and own checks, then the first ECO on that database
-(`pxr_chip_eco1`). On twelve threads (`NUM_CORES=12`) that took 5 h 20 min in the release 1.1 run.
-`make scan-en-case` times `scan_en` from its pad on that build, at the clock edge and within its window. Other targets: `make synth`, `make place`,
+summary in build/own/summary.tsv). Releases 1.0 and 1.1 build with `make signoff` in checkouts of their own
+commits, c9bbcce and 37a0519. `make scan-en-case RELEASE_1_1=DIR` times `scan_en` from its pad on a release 1.1
+build in DIR, at the clock edge and within its window. Other targets: `make synth`, `make place`,
 `make stage-timing` (one stage's database in every mode, one corner a session), `make report-groups`,
 `make laser-timing`, `make check-handoff`, `make pinout`, `make spare-table`, `make vectors`, `make picture`,
-`make clock-picture`.
+`make clock-picture` (the planned distribution, with `CLOCK_PLAN=1`).
 
 Tools needed, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, Python 3 and
@@ -321,9 +346,10 @@ the IHP SG13G2 kit (`$PDK_ROOT`). Build results go to `build/`, which may be a l
 | tests/cases/ | vector files written by the model's generator |
 | tests/fourstate/ | the four-state reset check |
 | tests/scan/ | the scan shift simulation, its chain tracer and the capture test |
-| eco/ | the first ECO's patch to release 1.0's sources |
-| flow/ | ORFS configuration, SDC files by mode, flow hooks; flow/rev2/ holds the revision's own settings and hooks |
-| releases/1.1/ | release 1.1's Makefile and the other released files that the head has changed, and the manifest of its build files |
+| tests/bist_fault/ | the BIST fault check's bench, SRAM fault model and run list |
+| eco/ | the first ECO's patch to release 1.0's sources (run at commit 37a0519) |
+| flow/ | ORFS configuration, SDC files by mode, flow hooks; flow/rev2/ holds the revision's own settings and hooks; the first ECO's scripts (flow/eco1_*.tcl, scripts/check_eco1_ties.tcl) run at commit 37a0519 and are outside the head's build and CI |
+| releases/1.1/ | copies of release 1.1's Makefile and of released files that the revision changed first, with the manifest of its build files (run at commit 37a0519, outside the head's build and CI) |
 | scripts/ | floorplan check, GDS finishing, own sign-off checks, layout picture, table generators |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review |
