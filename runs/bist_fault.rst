@@ -46,6 +46,8 @@ Input                                  Runs            Result                   
 RTL of c3fd0d0                         19              19 pass                          28 s
 Synthesized netlist of c3fd0d0         19              19 pass                          134 s
 Same, with pad filler and corner       19              19 pass                          140 s
+Final netlist of the revision's        19              19 pass                          142 s
+first full pass (88a8b30)
 RTL, mismatch branch removed           19              2 pass, 17 fail                  31 s
 RTL with mutant 91                     19              2 pass, 17 fail                  33 s
 RTL with mutant 93                     19              18 pass, 1 fail                  32 s
@@ -91,7 +93,7 @@ bist_fault_tb.dut.u_core.u_lbuf.g_bank[0].u_bank``), and a netlist with an unkno
 Not run
 -------
 
-The final netlist of the layout run does not exist yet, so ``bist_fault`` has run only on the synthesized
-netlist. No bad input was run on a netlist. The faults are single stuck bits. Coupling, address decoder and
+``bist_fault`` has run on the synthesized netlist of c3fd0d0 and on the final netlist of the revision's first full
+pass (runs/rev2_first_pass.rst), not on a released layout. No bad input was run on a netlist. The faults are single stuck bits. Coupling, address decoder and
 retention faults, and faults in the macro's BIST port, are not modelled. The kit's model and the fault model are
 functional, without timing.

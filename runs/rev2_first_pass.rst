@@ -98,6 +98,29 @@ downstream of the geometry registers as unmatched:
    ...
    83 differs, 2098 unmatched, 104 only in the final netlist
 
+Own checks
+----------
+
+``make own-checks`` (the clone's, which had no BIST fault check yet) passed every check on the routed input. The
+target ``make signoff`` then exited 2, from the sign-off verdict. The whole pass took 4 h 43 min (00:56 to 05:39).
+
+.. code-block:: text
+
+   scan_shift     pass: 24 chains, 7126 flops, 15068 bits compared around a capture cycle, no clock edge at 14 macros in shift
+   scan_capture   pass: 16 patterns, 114016 register values and 224 bank pulses match the reference
+   fourstate      pass: 2132 checks, 0 failed
+   decap          pass: decap covers 4.02% of the row area (88626 of 2203262 um2, at least 4.0%)
+   spares         pass: 94 groups, 846 spare cells = 1.48% of 57136 instances, farthest flop 135.4 um from a group
+   utilization    pass: utilization floorplan 52.52%, final 63.11% with decap and 60.46% without
+   signal_layers  pass: no signal net routed above Metal5
+   dead_gates     pass: 55054 logic cells, each drives a load
+   clock_func_slow  pass: func at slow: clk 5828 sinks 3.733/3.954/4.595 ns (by edge: rising 0.465, falling 0.253)
+   clock_shift_slow pass: shift at slow: clk 7126 sinks 3.459/3.984/4.595 ns (by edge: rising 1.095, falling 0.253)
+   power_scaled   pass: worst drop 0.700% of 1.2 V at x1.25 (at most 2%), worst current density 45.4% of 70%
+   handoff        pass: 16 hand-off checks, every view read
+
+``scripts/bist_fault.sh`` from the head, on this pass's final netlist, passed 19 of 19 runs in 142 s.
+
 Fixes for the next pass
 -----------------------
 
