@@ -46,8 +46,7 @@ Input                                  Runs            Result                   
 RTL of c3fd0d0                         19              19 pass                          28 s
 Synthesized netlist of c3fd0d0         19              19 pass                          134 s
 Same, with pad filler and corner       19              19 pass                          140 s
-Final netlist of the revision's        19              19 pass                          142 s
-first full pass (88a8b30)
+Final netlist, first pass of 88a8b30   19              19 pass                          142 s
 RTL, mismatch branch removed           19              2 pass, 17 fail                  31 s
 RTL with mutant 91                     19              2 pass, 17 fail                  33 s
 RTL with mutant 93                     19              18 pass, 1 fail                  32 s
