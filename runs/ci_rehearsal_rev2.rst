@@ -25,3 +25,12 @@ synthesized netlist. ``.ci/run`` ran it on a clean clone of commit 74b26d2 with 
 The mutant check leaves the five survivors that release 1.1's bench left (runs/mutants_missed_count.rst), one of them
 now at ``rtl/lbuf_bank.sv:66``, the revision's copy of the same line. A rehearsal of commit b3c970b before it failed
 in global placement only because that placement was stopped by hand.
+
+Repeated on commit c924701
+--------------------------
+
+After the RTL mends, the BIST fault check and the test-mode window of the SPI inputs, ``.ci/run`` ran on a clean
+clone of commit c924701 with an empty ``HOME`` and three threads, and exited 0 in about 21 minutes. The clone had no
+``../shared/lock`` beside it, so the lock check read N/A; the other checks passed as above (bench 17 of 17, coverage,
+mutants, the BIST fault check's 19 runs, the flow to global placement with its checks and the early sign-off run,
+four-state).
