@@ -1,6 +1,11 @@
 Release 1.1's build files
 =========================
 
+Since the SPI input constraints and the RTL changed for the revision (commits 88a8b30 and later), the head no longer
+holds release 1.1's build: release 1.1 builds at commit 37a0519. ``make release-files`` and ``make signoff-1.1`` are
+gone from the Makefile and from CI, and ``releases/1.1/`` with its manifest stays in the tree for reference. The run
+below describes the check as it stood before.
+
 Release 1.1 (commit 37a0519) builds release 1.0 from its sources and then its first ECO on that database. Its
 build reads 129 files: the Makefile, ``design.json``, the RTL, the flow scripts, constraints and configuration, the
 ECO's patch, the scripts, the tests, the bench, the model and the sign-off configurations. ``scripts/release_files.sh
