@@ -135,6 +135,25 @@ Fixes for the next pass
   to merge it with. On a netlist of the floorplan stage the ``rtl`` check then passed (7 of 7 items), where the
   same netlist of this pass's RTL failed it as the final netlist did.
 
+Closure stage again, with the fixes
+-----------------------------------
+
+``make eco`` of the head (commit 2867c68's closure stage and constraints) ran on this pass's routed database in a
+copy of its build, on eight threads. Its result was taken:
+
+.. code-block:: text
+
+   func     slow   setup worst (ns)       -0.429       -0.041     +0.389  ok
+   shift    fast   hold worst (ns)        -0.240        0.099     +0.339  ok
+   capture  slow   hold worst (ns)        -0.073        0.364     +0.437  ok
+   capture  slow   max cap misses             34           33         -1  ok
+   eco compare: PASS, none of 36 figures worse than the input (2 ps allowed on times)
+   eco: result taken
+
+Every hold figure is met and capture's load misses are down to the 33 board-facing pads, but func setup at slow is
+still 41 ps short (0.163 ns in all). The placement and tree of this pass still carry the delay cells that the
+old test-mode constraints put on ``spi_mosi`` before routing. The sign-off command was not run on this result.
+
 Not run
 -------
 

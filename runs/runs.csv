@@ -80,3 +80,4 @@ bist_fault,synthesis (BIST fault check; 19 of 19 runs pass on RTL and netlist),,
 rtl_mends,RTL and bench (three RTL faults mended; 12 runs, 17 of 17 items; coverage 99.5%/98.7%; mutants 93.3%/85%),,,,,,,,88a8b30,rtl_mends.rst
 rev2_first_pass,sign-off (closure stage's result rejected; SIGNOFF FAIL on slack electrical rtl routing goals),-0.429,-6.04,-1.630,0,0,1028057,57136,88a8b30,rev2_first_pass.rst
 rev2_grt_spi_window,global route with the test-mode SPI window (placement and tree of the first pass),-0.381,-6.04,-0.219,0,,,,445e632,rev2_first_pass.rst
+rev2_first_pass_eco_again,closure stage of 2867c68 on the first pass's routed database (result taken; judge figures),-0.041,-0.16,0.098,0,,,,2867c68,rev2_first_pass.rst

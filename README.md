@@ -61,6 +61,10 @@ failed on these, each with its fix now committed but not yet through a full pass
 *The revision's routed layout on its first full pass (`make picture` on the closure stage's `6_final.odb` of the
 clean clone of 88a8b30, fill cells left out). The closure stage's result was rejected, so this is the routed input.*
 
+The closure stage with these fixes, run again on the first pass's routed database, had its result taken: every
+hold figure met in every mode at both corners, capture's load misses down to the board-facing pads, and func setup
+at slow at -0.041 ns (judge figures on its own extraction; the sign-off command was not run on it).
+
 Release 1.2 therefore has not been made: the next full pass from a clean checkout, then
 `signoff run signoff/pxr_chip_rev2.toml --release` on its output, the pinout, spare-cell map and integration notes
 regenerated from it, and a layout picture of the revision.
@@ -272,6 +276,9 @@ Open for the revision (`pxr_chip_rev2`), and why:
   has run with them: the next one, from a clean checkout, is about four hours on eleven threads, and did not fit in
   this session after the first. Every target of the requirements therefore stays to be measured on the revision's
   final layout, and design review E2, E3 and E4 stay open until it passes sign-off.
+- Func setup at slow: the closure stage, rerun with the fixes on the first pass's routed database, leaves -0.041 ns
+  (0.163 ns in all). Whether the next pass, whose tree stage no longer puts delay cells on `spi_mosi`, meets it is
+  not known; the worst path there was the write arbiter's into `grant_write`.
 - Routing on the first pass took 2 h 11 min (four antenna rounds, one stuck at 44 shorts in a channel mouth for two
   iterations before it cleared), against 1 h 8 min for release 1.0.
 - The planned `clk` distribution (`CLOCK_PLAN=1`) was not routed to convergence, and its aims (skew of 0.3 ns per
