@@ -81,3 +81,4 @@ rtl_mends,RTL and bench (three RTL faults mended; 12 runs, 17 of 17 items; cover
 rev2_first_pass,sign-off (closure stage's result rejected; SIGNOFF FAIL on slack electrical rtl routing goals),-0.429,-6.04,-1.630,0,0,1028057,57136,88a8b30,rev2_first_pass.rst
 rev2_grt_spi_window,global route with the test-mode SPI window (placement and tree of the first pass),-0.381,-6.04,-0.219,0,,,,445e632,rev2_first_pass.rst
 rev2_first_pass_eco_again,closure stage of 2867c68 on the first pass's routed database (result taken; judge figures),-0.041,-0.16,0.098,0,,,,2867c68,rev2_first_pass.rst
+rev2_second_pass,sign-off (closure result rejected; routed input signed),-0.610,-17.98,-0.442,0,0,,,0a02558,rev2_second_pass.rst

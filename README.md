@@ -65,9 +65,14 @@ The closure stage with these fixes, run again on the first pass's routed databas
 hold figure met in every mode at both corners, capture's load misses down to the board-facing pads, and func setup
 at slow at -0.041 ns (judge figures on its own extraction; the sign-off command was not run on it).
 
-Release 1.2 therefore has not been made: the next full pass from a clean checkout, then
-`signoff run signoff/pxr_chip_rev2.toml --release` on its output, the pinout, spare-cell map and integration notes
-regenerated from it, and a layout picture of the revision.
+The second full pass, `make signoff` from a clean clone of commit 0a02558 on eleven threads
+(runs/rev2_second_pass.rst, 5 h 49 min), ended SIGNOFF FAIL with 26 groups passed. The rtl check, DRC, LVS,
+gatesim and every own check passed, and capture's load miss is gone. Slack failed: the closure stage's result read
+func setup at slow -2.010 ns after rerouting against -0.610 ns on its input, so it was rejected, and the routed
+input was signed with -0.610 ns of func setup at slow (the BIST address register on the falling edge of `clk` into
+bank 11's `A_BIST_ADDR[3]`) and the hold and slew misses that the closure stage repairs.
+
+Release 1.2 therefore has not been made: the release bars were not run on either pass.
 
 ## Release 1.1
 
@@ -271,14 +276,13 @@ behaviours that it and the specification left open.
 
 Open for the revision (`pxr_chip_rev2`), and why:
 
-- Release 1.2 has not been made. The first full pass failed slack, electrical and rtl (table in Revision 2 above).
-  The fixes are committed and were tried on that pass's databases and on a floorplan-stage netlist, but no full pass
-  has run with them: the next one, from a clean checkout, is about four hours on eleven threads, and did not fit in
-  this session after the first. Every target of the requirements therefore stays to be measured on the revision's
+- Release 1.2 has not been made. The first full pass failed slack, electrical and rtl (table in Revision 2 above);
+  the second, with those fixes, passed rtl and failed slack and electrical (runs/rev2_second_pass.rst). Every target of the requirements therefore stays to be measured on the revision's
   final layout, and design review E2, E3 and E4 stay open until it passes sign-off.
-- Func setup at slow: the closure stage, rerun with the fixes on the first pass's routed database, leaves -0.041 ns
-  (0.163 ns in all). Whether the next pass, whose tree stage no longer puts delay cells on `spi_mosi`, meets it is
-  not known; the worst path there was the write arbiter's into `grant_write`.
+- Func setup at slow on the second pass: -0.610 ns on the routed input, -2.010 ns on the closure stage's
+  rerouted result. The BIST address paths from the falling-edge port registers down the macro column (nets of
+  0.5 to 0.65 pF) decide it on both passes; the cause of the 1.4 ns lost in the closure stage's reroute is not
+  yet diagnosed.
 - Routing on the first pass took 2 h 11 min (four antenna rounds, one stuck at 44 shorts in a channel mouth for two
   iterations before it cleared), against 1 h 8 min for release 1.0.
 - The planned `clk` distribution (`CLOCK_PLAN=1`) was not routed to convergence, and its aims (skew of 0.3 ns per
