@@ -1241,10 +1241,13 @@ until ``clk`` has taken them. Raising ``spi_cs_n`` right after the 32nd bit
 cannot lose the write.
 
 The ``spi_sck`` side can leave reset while ``clk`` is stopped and the
-``clk`` side is still in reset. For its first three edges after reset the
-``clk`` side takes the request toggle as it stands, without a request, and
-acknowledges it, so the two ends of the handshake agree and a frame that
-toggled it during the reset is not carried out.
+``clk`` side is still in reset. The request toggle's synchronizer is
+cleared by ``rst_n`` alone, so it samples the toggle while the ``clk`` side
+is still in reset. For its first two edges after reset the ``clk`` side takes
+the synchronized toggle as it stands, without a request, and acknowledges it,
+so the two ends of the handshake agree. A frame whose edge 32 (a write) or
+edge 8 (a read) comes before the ``clk`` edge at which the ``clk`` side leaves
+reset is therefore not carried out, and one whose edge comes after it is.
 
 After a core reset the output stays dark until the lock is regained, four
 mirror periods after the 1st ``mir_sync`` edge. The geometry shadows hold

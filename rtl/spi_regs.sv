@@ -73,17 +73,20 @@ module spi_regs (
 
   // take each request once its toggle has crossed
   // The address, direction and data are held in spi_sck registers that stay still until the next frame's eighth bit.
+  // The synchronizer is cleared by rst_n alone, so that it samples the toggle while this side is still in reset.
+  // The toggle is 0 whenever rst_n rises, so the release of this clear cannot catch a change.
   cdc_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_clk_n),
+    .rst_n (rst_n),
     .d     (request_toggle),
     .q     (request_synced)
   );
 
   // take the toggle as seen until the synchronizer holds it
-  // A frame that toggles while this side is in reset must not run once it leaves reset, so for the first three
-  // edges the toggle is followed without a request and acknowledged as it stands. A count, unlike a shift register
-  // of ones, has no twin elsewhere for synthesis to merge it with.
+  // For the first two edges after this side leaves reset, the toggle is followed without a request and acknowledged
+  // as it stands. The synchronizer's output then carries the toggle as it was at the edge at which this side left
+  // reset: a frame that toggled it before that edge is not carried out, and one that toggles it after is. A count,
+  // unlike a shift register of ones, has no twin elsewhere for synthesis to merge it with.
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       request_settle <= '0;
@@ -96,7 +99,7 @@ module spi_regs (
     end
   end
 
-  assign request_ready = request_settle == 2'd3;
+  assign request_ready = request_settle == 2'd2;
   assign request_new = request_ready && request_synced != request_seen;
   assign write = request_new && !request_read;
   assign read = request_new && request_read;

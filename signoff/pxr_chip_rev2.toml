@@ -178,13 +178,13 @@ scheme = "synchroniser"
 from = ["u_core.u_vid_in.u_fifo.read_gray", "u_core.u_vid_in.u_fifo.read_binary[4]"]
 reason = "Gray read pointer register, one bit changes per pop; synthesis shares its top bit with read_binary[4]"
 
-# SPI frame state
+# SPI frame state and request synchronizer
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi_regs.u_target.bit_count", "u_core.u_spi_regs.u_target.shift", "u_core.u_spi_regs.u_target.miso_shift", "spi_miso_core"]
+to = ["u_core.u_spi_regs.u_target.bit_count", "u_core.u_spi_regs.u_target.shift", "u_core.u_spi_regs.u_target.miso_shift", "spi_miso_core", "u_core.u_spi_regs.u_request_sync.stage1", "u_core.u_spi_regs.request_synced"]
 modes = ["func"]
-reason = "also held in reset while spi_cs_n is high; a release inside a frame can only flip bit_count[0] and shift[0] at the next edge, and the shortened frame writes nothing"
+reason = "the frame state is also held in reset while spi_cs_n is high; a release inside a frame can only flip bit_count[0] and shift[0] at the next edge, and the shortened frame writes nothing. The request synchronizer is cleared by rst_n alone so that it samples while the clk domain is in reset; the request toggle is 0 whenever rst_n rises, held there by rst_spi_n for two more spi_sck edges, so the release catches no change"
 
 # reset synchronizers
 [[crossing]]

@@ -183,12 +183,17 @@ module pxr_chip_tb;
     .las_clk   (las_clk)
   );
 
-  // core clock from +period_ns; it stops low while clk_running is 0
+  // core clock from +period_ns; it stops low while clk_running is 0 and restarts with a rising edge at the
+  // moment clk_running is set again
   bit clk_running = 1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 7.2727;
     forever begin
+      if (!clk_running && !clk) begin
+        wait (clk_running);
+        clk = 1'b1;
+      end
       #(clk_period_ns / 2.0);
       if (clk_running || clk) clk = ~clk;
     end
@@ -1352,6 +1357,14 @@ module pxr_chip_tb;
     frames_in_clk_reset(0, 3);
     frames_in_clk_reset(1, 0);
     frames_in_clk_reset(1, 1);
+
+    // frames whose last edge falls in a chosen clk cycle after rst_n, clk started during the frame
+    frame_at_clk_release(1'b0, 2);
+    frame_at_clk_release(1'b1, 2);
+    frame_at_clk_release(1'b0, 1);
+    frame_at_clk_release(1'b1, 1);
+    frame_at_clk_release(1'b0, 3);
+    frame_at_clk_release(1'b1, 3);
   endtask
 
   // With clk stopped, rst_n releases the SPI side alone. Reads in that state return 0 and writes do
@@ -1383,6 +1396,55 @@ module pxr_chip_tb;
     expect_register(ADDRESS_FRAME_LAG, 16'(FRAME_LAG_RESET), label);
     expect_register(ADDRESS_ID, ID_VALUE, label);
     expect_write(ADDRESS_FRAME_LAG, 16'(80 + writes), 16'(80 + writes));
+    $display("bench: %s checked", label);
+  endtask
+
+  // With clk stopped, rst_n releases the SPI side alone; clk is then started during one frame so that the
+  // frame's last edge (32 of a write of FRAME_LAG, 8 of a read of ID) comes 0.5 ns to 6.8 ns after the given rising
+  // clk edge after rst_n rose. The clk domain leaves reset at its 2nd edge: a frame that ends in cycle 1 is not
+  // carried out (the write leaves the reset value, the read returns 0), one that ends in cycle 2 or later is.
+  task automatic frame_at_clk_release(input bit read, input int cycle);
+    logic [15:0] data;
+    real lead_ns;
+    realtime start;
+    realtime last_edge_time;
+    bit taken;
+    string label;
+    lead_ns = 0.5 + real'($urandom_range(0, 6300)) / 1000.0;
+    taken = cycle >= 2;
+    label = read ? "read of ID" : "write of FRAME_LAG";
+    label = $sformatf("%s ending %.3f ns after clk edge %0d after rst_n", label, lead_ns, cycle);
+
+    // stop clk low, then the shortest rst_n, then the deselect time
+    clk_running = 0;
+    if (clk) @(negedge clk);
+    rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    start = u_spi.deselect_time + u_spi.deselect_ns;
+    if (start > $realtime) #(start - $realtime);
+    start = $realtime;
+    last_edge_time = start + u_spi.select_setup_ns + real'(2 * ((read ? 8 : 32) - 1)) * u_spi.half_period_ns;
+
+    // the frame, and clk started so that its rising edge number cycle comes lead_ns before the frame's last edge
+    fork
+      if (read) begin
+        read_register(ADDRESS_ID, data);
+      end else begin
+        write_register(ADDRESS_FRAME_LAG, 16'h002A);
+      end
+      begin
+        #(last_edge_time - lead_ns - real'(cycle - 1) * clk_period_ns - $realtime);
+        clk_running = 1;
+      end
+    join
+    if (read && data !== (taken ? ID_VALUE : 16'h0000)) begin
+      fail($sformatf("%s: ID reads 0x%04h, expected 0x%04h", label, data, taken ? ID_VALUE : 16'h0000));
+    end
+
+    // 40 cycles later the write has been carried out, or not
+    wait_edges(40);
+    if (!read) expect_register(ADDRESS_FRAME_LAG, taken ? 16'h002A : 16'(FRAME_LAG_RESET), label);
     $display("bench: %s checked", label);
   endtask
 
