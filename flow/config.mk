@@ -129,6 +129,7 @@ export CLOCK_SINK_REACH = 400
 # (flow/sram_input_buffers.tcl)
 export SRAM_INPUT_REACH = 300
 export SRAM_INPUT_BUFFER = sg13g2_buf_4
+export SRAM_INPUT_REPEATER = sg13g2_buf_16
 
 # Buffers from the clk pad to its tree's root (flow/pad_clock_buffers.tcl); the vid_clk and spi_sck pads drive
 # about 0.5 mm to their multiplexers and pass their slew limit
