@@ -6,6 +6,9 @@ revision's RTL before commit 88a8b30), and the func constraints timed the SPI in
 revision's RTL and constraints are mended, and the bench has a check for each of the three RTL faults inside its
 existing runs.
 
+The SPI mend recorded here swallowed a frame that ends in the first ``clk`` cycle after the ``clk`` domain leaves
+reset; commit 885f9d8 replaces it (runs/spi_first_cycle.rst).
+
 Faults and mends
 ----------------
 
