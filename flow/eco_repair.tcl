@@ -282,6 +282,44 @@ if {$repair eq "limits" && [info exists ::env(ECO_SETUP_GUARD_FILE)]} {
   puts "$step: [llength [lsort -unique $guarded]] endpoints with under $::env(ECO_SETUP_GUARD) ns of setup slack at slow"
 }
 
+# Name the nets on those endpoints' near-failing paths, for every hold session
+# Guarding the endpoints alone leaves the paths' shared nets open to buffers for other endpoints. On the revision's
+# second pass the last session, which times shift and capture (40 ns), put three delay cells (hold27309 to 27311,
+# 2.3 ns) on the nets from u_pos_gen.xy_column[1] to g_lane[0].u_vfilt_lane.window[110] for the hold of another
+# endpoint, and func setup at slow read -2.010 ns on the result against -0.610 ns on the input. The nets of the
+# worst paths into each guarded endpoint, clock nets aside, are named here and held from the hold repair.
+if {$repair eq "limits" && [info exists ::env(ECO_SETUP_GUARD_NETS_FILE)]} {
+  set guarded_nets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count $::env(ECO_SETUP_GUARD_PATHS) -slack_max $::env(ECO_SETUP_GUARD)] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} {
+        continue
+      }
+      # The timer prints names without the database's escapes on bus brackets.
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net eq "NULL"} {
+        set db_net [$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]
+      }
+      if {$db_net eq "NULL"} {
+        utl::error FLW 972 "No database net for the timer's net [get_full_name $net]."
+      }
+      if {[$db_net getSigType] ne "CLOCK"} {
+        dict set guarded_nets [get_full_name $net] 1
+      }
+    }
+  }
+  set file [open $::env(ECO_SETUP_GUARD_NETS_FILE) w]
+  puts $file [join [lsort [dict keys $guarded_nets]] \n]
+  close $file
+  puts "$step: [dict size $guarded_nets] nets on the $::env(ECO_SETUP_GUARD_PATHS) worst paths into each of those endpoints"
+}
+
 # Repair hold, leaving alone the endpoints that the limits session found near failing setup at slow
 # Their hold at fast stays as the input had it: the judge then finds it no worse, and a miss there stays listed.
 if {$repair eq "hold"} {
@@ -299,7 +337,43 @@ if {$repair eq "hold"} {
     }
     puts "$step: hold repair leaves [llength $guarded] endpoints near failing setup at slow alone"
   }
+  set held_nets {}
+  if {[info exists ::env(ECO_SETUP_GUARD_NETS_FILE)]} {
+    set file [open $::env(ECO_SETUP_GUARD_NETS_FILE)]
+    set names [lsearch -all -inline -not [split [read $file] \n] {}]
+    close $file
+    set held_nets [get_nets -quiet $names]
+    if {[llength $held_nets] != [llength $names]} {
+      utl::error FLW 970 "Of [llength $names] nets on near-failing setup paths only [llength $held_nets] were found."
+    }
+    if {[llength $held_nets] > 0} {
+      set_dont_touch $held_nets
+    }
+    puts "$step: hold repair adds no buffer on [llength $held_nets] nets of paths near failing setup at slow"
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  # Check that no new cell drives a load that was on a held net, and free the nets for the steps below
+  if {[llength $held_nets] > 0} {
+    set held_names [dict create]
+    foreach net $held_nets {
+      dict set held_names [get_full_name $net] 1
+    }
+    set broken 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $masters [$inst getName]]} {
+        continue
+      }
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL" && [dict exists $held_names [[$input getNet] getName]]} {
+        incr broken
+      }
+    }
+    unset_dont_touch $held_nets
+    if {$broken > 0} {
+      utl::error FLW 971 "$broken hold buffers hang on nets held from the hold repair."
+    }
+  }
 }
 
 # Put a buffer beside each SRAM input that the limits session left over its aim
