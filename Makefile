@@ -219,17 +219,21 @@ endef
 eco-repair:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/*.spef $(ECO_RESULTS)/*.figures $(ECO_RESULTS)/eco_judgement.rpt \
-	  $(ECO_RESULTS)/setup_guard.txt $(ECO_RESULTS)/setup_guard_nets.txt $(ECO_RESULTS)/sram_pins.txt
+	  $(ECO_RESULTS)/setup_guard.txt $(ECO_RESULTS)/setup_guard_nets.txt $(ECO_RESULTS)/setup_guard_pins.txt \
+	  $(ECO_RESULTS)/sram_pins.txt
 	$(call eco_judge,$(ECO_INPUT),input)
 	$(call ECO_SESSION,func,limits,slow,$(ECO_INPUT),eco_func_limits.odb) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
 	  ECO_GUIDES=$(ECO_RESULTS)/guides.txt ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt ECO_SETUP_GUARD=1.0 \
-	  ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt ECO_SETUP_GUARD_PATHS=4 \
+	  ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt \
+	  ECO_SETUP_GUARD_PINS_FILE=$(ECO_RESULTS)/setup_guard_pins.txt ECO_HOLD_GUARD_SLACK=1.5 \
 	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt
 	$(call ECO_SESSION,capture,limits,slow,$(ECO_RESULTS)/eco_func_limits.odb,eco_capture_limits.odb)
 	$(call ECO_SESSION,func,hold,fast,$(ECO_RESULTS)/eco_capture_limits.odb,eco_func.odb) \
-	  ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt
+	  ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt \
+	  ECO_SETUP_GUARD_PINS_FILE=$(ECO_RESULTS)/setup_guard_pins.txt
 	$(call ECO_SESSION,shift,hold,both,$(ECO_RESULTS)/eco_func.odb,eco_shift.odb) CORNERS="slow fast" ECO_CAPTURE_TOO=1 \
-	  ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt
+	  ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt ECO_SETUP_GUARD_PINS_FILE=$(ECO_RESULTS)/setup_guard_pins.txt \
+	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt
 
 # Route, then judge the result against the input in every mode and corner
 # A result worse in any figure is rejected: the routed input then goes on unchanged as this variant's fill stage,

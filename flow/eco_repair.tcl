@@ -282,42 +282,86 @@ if {$repair eq "limits" && [info exists ::env(ECO_SETUP_GUARD_FILE)]} {
   puts "$step: [llength [lsort -unique $guarded]] endpoints with under $::env(ECO_SETUP_GUARD) ns of setup slack at slow"
 }
 
-# Name the nets on those endpoints' near-failing paths, for every hold session
+# Name the nets near failing setup at slow, for every hold session
 # Guarding the endpoints alone leaves the paths' shared nets open to buffers for other endpoints. On the revision's
 # second pass the last session, which times shift and capture (40 ns), put three delay cells (hold27309 to 27311,
 # 2.3 ns) on the nets from u_pos_gen.xy_column[1] to g_lane[0].u_vfilt_lane.window[110] for the hold of another
-# endpoint, and func setup at slow read -2.010 ns on the result against -0.610 ns on the input. The nets of the
-# worst paths into each guarded endpoint, clock nets aside, are named here and held from the hold repair.
+# endpoint, and func setup at slow read -2.010 ns on the result against -0.610 ns on the input. Holding only the
+# nets of the four worst paths into each guarded endpoint was not enough: two delay cells (1.46 ns) then went on
+# another path into window[197], and the result read -0.790 ns. So every net whose driver has less than
+# ECO_HOLD_GUARD_SLACK of setup slack at slow, clock nets aside, is named here and held from the hold repair.
 if {$repair eq "limits" && [info exists ::env(ECO_SETUP_GUARD_NETS_FILE)]} {
-  set guarded_nets [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 \
-      -endpoint_path_count $::env(ECO_SETUP_GUARD_PATHS) -slack_max $::env(ECO_SETUP_GUARD)] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net] != 1} {
-        continue
-      }
-      # The timer prints names without the database's escapes on bus brackets.
-      set db_net [$block findNet [get_full_name $net]]
-      if {$db_net eq "NULL"} {
-        set db_net [$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]
-      }
-      if {$db_net eq "NULL"} {
-        utl::error FLW 972 "No database net for the timer's net [get_full_name $net]."
-      }
-      if {[$db_net getSigType] ne "CLOCK"} {
-        dict set guarded_nets [get_full_name $net] 1
+  set guarded_nets {}
+  set guarded_pins {}
+  set timed 0
+  foreach net [get_nets *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set slack [get_property $driver slack_max]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    incr timed
+    if {$slack >= $::env(ECO_HOLD_GUARD_SLACK)} {
+      continue
+    }
+    # The timer prints names without the database's escapes on bus brackets.
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL"} {
+      set db_net [$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]
+    }
+    if {$db_net eq "NULL"} {
+      utl::error FLW 972 "No database net for the timer's net [get_full_name $net]."
+    }
+    if {[$db_net getSigType] ne "CLOCK"} {
+      lappend guarded_nets [get_full_name $net]
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set load_slack [get_property $load slack_max]
+        if {[string is double -strict $load_slack] && $load_slack < $::env(ECO_HOLD_GUARD_SLACK)} {
+          lappend guarded_pins [get_full_name $load]
+        }
       }
     }
   }
+  if {$timed == 0} {
+    utl::error FLW 973 "No net driver has a setup slack to read."
+  }
   set file [open $::env(ECO_SETUP_GUARD_NETS_FILE) w]
-  puts $file [join [lsort [dict keys $guarded_nets]] \n]
+  puts $file [join [lsort $guarded_nets] \n]
   close $file
-  puts "$step: [dict size $guarded_nets] nets on the $::env(ECO_SETUP_GUARD_PATHS) worst paths into each of those endpoints"
+  puts "$step: [llength $guarded_nets] of $timed timed nets have under $::env(ECO_HOLD_GUARD_SLACK) ns of setup slack at slow"
+  set file [open $::env(ECO_SETUP_GUARD_PINS_FILE) w]
+  puts $file [join [lsort $guarded_pins] \n]
+  close $file
+  puts "$step: [llength $guarded_pins] loads of those nets have under $::env(ECO_HOLD_GUARD_SLACK) ns of setup slack at slow"
+}
+
+# Follow a new cell's output through other new cells to the cells that were there before
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc old_sinks {inst masters} {
+  set sinks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[dict exists $masters [[$load getInst] getName]]} {
+        lappend sinks $load
+      } else {
+        lappend sinks {*}[old_sinks [$load getInst] $masters]
+      }
+    }
+  }
+  return $sinks
 }
 
 # Repair hold, leaving alone the endpoints that the limits session found near failing setup at slow
@@ -374,6 +418,48 @@ if {$repair eq "hold"} {
       utl::error FLW 971 "$broken hold buffers hang on nets held from the hold repair."
     }
   }
+
+  # Repair again with the nets free, and keep only the new buffers that feed no load near failing setup
+  # A held net can carry the only place for a fix, such as a scan input beside functional loads of the same register
+  # output: a buffer that drives the scan input alone leaves the functional loads as they were. A buffer of this
+  # round whose loads, followed through other new cells, include a load named by the limits session is taken out
+  # again, and that endpoint's hold stays as the first round left it.
+  if {[info exists ::env(ECO_SETUP_GUARD_PINS_FILE)]} {
+    set file [open $::env(ECO_SETUP_GUARD_PINS_FILE)]
+    set guarded_pins [dict create]
+    foreach name [split [read $file] \n] {
+      if {$name ne ""} {
+        dict set guarded_pins $name 1
+      }
+    }
+    close $file
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    set added 0
+    set taken_out {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]]} {
+        continue
+      }
+      incr added
+      foreach sink [old_sinks $inst $masters] {
+        # The database escapes the brackets of bus names that the timer prints bare.
+        set name [string map {\\ {}} "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+        if {[dict exists $guarded_pins $name]} {
+          lappend taken_out [$inst getName]
+          break
+        }
+      }
+    }
+    if {[llength $taken_out] > 0} {
+      remove_buffers {*}$taken_out
+    }
+    puts "$step: second hold round added $added buffers, [llength $taken_out] of them taken out again for feeding loads\
+      near failing setup"
+  }
 }
 
 # Put a buffer beside each SRAM input that the limits session left over its aim
@@ -389,32 +475,6 @@ if {$repair eq "hold" && [info exists ::env(ECO_SRAM_PINS_FILE)]} {
       -buffer_name sram_input -net_name sram_input_net
   }
   puts "$step: [llength $names] SRAM inputs buffered beside their pins"
-}
-
-# Follow a new cell's output through other new cells to the cells that were there before
-proc cell_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc old_sinks {inst masters} {
-  set sinks {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      if {[dict exists $masters [[$load getInst] getName]]} {
-        lappend sinks $load
-      } else {
-        lappend sinks {*}[old_sinks [$load getInst] $masters]
-      }
-    }
-  }
-  return $sinks
 }
 
 # Move each new hold buffer onto the cells that it drives
