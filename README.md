@@ -30,7 +30,10 @@ within the tester's window of 5 to 10 ns after the rising edge (review E2, E3), 
 tree in that mode (E4). It also mends four faults that releases 1.0 and 1.1 carry (runs/rtl_mends.rst):
 
 - An SPI write that reaches edge 32 while the `clk` domain is still in reset (`clk` stopped) is carried out once
-  `clk` runs, where the interface says that it writes nothing.
+  `clk` runs, where the interface says that it writes nothing. The revision's request synchronizer samples while
+  the `clk` side is still in reset, so a frame whose last edge comes before the `clk` edge at which that side leaves
+  reset is not carried out and one whose last edge comes after it is, down to the first `clk` cycle
+  (runs/spi_first_cycle.rst).
 - At a frame wrap, a window row that needs a stand-in is drawn black from the new line 0's first word until its
   `line_done`, although complete lines remain.
 - Samples drawn from black rows after a BIST run are counted as missed pulses.
