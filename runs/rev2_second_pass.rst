@@ -31,6 +31,8 @@ Closure stage
 
 The sizing rounds stopped at -0.258 ns on the input's extraction, and after rerouting the result read -2.010 ns, so
 the routed input went on. The cause of the jump after rerouting was not diagnosed in this session.
+It was diagnosed afterwards on the rejected database: delay cells of the last hold session on near-failing func
+paths (runs/closure_hold_guard.rst).
 
 Sign-off
 --------

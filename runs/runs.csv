@@ -82,3 +82,5 @@ rev2_first_pass,sign-off (closure stage's result rejected; SIGNOFF FAIL on slack
 rev2_grt_spi_window,global route with the test-mode SPI window (placement and tree of the first pass),-0.381,-6.04,-0.219,0,,,,445e632,rev2_first_pass.rst
 rev2_first_pass_eco_again,closure stage of 2867c68 on the first pass's routed database (result taken; judge figures),-0.041,-0.16,0.098,0,,,,2867c68,rev2_first_pass.rst
 rev2_second_pass,sign-off (closure result rejected; routed input signed),-0.610,-17.98,-0.442,0,0,,,0a02558,rev2_second_pass.rst
+closure_hold_guard,closure stage of b14af17 on the second pass's routed database (result taken; judge figures),-0.216,-0.408,0.037,,,,,b14af17,closure_hold_guard.rst
+rev2_third_pass,global route of the third pass (detailed routing did not converge in the session),-0.406,,0.120,0,,,,9d1790f,rev2_third_pass.rst

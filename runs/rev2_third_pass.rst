@@ -1,0 +1,61 @@
+Third full pass of the revision (not completed)
+===============================================
+
+``make signoff`` started at 15:59 UTC on 2026-12-28 from a clean clone of commit 9d1790f with no build folder, on
+eleven threads (``NUM_CORES=11``), under ``env -i``. The clone was fast-forwarded to commit b14af17 at 18:57, while
+detailed routing ran, so that the closure stage would run with the hold guard of runs/closure_hold_guard.rst; the
+commits between change only the closure stage (flow/eco_repair.tcl and its lines in the Makefile) and run records.
+The pass was still in detailed routing when the working session ended, so it has no closure stage, GDS, hand-off
+views or sign-off verdict.
+
+Changes against the second pass
+-------------------------------
+
+- RTL: the SPI request synchronizer is cleared by ``rst_n`` alone and the settle lasts two edges
+  (runs/spi_first_cycle.rst).
+- Tree stage: each long SRAM input net feeds its bank groups through a chain of buf_16 repeaters along the column
+  (flow/sram_input_buffers.tcl).
+- Closure stage: hold repair kept off nets and loads under 1.5 ns of func setup slack at slow.
+
+Figures reached
+---------------
+
+.. code-block:: text
+
+   synthesis        50,411 cells, 3,012,783 um2 (synth_stat.txt)
+   tree stage       sram inputs: 416 buffers and 250 repeaters on 146 nets whose SRAM pins span more than 300 um
+                    balance: clk, 5828 sinks from 2.595 to 4.923 ns, target 4.614 ns; 474 + 50 buffers
+                    worst slack max -0.16, worst slack min 0.12 (after setup and hold repair, placement estimate)
+   global route     no overflow, 5,683,039 um; repair_timing from -1.192 to -0.406 ns (WNS), ending on
+                    u_sample_path.u_hfilt.inner_product[47]; 125 hold buffers, worst hold +0.120 ns
+
+The BIST address registers are no longer among the worst endpoints of the global-route repair, which ends on the
+filters' multiplier paths (``u_hfilt.inner_product``, ``g_lane[*].u_vfilt_lane``). The second pass's repair at global
+route ended at -0.245 ns on the same kind of path.
+
+Detailed routing
+----------------
+
+Detailed routing started at 16:38. Its violation count against the second pass's, by iteration:
+
+.. code-block:: text
+
+   second pass  53871 31888 31052 4050 1275 525 414 243 215 181 157 74 69 69 23 23 5 5 3 2 2 0
+   third pass   55517 33976 31476 3621 1219 604 485 337 197 132 126 124 88 72 37 37 20 20 17 17 17 11 11 11 11 11
+                9 9 8 8 8 8 8 18 5 5 5 5 5 5 5 5 5
+
+From iteration 35 (19:24) on, five Metal2 violations stayed, each between the root net of a gated clock's tree and
+a signal net, within about 25 um of each other (report 5_route_drc.rpt-40.rpt):
+
+.. code-block:: text
+
+   Metal Spacing  clknet_0__42221_ / net20838   (437.86, 1793.25) - (437.90, 1793.97)
+   Metal Spacing  clknet_0__42221_ / net20838   (437.87, 1793.25) - (437.90, 1793.54)
+   Metal Spacing  clknet_0__42216_ / _30828_    (449.72, 1789.51) - (449.81, 1789.54)
+   Short          clknet_0__42234_ / net20846   (461.18, 1744.10) - (461.20, 1744.82)
+   Short          clknet_0__42234_ / net20846   (461.18, 1744.53) - (461.20, 1744.82)
+
+The iterations there took 10 minutes and more each, against under a minute earlier. The spot lies west of the macro
+column, away from the new SRAM repeaters (x from 784 to 935 um). Not yet tried: more Metal2 room at global route
+(an adjustment of 0.65 in place of the flow's 0.2), or placement padding or a soft blockage where the gated roots
+meet, judged on this placement at global route.

@@ -75,7 +75,27 @@ func setup at slow -2.010 ns after rerouting against -0.610 ns on its input, so 
 input was signed with -0.610 ns of func setup at slow (the BIST address register on the falling edge of `clk` into
 bank 11's `A_BIST_ADDR[3]`) and the hold and slew misses that the closure stage repairs.
 
-Release 1.2 therefore has not been made: the release bars were not run on either pass.
+Since the second pass three fixes are committed, none of them yet through a completed full pass:
+
+- The SPI request crossing described above (commit 885f9d8; runs/spi_first_cycle.rst): the bench's `registers`
+  run fails on the previous RTL and passes on the mended one, and bench, coverage and mutants pass.
+- Each long SRAM input net feeds its bank groups through a chain of buf_16 repeaters along the macro column
+  (9d1790f, flow/sram_input_buffers.tcl), so that no segment of a BIST address net runs 1.5 mm.
+- The closure stage's hold repair keeps off every net and load under 1.5 ns of func setup slack at slow (b14af17).
+  Run again on the second pass's routed database, the stage's result was taken with every hold figure met in every
+  mode at both corners and func setup at slow -0.216 ns against the input's -0.610 ns, its two worst paths being
+  the BIST address nets that the repeater chain rebuilds (runs/closure_hold_guard.rst; judge figures, sign-off not
+  run on it).
+
+A third full pass from a clean clone of 9d1790f (fast-forwarded to b14af17 before its closure stage) ran through
+the tree stage (worst setup -0.16 ns, hold +0.12 ns) and global route (no overflow, repair from -1.192 to
+-0.406 ns on the filters' multiplier paths) into detailed routing, which did not converge: from iteration 35 on,
+five Metal2 violations between gated-clock root nets and signal nets west of the column stayed, with iterations of
+ten minutes and more, and the working session ended with the step still running (runs/rev2_third_pass.rst). It has
+no closure stage, GDS or sign-off verdict.
+
+Release 1.2 therefore has not been made and the revision is not signed off: the release bars were not run on any
+pass.
 
 ## Release 1.1
 
@@ -251,6 +271,10 @@ builds at 37a0519 and neither the head's build nor CI reads those copies.
 
 ## What is closed and what is open
 
+Each figure in this README names the run that made it and the commit that run built; the release tables come from
+the release runs of commits c9bbcce (1.0) and 37a0519 (1.1), and the revision's figures from the passes of commits
+88a8b30, 0a02558 and 9d1790f (runs/rev2_first_pass.rst, runs/rev2_second_pass.rst, runs/rev2_third_pass.rst).
+
 Closed: the full-size RTL with the specification, interface, design review and reference model; the self-checking
 bench, its coverage and mutants; the constraints for the func, shift and capture modes; a flow from the RTL to the
 sealed GDS with the pad ring, the macro column, the power grid, scan, decap, spare cells, clock trees split to
@@ -267,7 +291,8 @@ frozen check, scan shift and capture tests, and the release 1.1 run.
 
 Closed for the revision (`pxr_chip_rev2`): its RTL with release 1.1's function and the three mended faults (SPI
 handshake after reset, stand-in line, missed pulses in black rows), with a bench check of each that fails on the old
-RTL (runs/rtl_mends.rst), coverage and mutants; the SPI inputs timed from the falling edge in func mode and in a 5 to
+RTL (runs/rtl_mends.rst), the SPI frame that ends in the first `clk` cycle after the `clk` domain leaves reset,
+with a bench check that fails on the previous RTL (runs/spi_first_cycle.rst), coverage and mutants; the SPI inputs timed from the falling edge in func mode and in a 5 to
 10 ns window in test mode; the BIST fault check, which puts a stuck bit into one bank's SRAM and runs on the RTL in CI
 and on the final netlist among the own checks (runs/bist_fault.rst: 19 of 19 runs on the RTL and on the first pass's
 final netlist, fails with the compare removed, catches mutants 91 and 93); the bank gates and their tie cells beside
@@ -279,13 +304,20 @@ behaviours that it and the specification left open.
 
 Open for the revision (`pxr_chip_rev2`), and why:
 
-- Release 1.2 has not been made. The first full pass failed slack, electrical and rtl (table in Revision 2 above);
-  the second, with those fixes, passed rtl and failed slack and electrical (runs/rev2_second_pass.rst). Every target of the requirements therefore stays to be measured on the revision's
-  final layout, and design review E2, E3 and E4 stay open until it passes sign-off.
-- Func setup at slow on the second pass: -0.610 ns on the routed input, -2.010 ns on the closure stage's
-  rerouted result. The BIST address paths from the falling-edge port registers down the macro column (nets of
-  0.5 to 0.65 pF) decide it on both passes; the cause of the 1.4 ns lost in the closure stage's reroute is not
-  yet diagnosed.
+- Release 1.2 has not been made and the revision is not signed off. The first full pass failed slack, electrical
+  and rtl (table in Revision 2 above); the second, with those fixes, passed rtl and failed slack and electrical
+  (runs/rev2_second_pass.rst); the third, with the SPI first-cycle mend, the SRAM repeater chains and the closure
+  stage's hold guard, did not get through detailed routing in its session (runs/rev2_third_pass.rst). Every
+  target of the requirements therefore stays to be measured on the revision's final layout, and design review E2,
+  E3 and E4 stay open until it passes sign-off.
+- Func setup at slow on the second pass: -0.610 ns on the routed input, on the BIST address paths from the
+  falling-edge port registers down the macro column (nets of 0.5 to 0.65 pF). The closure stage's 1.4 ns loss on
+  that pass came from delay cells that its last hold session put on near-failing func paths; with the hold guard
+  the stage took -0.610 to -0.216 ns on the same database (runs/closure_hold_guard.rst). At global route the third
+  pass's worst paths were the filters' multipliers (-0.406 ns after repair), so func setup is not yet shown to
+  close with the repeater chains.
+- Detailed routing of the third pass stalled on five Metal2 violations near (440 to 460, 1745 to 1795) um between
+  the root nets of gated clock trees and signal nets; the second pass had routed to 0 violations from the same flow.
 - Routing on the first pass took 2 h 11 min (four antenna rounds, one stuck at 44 shorts in a channel mouth for two
   iterations before it cleared), against 1 h 8 min for release 1.0.
 - The planned `clk` distribution (`CLOCK_PLAN=1`) was not routed to convergence, and its aims (skew of 0.3 ns per
