@@ -55,7 +55,20 @@ a signal net, within about 25 um of each other (report 5_route_drc.rpt-40.rpt):
    Short          clknet_0__42234_ / net20846   (461.18, 1744.10) - (461.20, 1744.82)
    Short          clknet_0__42234_ / net20846   (461.18, 1744.53) - (461.20, 1744.82)
 
-The iterations there took 10 minutes and more each, against under a minute earlier. The spot lies west of the macro
-column, away from the new SRAM repeaters (x from 784 to 935 um). Not yet tried: more Metal2 room at global route
-(an adjustment of 0.65 in place of the flow's 0.2), or placement padding or a soft blockage where the gated roots
-meet, judged on this placement at global route.
+The iterations there took 10 minutes and more each, against under a minute earlier, and the count fell to 3 at
+iteration 46 (20:41). The spot lies west of the macro column, away from the new SRAM repeaters (x from 784 to
+935 um). The step was still running when the working session ended, and it was stopped with it.
+
+Trial: more Metal2 room at global route
+---------------------------------------
+
+The global-route stage (``do-5_1_grt``, eight threads) was run in a scratch checkout on this pass's tree-stage
+database with a Metal2 adjustment of 0.65 in place of the flow's 0.2 (flow/fastroute.tcl; Metal3 to Metal5 kept at
+0.05, since larger reductions there leave gcells near the pads and the column with no capacity). Metal2 then offered
+314,842 of its 950,863 resources, where the flow's own global route of the same database put a demand of 214,631
+on Metal2. After 40 minutes the first
+global route was still in its overflow iterations and had taken the non-default rule off three clock nets
+(``u_core.u_rst_video_pix.clk``, ``_42253_``, ``clknet_0__42244_``), so it was stopped; the flow's own global
+route of the same database took 55 seconds with no overflow (the figures above). A flat Metal2 reduction of that size does not suit
+this floorplan. Not yet tried: placement padding or a soft blockage where the gated roots meet west of the column,
+judged on this placement at global route.
