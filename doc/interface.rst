@@ -610,6 +610,10 @@ follows.
    * - SPI frame that reaches edge 32 before the ``clk`` domain has left
        reset
      - Writes nothing. A read returns 0.
+   * - SPI frame whose edge 32 (a write) or edge 8 (a read) comes after the
+       ``clk`` edge at which the ``clk`` domain leaves reset, even within
+       the first ``clk`` cycle
+     - Carried out.
    * - SPI write while ``VID_RESET`` or ``CORE_RESET`` is set
      - Taken normally. A geometry write becomes pending and is loaded at the
        first turnaround after a frame start once the core is out of reset.
