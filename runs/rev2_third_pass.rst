@@ -56,7 +56,7 @@ a signal net, within about 25 um of each other (report 5_route_drc.rpt-40.rpt):
    Short          clknet_0__42234_ / net20846   (461.18, 1744.53) - (461.20, 1744.82)
 
 The iterations there took 10 minutes and more each, against under a minute earlier, and the count fell to 3 at
-iteration 46 (20:41). The spot lies west of the macro column, away from the new SRAM repeaters (x from 784 to
+iteration 46 (20:41) and stayed there through iteration 52 (21:11). The spot lies west of the macro column, away from the new SRAM repeaters (x from 784 to
 935 um). The step was still running when the working session ended, and it was stopped with it.
 
 Trial: more Metal2 room at global route
