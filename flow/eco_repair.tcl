@@ -568,7 +568,7 @@ report_state $step "after repair, changed nets estimated"
 # The next session loads the routing guides, which the router takes only when every net has them. On a routed
 # database the global router plans just the nets without wires, which are those of the new cells.
 if {$new_cells > 0} {
-  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
   global_route -congestion_iterations 30 -allow_congestion -verbose
 }
 write_db $::env(ECO_OUTPUT_ODB)

@@ -21,7 +21,7 @@ proc reroute_net {net} {
 
 # Plan the nets without wires, with the flow's layer settings
 proc plan_unrouted {report} {
-  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
   pin_access
   global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $report
 }

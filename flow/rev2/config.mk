@@ -34,3 +34,7 @@ endif
 # Stage reports: the stock metrics report adds minutes to each stage, and the stage timing and the own checks read
 # the stages that matter
 export SKIP_REPORT_METRICS = 1
+
+# Routing stage: clock nets from Metal3 up (flow/route_layers.tcl); the tree stage's balance keeps the flow's layers
+export MIN_CLOCK_ROUTING_LAYER = Metal3
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
