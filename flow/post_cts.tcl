@@ -78,14 +78,15 @@ puts "cts: $split clock nets split"
 source [file join [file dirname [info script]] clock_far_sinks.tcl]
 
 # Balance the clock gates' subtrees against each other, where the settings ask for it
-# The balance measures on global routes with the routing stage's layers and resources. The tree stage's environment
-# has no routing layers, so they are taken from the balance's own copy. The placement estimate before it must stay,
+# The balance measures on global routes with the routing stage's layers and resources (flow/route_layers.tcl, clock
+# nets from MIN_CLOCK_ROUTING_LAYER up). The tree stage's environment has no routing layers, so they are taken from the
+# balance's own copy. The placement estimate before it must stay,
 # since insert_buffer stops on an inconsistent parasitics state (EST-0104) after the split nets without it. The
 # repair below uses the placement estimate again.
 if {$::env(CLOCK_BALANCE)} {
   estimate_parasitics -placement
   lassign $::env(CLOCK_BALANCE_ROUTING_LAYERS) ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)
-  source $::env(FASTROUTE_TCL)
+  source [file join [file dirname [info script]] route_layers.tcl]
   source [file join [file dirname [info script]] clock_balance.tcl]
   estimate_parasitics -placement
 }

@@ -35,6 +35,6 @@ endif
 # the stages that matter
 export SKIP_REPORT_METRICS = 1
 
-# Routing stage: clock nets from Metal3 up (flow/route_layers.tcl); the tree stage's balance keeps the flow's layers
+# Routing stage and the tree stage's balance: clock nets from Metal3 up (flow/route_layers.tcl)
 export MIN_CLOCK_ROUTING_LAYER = Metal3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
