@@ -72,3 +72,31 @@ global route was still in its overflow iterations and had taken the non-default 
 route of the same database took 55 seconds with no overflow (the figures above). A flat Metal2 reduction of that size does not suit
 this floorplan. Not yet tried: placement padding or a soft blockage where the gated roots meet west of the column,
 judged on this placement at global route.
+
+Trial: clock nets from Metal3 up
+--------------------------------
+
+The same global-route stage was run in a scratch checkout of commit 8ae4385 on this pass's tree-stage database, with
+clock nets routed from Metal3 to Metal5 and signal nets on Metal2 to Metal5 (flow/route_layers.tcl). Results:
+
+.. code-block:: text
+
+   global route     no overflow, 5,674,939 um, 43 s for the first route
+   root nets        guides of the clknet_0_* nets by layer: Metal2 628 (one per pin, for pin access), Metal3 1059,
+                    Metal4 438, Metal5 20; the flow's own route of the same database: Metal2 1060, Metal3 477,
+                    Metal4 30, Metal5 2
+   repair_timing    -1.435 to -0.622 ns (WNS), ending on u_pos_gen.phase_acc[31]
+
+A timing session on each database at slow, in func, on the global-route estimate (layer_rc.tcl), read:
+
+.. code-block:: text
+
+                                         flow's route   clock nets from Metal3
+   worst slack                           -0.463 ns      -0.549 ns
+   weight_inner[2] -> g_lane[1] inner_product[88]
+                                         -0.296 ns      -0.549 ns
+   clock arrival at weight_inner[2]      4.908 ns       5.124 ns
+
+The launch register hangs on a gated branch that the tree stage's balance had measured with the flow's layers; with
+its nets moved up, it came 0.22 ns later against a capture branch that did not move as much. The balance therefore
+plans its routes with the same clock layers (commit c0ba900), and the next pass runs the tree stage again with it.
