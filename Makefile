@@ -186,7 +186,7 @@ ECO_INPUT := $(RESULTS)/6_final.odb
 # since the routed result read up to 44 ps below the session's own figure on the seventh pass's database.
 ECO_SESSION = $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_$(1)_$(2)_$(3) \
   ECO_MODE=$(1) ECO_REPAIR=$(2) ECO_CORNER=$(3) ECO_SDC=$(abspath $(MODE_SDC_DIR))/pxr_chip_$(1).sdc \
-  ECO_SPEF=$(ECO_RESULTS)/input_%s.spef ECO_HOLD_MARGIN=0.12 ECO_SETUP_ROUNDS=8 ECO_SETUP_MARGIN=0.10 \
+  ECO_SPEF=$(ECO_RESULTS)/input_%s.spef ECO_DRIVER_BUFFER=sg13g2_buf_8 ECO_HOLD_MARGIN=0.12 ECO_SETUP_ROUNDS=8 ECO_SETUP_MARGIN=0.10 \
   ECO_INPUT_ODB=$(4) ECO_OUTPUT_ODB=$(ECO_RESULTS)/$(5)
 .PHONY: eco eco-repair eco-route
 eco:
@@ -220,20 +220,20 @@ eco-repair:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/*.spef $(ECO_RESULTS)/*.figures $(ECO_RESULTS)/eco_judgement.rpt \
 	  $(ECO_RESULTS)/setup_guard.txt $(ECO_RESULTS)/setup_guard_nets.txt $(ECO_RESULTS)/setup_guard_pins.txt \
-	  $(ECO_RESULTS)/sram_pins.txt
+	  $(ECO_RESULTS)/sram_pins.txt $(ECO_RESULTS)/driver_pins.txt
 	$(call eco_judge,$(ECO_INPUT),input)
 	$(call ECO_SESSION,func,limits,slow,$(ECO_INPUT),eco_func_limits.odb) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
 	  ECO_GUIDES=$(ECO_RESULTS)/guides.txt ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt ECO_SETUP_GUARD=1.0 \
 	  ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt \
 	  ECO_SETUP_GUARD_PINS_FILE=$(ECO_RESULTS)/setup_guard_pins.txt ECO_HOLD_GUARD_SLACK=1.5 \
-	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt
+	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt ECO_DRIVER_PINS_FILE=$(ECO_RESULTS)/driver_pins.txt
 	$(call ECO_SESSION,capture,limits,slow,$(ECO_RESULTS)/eco_func_limits.odb,eco_capture_limits.odb)
 	$(call ECO_SESSION,func,hold,fast,$(ECO_RESULTS)/eco_capture_limits.odb,eco_func.odb) \
 	  ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt \
 	  ECO_SETUP_GUARD_PINS_FILE=$(ECO_RESULTS)/setup_guard_pins.txt
 	$(call ECO_SESSION,shift,hold,both,$(ECO_RESULTS)/eco_func.odb,eco_shift.odb) CORNERS="slow fast" ECO_CAPTURE_TOO=1 \
 	  ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt ECO_SETUP_GUARD_PINS_FILE=$(ECO_RESULTS)/setup_guard_pins.txt \
-	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt
+	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt ECO_DRIVER_PINS_FILE=$(ECO_RESULTS)/driver_pins.txt
 
 # Route, then judge the result against the input in every mode and corner
 # A result worse in any figure is rejected: the routed input then goes on unchanged as this variant's fill stage,

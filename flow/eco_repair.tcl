@@ -264,6 +264,43 @@ if {$repair eq "limits" && [info exists ::env(ECO_SRAM_PINS_FILE)]} {
   puts "$step: [llength $over] SRAM inputs still over $::macro_input_limit ns at slow"
 }
 
+# Name the logic drivers at their largest size still over a slew or load limit, for a buffer beside each in the
+# last session
+# On the revision's fourth pass a nor3_2 drove 0.293 pF over 600 um (2.86 ns of slew at slow against 2.51 ns), and
+# the three worst func setup paths at slow (-0.678 ns after sizing) went through it. No larger nor3 exists; a
+# strong buffer beside the driver takes the long net, and the driver sees only the buffer's input.
+if {$repair eq "limits" && [info exists ::env(ECO_DRIVER_PINS_FILE)]} {
+  set drivers {}
+  foreach pin [limit_violators] {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 974 "No instance of the pin $pin over a limit."
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    # Pads, macros and buffers are left out: a buffer ahead of a buffer at its largest size gains nothing.
+    if {[$master isBlock] || [$master isPad] || [string match sg13g2_buf_* [$master getName]]
+        || [llength [larger_masters $master]] > 0} {
+      continue
+    }
+    lappend drivers "[[$driver getInst] getName] [[$driver getMTerm] getName]"
+  }
+  set drivers [lsort -unique $drivers]
+  set file [open $::env(ECO_DRIVER_PINS_FILE) w]
+  puts $file [join $drivers \n]
+  close $file
+  puts "$step: [llength $drivers] logic drivers at their largest size still over a slew or load limit"
+}
+
 # Name the endpoints whose setup at slow is near failing, for the hold session at fast
 # That session sees only the fast corner, where every setup path has nanoseconds to spare: on the fourth pass's
 # database it put three delay cells before g_lane[0].u_vfilt_lane.window[151]/D, which then read -1.026 ns at
@@ -477,13 +514,55 @@ if {$repair eq "hold" && [info exists ::env(ECO_SRAM_PINS_FILE)]} {
   puts "$step: [llength $names] SRAM inputs buffered beside their pins"
 }
 
+# Put a buffer beside each logic driver that the limits session left over a limit, driving all of its loads
+# The long net keeps its route to the loads; the driver gets a short net of its own to the buffer's input.
+set driver_buffers [dict create]
+if {$repair eq "hold" && [info exists ::env(ECO_DRIVER_PINS_FILE)]} {
+  set file [open $::env(ECO_DRIVER_PINS_FILE)]
+  set entries [lsearch -all -inline -not [split [read $file] \n] {}]
+  close $file
+  set index 0
+  foreach entry $entries {
+    lassign $entry inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 975 "No driver $inst_name to buffer."
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+    lassign [cell_centre $inst] x y
+    set name driver_buffer_$index
+    insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) -net [get_nets [string map {\\ {}} [$net getName]]] \
+      -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name \
+      -net_name ${name}_net
+    # The resizer makes the given name unique, so the buffer is found as the driver's one load.
+    set inputs {}
+    foreach iterm [[[$inst findITerm $term_name] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getInst]
+      }
+    }
+    if {[llength $inputs] != 1 || [[[lindex $inputs 0] getMaster] getName] ne $::env(ECO_DRIVER_BUFFER)} {
+      utl::error FLW 976 "The driver $inst_name does not drive its new buffer alone."
+    }
+    dict set driver_buffers [[lindex $inputs 0] getName] 1
+    incr index
+  }
+  puts "$step: [llength $entries] logic drivers given a buffer beside them"
+}
+
 # Move each new hold buffer onto the cells that it drives
 # The hold repair leaves its buffers away from their sinks (569 um at most here), which would make the new nets long.
 # Beside the sinks they are short, and the old net keeps its course to the same place.
 set new_cells 0
 set farthest 0
 foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]]} {
+  if {[dict exists $masters [$inst getName]] || [dict exists $driver_buffers [$inst getName]]} {
     continue
   }
   set sinks [old_sinks $inst $masters]
