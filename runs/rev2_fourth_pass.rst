@@ -113,3 +113,19 @@ Clock skew at slow rose from the first pass's 0.465 ns to 1.330 ns, and the cloc
 the balance had planned the sinks from 4.640 to 5.221 ns on its global routes, and the routed tree reads 4.317 to
 5.648 ns. This is the cost seen so far of routing clock nets on Metal3 to Metal5; it was not analysed further in
 the session.
+
+Release bars
+------------
+
+``signoff run signoff/pxr_chip_rev2.toml --release -j 10 --out build/signoff/release_rev2`` ran in the same clone
+on the pass's output, under ``env -i``, started once the pass's sign-off verdict was written (34 min, overlapping
+the own checks). It gave the same figures in every failed item, and the record group passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   FAIL  lvs          23 of 24 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL pxr_chip_rev2 (not signed off): 25 passed; failed: routing, lvs, slack, clocks, electrical;
+     not applicable: frozen, rebuilt, levels, faults

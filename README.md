@@ -20,82 +20,114 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), [doc/pinout.rst](doc/pinout.rst) and
 [doc/spare_cells.rst](doc/spare_cells.rst). Run records are in [runs/](runs/).
 
-## Revision 2 (release 1.2, not yet made)
+## Revision 2 (release 1.2, not signed off)
 
 `pxr_chip_rev2` is the second base-layer revision, for the next mask set, with the same pinout, pad ring, outline,
 package and board as releases 1.0 and 1.1. Its RTL carries release 1.1's function in the sources (design review C3,
 E6 and E9): each bank gate is closed by `scan_en` and has its test enable tied low by a tie cell beside it, and
 synthesis connects the inferred gates' test enables to `scan_en`. Its capture mode times `scan_en` from its pad
 within the tester's window of 5 to 10 ns after the rising edge (review E2, E3), and the flow repairs the `scan_en`
-tree in that mode (E4). It also mends four faults that releases 1.0 and 1.1 carry (runs/rtl_mends.rst):
+tree in that mode (E4). It mends four faults that releases 1.0 and 1.1 carry (runs/rtl_mends.rst,
+runs/spi_first_cycle.rst):
 
 - An SPI write that reaches edge 32 while the `clk` domain is still in reset (`clk` stopped) is carried out once
   `clk` runs, where the interface says that it writes nothing. The revision's request synchronizer samples while
   the `clk` side is still in reset, so a frame whose last edge comes before the `clk` edge at which that side leaves
-  reset is not carried out and one whose last edge comes after it is, down to the first `clk` cycle
-  (runs/spi_first_cycle.rst).
+  reset is not carried out and one whose last edge comes after it is, down to the first `clk` cycle.
 - At a frame wrap, a window row that needs a stand-in is drawn black from the new line 0's first word until its
   `line_done`, although complete lines remain.
 - Samples drawn from black rows after a BIST run are counted as missed pulses.
 - The func constraints time `spi_cs_n` and `spi_mosi` from the rising edge of `spi_sck`, 25 ns too loosely; they
   change after the falling edge.
 
-The revision is laid out with release 1.1's `clk` distribution (pad buffers, the tree builder's trunk, the balance).
-A planned distribution with a trunk, branches and taps stays in the flow behind `CLOCK_PLAN=1`; it was judged at the
-tree stage and at global route in trials A to I (runs/clock_plan.rst) and its detailed routing did not converge, so
-it is not part of the revision.
+The revision's layout uses release 1.1's `clk` distribution (pad buffers, the tree builder's trunk, the balance),
+with every clock net routed on Metal3 to Metal5 and the balance planned on those layers (flow/route_layers.tcl);
+each long SRAM input net feeds its bank groups through a chain of buf_16 repeaters along the macro column
+(flow/sram_input_buffers.tcl); and the closure stage sizes on extracted wires, repairs hold by mode while keeping
+off every net under 1.5 ns of func setup slack at slow, buffers SRAM inputs and logic drivers left over a limit,
+reroutes what changed and takes its result only if no figure is worse than its input's. A planned distribution with
+a trunk, branches and taps stays behind `CLOCK_PLAN=1`; its detailed routing did not converge (runs/clock_plan.rst),
+so it is not part of the revision.
 
-The revision's first full pass, `make signoff` from a clean clone of commit 88a8b30 on eleven threads
-(runs/rev2_first_pass.rst), ran through routing, the closure stage, the sealed GDS, the hand-off views and the
-sign-off command without a hand-run step, and ended SIGNOFF FAIL. DRC, LVS, the bench, gatesim (24 of 24),
-coverage, mutants, equivalence with synthesis, crossings, clocks, power (102.8 mW) and IR drop (0.56%) passed. It
-failed on these, each with its fix now committed but not yet through a full pass:
+### Where the revision stands
 
-| Item | Figure on the first pass | Cause | Fix |
+<img src="doc/figures/layout_rev2.png" width="200" alt="pxr_chip_rev2 after routing on its fourth full pass: pad ring, SRAM column, logic west and east of it">
+
+*The revision's routed layout on its fourth full pass (`make picture` on the closure stage's `6_final.odb` of the
+clean clone of c0ba900, fill cells left out; the closure stage's result was rejected, so this is the routed input).*
+
+The revision is not signed off, and release 1.2 has not been made. Four full passes of `make signoff` from clean
+clones have ended without a passing verdict, each fixing what the one before showed (run records in runs/):
+
+| Pass | Commit | Verdict | What failed, and the fix that followed |
 |---|---|---|---|
-| slack | func setup at slow -0.429 ns; capture hold at slow -1.630 ns; shift hold at fast -0.240 ns | The closure stage's result, +0.021 ns of func setup after its sizing, was rejected at -3.068 ns: capture hold had put nine delay cells on `spi_mosi`, whose test-mode timing from the `clk` edge left no room for func mode's 5 ns from the falling edge of `spi_sck` | The tester drives `spi_cs_n` and `spi_mosi` 5 to 10 ns after the rising edge in shift and capture (445e632); global route of the same placement then reads capture hold at slow -0.074 ns instead of -1.709 ns |
-| electrical | one `scan_en` buffer at 306.6 fF against 300 fF in capture at slow | An antenna diode added in routing, on a net that the closure stage's func-mode sizing leaves out | A limits session in capture in the closure stage (0764b36), which sized that buffer on the pass's database |
-| rtl | 2,181 of 7,149 registers not proved | Synthesis merged the first bit of the SPI settle shift register with `lbuf_arb`'s `ready`, and the check found no partner | The settle is a count (0764b36); the check passes on a floorplan-stage netlist |
-| routing | 69 nets above Metal5 | The signal ports on the TopMetal2 bond pads, as in releases 1.0 and 1.1 | `tool:` row `pxr_chip_rev2:routing:top_layer`; scripts/check_signal_layers.py stands in |
-| goals | -0.429 ns against +0.10 ns | The aim of the planned clock tree, no longer in the configuration (7744f40) | None needed |
+| First | 88a8b30 | SIGNOFF FAIL | slack (closure result rejected after capture hold put delay cells on `spi_mosi`), electrical, rtl; fixed by the test-mode SPI window (445e632) and a capture limits session and the settle count (0764b36) |
+| Second | 0a02558 | SIGNOFF FAIL | slack, electrical: closure result rejected at -2.010 ns after its last hold session put delay cells on near-failing func paths; input signed at -0.610 ns on the BIST address into bank 11; fixed by the hold guard (b14af17) and the SRAM repeater chains (9d1790f) |
+| Third | 9d1790f | none | detailed routing stalled on Metal2 spacing between gated clock root nets and signal nets; fixed by routing clock nets on Metal3 to Metal5 (8ae4385, c0ba900) |
+| Fourth | c0ba900 | SIGNOFF FAIL | below |
 
-<img src="doc/figures/layout_rev2.png" width="200" alt="pxr_chip_rev2 after routing on its first full pass: pad ring, SRAM column, logic west and east of it">
+The fourth pass (runs/rev2_fourth_pass.rst; 22:02 to 02:21 UTC, 4 h 19 min, eleven threads, `env -i`, no hand-run
+step) routed to 0 violations at iteration 21, but its four antenna rounds left 12 shorts on two nets against the
+power stripes. Its closure stage took func setup at slow from -1.935 to -0.759 ns and repaired every hold figure but
+capture at fast, and was rejected because rerouting one of the shorted nets put its buf_1 driver over the slew and
+load limits (54 slew misses against 48). The routed input therefore went to sign-off:
 
-*The revision's routed layout on its first full pass (`make picture` on the closure stage's `6_final.odb` of the
-clean clone of 88a8b30, fill cells left out). The closure stage's result was rejected, so this is the routed input.*
+    SIGNOFF FAIL pxr_chip_rev2 (not signed off): 24 passed; failed: routing, lvs, slack, clocks, electrical
 
-The closure stage with these fixes, run again on the first pass's routed database, had its result taken: every
-hold figure met in every mode at both corners, capture's load misses down to the board-facing pads, and func setup
-at slow at -0.041 ns (judge figures on its own extraction; the sign-off command was not run on it).
+Every own check passed (`make own-checks`: scan shift and capture, four-state reset, BIST fault on the RTL and the
+final netlist, decap, spares, utilization, signal layers, dead gates, clock skew by mode and corner, IR drop at
+1.25x, hand-off views). The pass's rows of runs/signoff.csv are its `--record` output.
 
-The second full pass, `make signoff` from a clean clone of commit 0a02558 on eleven threads
-(runs/rev2_second_pass.rst, 5 h 49 min), ended SIGNOFF FAIL with 26 groups passed. The rtl check, DRC, LVS,
-gatesim and every own check passed, and capture's load miss is gone. Slack failed: the closure stage's result read
-func setup at slow -2.010 ns after rerouting against -0.610 ns on its input, so it was rejected, and the routed
-input was signed with -0.610 ns of func setup at slow (the BIST address register on the falling edge of `clk` into
-bank 11's `A_BIST_ADDR[3]`) and the hold and slew misses that the closure stage repairs.
+| Target | Limit | Measured on the fourth pass | Source |
+|---|---|---|---|
+| Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | sign-off |
+| Missed pulses in that workload | 0 | 0 | sign-off |
+| Bench on the RTL, and on the synthesized and final netlists (gatesim) | all pass | 17 of 17; gatesim 24 of 24 | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.8% branches; 93.3% of all and 85% of control mutants (survivors 26, 28, 91, 92, 93, listed in runs/mutants_missed_count.rst) | sign-off |
+| Equivalence, crossings (the SPI request crossing included), structure, RTL against netlist | pass | pass (rtl 7 of 7, crossings 17 of 17) | sign-off |
+| Setup, func | 0 ns or better | **-1.935 ns at slow** (`load_bank[0]` to `tile_cache.cache_line[555]`, 458 of 8,901 endpoints); +0.543 typical, +1.167 fast | sign-off |
+| Hold, func | 0 ns or better | **-0.044 ns at fast** (7 endpoints); +0.272 slow, +0.055 typical | sign-off |
+| Setup and hold, shift and capture | 0 ns or better | setup passes; **hold -0.758 ns in shift at slow** (193 endpoints), **-0.135 ns in capture at typical** | sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's | **15 pins over the slew limit at slow** (worst 3.167 ns against 2.507 on `_62557_/A`), **fanout buffer `fanout23202` at 392.9 fF against 300 fF in capture at slow** | sign-off |
+| Clock-pin slew at typical, port-register skew | 150 ps; 3% of the period in test modes | **186.5 ps, 6 pins over**; port skew passes | sign-off |
+| Clock skew, clk rising edge at slow | aim 0.3 ns | 1.330 ns (sinks 4.317 to 5.648 ns); 0.685 ns at fast; vid_clk 0.322 ns | own check |
+| Static IR drop at the workload's power | 1.6% | 0.567% on VDD (102.9 mW in all) | sign-off |
+| Static IR drop at 1.25x that power; DC current density | at most 2%; under 70% of the LEF limit | 0.709%; 52.6% of the 70% on Metal1 | own check |
+| Decap | at least 4% of row area | 4.02% | own check |
+| Spare-cell groups | within 150 um of every flop, about 1.5% | 136.8 um, 846 cells in 94 groups, 1.42% | own check |
+| Scan shift through every chain with no SRAM clock edge; no unknown control output after reset | no mismatch; none | 24 chains, 7,126 flops, 15,068 bits compared, no clock edge at the 14 SRAMs; 2,132 checks, none unknown | own check |
+| Capture with the gate enables observed | every value as the RTL's netlist | 16 patterns: 114,016 register values and 224 bank pulses match | own check |
+| BIST fault check | each faulty bank alone in `BIST_FAIL` | 19 of 19 runs on the RTL and on the final netlist | own check |
+| Routing on Metal1 to Metal5, detailed-route DRC | clean | **2 shorts** (net21470 on Metal4, `_42253_` on Metal5, against VSS); no signal wire above Metal5 (own check; the top_layer item is the `tool:` row) | sign-off, own check |
+| Antenna | clean | no net over the ratio | sign-off |
+| DRC of the final GDS with pad ring, seal ring and fill | clean | clean | sign-off |
+| LVS | clean | **fails on the same short** (VSS with net21470 and `_42253_`) | sign-off |
+| Power grid | connected | pass | sign-off |
+| Die area | at most 6,769,035 um2 | 1827 x 3705 um, 6,769,035 um2; utilization 52.53% at the floorplan, 61.81% final without decap | own check |
+| Hand-off views | every view read | 16 checks pass | own check |
 
-Since the second pass three fixes are committed, none of them yet through a completed full pass:
+The release bars, `signoff run signoff/pxr_chip_rev2.toml --release -j 10` on the same output (34 min), gave the same
+verdict with the same figures (SIGNOFF FAIL, exit 1: 25 passed, record included; failed: routing, lvs, slack,
+clocks, electrical). Every figure in the table is from the fourth pass: "sign-off" is its sign-off command's run,
+confirmed by the release bars, and "own check" is `make own-checks` on its final database.
 
-- The SPI request crossing described above (commit 885f9d8; runs/spi_first_cycle.rst): the bench's `registers`
-  run fails on the previous RTL and passes on the mended one, and bench, coverage and mutants pass.
-- Each long SRAM input net feeds its bank groups through a chain of buf_16 repeaters along the macro column
-  (9d1790f, flow/sram_input_buffers.tcl), so that no segment of a BIST address net runs 1.5 mm.
-- The closure stage's hold repair keeps off every net and load under 1.5 ns of func setup slack at slow (b14af17).
-  Run again on the second pass's routed database, the stage's result was taken with every hold figure met in every
-  mode at both corners and func setup at slow -0.216 ns against the input's -0.610 ns, its two worst paths being
-  the BIST address nets that the repeater chain rebuilds (runs/closure_hold_guard.rst; judge figures, sign-off not
-  run on it).
+Misses in bold. Their causes, as far as they were read on the pass's databases:
 
-A third full pass from a clean clone of 9d1790f (fast-forwarded to b14af17 before its closure stage) ran through
-the tree stage (worst setup -0.16 ns, hold +0.12 ns) and global route (no overflow, repair from -1.192 to
--0.406 ns on the filters' multiplier paths) into detailed routing, which did not converge: from iteration 35 on,
-five Metal2 violations between gated-clock root nets and signal nets west of the column stayed, with iterations of
-ten minutes and more, and the working session ended with the step still running (runs/rev2_third_pass.rst). It has
-no closure stage, GDS or sign-off verdict.
+- Func setup at slow, the slew misses and most hold misses are those of the routed input, which the rejected closure
+  result repaired in part (func setup -0.759 ns, holds met but capture at fast -0.118 ns). After its sizing the
+  three worst paths ran through one nor3_2 driving 0.293 pF over 600 um, and four logic drivers stayed over the slew
+  limit at their largest size. Commit 44d68de puts a buf_8 beside each such driver; its trial on the fourth pass's routed database is in
+  runs/closure_driver_buffers.rst.
+- The next worst func setup path is the BIST address on the falling edge of `clk` into bank 11's `A_BIST_ADDR[1]`
+  (-0.235 ns after sizing), down the column through the repeater chain, with the bank gate's clock 0.8 ns earlier
+  than the port register's.
+- The two shorted nets came out of the route stage's antenna rounds (3, 6, 9 and then 12 violations left, against
+  0 before them); their cause was not diagnosed.
+- Clock skew rose from 0.465 ns (first pass) to 1.330 ns at slow, and clock-pin slew at typical to 186.5 ps, with
+  clock nets on Metal3 to Metal5: the balance planned sinks from 4.640 to 5.221 ns at the tree stage, and the routed
+  tree reads 4.317 to 5.648 ns.
 
-Release 1.2 therefore has not been made and the revision is not signed off: the release bars were not run on any
-pass.
+Releases 1.0 and 1.1 carry the four faults that the revision mends.
 
 ## Release 1.1
 
@@ -272,8 +304,8 @@ builds at 37a0519 and neither the head's build nor CI reads those copies.
 ## What is closed and what is open
 
 Each figure in this README names the run that made it and the commit that run built; the release tables come from
-the release runs of commits c9bbcce (1.0) and 37a0519 (1.1), and the revision's figures from the passes of commits
-88a8b30, 0a02558 and 9d1790f (runs/rev2_first_pass.rst, runs/rev2_second_pass.rst, runs/rev2_third_pass.rst).
+the release runs of commits c9bbcce (1.0) and 37a0519 (1.1), and the revision's figures from the fourth full pass,
+of commit c0ba900 (runs/rev2_fourth_pass.rst), with the earlier passes' in their run records.
 
 Closed: the full-size RTL with the specification, interface, design review and reference model; the self-checking
 bench, its coverage and mutants; the constraints for the func, shift and capture modes; a flow from the RTL to the
@@ -292,40 +324,41 @@ frozen check, scan shift and capture tests, and the release 1.1 run.
 Closed for the revision (`pxr_chip_rev2`): its RTL with release 1.1's function and the three mended faults (SPI
 handshake after reset, stand-in line, missed pulses in black rows), with a bench check of each that fails on the old
 RTL (runs/rtl_mends.rst), the SPI frame that ends in the first `clk` cycle after the `clk` domain leaves reset,
-with a bench check that fails on the previous RTL (runs/spi_first_cycle.rst), coverage and mutants; the SPI inputs timed from the falling edge in func mode and in a 5 to
+with a bench check that fails on the previous RTL (runs/spi_first_cycle.rst) and the crossings check passing on the
+fourth pass's final netlist, coverage and mutants; the SPI inputs timed from the falling edge in func mode and in a 5 to
 10 ns window in test mode; the BIST fault check, which puts a stuck bit into one bank's SRAM and runs on the RTL in CI
 and on the final netlist among the own checks (runs/bist_fault.rst: 19 of 19 runs on the RTL and on the first pass's
 final netlist, fails with the compare removed, catches mutants 91 and 93); the bank gates and their tie cells beside
 their macros (review E6 and E9 fixed, a dead-gate own check that fails on release 1.1's open NAND2B); capture
 constraints that time `scan_en` within its window and sessions that repair its tree; `scan_en` at the clock edge
-and within its window on release 1.1's layout; a first full pass through sign-off (runs/rev2_first_pass.rst); the
-review of the planned clock tree (design review, Revision review); the interface's mirror period range and the
+and within its window on release 1.1's layout; full passes from a clean checkout through sign-off and the own
+checks (every own check passed on the fourth); the review of the planned clock tree (design review, Revision review); the interface's mirror period range and the
 behaviours that it and the specification left open.
 
 Open for the revision (`pxr_chip_rev2`), and why:
 
-- Release 1.2 has not been made and the revision is not signed off. The first full pass failed slack, electrical
-  and rtl (table in Revision 2 above); the second, with those fixes, passed rtl and failed slack and electrical
-  (runs/rev2_second_pass.rst); the third, with the SPI first-cycle mend, the SRAM repeater chains and the closure
-  stage's hold guard, did not get through detailed routing in its session (runs/rev2_third_pass.rst). Every
-  target of the requirements therefore stays to be measured on the revision's final layout, and design review E2,
-  E3 and E4 stay open until it passes sign-off.
-- Func setup at slow on the second pass: -0.610 ns on the routed input, on the BIST address paths from the
-  falling-edge port registers down the macro column (nets of 0.5 to 0.65 pF). The closure stage's 1.4 ns loss on
-  that pass came from delay cells that its last hold session put on near-failing func paths; with the hold guard
-  the stage took -0.610 to -0.216 ns on the same database (runs/closure_hold_guard.rst). At global route the third
-  pass's worst paths were the filters' multipliers (-0.406 ns after repair), so func setup is not yet shown to
-  close with the repeater chains.
-- Detailed routing of the third pass stalled on five Metal2 violations near (440 to 460, 1745 to 1795) um between
-  the root nets of gated clock trees and signal nets; the second pass had routed to 0 violations from the same flow.
-- Routing on the first pass took 2 h 11 min (four antenna rounds, one stuck at 44 shorts in a channel mouth for two
-  iterations before it cleared), against 1 h 8 min for release 1.0.
+- Release 1.2 has not been made and the revision is not signed off. Four full passes have ended without a passing
+  verdict (Revision 2 above). On the fourth (c0ba900, runs/rev2_fourth_pass.rst) sign-off failed slack, electrical,
+  clocks, routing and LVS: func setup at slow -1.935 ns, hold in func, shift and capture, 15 pins over the slew
+  limit at slow, a fanout buffer over its load limit in capture, clock-pin slew of 186.5 ps at typical, and a short
+  of two nets against VSS. Design review E2, E3 and E4 stay open until a pass signs off.
+- The closure stage's result on the fourth pass, which repaired most of those misses, was rejected because
+  rerouting a shorted net put its buf_1 driver over its slew and load limits; the stage sizes before it routes, so
+  it cannot resize a driver that its own reroute overloads.
+- Four logic drivers at their largest size stay over the slew limit after sizing; commit 44d68de adds a buffer
+  beside each, and has not been through a full pass.
+- Func setup at slow on the BIST address into bank 11 (-0.235 ns after the fourth pass's sizing), a half-cycle path
+  from the falling-edge port registers down the column; the repeater chains took it from -0.610 ns (second pass).
+- The route stage's antenna rounds left 12 shorts against the power stripes on the fourth pass, where its first
+  routing had reached 0 violations; the cause was not diagnosed.
+- Clock skew with clock nets on Metal3 to Metal5: 1.330 ns on the rising edge of clk at slow, against 0.465 ns on
+  the first pass; the routed tree is later at its far sinks than the balance's global routes planned.
 - The planned `clk` distribution (`CLOCK_PLAN=1`) was not routed to convergence, and its aims (skew of 0.3 ns per
   edge, latest sink 4.0 ns) are not claimed for the revision, which uses the release's tree (0.548 ns of rising-edge
   skew at slow on release 1.0). Review items R1, R2, R5, R6 and R7 concern that plan; R3 and R4 are open for the
   revision as built, with an interface rule in place of a timed check.
-- The BIST fault check models single stuck bits only, and its netlist form has run on the first pass's final
-  netlist, not on a released one.
+- The BIST fault check models single stuck bits only, and its netlist form has run on the passes' final
+  netlists, not on a released one.
 
 Open for releases 1.0 and 1.1, and why:
 
