@@ -148,6 +148,21 @@ proc limit_violators {} {
   return [lsort -unique $pins]
 }
 
+# The database net of a pin that the timer names over a limit
+proc violator_net {block pin} {
+  set slash [string last / $pin]
+  # The timer prints names without the database's escapes on bus brackets.
+  set name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 968 "No instance of the pin $pin over a limit."
+  }
+  return [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+}
+
 proc size_for_limits {step} {
   set block [ord::get_db_block]
   set sized 0
@@ -155,17 +170,7 @@ proc size_for_limits {step} {
     set drivers [dict create]
     set stuck 0
     foreach pin [limit_violators] {
-      set slash [string last / $pin]
-      # The timer prints names without the database's escapes on bus brackets.
-      set name [string range $pin 0 [expr {$slash - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-      }
-      if {$inst eq "NULL"} {
-        utl::error FLW 968 "No instance of the pin $pin over a limit."
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set net [violator_net $block $pin]
       if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
         continue
       }
@@ -272,17 +277,7 @@ if {$repair eq "limits" && [info exists ::env(ECO_SRAM_PINS_FILE)]} {
 if {$repair eq "limits" && [info exists ::env(ECO_DRIVER_PINS_FILE)]} {
   set drivers {}
   foreach pin [limit_violators] {
-    set slash [string last / $pin]
-    set name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 974 "No instance of the pin $pin over a limit."
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
+    set net [violator_net $block $pin]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [set driver [$net getFirstOutput]] eq "NULL"} {
       continue
     }
