@@ -23,4 +23,24 @@ the buffer is now found as the driver's only load.
 Routing and judgement
 ---------------------
 
-@@ROUTE@@
+The reroute reached 0 violations after one round on the two nets named in the routed input's violations (the 12
+shorts of the fourth pass), then two antenna rounds (19 and 1 nets). Judgement against the input, by
+``flow/eco_compare.tcl`` (excerpt of eco_judgement.rpt):
+
+.. code-block:: text
+
+   func     slow   setup worst (ns)       -1.935       -0.498     +1.437  ok
+   func     slow   max slew misses            48           33        -15  ok
+   func     slow   max cap misses             33           34         +1  WORSE
+   func     fast   hold worst (ns)        -0.044        0.011     +0.055  ok
+   shift    slow   hold worst (ns)        -0.758        0.043     +0.801  ok
+   shift    slow   max cap misses             33           34         +1  WORSE
+   capture  fast   hold worst (ns)        -0.133       -0.117     +0.016  ok
+   eco compare: FAIL, 2 of 36 figures worse than the input
+   eco: result rejected, the routed input goes on unchanged
+
+Against the fourth pass's own closure result (-0.759 ns, 54 slew misses), the buffers took func setup at slow to
+-0.498 ns and left only the 33 board-facing pad pins over the slew limit. The result was still rejected, on one
+load miss more than the input's at slow. Which pin it is was not read in the session; on the pass's own result the
+extra load miss was the buf_1 driver of net21470 after that net was routed again to clear its shorts. Capture hold
+at fast stays at -0.117 ns. The sign-off command was not run on this result.

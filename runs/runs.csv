@@ -85,3 +85,4 @@ rev2_second_pass,sign-off (closure result rejected; routed input signed),-0.610,
 closure_hold_guard,closure stage of b14af17 on the second pass's routed database (result taken; judge figures),-0.216,-0.408,0.037,,,,,b14af17,closure_hold_guard.rst
 rev2_third_pass,global route of the third pass (detailed routing did not converge in the session),-0.406,,0.120,0,,,,9d1790f,rev2_third_pass.rst
 rev2_fourth_pass,sign-off (closure result rejected; routed input signed),-1.935,-164.4,-0.758,0,12,,50377,c0ba900,rev2_fourth_pass.rst
+closure_driver_buffers,closure stage of 44d68de on the fourth pass's routed database (result rejected; judge figures),-0.498,-1.798,-0.117,,0,,,44d68de,closure_driver_buffers.rst

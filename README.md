@@ -116,8 +116,9 @@ Misses in bold. Their causes, as far as they were read on the pass's databases:
 - Func setup at slow, the slew misses and most hold misses are those of the routed input, which the rejected closure
   result repaired in part (func setup -0.759 ns, holds met but capture at fast -0.118 ns). After its sizing the
   three worst paths ran through one nor3_2 driving 0.293 pF over 600 um, and four logic drivers stayed over the slew
-  limit at their largest size. Commit 44d68de puts a buf_8 beside each such driver; its trial on the fourth pass's routed database is in
-  runs/closure_driver_buffers.rst.
+  limit at their largest size. Commit 44d68de puts a buf_8 beside each such driver. Tried on the fourth pass's
+  routed database (runs/closure_driver_buffers.rst), the closure stage then read func setup at slow -0.498 ns and
+  no slew miss but the board-facing pads, and was still rejected for one load miss more than its input's.
 - The next worst func setup path is the BIST address on the falling edge of `clk` into bank 11's `A_BIST_ADDR[1]`
   (-0.235 ns after sizing), down the column through the repeater chain, with the bank gate's clock 0.8 ns earlier
   than the port register's.
