@@ -57,7 +57,8 @@ so it is not part of the revision.
 clean clone of c0ba900, fill cells left out; the closure stage's result was rejected, so this is the routed input).*
 
 The revision is not signed off, and release 1.2 has not been made. Four full passes of `make signoff` from clean
-clones have ended without a passing verdict, each fixing what the one before showed (run records in runs/):
+clones have ended without a passing verdict, each fixing what the one before showed (run records in runs/), and a
+fifth was stopped in detailed routing (below):
 
 | Pass | Commit | Verdict | What failed, and the fix that followed |
 |---|---|---|---|
@@ -65,6 +66,7 @@ clones have ended without a passing verdict, each fixing what the one before sho
 | Second | 0a02558 | SIGNOFF FAIL | slack, electrical: closure result rejected at -2.010 ns after its last hold session put delay cells on near-failing func paths; input signed at -0.610 ns on the BIST address into bank 11; fixed by the hold guard (b14af17) and the SRAM repeater chains (9d1790f) |
 | Third | 9d1790f | none | detailed routing stalled on Metal2 spacing between gated clock root nets and signal nets; fixed by routing clock nets on Metal3 to Metal5 (8ae4385, c0ba900) |
 | Fourth | c0ba900 | SIGNOFF FAIL | below |
+| Fifth | 9d8fd37, closure files of 33c9096 | none | stopped in detailed routing when the session's time ran out; every stage up to global routing matched the fourth pass's figures |
 
 The fourth pass (runs/rev2_fourth_pass.rst; 22:02 to 02:21 UTC, 4 h 19 min, eleven threads, `env -i`, no hand-run
 step) routed to 0 violations at iteration 21, but its four antenna rounds left 12 shorts on two nets against the
@@ -111,7 +113,15 @@ verdict with the same figures (SIGNOFF FAIL, exit 1: 25 passed, record included;
 clocks, electrical). Every figure in the table is from the fourth pass: "sign-off" is its sign-off command's run,
 confirmed by the release bars, and "own check" is `make own-checks` on its final database.
 
-Misses in bold. Their causes, as far as they were read on the pass's databases:
+Misses in bold. Each failed sign-off item of the fourth pass stands in signoff/pending with its figure and cause,
+a row for each item that the pass's record names (setup at slow, the four hold items, slew and load, clock-pin
+slew, the shorts) and one row for each of the slack and electrical checks for the items it did not name (four slack
+and two electrical items, counted from 43 of 51 and 22 of 28 passed). The flow at HEAD differs from the fourth
+pass's only in the closure stage's driver buffers (44d68de), whose result was rejected in its trial on that pass's
+routed database (runs/closure_driver_buffers.rst), so that the routed input goes on unchanged; `make signoff` is
+therefore expected to give the fourth pass's figures and, with these rows, SIGNOFF OPEN. No full pass has yet run
+to its verdict with the rows in place.
+Causes, as far as they were read on the pass's databases:
 
 - Func setup at slow, the slew misses and most hold misses are those of the routed input, which the rejected closure
   result repaired in part (func setup -0.759 ns, holds met but capture at fast -0.118 ns). After its sizing the
@@ -339,13 +349,18 @@ behaviours that it and the specification left open.
 Open for the revision (`pxr_chip_rev2`), and why:
 
 - Release 1.2 has not been made and the revision is not signed off. Four full passes have ended without a passing
-  verdict (Revision 2 above). On the fourth (c0ba900, runs/rev2_fourth_pass.rst) sign-off failed slack, electrical,
+  verdict, and a fifth was stopped before its closure stage (Revision 2 above). On the fourth (c0ba900, runs/rev2_fourth_pass.rst) sign-off failed slack, electrical,
   clocks, routing and LVS: func setup at slow -1.935 ns, hold in func, shift and capture, 15 pins over the slew
   limit at slow, a fanout buffer over its load limit in capture, clock-pin slew of 186.5 ps at typical, and a short
   of two nets against VSS. Design review E2, E3 and E4 stay open until a pass signs off.
 - The closure stage's result on the fourth pass, which repaired most of those misses, was rejected because
   rerouting a shorted net put its buf_1 driver over its slew and load limits; the stage sizes before it routes, so
-  it cannot resize a driver that its own reroute overloads.
+  it cannot resize a driver that its own reroute overloads. Commit 33c9096 sizes the drivers of the nets named in
+  the routed input's violations ahead of routing; it has not been through a full pass (the fifth was stopped in
+  detailed routing, runs/rev2_fifth_pass.rst), so HEAD does not carry it.
+- Each sign-off miss of the fourth pass stands in signoff/pending with its figure, the six that its record did not
+  name under one row for the slack check and one for the electrical check, without their figures; the next full
+  pass names them.
 - Four logic drivers at their largest size stay over the slew limit after sizing; commit 44d68de adds a buffer
   beside each, and has not been through a full pass.
 - Func setup at slow on the BIST address into bank 11 (-0.235 ns after the fourth pass's sizing), a half-cycle path
