@@ -114,9 +114,12 @@ clocks, electrical). Every figure in the table is from the fourth pass: "sign-of
 confirmed by the release bars, and "own check" is `make own-checks` on its final database.
 
 Misses in bold. Each failed sign-off item of the fourth pass stands in signoff/pending with its figure and cause,
-a row for each item that the pass's record names (setup at slow, the four hold items, slew and load, clock-pin
-slew, the shorts) and one row for each of the slack and electrical checks for the items it did not name (four slack
-and two electrical items, counted from 43 of 51 and 22 of 28 passed). The flow at HEAD differs from the fourth
+a row for each item that the pass's record names (func setup at slow, func hold at fast, the slew items, clock-pin
+slew, the shorts). The record did not name four of the eight failed slack items and two of the six failed
+electrical items; by those counts they are taken to be shift and capture hold at their other corners and the same
+load miss in func and shift, and the rows for shift hold, capture hold and load at slow cover every corner or mode
+of their item, without figures for the unnamed ones. Should that reading be wrong, `make signoff` fails on the
+item left out. The flow at HEAD differs from the fourth
 pass's only in the closure stage's driver buffers (44d68de), whose result was rejected in its trial on that pass's
 routed database (runs/closure_driver_buffers.rst), so that the routed input goes on unchanged; `make signoff` is
 therefore expected to give the fourth pass's figures and, with these rows, SIGNOFF OPEN. No full pass has yet run
@@ -358,9 +361,9 @@ Open for the revision (`pxr_chip_rev2`), and why:
   it cannot resize a driver that its own reroute overloads. Commit 33c9096 sizes the drivers of the nets named in
   the routed input's violations ahead of routing; it has not been through a full pass (the fifth was stopped in
   detailed routing, runs/rev2_fifth_pass.rst), so HEAD does not carry it.
-- Each sign-off miss of the fourth pass stands in signoff/pending with its figure, the six that its record did not
-  name under one row for the slack check and one for the electrical check, without their figures; the next full
-  pass names them.
+- Each sign-off miss of the fourth pass stands in signoff/pending with its figure, except six items that its record
+  did not name (four slack, two electrical): rows over every corner of shift and capture hold and over every mode
+  of the load limit at slow cover them by count, without figures, until the next full pass names them.
 - Four logic drivers at their largest size stay over the slew limit after sizing; commit 44d68de adds a buffer
   beside each, and has not been through a full pass.
 - Func setup at slow on the BIST address into bank 11 (-0.235 ns after the fourth pass's sizing), a half-cycle path
