@@ -66,7 +66,7 @@ fifth was stopped in detailed routing (below):
 | Second | 0a02558 | SIGNOFF FAIL | slack, electrical: closure result rejected at -2.010 ns after its last hold session put delay cells on near-failing func paths; input signed at -0.610 ns on the BIST address into bank 11; fixed by the hold guard (b14af17) and the SRAM repeater chains (9d1790f) |
 | Third | 9d1790f | none | detailed routing stalled on Metal2 spacing between gated clock root nets and signal nets; fixed by routing clock nets on Metal3 to Metal5 (8ae4385, c0ba900) |
 | Fourth | c0ba900 | SIGNOFF FAIL | below |
-| Fifth | 9d8fd37, closure files of 33c9096 | none | stopped in detailed routing when the session's time ran out; every stage up to global routing matched the fourth pass's figures |
+| Fifth | 9d8fd37, then 33c9096 from placement on | none | stopped in its route stage's third antenna round (runs/rev2_fifth_pass.rst); every stage and round up to there matched the fourth pass's figures |
 
 The fourth pass (runs/rev2_fourth_pass.rst; 22:02 to 02:21 UTC, 4 h 19 min, eleven threads, `env -i`, no hand-run
 step) routed to 0 violations at iteration 21, but its four antenna rounds left 12 shorts on two nets against the
