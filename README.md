@@ -58,7 +58,7 @@ clean clone of c0ba900, fill cells left out; the closure stage's result was reje
 
 The revision is not signed off, and release 1.2 has not been made. Four full passes of `make signoff` from clean
 clones have ended without a passing verdict, each fixing what the one before showed (run records in runs/), and a
-fifth was stopped in detailed routing (below):
+fifth was stopped in detailed routing:
 
 | Pass | Commit | Verdict | What failed, and the fix that followed |
 |---|---|---|---|
@@ -113,17 +113,17 @@ verdict with the same figures (SIGNOFF FAIL, exit 1: 25 passed, record included;
 clocks, electrical). Every figure in the table is from the fourth pass: "sign-off" is its sign-off command's run,
 confirmed by the release bars, and "own check" is `make own-checks` on its final database.
 
-Misses in bold. Each failed sign-off item of the fourth pass stands in signoff/pending with its figure and cause,
-a row for each item that the pass's record names (func setup at slow, func hold at fast, the slew items, clock-pin
-slew, the shorts). The record did not name four of the eight failed slack items and two of the six failed
-electrical items; by those counts they are taken to be shift and capture hold at their other corners and the same
-load miss in func and shift, and the rows for shift hold, capture hold and load at slow cover every corner or mode
-of their item, without figures for the unnamed ones. Should that reading be wrong, `make signoff` fails on the
-item left out. The flow at HEAD differs from the fourth
-pass's only in the closure stage's driver buffers (44d68de), whose result was rejected in its trial on that pass's
-routed database (runs/closure_driver_buffers.rst), so that the routed input goes on unchanged; `make signoff` is
-therefore expected to give the fourth pass's figures and, with these rows, SIGNOFF OPEN. No full pass has yet run
-to its verdict with the rows in place.
+Misses in bold. Each failed sign-off item of the fourth pass stands in signoff/pending with its figure and cause, a
+row for each item that the pass's record names (func setup at slow, func hold at fast, the slew items, clock-pin
+slew, the shorts). The record did not name four of the eight failed slack items and two of the six failed electrical
+items; by those counts they are taken to be shift and capture hold at their other corners and the same load miss in
+func and shift, and the rows for shift hold, capture hold and load at slow cover every corner or mode of their item,
+without figures for the unnamed ones. Should that reading be wrong, `make signoff` fails on the item left out. The
+flow in this checkout differs from the fourth pass's only in the closure stage's driver buffers (44d68de), whose result was
+rejected in its trial on that pass's routed database (runs/closure_driver_buffers.rst), so that the routed input
+goes on unchanged; `make signoff` is therefore expected to give the fourth pass's figures and, with these rows,
+SIGNOFF OPEN. No full pass has yet run to its verdict with the rows in place.
+
 Causes, as far as they were read on the pass's databases:
 
 - Func setup at slow, the slew misses and most hold misses are those of the routed input, which the rejected closure
@@ -360,7 +360,7 @@ Open for the revision (`pxr_chip_rev2`), and why:
   rerouting a shorted net put its buf_1 driver over its slew and load limits; the stage sizes before it routes, so
   it cannot resize a driver that its own reroute overloads. Commit 33c9096 sizes the drivers of the nets named in
   the routed input's violations ahead of routing; it has not been through a full pass (the fifth was stopped in
-  detailed routing, runs/rev2_fifth_pass.rst), so HEAD does not carry it.
+  detailed routing, runs/rev2_fifth_pass.rst), so this checkout does not carry it.
 - Each sign-off miss of the fourth pass stands in signoff/pending with its figure, except six items that its record
   did not name (four slack, two electrical): rows over every corner of shift and capture hold and over every mode
   of the load limit at slow cover them by count, without figures, until the next full pass names them.
