@@ -226,7 +226,8 @@ eco-repair:
 	  ECO_GUIDES=$(ECO_RESULTS)/guides.txt ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt ECO_SETUP_GUARD=1.0 \
 	  ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt \
 	  ECO_SETUP_GUARD_PINS_FILE=$(ECO_RESULTS)/setup_guard_pins.txt ECO_HOLD_GUARD_SLACK=1.5 \
-	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt ECO_DRIVER_PINS_FILE=$(ECO_RESULTS)/driver_pins.txt
+	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt ECO_DRIVER_PINS_FILE=$(ECO_RESULTS)/driver_pins.txt \
+	  ECO_ROUTE_VIOLATIONS=$(WORK_HOME)/reports/ihp-sg13g2/pxr_chip/$(FLOW_VARIANT)/5_route_drc.rpt
 	$(call ECO_SESSION,capture,limits,slow,$(ECO_RESULTS)/eco_func_limits.odb,eco_capture_limits.odb)
 	$(call ECO_SESSION,func,hold,fast,$(ECO_RESULTS)/eco_capture_limits.odb,eco_func.odb) \
 	  ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt \

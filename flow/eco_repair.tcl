@@ -207,6 +207,30 @@ if {$repair eq "limits" && $::env(ECO_SIZE_FOR_LIMITS)} {
   set ::macro_input_limit 0.50
   set_max_transition -clock_path 0.17 [all_clocks]
   report_state $step "limits for this session set"
+  # Size up the drivers of the signal nets named in the routed input's violations
+  # The routing session routes those nets again, and its antenna rounds may give them diodes, so that a weak driver
+  # can come back over the slew or load limit after the last session that sizes cells. Each takes the second larger
+  # size of its family (buf_1 to buf_4), or the first where only one is larger. Clock nets keep their tree's cells.
+  if {[info exists ::env(ECO_ROUTE_VIOLATIONS)]} {
+    if {![file exists $::env(ECO_ROUTE_VIOLATIONS)]} {
+      utl::error FLW 974 "No violation report of the routed input: $::env(ECO_ROUTE_VIOLATIONS)."
+    }
+    set presized {}
+    foreach net [violation_nets $::env(ECO_ROUTE_VIOLATIONS)] {
+      if {[$net getSigType] ne "SIGNAL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set larger [larger_masters [$inst getMaster]]
+      if {[$inst isDoNotTouch] || [llength $larger] == 0} {
+        continue
+      }
+      set master [lindex $larger [expr {min(1, [llength $larger] - 1)}]]
+      lappend presized "[$inst getName] [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+    }
+    puts "$step: [llength $presized] drivers of nets in the routed input's violations sized up: [join $presized {, }]"
+  }
   puts "$step: [size_for_limits $step] drivers sized up for slew and load"
   # A swapped master drops the constraints set on the instance's arcs, such as the func mode's disabled scan inputs,
   # so the mode's constraints are read again before the timing repair.

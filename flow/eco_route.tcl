@@ -26,44 +26,6 @@ proc plan_unrouted {report} {
   global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $report
 }
 
-# Nets named in a detailed-routing violation report
-# A violation that names no signal net cannot be routed away, and stops the session.
-proc violation_nets {report} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  set violations 0
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source [split [string trim $sources]] {
-      if {![string match net:* $source]} {
-        continue
-      }
-      set name [string range $source 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        utl::error FLW 961 "Violation report names net $name, which the design does not have."
-      }
-      if {![$net isSpecial]} {
-        dict set nets $name $net
-      }
-    }
-  }
-  close $file
-  if {$violations > 0 && [dict size $nets] == 0} {
-    utl::error FLW 964 "Detailed routing left $violations violations that name no signal net."
-  }
-  return [dict values $nets]
-}
-
 # Drop the wires of every net whose pins changed, then route those nets again
 # A net that is new, or whose pins moved or were swapped, has wires that no longer fit it.
 set before [dict create]
