@@ -8,7 +8,7 @@ the nets named in the routed input's violations in the closure stage before they
 closure stage's files it moves one procedure, unused before the closure stage, into flow/netlist_queries.tcl,
 which the tree stage also reads. The stages up to routing therefore ran the same commands as at 9d8fd37 and at the
 fourth pass's c0ba900. No step was run by hand. The route stage ended at 01:39 and the pass was stopped after
-01:48 in the closure stage's first repair session, when the session's time ran out. Commit d39c2cf took 33c9096
+01:48 in the closure stage's first repair session. Commit d39c2cf took 33c9096
 back until a pass had judged it, and a5e68ff restored it; its closure stage was then run on this pass's routed
 database (runs/rev2_fifth_pass_closure.rst).
 

@@ -86,4 +86,5 @@ closure_hold_guard,closure stage of b14af17 on the second pass's routed database
 rev2_third_pass,global route of the third pass (detailed routing did not converge in the session),-0.406,,0.120,0,,,,9d1790f,rev2_third_pass.rst
 rev2_fourth_pass,sign-off (closure result rejected; routed input signed),-1.935,-164.4,-0.758,0,12,,50377,c0ba900,rev2_fourth_pass.rst
 closure_driver_buffers,closure stage of 44d68de on the fourth pass's routed database (result rejected; judge figures),-0.498,-1.798,-0.117,,0,,,44d68de,closure_driver_buffers.rst
-rev2_fifth_pass,global route of the fifth pass (stopped in the route stage's third antenna round; 6 violations after the second),-0.452,,-0.062,0,6,,,9d8fd37,rev2_fifth_pass.rst
+rev2_fifth_pass,route stage of the fifth pass (global-route timing; stopped in the closure stage),-0.452,,-0.062,0,12,,,9d8fd37,rev2_fifth_pass.rst
+rev2_fifth_pass_closure,sign-off of the closure stage of a5e68ff on the fifth pass's routed database (result taken),-0.531,-1.646,-0.116,0,0,,50377,a5e68ff,rev2_fifth_pass_closure.rst

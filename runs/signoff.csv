@@ -40,16 +40,16 @@ pxr_chip_rev2,bench_load_end_ns,907538
 pxr_chip_rev2,bench_load_start_ns,465692
 pxr_chip_rev2,bench_missed_pulses,0
 pxr_chip_rev2,bench_samples_per_kclk,500
-pxr_chip_rev2,cell_area_um2,1.07319e+06
+pxr_chip_rev2,cell_area_um2,1.09218e+06
 pxr_chip_rev2,core_area_um2,3.34104e+06
 pxr_chip_rev2,die_area_um2,6.76904e+06
 pxr_chip_rev2,excepted_endpoints,728
 pxr_chip_rev2,exceptions,14
-pxr_chip_rev2,hold_slack_ns,-0.757661
+pxr_chip_rev2,hold_slack_ns,-0.115542
 pxr_chip_rev2,max_delays_ns,7.27
 pxr_chip_rev2,period_ns,7.2727
-pxr_chip_rev2,power_mw,102.853
-pxr_chip_rev2,setup_slack_ns,-1.93504
+pxr_chip_rev2,power_mw,103.087
+pxr_chip_rev2,setup_slack_ns,-0.531132
 pxr_chip_rev2,synth_cells,50377
 pxr_chip_rev2,timed_endpoints,39225
-pxr_chip_rev2,wire_length_um,4.69478e+06
+pxr_chip_rev2,wire_length_um,4.72505e+06

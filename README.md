@@ -43,103 +43,107 @@ runs/spi_first_cycle.rst):
 The revision's layout uses release 1.1's `clk` distribution (pad buffers, the tree builder's trunk, the balance),
 with every clock net routed on Metal3 to Metal5 and the balance planned on those layers (flow/route_layers.tcl);
 each long SRAM input net feeds its bank groups through a chain of buf_16 repeaters along the macro column
-(flow/sram_input_buffers.tcl); and the closure stage sizes on extracted wires, repairs hold by mode while keeping
-off every net under 1.5 ns of func setup slack at slow, buffers SRAM inputs and logic drivers left over a limit,
-reroutes what changed and takes its result only if no figure is worse than its input's. A planned distribution with
+(flow/sram_input_buffers.tcl); and the closure stage sizes on extracted wires, sizes up the drivers of the nets in
+the routed input's violations, repairs hold by mode while keeping off every net under 1.5 ns of func setup slack at
+slow, buffers SRAM inputs and logic drivers left over a limit, reroutes what changed and takes its result only if no
+figure is worse than its input's. A planned distribution with
 a trunk, branches and taps stays behind `CLOCK_PLAN=1`; its detailed routing did not converge (runs/clock_plan.rst),
 so it is not part of the revision.
 
 ### Where the revision stands
 
-<img src="doc/figures/layout_rev2.png" width="200" alt="pxr_chip_rev2 after routing on its fourth full pass: pad ring, SRAM column, logic west and east of it">
+<img src="doc/figures/layout_rev2.png" width="200" alt="pxr_chip_rev2 after its closure stage: pad ring, SRAM column, logic west and east of it">
 
-*The revision's routed layout on its fourth full pass (`make picture` on the closure stage's `6_final.odb` of the
-clean clone of c0ba900, fill cells left out; the closure stage's result was rejected, so this is the routed input).*
+*The revision's layout after its closure stage (`make picture` on the closure stage's `6_final.odb` of the closure
+run of a5e68ff on the fifth pass's routed database, fill cells left out).*
 
-The revision is not signed off, and release 1.2 has not been made. Four full passes of `make signoff` from clean
-clones have ended without a passing verdict, each fixing what the one before showed (run records in runs/), and a
-fifth was stopped in detailed routing:
+The revision is not signed off, and release 1.2 has not been made. Its latest layout is the closure run of commit
+a5e68ff (runs/rev2_fifth_pass_closure.rst): the fifth full pass's routed database, taken through the steps of
+`make signoff` that follow `make layout` (closure stage, GDS, hand-off views, the sign-off command, the own checks),
+on eleven threads under `env -i` with an empty home. It is not a `make signoff` from a clean checkout: on this
+machine a whole pass takes about eight hours (3 h 29 min of it in the route stage and 2 h 47 min in the closure
+stage), and no pass has run to its verdict from a clean checkout since the fourth.
+Between the fifth pass's commit and a5e68ff only the closure stage changed, and the fourth and fifth passes gave the
+same figures at every stage up to the end of routing.
 
 | Pass | Commit | Verdict | What failed, and the fix that followed |
 |---|---|---|---|
 | First | 88a8b30 | SIGNOFF FAIL | slack (closure result rejected after capture hold put delay cells on `spi_mosi`), electrical, rtl; fixed by the test-mode SPI window (445e632) and a capture limits session and the settle count (0764b36) |
 | Second | 0a02558 | SIGNOFF FAIL | slack, electrical: closure result rejected at -2.010 ns after its last hold session put delay cells on near-failing func paths; input signed at -0.610 ns on the BIST address into bank 11; fixed by the hold guard (b14af17) and the SRAM repeater chains (9d1790f) |
 | Third | 9d1790f | none | detailed routing stalled on Metal2 spacing between gated clock root nets and signal nets; fixed by routing clock nets on Metal3 to Metal5 (8ae4385, c0ba900) |
-| Fourth | c0ba900 | SIGNOFF FAIL | below |
-| Fifth | 9d8fd37, then 33c9096 from placement on | none | stopped in its route stage's third antenna round (runs/rev2_fifth_pass.rst); every stage and round up to there matched the fourth pass's figures |
+| Fourth | c0ba900 | SIGNOFF FAIL | routing, LVS (12 shorts from the route stage's antenna rounds), slack, clocks, electrical: the closure result was rejected because rerouting a shorted net overloaded its buf_1 driver; fixed by driver buffers (44d68de) and by sizing the drivers of nets in the routed input's violations (33c9096, a5e68ff) |
+| Fifth | 9d8fd37, then 33c9096 from placement on | none | route stage as the fourth pass's (12 shorts); stopped in the closure stage (runs/rev2_fifth_pass.rst) |
+| Closure run | a5e68ff on the fifth pass's routed database | SIGNOFF FAIL under a5e68ff's pending list; SIGNOFF OPEN under 0f2c5d5's | below |
 
-The fourth pass (runs/rev2_fourth_pass.rst; 22:02 to 02:21 UTC, 4 h 19 min, eleven threads, `env -i`, no hand-run
-step) routed to 0 violations at iteration 21, but its four antenna rounds left 12 shorts on two nets against the
-power stripes. Its closure stage took func setup at slow from -1.935 to -0.759 ns and repaired every hold figure but
-capture at fast, and was rejected because rerouting one of the shorted nets put its buf_1 driver over the slew and
-load limits (54 slew misses against 48). The routed input therefore went to sign-off:
+The closure stage took its result (no figure worse than its input's), cleared the shorts, and took func setup at
+slow from -1.935 to -0.531 ns and shift hold at slow from -0.758 to -0.027 ns. The sign-off command's run
+(`--record`, with a5e68ff's pending list) gave
 
-    SIGNOFF FAIL pxr_chip_rev2 (not signed off): 24 passed; failed: routing, lvs, slack, clocks, electrical
+    SIGNOFF FAIL pxr_chip_rev2 (not signed off): 24 passed; failed: routing, lvs, slack, electrical; open: clocks
 
-Every own check passed (`make own-checks`: scan shift and capture, four-state reset, BIST fault on the RTL and the
-final netlist, decap, spares, utilization, signal layers, dead gates, clock skew by mode and corner, IR drop at
-1.25x, hand-off views). The pass's rows of runs/signoff.csv are its `--record` output.
+where each routing, LVS and electrical failure, and one of the slack failures, is a row of that list with nothing
+left under it any more (the fourth pass's shorts, its slew and load misses and its func hold miss at fast, all met
+now), and the other slack items and the clock items are the misses in the table below. With the pending list of
+0f2c5d5, which names each of those misses and takes out every row that the layout no longer needs,
+`signoff run` on the same output gave
 
-| Target | Limit | Measured on the fourth pass | Source |
+    SIGNOFF OPEN pxr_chip_rev2 (not signed off): 26 passed; open: routing, slack, clocks
+
+Open in routing is only the `top_layer` item under its `tool:` row. Every own check passed (`make own-checks`:
+scan shift and capture, four-state reset, BIST fault on the RTL and the final netlist, decap, spares, utilization,
+signal layers, dead gates, clock skew by mode and corner, IR drop at 1.25x, hand-off views). The rows of
+runs/signoff.csv are the two runs' `--record` output, the same in both.
+
+| Target | Limit | Measured on the closure run | Source |
 |---|---|---|---|
 | Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | sign-off |
 | Missed pulses in that workload | 0 | 0 | sign-off |
 | Bench on the RTL, and on the synthesized and final netlists (gatesim) | all pass | 17 of 17; gatesim 24 of 24 | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.8% branches; 93.3% of all and 85% of control mutants (survivors 26, 28, 91, 92, 93, listed in runs/mutants_missed_count.rst) | sign-off |
-| Equivalence, crossings (the SPI request crossing included), structure, RTL against netlist | pass | pass (rtl 7 of 7, crossings 17 of 17) | sign-off |
-| Setup, func | 0 ns or better | **-1.935 ns at slow** (`load_bank[0]` to `tile_cache.cache_line[555]`, 458 of 8,901 endpoints); +0.543 typical, +1.167 fast | sign-off |
-| Hold, func | 0 ns or better | **-0.044 ns at fast** (7 endpoints); +0.272 slow, +0.055 typical | sign-off |
-| Setup and hold, shift and capture | 0 ns or better | setup passes; **hold -0.758 ns in shift at slow** (193 endpoints), **-0.135 ns in capture at typical** | sign-off |
-| Slew, capacitance, fanout | Liberty's and the SDC's | **15 pins over the slew limit at slow** (worst 3.167 ns against 2.507 on `_62557_/A`), **fanout buffer `fanout23202` at 392.9 fF against 300 fF in capture at slow** | sign-off |
-| Clock-pin slew at typical, port-register skew | 150 ps; 3% of the period in test modes | **186.5 ps, 6 pins over**; port skew passes | sign-off |
-| Clock skew, clk rising edge at slow | aim 0.3 ns | 1.330 ns (sinks 4.317 to 5.648 ns); 0.685 ns at fast; vid_clk 0.322 ns | own check |
-| Static IR drop at the workload's power | 1.6% | 0.567% on VDD (102.9 mW in all) | sign-off |
-| Static IR drop at 1.25x that power; DC current density | at most 2%; under 70% of the LEF limit | 0.709%; 52.6% of the 70% on Metal1 | own check |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 98.8% branches; 93.3% of all and 85% of control mutants (survivors listed in runs/mutants_missed_count.rst) | sign-off |
+| Equivalence, crossings (the SPI request crossing included), structure, RTL against netlist | pass | pass (rtl 6 of 6, crossings 17 of 17, equiv 6 of 6) | sign-off |
+| Setup, func | 0 ns or better | **-0.531 ns at slow** (`bank_rdata[318]` to bank 6's `bist_fail`, 13 of 8,901 endpoints, 1.646 ns in all); +0.510 typical, +1.127 fast | sign-off |
+| Hold, func | 0 ns or better | +0.329 slow, +0.144 typical, +0.008 fast | sign-off |
+| Setup and hold, shift and capture | 0 ns or better | setup passes (+0.435 ns at slow); **shift hold -0.027 ns at slow, -0.026 typical, -0.009 fast** (into `bank_rdata[316]` and `[312]`); **capture hold -0.021 ns at typical, -0.116 ns at fast** (`mir_sync`); capture hold +0.202 at slow | sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's | pass, 28 of 28 items | sign-off |
+| Clock-pin slew at typical, port-register skew | 150 ps; per clock and mode | **185.0 ps, 6 pins over** (`bank_rdata[316]/CLK` and five more on one leaf); port skew passes (clk in capture at slow 0.740 ns against 1.2) | sign-off |
+| Clock skew, clk rising edge at slow | aim 0.3 ns | 1.095 ns in func (sinks 4.552 to 5.648 ns), 1.268 ns in shift; 0.512 ns in func at fast | own check |
+| Static IR drop at the workload's power | 1.6% | 0.569% on VDD, 0.429% on VSS (103.1 mW in all) | sign-off |
+| Static IR drop at 1.25x that power; DC current density | at most 2%; under 70% of the LEF limit | 0.711%; 53.7% of the 70% on Metal1 | own check |
 | Decap | at least 4% of row area | 4.02% | own check |
-| Spare-cell groups | within 150 um of every flop, about 1.5% | 136.8 um, 846 cells in 94 groups, 1.42% | own check |
+| Spare-cell groups | within 150 um of every flop, about 1.5% | 136.8 um, 846 cells in 94 groups, 1.39% | own check |
 | Scan shift through every chain with no SRAM clock edge; no unknown control output after reset | no mismatch; none | 24 chains, 7,126 flops, 15,068 bits compared, no clock edge at the 14 SRAMs; 2,132 checks, none unknown | own check |
 | Capture with the gate enables observed | every value as the RTL's netlist | 16 patterns: 114,016 register values and 224 bank pulses match | own check |
 | BIST fault check | each faulty bank alone in `BIST_FAIL` | 19 of 19 runs on the RTL and on the final netlist | own check |
-| Routing on Metal1 to Metal5, detailed-route DRC | clean | **2 shorts** (net21470 on Metal4, `_42253_` on Metal5, against VSS); no signal wire above Metal5 (own check; the top_layer item is the `tool:` row) | sign-off, own check |
+| Routing on Metal1 to Metal5, detailed-route DRC | clean | clean, 0 router violations, 4,725,054 um of wire; no signal wire above Metal5 (own check; the top_layer item is the `tool:` row) | sign-off, own check |
 | Antenna | clean | no net over the ratio | sign-off |
-| DRC of the final GDS with pad ring, seal ring and fill | clean | clean | sign-off |
-| LVS | clean | **fails on the same short** (VSS with net21470 and `_42253_`) | sign-off |
+| DRC of the final GDS with pad ring, seal ring and fill | clean | clean (863 rules and density) | sign-off |
+| LVS | clean | clean | sign-off |
 | Power grid | connected | pass | sign-off |
-| Die area | at most 6,769,035 um2 | 1827 x 3705 um, 6,769,035 um2; utilization 52.53% at the floorplan, 61.81% final without decap | own check |
+| Die area | at most 6,769,035 um2 | 1827 x 3705 um, 6,769,035 um2; utilization 52.53% at the floorplan, 62.38% final without decap | own check |
 | Hand-off views | every view read | 16 checks pass | own check |
 
-The release bars, `signoff run signoff/pxr_chip_rev2.toml --release -j 10` on the same output (34 min), gave the same
-verdict with the same figures (SIGNOFF FAIL, exit 1: 25 passed, record included; failed: routing, lvs, slack,
-clocks, electrical). Every figure in the table is from the fourth pass: "sign-off" is its sign-off command's run,
-confirmed by the release bars, and "own check" is `make own-checks` on its final database.
+Misses in bold; each is a row of signoff/pending with its figure and cause. Every figure in the table is from the
+closure run: "sign-off" is the sign-off command's run on its output, and "own check" is `make own-checks` on its
+final database.
 
-Misses in bold. Each failed sign-off item of the fourth pass stands in signoff/pending with its figure and cause, a
-row for each item that the pass's record names (func setup at slow, func hold at fast, the slew items, clock-pin
-slew, the shorts). The record did not name four of the eight failed slack items and two of the six failed electrical
-items; by those counts they are taken to be shift and capture hold at their other corners and the same load miss in
-func and shift, and the rows for shift hold, capture hold and load at slow cover every corner or mode of their item,
-without figures for the unnamed ones. Should that reading be wrong, `make signoff` fails on the item left out. The
-flow in this checkout differs from the fourth pass's only in the closure stage's driver buffers (44d68de), whose result was
-rejected in its trial on that pass's routed database (runs/closure_driver_buffers.rst), so that the routed input
-goes on unchanged; `make signoff` is therefore expected to give the fourth pass's figures and, with these rows,
-SIGNOFF OPEN. No full pass has yet run to its verdict with the rows in place.
+Causes, as read on the closure run's timing reports and database (runs/rev2_fifth_pass_closure.rst):
 
-Causes, as far as they were read on the pass's databases:
+- Func setup at slow and the shift hold misses run through one clock gate, `_85403_` (sg13g2_slgcp_1, the kit's
+  only size), which gates bank 6's 48 `bank_rdata` registers. Placement left it in the channel between banks 4 and
+  5, 265 um from its tree's root in the channel between banks 6 and 7, and its output net reads 232 fF, 1.47 ns of
+  slew and 1.34 ns of delay at slow, so its registers are clocked 0.7 to 0.8 ns later than those behind the
+  neighbouring gates: late as launch registers (setup into bank 6's `bist_fail`), late as capture registers (shift
+  hold into `bank_rdata[312]` and `[316]`).
+- The clock-pin slew is one leaf of the same gated tree, whose buffer stands two SRAMs away from its six registers;
+  the tree builder clusters sinks without regard to the macros, and the far-sink rule (400 um) did not reach them.
+- Capture hold on `mir_sync` is the port against clk's insertion delay (about 2.1 ns at fast, 4.9 ns at slow); the
+  closure stage's hold repair keeps off it, since its func setup at slow has 0.43 ns.
+- Clock skew with clock nets on Metal3 to Metal5 (own check above) is the same tree's; the fourth pass read
+  1.330 ns on the rising edge at slow.
 
-- Func setup at slow, the slew misses and most hold misses are those of the routed input, which the rejected closure
-  result repaired in part (func setup -0.759 ns, holds met but capture at fast -0.118 ns). After its sizing the
-  three worst paths ran through one nor3_2 driving 0.293 pF over 600 um, and four logic drivers stayed over the slew
-  limit at their largest size. Commit 44d68de puts a buf_8 beside each such driver. Tried on the fourth pass's
-  routed database (runs/closure_driver_buffers.rst), the closure stage then read func setup at slow -0.498 ns and
-  no slew miss but the board-facing pads, and was still rejected for one load miss more than its input's.
-- The next worst func setup path is the BIST address on the falling edge of `clk` into bank 11's `A_BIST_ADDR[1]`
-  (-0.235 ns after sizing), down the column through the repeater chain, with the bank gate's clock 0.8 ns earlier
-  than the port register's.
-- The two shorted nets came out of the route stage's antenna rounds (3, 6, 9 and then 12 violations left, against
-  0 before them); their cause was not diagnosed.
-- Clock skew rose from 0.465 ns (first pass) to 1.330 ns at slow, and clock-pin slew at typical to 186.5 ps, with
-  clock nets on Metal3 to Metal5: the balance planned sinks from 4.640 to 5.221 ns at the tree stage, and the routed
-  tree reads 4.317 to 5.648 ns.
+None of these was mended: a mend (the clock gate beside its tree's root or a buffer beside it, leaf buffers kept on
+their registers' side of an SRAM, less insertion delay against the ports) changes the tree or closure stage and
+needs a full pass.
 
 Releases 1.0 and 1.1 carry the four faults that the revision mends.
 
@@ -318,8 +322,9 @@ builds at 37a0519 and neither the head's build nor CI reads those copies.
 ## What is closed and what is open
 
 Each figure in this README names the run that made it and the commit that run built; the release tables come from
-the release runs of commits c9bbcce (1.0) and 37a0519 (1.1), and the revision's figures from the fourth full pass,
-of commit c0ba900 (runs/rev2_fourth_pass.rst), with the earlier passes' in their run records.
+the release runs of commits c9bbcce (1.0) and 37a0519 (1.1), and the revision's figures from the closure run of
+commit a5e68ff on the fifth pass's routed database, with the sign-off verdict under the pending list of 0f2c5d5
+(runs/rev2_fifth_pass_closure.rst), and the earlier passes' in their run records.
 
 Closed: the full-size RTL with the specification, interface, design review and reference model; the self-checking
 bench, its coverage and mutants; the constraints for the func, shift and capture modes; a flow from the RTL to the
@@ -339,7 +344,7 @@ Closed for the revision (`pxr_chip_rev2`): its RTL with release 1.1's function a
 handshake after reset, stand-in line, missed pulses in black rows), with a bench check of each that fails on the old
 RTL (runs/rtl_mends.rst), the SPI frame that ends in the first `clk` cycle after the `clk` domain leaves reset,
 with a bench check that fails on the previous RTL (runs/spi_first_cycle.rst) and the crossings check passing on the
-fourth pass's final netlist, coverage and mutants; the SPI inputs timed from the falling edge in func mode and in a 5 to
+closure run's final netlist, coverage and mutants; the SPI inputs timed from the falling edge in func mode and in a 5 to
 10 ns window in test mode; the BIST fault check, which puts a stuck bit into one bank's SRAM and runs on the RTL in CI
 and on the final netlist among the own checks (runs/bist_fault.rst: 19 of 19 runs on the RTL and on the first pass's
 final netlist, fails with the compare removed, catches mutants 91 and 93); the bank gates and their tie cells beside
@@ -351,27 +356,26 @@ behaviours that it and the specification left open.
 
 Open for the revision (`pxr_chip_rev2`), and why:
 
-- Release 1.2 has not been made and the revision is not signed off. Four full passes have ended without a passing
-  verdict, and a fifth was stopped before its closure stage (Revision 2 above). On the fourth (c0ba900, runs/rev2_fourth_pass.rst) sign-off failed slack, electrical,
-  clocks, routing and LVS: func setup at slow -1.935 ns, hold in func, shift and capture, 15 pins over the slew
-  limit at slow, a fanout buffer over its load limit in capture, clock-pin slew of 186.5 ps at typical, and a short
-  of two nets against VSS. Design review E2, E3 and E4 stay open until a pass signs off.
-- The closure stage's result on the fourth pass, which repaired most of those misses, was rejected because
-  rerouting a shorted net put its buf_1 driver over its slew and load limits; the stage sizes before it routes, so
-  it cannot resize a driver that its own reroute overloads. Commit 33c9096 sizes the drivers of the nets named in
-  the routed input's violations ahead of routing; it has not been through a full pass (the fifth was stopped in
-  detailed routing, runs/rev2_fifth_pass.rst), so this checkout does not carry it.
-- Each sign-off miss of the fourth pass stands in signoff/pending with its figure, except six items that its record
-  did not name (four slack, two electrical): rows over every corner of shift and capture hold and over every mode
-  of the load limit at slow cover them by count, without figures, until the next full pass names them.
-- Four logic drivers at their largest size stay over the slew limit after sizing; commit 44d68de adds a buffer
-  beside each, and has not been through a full pass.
-- Func setup at slow on the BIST address into bank 11 (-0.235 ns after the fourth pass's sizing), a half-cycle path
-  from the falling-edge port registers down the column; the repeater chains took it from -0.610 ns (second pass).
-- The route stage's antenna rounds left 12 shorts against the power stripes on the fourth pass, where its first
-  routing had reached 0 violations; the cause was not diagnosed.
-- Clock skew with clock nets on Metal3 to Metal5: 1.330 ns on the rising edge of clk at slow, against 0.465 ns on
-  the first pass; the routed tree is later at its far sinks than the balance's global routes planned.
+- Release 1.2 has not been made and the revision is not signed off. Its latest layout, the closure run of a5e68ff
+  on the fifth pass's routed database (Revision 2 above), misses func setup at slow (-0.531 ns), shift hold at all
+  three corners (-0.027 ns at worst), capture hold at typical and fast (-0.116 ns at worst, `mir_sync`) and the
+  clock-pin slew at typical (185.0 ps on six pins); each is a row of signoff/pending with its figure and cause.
+  Design review E2, E3 and E4 stay open until a layout signs off.
+- No `make signoff` has run from a clean checkout to its verdict since the fourth pass (c0ba900): on the build
+  machine a whole pass takes about eight hours. The closure run's layout stage is the fifth pass's (9d8fd37, whose
+  flow up to routing is a5e68ff's), and the flow gives the same result only at the same thread count
+  (`NUM_CORES=11`), so a pass at another count routes differently and may fail on items that the pending list does
+  not name.
+- The setup and shift hold misses come from the clock gate `_85403_`, placed 265 um from its tree's root, and the
+  clock-pin slew from a leaf buffer placed two SRAMs from its registers; neither the tree stage nor the closure
+  stage moves a clock gate or a leaf buffer toward its sinks, and that mend has not been written.
+- The route stage's antenna rounds leave 12 shorts against the power stripes (3, 6, 9 and then 12 violations after
+  0 at the first routing), on the fourth and fifth passes alike; the closure stage clears them by routing the named
+  nets again after sizing their drivers (33c9096), and the route stage's own cause was not diagnosed.
+- Func setup at slow on the BIST address into bank 11, a half-cycle path from the falling-edge port registers down
+  the column, is the next worst path after the clock gate's (-0.235 ns on the fourth pass's closure result).
+- Clock skew with clock nets on Metal3 to Metal5: 1.095 ns on the rising edge of clk at slow in func on the closure
+  run, against 0.465 ns on the first pass.
 - The planned `clk` distribution (`CLOCK_PLAN=1`) was not routed to convergence, and its aims (skew of 0.3 ns per
   edge, latest sink 4.0 ns) are not claimed for the revision, which uses the release's tree (0.548 ns of rising-edge
   skew at slow on release 1.0). Review items R1, R2, R5, R6 and R7 concern that plan; R3 and R4 are open for the
@@ -423,7 +427,9 @@ after reset.
 stage (`make eco`, which runs `make eco-repair` and then `make eco-route`), seal ring and fill (`make final-gds`),
 the hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC
 by mode), the sign-off command on `pxr_chip_rev2` in every mode and corner, and the own checks (`make own-checks`,
-summary in build/own/summary.tsv). Releases 1.0 and 1.1 build with `make signoff` in checkouts of their own
+summary in build/own/summary.tsv). On the build machine (15 cores at 2.0 GHz) a whole pass takes about eight hours at
+`NUM_CORES=11`, the thread count of the revision's recorded runs; the flow repeats its result exactly only at the
+same count, and the Makefile's default is 8. Releases 1.0 and 1.1 build with `make signoff` in checkouts of their own
 commits, c9bbcce and 37a0519. `make scan-en-case RELEASE_1_1=DIR` times `scan_en` from its pad on a release 1.1
 build in DIR, at the clock edge and within its window. Other targets: `make synth`, `make place`,
 `make stage-timing` (one stage's database in every mode, one corner a session), `make report-groups`,
