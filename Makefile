@@ -2,7 +2,8 @@
 # Releases 1.0 and 1.1 build from their own commits (c9bbcce and 37a0519) with make signoff there.
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Thread count: the flow repeats its result exactly only at a fixed count, and the revision's recorded runs used 11
+NUM_CORES ?= 11
 FLOW_VARIANT ?= rev2
 DESIGN_CONFIG := $(abspath flow/rev2/config.mk)
 MODE_SDC_DIR := flow/rev2

@@ -364,8 +364,8 @@ Open for the revision (`pxr_chip_rev2`), and why:
 - No `make signoff` has run from a clean checkout to its verdict since the fourth pass (c0ba900): on the build
   machine a whole pass takes about eight hours. The closure run's layout stage is the fifth pass's (9d8fd37, whose
   flow up to routing is a5e68ff's), and the flow gives the same result only at the same thread count
-  (`NUM_CORES=11`), so a pass at another count routes differently and may fail on items that the pending list does
-  not name.
+  (`NUM_CORES=11`, the Makefile's default), so a pass at another count routes differently and may fail on items
+  that the pending list does not name.
 - The setup and shift hold misses come from the clock gate `_85403_`, placed 265 um from its tree's root, and the
   clock-pin slew from a leaf buffer placed two SRAMs from its registers; neither the tree stage nor the closure
   stage moves a clock gate or a leaf buffer toward its sinks, and that mend has not been written.
@@ -429,7 +429,7 @@ the hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at the slow, typi
 by mode), the sign-off command on `pxr_chip_rev2` in every mode and corner, and the own checks (`make own-checks`,
 summary in build/own/summary.tsv). On the build machine (15 cores at 2.0 GHz) a whole pass takes about eight hours at
 `NUM_CORES=11`, the thread count of the revision's recorded runs; the flow repeats its result exactly only at the
-same count, and the Makefile's default is 8. Releases 1.0 and 1.1 build with `make signoff` in checkouts of their own
+same count, which is the Makefile's default. Releases 1.0 and 1.1 build with `make signoff` in checkouts of their own
 commits, c9bbcce and 37a0519. `make scan-en-case RELEASE_1_1=DIR` times `scan_en` from its pad on a release 1.1
 build in DIR, at the clock edge and within its window. Other targets: `make synth`, `make place`,
 `make stage-timing` (one stage's database in every mode, one corner a session), `make report-groups`,
