@@ -121,9 +121,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LASER_DELAY_CELLS = 2
 
-# Registers farther than two buffer distances from their tree buffer get a buffer of their own
-# (flow/clock_far_sinks.tcl)
-export CLOCK_SINK_REACH = 400
+# Registers farther than CLOCK_SINK_REACH from their tree buffer get a buffer of their own (flow/clock_far_sinks.tcl)
+# At 400 um, a leaf buffer in the channel above bank 6 kept six registers two SRAMs away (306 um on average), whose
+# clock pins read 185 ps of slew at typical against 150 ps.
+export CLOCK_SINK_REACH = 250
+
+# Clock gates whose output wire reaches farther than CLOCK_GATE_REACH get a tree buffer beside them to drive it
+# (flow/clock_gate_drivers.tcl). The kit's only gate with a test enable, sg13g2_slgcp_1, drove bank 6's gated tree
+# root 265 um away (232 fF, 1.47 ns of slew at slow), and clocked its 48 read registers 0.7 to 0.8 ns late.
+export CLOCK_GATE_REACH = 60
+export CLOCK_GATE_BUFFER = sg13g2_buf_8
 
 # SRAM input nets whose macro pins span more than two banks get a buffer for each group of banks
 # (flow/sram_input_buffers.tcl)
@@ -150,6 +157,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# Antennas: diodes on every net within 30% of the limit after global routing, and no repair rounds after detailed
+# routing; the closure stage's rounds take any net that still breaks the limit (flow/grt_antennas.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_antennas.tcl
+export ANTENNA_RATIO_MARGIN = 30
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Closure stage: sizing for slew, load and setup, then hold repair by mode
 # Every resized cell's nets are routed again. On the third pass's database that made func setup and the fast

@@ -72,6 +72,9 @@ foreach net [[ord::get_db_block] getNets] {
 global_connect
 puts "cts: $split clock nets split"
 
+# Drive the long output wires of clock gates from a tree buffer beside the gate
+source [file join [file dirname [info script]] clock_gate_drivers.tcl]
+
 # Give registers far from their tree buffer a buffer beside them
 # In the fourth pass two registers hung on clknet_6_37__leaf_clk_core_regs, 1127 um of route from their driver, and
 # read 199 ps of clock slew at typical against the sign-off's 150 ps. The balance below sees the new buffers.
