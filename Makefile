@@ -92,8 +92,13 @@ function:
 bist-fault:
 	JOBS=$(NUM_CORES) scripts/bist_fault.sh . build/bist_fault/rtl
 
+# Stage reuse of make signoff, in a scratch build folder
+.PHONY: stage-test
+stage-test:
+	tests/stage/test_stage.sh
+
 # Everything CI runs, in order of cost
-ci: model-test function bist-fault ci-flow fourstate
+ci: model-test stage-test function bist-fault ci-flow fourstate
 
 # Small picture of the final layout for the README
 PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb

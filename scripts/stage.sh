@@ -3,6 +3,7 @@
 #
 # usage: scripts/stage.sh STAGE COMMAND...   run COMMAND unless build/stamps/STAGE holds the stage's key
 #        scripts/stage.sh --key STAGE        print the stage's key
+# STAGE_BUILD names the build folder (build by default).
 #
 # A stage's key is a SHA-256 over the thread count, the tools' executables, the flow's own scripts and platform, the
 # content of the committed files that the stage reads, and the key of the stage before it. The flow gives the same
@@ -12,8 +13,9 @@
 set -eu
 
 STAGES="layout closure final-gds handoff"
-STAMPS=build/stamps
-WORK=build/flow
+BUILD=${STAGE_BUILD:-build}
+STAMPS=$BUILD/stamps
+WORK=$BUILD/flow
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 NUM_CORES=${NUM_CORES:?NUM_CORES must be set}
@@ -71,8 +73,8 @@ clear_outputs() {
       $WORK/reports/ihp-sg13g2/pxr_chip/rev2 $WORK/objects/ihp-sg13g2/pxr_chip/rev2 ;;
     closure) rm -rf $WORK/results/ihp-sg13g2/pxr_chip/rev2_eco $WORK/logs/ihp-sg13g2/pxr_chip/rev2_eco \
       $WORK/reports/ihp-sg13g2/pxr_chip/rev2_eco $WORK/objects/ihp-sg13g2/pxr_chip/rev2_eco ;;
-    final-gds) rm -rf build/final ;;
-    handoff) rm -rf build/handoff build/handoff_logs ;;
+    final-gds) rm -rf $BUILD/final ;;
+    handoff) rm -rf $BUILD/handoff $BUILD/handoff_logs ;;
   esac
 }
 
