@@ -46,12 +46,13 @@ eco-repair:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/*.odb $(ECO_RESULTS)/*.spef $(ECO_RESULTS)/*.figures $(ECO_RESULTS)/eco_judgement.rpt \
 	  $(ECO_RESULTS)/setup_guard.txt $(ECO_RESULTS)/setup_guard_nets.txt $(ECO_RESULTS)/setup_guard_pins.txt \
-	  $(ECO_RESULTS)/sram_pins.txt $(ECO_RESULTS)/driver_pins.txt
+	  $(ECO_RESULTS)/sram_pins.txt $(ECO_RESULTS)/driver_pins.txt $(ECO_RESULTS)/setup_budget.txt
 	$(call eco_judge,$(ECO_INPUT),input)
 	$(call ECO_SESSION,func,limits,slow,$(ECO_INPUT),eco_func_limits.odb) ECO_SIGNATURES=$(ECO_RESULTS)/signatures.txt \
 	  ECO_GUIDES=$(ECO_RESULTS)/guides.txt ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt ECO_SETUP_GUARD=1.0 \
 	  ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt \
 	  ECO_SETUP_GUARD_PINS_FILE=$(ECO_RESULTS)/setup_guard_pins.txt ECO_HOLD_GUARD_SLACK=1.5 \
+	  ECO_SETUP_BUDGET_FILE=$(ECO_RESULTS)/setup_budget.txt \
 	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt ECO_DRIVER_PINS_FILE=$(ECO_RESULTS)/driver_pins.txt \
 	  ECO_ROUTE_VIOLATIONS=$(WORK_HOME)/reports/ihp-sg13g2/pxr_chip/$(FLOW_VARIANT)/5_route_drc.rpt
 	$(call ECO_SESSION,capture,limits,slow,$(ECO_RESULTS)/eco_func_limits.odb,eco_capture_limits.odb)
@@ -59,6 +60,8 @@ eco-repair:
 	  ECO_SETUP_GUARD_FILE=$(ECO_RESULTS)/setup_guard.txt ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt \
 	  ECO_SETUP_GUARD_PINS_FILE=$(ECO_RESULTS)/setup_guard_pins.txt
 	$(call ECO_SESSION,shift,hold,both,$(ECO_RESULTS)/eco_func.odb,eco_shift.odb) CORNERS="slow fast" ECO_CAPTURE_TOO=1 \
+	  ECO_SETUP_BUDGET_FILE=$(ECO_RESULTS)/setup_budget.txt \
+	  ECO_BUDGET_CELLS="sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1" \
 	  ECO_SETUP_GUARD_NETS_FILE=$(ECO_RESULTS)/setup_guard_nets.txt ECO_SETUP_GUARD_PINS_FILE=$(ECO_RESULTS)/setup_guard_pins.txt \
 	  ECO_SRAM_PINS_FILE=$(ECO_RESULTS)/sram_pins.txt ECO_DRIVER_PINS_FILE=$(ECO_RESULTS)/driver_pins.txt
 

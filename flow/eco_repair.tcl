@@ -328,13 +328,21 @@ if {$repair eq "limits" && [info exists ::env(ECO_DRIVER_PINS_FILE)]} {
 # pass's database, misses that sign-off, one corner at a time, does not see).
 if {$repair eq "limits" && [info exists ::env(ECO_SETUP_GUARD_FILE)]} {
   set guarded {}
+  set budgets {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
       -slack_max $::env(ECO_SETUP_GUARD)] {
     lappend guarded [get_full_name [get_property $path endpoint]]
+    lappend budgets [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
   set file [open $::env(ECO_SETUP_GUARD_FILE) w]
   puts $file [join [lsort -unique $guarded] \n]
   close $file
+  # Each guarded endpoint's setup slack at slow, the budget of the hold delay that the last session may give it
+  if {[info exists ::env(ECO_SETUP_BUDGET_FILE)]} {
+    set file [open $::env(ECO_SETUP_BUDGET_FILE) w]
+    puts $file [join [lsort -unique $budgets] \n]
+    close $file
+  }
   puts "$step: [llength [lsort -unique $guarded]] endpoints with under $::env(ECO_SETUP_GUARD) ns of setup slack at slow"
 }
 
@@ -516,6 +524,14 @@ if {$repair eq "hold"} {
     puts "$step: second hold round added $added buffers, [llength $taken_out] of them taken out again for feeding loads\
       near failing setup"
   }
+}
+
+# Give the guarded endpoints that still miss hold delay within their setup budget (flow/eco_hold_budget.tcl)
+# The hold repair above left them and their nets alone. Only the last session, which times both corners, may add cells.
+if {$repair eq "hold" && $corner eq "both" && [info exists ::env(ECO_SETUP_BUDGET_FILE)]} {
+  source [file join [file dirname [info script]] eco_hold_budget.tcl]
+  hold_within_budget $step $::env(ECO_SETUP_BUDGET_FILE) $::env(ECO_BUDGET_CELLS) $::env(ECO_HOLD_MARGIN) \
+    $::env(ECO_SETUP_MARGIN)
 }
 
 # Put a buffer beside each SRAM input that the limits session left over its aim
