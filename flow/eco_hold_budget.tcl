@@ -68,8 +68,10 @@ proc hold_within_budget {step budget_file cells hold_margin setup_margin} {
     }
     puts "$step: $name hold [format %.3f $start_hold] -> [format %.3f $hold] ns, [format %.3f $spent] of\
       [format %.3f $budget] ns of setup slack at slow spent"
-    incr delayed
+    if {$spent > 0.0} {
+      incr delayed
+    }
   }
-  puts "$step: [llength $kept] delay cells within the setup budget at $delayed guarded endpoints"
+  puts "$step: [llength $kept] delay cells within the setup budget at $delayed of [llength $entries] guarded endpoints"
   return $kept
 }
