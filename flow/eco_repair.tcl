@@ -328,20 +328,27 @@ if {$repair eq "limits" && [info exists ::env(ECO_DRIVER_PINS_FILE)]} {
 # pass's database, misses that sign-off, one corner at a time, does not see).
 if {$repair eq "limits" && [info exists ::env(ECO_SETUP_GUARD_FILE)]} {
   set guarded {}
-  set budgets {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
       -slack_max $::env(ECO_SETUP_GUARD)] {
     lappend guarded [get_full_name [get_property $path endpoint]]
-    lappend budgets [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
   set file [open $::env(ECO_SETUP_GUARD_FILE) w]
   puts $file [join [lsort -unique $guarded] \n]
   close $file
-  # Each guarded endpoint's setup slack at slow, the budget of the hold delay that the last session may give it
+  # The setup slack at slow of each endpoint that the hold repair keeps off, the budget of the hold delay that the
+  # last session may give it: the guarded endpoints, and those whose nets are held (under ECO_HOLD_GUARD_SLACK, below),
+  # such as u_mirror_sync.stage1 on the sixth pass (hold -0.068 ns in capture at fast, its net held, its endpoint not
+  # guarded).
   if {[info exists ::env(ECO_SETUP_BUDGET_FILE)]} {
+    set budgets {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max [expr {max($::env(ECO_SETUP_GUARD), $::env(ECO_HOLD_GUARD_SLACK))}]] {
+      lappend budgets [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
     set file [open $::env(ECO_SETUP_BUDGET_FILE) w]
     puts $file [join [lsort -unique $budgets] \n]
     close $file
+    puts "$step: [llength [lsort -unique $budgets]] endpoints with a setup budget for hold delay"
   }
   puts "$step: [llength [lsort -unique $guarded]] endpoints with under $::env(ECO_SETUP_GUARD) ns of setup slack at slow"
 }
