@@ -88,3 +88,4 @@ rev2_fourth_pass,sign-off (closure result rejected; routed input signed),-1.935,
 closure_driver_buffers,closure stage of 44d68de on the fourth pass's routed database (result rejected; judge figures),-0.498,-1.798,-0.117,,0,,,44d68de,closure_driver_buffers.rst
 rev2_fifth_pass,route stage of the fifth pass (global-route timing; stopped in the closure stage),-0.452,,-0.062,0,12,,,9d8fd37,rev2_fifth_pass.rst
 rev2_fifth_pass_closure,sign-off of the closure stage of a5e68ff on the fifth pass's routed database (result taken),-0.531,-1.646,-0.116,0,0,,50377,a5e68ff,rev2_fifth_pass_closure.rst
+rev2_sixth_pass,route stage of the sixth pass (routed input of the closure stage; closure not finished),-0.691,,-0.203,0,0,,,72238f2,rev2_sixth_pass.rst

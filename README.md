@@ -41,12 +41,17 @@ runs/spi_first_cycle.rst):
   change after the falling edge.
 
 The revision's layout uses release 1.1's `clk` distribution (pad buffers, the tree builder's trunk, the balance),
-with every clock net routed on Metal3 to Metal5 and the balance planned on those layers (flow/route_layers.tcl);
-each long SRAM input net feeds its bank groups through a chain of buf_16 repeaters along the macro column
-(flow/sram_input_buffers.tcl); and the closure stage sizes on extracted wires, sizes up the drivers of the nets in
-the routed input's violations, repairs hold by mode while keeping off every net under 1.5 ns of func setup slack at
-slow, buffers SRAM inputs and logic drivers left over a limit, reroutes what changed and takes its result only if no
-figure is worse than its input's. A planned distribution with
+with every clock net routed on Metal3 to Metal5 and the balance planned on those layers (flow/route_layers.tcl).
+After the tree is built, each clock gate whose output wire reaches beyond 60 um gets a buf_8 beside it to drive that
+wire (flow/clock_gate_drivers.tcl), and each register farther than 250 um from its tree buffer gets a buffer of its
+own (flow/clock_far_sinks.tcl). Each long SRAM input net feeds its bank groups through a chain of buf_16 repeaters
+along the macro column (flow/sram_input_buffers.tcl). Antennas are repaired at global route, to a ratio 30% below
+the limit (flow/grt_antennas.tcl); the route stage has no antenna rounds after detailed routing, and the closure
+stage repairs any net still over the ratio after its reroute. The closure stage sizes on extracted wires, sizes
+up the drivers of the nets in the routed input's violations, repairs hold by mode while keeping off every net under
+1.5 ns of func setup slack at slow, then gives each endpoint under 1.0 ns of that slack that still misses hold delay
+cells within that slack less 0.10 ns (flow/eco_hold_budget.tcl), buffers SRAM inputs and logic drivers left over a
+limit, reroutes what changed and takes its result only if no figure is worse than its input's. A planned distribution with
 a trunk, branches and taps stays behind `CLOCK_PLAN=1`; its detailed routing did not converge (runs/clock_plan.rst),
 so it is not part of the revision.
 
@@ -57,44 +62,30 @@ so it is not part of the revision.
 *The revision's layout after its closure stage (`make picture` on the closure stage's `6_final.odb` of the closure
 run of a5e68ff on the fifth pass's routed database, fill cells left out).*
 
-The revision is not signed off, and release 1.2 has not been made. Its latest layout is the closure run of commit
-a5e68ff (runs/rev2_fifth_pass_closure.rst): the fifth full pass's routed database, taken through the steps of
-`make signoff` that follow `make layout` (closure stage, GDS, hand-off views, the sign-off command, the own checks),
-on eleven threads under `env -i` with an empty home. It is not a `make signoff` from a clean checkout: on this
-machine a whole pass takes about eight hours (3 h 29 min of it in the route stage and 2 h 47 min in the closure
-stage), and no pass has run to its verdict from a clean checkout since the fourth.
-Between the fifth pass's commit and a5e68ff only the closure stage changed, and the fourth and fifth passes gave the
-same figures at every stage up to the end of routing.
+The revision is not signed off, release 1.2 has not been made, and the head's verdict is unknown: no layout built
+by the head's flow has run to its verdict. The head's `make signoff` (runs/rev2_sixth_pass.rst) ran its layout stage
+from a clean checkout in 2 h 58 min on 14 threads: detailed routing ended with no violation at its 13th iteration and
+no antenna round. Its closure stage, at 192309c's flow (the head's), was in its reroute, with the antenna rounds,
+GDS, hand-off views, the sign-off command and the own checks still to run, when this was written. On the routed
+input the closure stage's judge read func setup -0.691 ns at slow, func hold -0.064 ns at fast, shift hold
+-0.203 ns at fast and capture hold -0.091 ns at fast; its repair sessions estimated func setup -0.098 ns at slow and
+hold +0.120 ns worst before the reroute, with one delay cell on `mir_sync`'s first register (-0.064 to
++0.178 ns). These are the closure stage's own estimates, not sign-off figures.
 
-| Pass | Commit | Verdict | What failed, and the fix that followed |
-|---|---|---|---|
-| First | 88a8b30 | SIGNOFF FAIL | slack (closure result rejected after capture hold put delay cells on `spi_mosi`), electrical, rtl; fixed by the test-mode SPI window (445e632) and a capture limits session and the settle count (0764b36) |
-| Second | 0a02558 | SIGNOFF FAIL | slack, electrical: closure result rejected at -2.010 ns after its last hold session put delay cells on near-failing func paths; input signed at -0.610 ns on the BIST address into bank 11; fixed by the hold guard (b14af17) and the SRAM repeater chains (9d1790f) |
-| Third | 9d1790f | none | detailed routing stalled on Metal2 spacing between gated clock root nets and signal nets; fixed by routing clock nets on Metal3 to Metal5 (8ae4385, c0ba900) |
-| Fourth | c0ba900 | SIGNOFF FAIL | routing, LVS (12 shorts from the route stage's antenna rounds), slack, clocks, electrical: the closure result was rejected because rerouting a shorted net overloaded its buf_1 driver; fixed by driver buffers (44d68de) and by sizing the drivers of nets in the routed input's violations (33c9096, a5e68ff) |
-| Fifth | 9d8fd37, then 33c9096 from placement on | none | route stage as the fourth pass's (12 shorts); stopped in the closure stage (runs/rev2_fifth_pass.rst) |
-| Closure run | a5e68ff on the fifth pass's routed database | SIGNOFF FAIL under a5e68ff's pending list; SIGNOFF OPEN under 0f2c5d5's | below |
-
-The closure stage took its result (no figure worse than its input's), cleared the shorts, and took func setup at
-slow from -1.935 to -0.531 ns and shift hold at slow from -0.758 to -0.027 ns. The sign-off command's run
-(`--record`, with a5e68ff's pending list) gave
-
-    SIGNOFF FAIL pxr_chip_rev2 (not signed off): 24 passed; failed: routing, lvs, slack, electrical; open: clocks
-
-where each routing, LVS and electrical failure, and one of the slack failures, is a row of that list with nothing
-left under it any more (the fourth pass's shorts, its slew and load misses and its func hold miss at fast, all met
-now), and the other slack items and the clock items are the misses in the table below. With the pending list of
-0f2c5d5, which names each of those misses and takes out every row that the layout no longer needs,
-`signoff run` on the same output gave
+The last layout that ran to its verdict is the closure run of commit a5e68ff (runs/rev2_fifth_pass_closure.rst):
+the fifth full pass's routed database, taken through the steps of `make signoff` that follow `make layout` (closure
+stage, GDS, hand-off views, the sign-off command, the own checks), on eleven threads under `env -i` with an empty
+home. It is not a `make signoff` from a clean checkout. With the pending list in signoff/pending, which names each
+of its misses, the sign-off command gave
 
     SIGNOFF OPEN pxr_chip_rev2 (not signed off): 26 passed; open: routing, slack, clocks
 
 Open in routing is only the `top_layer` item under its `tool:` row. Every own check passed (`make own-checks`:
 scan shift and capture, four-state reset, BIST fault on the RTL and the final netlist, decap, spares, utilization,
 signal layers, dead gates, clock skew by mode and corner, IR drop at 1.25x, hand-off views). The rows of
-runs/signoff.csv are the two runs' `--record` output, the same in both.
+runs/signoff.csv are that run's `--record` output.
 
-| Target | Limit | Measured on the closure run | Source |
+| Target | Limit | Measured on the closure run of a5e68ff | Source |
 |---|---|---|---|
 | Bench throughput, Nyquist checkerboard with continuous writes | at least 500 samples per 1000 clocks | 500 | sign-off |
 | Missed pulses in that workload | 0 | 0 | sign-off |
@@ -123,27 +114,34 @@ runs/signoff.csv are the two runs' `--record` output, the same in both.
 | Hand-off views | every view read | 16 checks pass | own check |
 
 Misses in bold; each is a row of signoff/pending with its figure and cause. Every figure in the table is from the
-closure run: "sign-off" is the sign-off command's run on its output, and "own check" is `make own-checks` on its
-final database.
+closure run of a5e68ff: "sign-off" is the sign-off command's run on its output, and "own check" is
+`make own-checks` on its final database.
 
-Causes, as read on the closure run's timing reports and database (runs/rev2_fifth_pass_closure.rst):
+Causes, as read on that run's timing reports and database (runs/rev2_fifth_pass_closure.rst), and the mend that
+the head's flow has for each; no sign-off run has judged the mends:
 
 - Func setup at slow and the shift hold misses run through one clock gate, `_85403_` (sg13g2_slgcp_1, the kit's
   only size), which gates bank 6's 48 `bank_rdata` registers. Placement left it in the channel between banks 4 and
-  5, 265 um from its tree's root in the channel between banks 6 and 7, and its output net reads 232 fF, 1.47 ns of
-  slew and 1.34 ns of delay at slow, so its registers are clocked 0.7 to 0.8 ns later than those behind the
+  5, 265 um from its tree's root in the channel between banks 6 and 7, and its output net read 232 fF, 1.47 ns of
+  slew and 1.34 ns of delay at slow, so its registers were clocked 0.7 to 0.8 ns later than those behind the
   neighbouring gates: late as launch registers (setup into bank 6's `bist_fail`), late as capture registers (shift
-  hold into `bank_rdata[312]` and `[316]`).
-- The clock-pin slew is one leaf of the same gated tree, whose buffer stands two SRAMs away from its six registers;
-  the tree builder clusters sinks without regard to the macros, and the far-sink rule (400 um) did not reach them.
-- Capture hold on `mir_sync` is the port against clk's insertion delay (about 2.1 ns at fast, 4.9 ns at slow); the
-  closure stage's hold repair keeps off it, since its func setup at slow has 0.43 ns.
-- Clock skew with clock nets on Metal3 to Metal5 (own check above) is the same tree's; the fourth pass read
-  1.330 ns on the rising edge at slow.
+  hold into `bank_rdata[312]` and `[316]`). Mend: every clock gate whose output wire reaches beyond 60 um gets a
+  buf_8 beside it (flow/clock_gate_drivers.tcl).
+- The clock-pin slew was one leaf of the same gated tree, whose buffer stood two SRAMs away (306 um on average) from
+  its six registers; the tree builder clusters sinks without regard to the macros, and the far-sink rule, at 400 um,
+  did not reach them. Mend: the far-sink reach is 250 um.
+- Capture hold on `mir_sync` was the port against clk's insertion delay (about 2.1 ns at fast, 4.9 ns at slow); the
+  closure stage's hold repair kept off it, since its func setup at slow had 0.43 ns. Mend: every endpoint that the
+  hold repair keeps off and that still misses hold gets delay cells within its func setup slack at slow less
+  0.10 ns (flow/eco_hold_budget.tcl).
+- The route stage's antenna rounds left 12 shorts against the power stripes on the fourth and fifth passes (3, 6, 9
+  and then 12 violations after 0 at the first routing); the closure stage cleared them by routing the named nets
+  again after sizing their drivers. Mend: antennas are repaired at global route with a 30% margin, and the route
+  stage has no rounds after detailed routing.
+- Clock skew with clock nets on Metal3 to Metal5 (own check above, aim only) is the same tree's; no mend aims at it.
 
-None of these was mended: a mend (the clock gate beside its tree's root or a buffer beside it, leaf buffers kept on
-their registers' side of an SRAM, less insertion delay against the ports) changes the tree or closure stage and
-needs a full pass.
+The head also differs from a5e68ff in its default thread count (14, where that run had 11), so even the stages it
+shares with that run do not repeat it.
 
 Releases 1.0 and 1.1 carry the four faults that the revision mends.
 
@@ -322,9 +320,9 @@ builds at 37a0519 and neither the head's build nor CI reads those copies.
 ## What is closed and what is open
 
 Each figure in this README names the run that made it and the commit that run built; the release tables come from
-the release runs of commits c9bbcce (1.0) and 37a0519 (1.1), and the revision's figures from the closure run of
-commit a5e68ff on the fifth pass's routed database, with the sign-off verdict under the pending list of 0f2c5d5
-(runs/rev2_fifth_pass_closure.rst), and the earlier passes' in their run records.
+the release runs of commits c9bbcce (1.0) and 37a0519 (1.1), the revision's table from the closure run of commit
+a5e68ff on the fifth pass's routed database (runs/rev2_fifth_pass_closure.rst), and the head's layout figures from
+the sixth pass (runs/rev2_sixth_pass.rst); the earlier passes' figures are in their run records.
 
 Closed: the full-size RTL with the specification, interface, design review and reference model; the self-checking
 bench, its coverage and mutants; the constraints for the func, shift and capture modes; a flow from the RTL to the
@@ -356,22 +354,21 @@ behaviours that it and the specification left open.
 
 Open for the revision (`pxr_chip_rev2`), and why:
 
-- Release 1.2 has not been made and the revision is not signed off. Its latest layout, the closure run of a5e68ff
-  on the fifth pass's routed database (Revision 2 above), misses func setup at slow (-0.531 ns), shift hold at all
-  three corners (-0.027 ns at worst), capture hold at typical and fast (-0.116 ns at worst, `mir_sync`) and the
-  clock-pin slew at typical (185.0 ps on six pins); each is a row of signoff/pending with its figure and cause.
-  Design review E2, E3 and E4 stay open until a layout signs off.
-- No `make signoff` has run from a clean checkout to its verdict since the fourth pass (c0ba900): on the build
-  machine a whole pass takes about eight hours. The closure run's layout stage is the fifth pass's (9d8fd37, whose
-  flow up to routing is a5e68ff's), and the flow gives the same result only at the same thread count
-  (`NUM_CORES=11`, the Makefile's default), so a pass at another count routes differently and may fail on items
-  that the pending list does not name.
-- The setup and shift hold misses come from the clock gate `_85403_`, placed 265 um from its tree's root, and the
-  clock-pin slew from a leaf buffer placed two SRAMs from its registers; neither the tree stage nor the closure
-  stage moves a clock gate or a leaf buffer toward its sinks, and that mend has not been written.
-- The route stage's antenna rounds leave 12 shorts against the power stripes (3, 6, 9 and then 12 violations after
-  0 at the first routing), on the fourth and fifth passes alike; the closure stage clears them by routing the named
-  nets again after sizing their drivers (33c9096), and the route stage's own cause was not diagnosed.
+- Release 1.2 has not been made, the revision is not signed off, and the head's verdict is unknown. The last layout
+  that ran to its verdict, the closure run of a5e68ff on the fifth pass's routed database (Revision 2 above),
+  misses func setup at slow (-0.531 ns), shift hold at all three corners (-0.027 ns at worst), capture hold at
+  typical and fast (-0.116 ns at worst, `mir_sync`) and the clock-pin slew at typical (185.0 ps on six pins); each
+  is a row of signoff/pending with its figure and cause. The head's flow has a mend for each cause (Revision 2
+  above) that no sign-off run has judged. Design review E2, E3 and E4 stay open until a layout signs off.
+- No `make signoff` has run from a clean checkout to its verdict since the fourth pass (c0ba900). The head's
+  (runs/rev2_sixth_pass.rst) finished its layout stage and had not finished its closure stage when this was
+  written; its layout stage's stamp lets a later `make signoff` at 14 threads reuse it.
+- The closure stage's reroute leaves nets over the antenna ratio, since only global route repairs with a margin:
+  159 nets at 72238f2's closure, whose first antenna round stood at 1,523 router violations when it was stopped.
+  How the rounds end on this layout is not known.
+- On the sixth pass's global-route database at typical (estimate), four clock gates' clock pins read 122 to 202 ps
+  of slew against the 150 ps of the clock-pin slew item, each a load of a clk_core leaf net whose other loads lie up
+  to about 800 um away; no mend aims at them, and the routed layout's figure is not known.
 - Func setup at slow on the BIST address into bank 11, a half-cycle path from the falling-edge port registers down
   the column, is the next worst path after the clock gate's (-0.235 ns on the fourth pass's closure result).
 - Clock skew with clock nets on Metal3 to Metal5: 1.095 ns on the rising edge of clk at slow in func on the closure
@@ -418,18 +415,25 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's self-test, the sign-off checks that need only the sources on the revision (`lock`,
-`design`, `bench`, `coverage`, `mutants`), the BIST fault check on the RTL (`make bist-fault`), the revision's flow
-through global placement with its constraint, supply and floorplan checks and `signoff run --early` on the placed
-database, and a four-state Icarus simulation of the synthesized netlist in which no control output may be unknown
-after reset.
+`design`, `bench`, `coverage`, `mutants`), the test of the stage reuse below (`make stage-test`), the BIST fault
+check on the RTL (`make bist-fault`), the revision's flow through global placement with its constraint, supply and
+floorplan checks and `signoff run --early` on the placed database, and a four-state Icarus simulation of the
+synthesized netlist in which no control output may be unknown after reset.
 
 `make signoff` rebuilds the revision from a clean checkout: the flow to the merged GDS (`make layout`), the closure
 stage (`make eco`, which runs `make eco-repair` and then `make eco-route`), seal ring and fill (`make final-gds`),
 the hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC
 by mode), the sign-off command on `pxr_chip_rev2` in every mode and corner, and the own checks (`make own-checks`,
-summary in build/own/summary.tsv). On the build machine (15 cores at 2.0 GHz) a whole pass takes about eight hours at
-`NUM_CORES=11`, the thread count of the revision's recorded runs; the flow repeats its result exactly only at the
-same count, which is the Makefile's default. Releases 1.0 and 1.1 build with `make signoff` in checkouts of their own
+summary in build/own/summary.tsv). The flow repeats its result exactly only at a fixed thread count: the Makefile's
+default is `NUM_CORES=14`. Each of the first four steps is a stage of scripts/stage.sh, which keys it by a SHA-256
+over the thread count, the tools' executables, the flow scripts and platform of `$FLOW_HOME`, the content of the
+committed files that the stage reads and the key of the stage before it, and writes the key to build/stamps/ when
+the stage ends. A stage whose stamp holds its key is reused, not run again, so a `make signoff` that was stopped
+goes on from the first stage whose inputs changed or that did not finish; a stage that runs clears its outputs and
+the stamps of the stages after it. The stamp's second line says when, from which commit and on how many threads the
+stage was built. `STAGE_BUILD` names another build folder. The sign-off command and the own checks always run.
+On the build machine (15 cores at 2.0 GHz) the layout stage takes about three hours at 14 threads.
+Releases 1.0 and 1.1 build with `make signoff` in checkouts of their own
 commits, c9bbcce and 37a0519. `make scan-en-case RELEASE_1_1=DIR` times `scan_en` from its pad on a release 1.1
 build in DIR, at the clock edge and within its window. Other targets: `make synth`, `make place`,
 `make stage-timing` (one stage's database in every mode, one corner a session), `make report-groups`,
@@ -452,7 +456,7 @@ the IHP SG13G2 kit (`$PDK_ROOT`). Build results go to `build/`, which may be a l
 | tests/scan/ | the scan shift simulation, its chain tracer and the capture test |
 | tests/bist_fault/ | the BIST fault check's bench, SRAM fault model and run list |
 | eco/ | the first ECO's patch to release 1.0's sources (run at commit 37a0519) |
-| flow/ | ORFS configuration, SDC files by mode, flow hooks; flow/rev2/ holds the revision's own settings and hooks; the first ECO's scripts (flow/eco1_*.tcl, scripts/check_eco1_ties.tcl) run at commit 37a0519 and are outside the head's build and CI |
+| flow/ | ORFS configuration, SDC files by mode, flow hooks; flow/rev2/ holds the revision's own settings and hooks; the first ECO's scripts (flow/eco1_*.tcl, flow/def_*.py, scripts/check_eco1_ties.tcl) run at commit 37a0519 and are outside the head's build and CI |
 | releases/1.1/ | copies of release 1.1's Makefile and of released files that the revision changed first, with the manifest of its build files (run at commit 37a0519, outside the head's build and CI) |
 | scripts/ | floorplan check, GDS finishing, own sign-off checks, layout picture, table generators |
 | signoff/ | sign-off configuration and the locked limits |
