@@ -107,3 +107,10 @@ setup +0.911 ns (estimates before the reroute).
 At 72238f2, the reroute of 1,530 changed nets (02:57 to 03:45) ended with no violation; check_antennas then found
 159 nets over the ratio, and the first antenna round, with diodes on those nets and 800 nets replanned, stood at
 1,523 violations when it was stopped at 04:13. The closure stage of 192309c reroutes 1,532 nets.
+
+The antenna nets come from detailed routing, not from the closure stage's reroute: ``check_antennas`` on the route
+stage's database (5_2_route.odb, one thread) finds 156 nets over the ratio (180 pins; 158 violations on Metal4, 33
+on Metal3, 3 on Metal2, all on the cumulative area ratio), and 151 of the 159 nets of the closure stage's first
+check are among them. The repair at global route, to a ratio 30% under the limit on the global routes, left 0 nets
+over the plain ratio there; the detailed routes of those nets carry more Metal4 than their global routes did.
+The closure stage of 192309c read the same 159 nets and started its first antenna round at 04:21.

@@ -363,9 +363,11 @@ Open for the revision (`pxr_chip_rev2`), and why:
 - No `make signoff` has run from a clean checkout to its verdict since the fourth pass (c0ba900). The head's
   (runs/rev2_sixth_pass.rst) finished its layout stage and had not finished its closure stage when this was
   written; its layout stage's stamp lets a later `make signoff` at 14 threads reuse it.
-- The closure stage's reroute leaves nets over the antenna ratio, since only global route repairs with a margin:
-  159 nets at 72238f2's closure, whose first antenna round stood at 1,523 router violations when it was stopped.
-  How the rounds end on this layout is not known.
+- Detailed routing leaves nets over the antenna ratio that the repair at global route, with its 30% margin, does not
+  foresee: 156 on the sixth pass's routed database (check_antennas), 158 of their 194 violations on Metal4's
+  cumulative area ratio. The route stage has no rounds for them, so the closure stage's antenna rounds take them
+  (159 nets after its reroute, 151 of them the same); at 72238f2 the first round stood at 1,523 router violations
+  when it was stopped, and how the rounds end on this layout is not known.
 - On the sixth pass's global-route database at typical (estimate), four clock gates' clock pins read 122 to 202 ps
   of slew against the 150 ps of the clock-pin slew item, each a load of a clk_core leaf net whose other loads lie up
   to about 800 um away; no mend aims at them, and the routed layout's figure is not known.
