@@ -113,4 +113,6 @@ stage's database (5_2_route.odb, one thread) finds 156 nets over the ratio (180 
 on Metal3, 3 on Metal2, all on the cumulative area ratio), and 151 of the 159 nets of the closure stage's first
 check are among them. The repair at global route, to a ratio 30% under the limit on the global routes, left 0 nets
 over the plain ratio there; the detailed routes of those nets carry more Metal4 than their global routes did.
-The closure stage of 192309c read the same 159 nets and started its first antenna round at 04:21.
+The closure stage of 192309c read the same 159 nets after its reroute (03:18 to 04:21, 0 violations). Its first
+antenna round routed from 7,874 violations to 0 by 05:02 and left 7 nets over the ratio; its second round, on 7 nets
+with 82 replanned, was running at 05:10, when this record was written.

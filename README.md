@@ -65,8 +65,8 @@ run of a5e68ff on the fifth pass's routed database, fill cells left out).*
 The revision is not signed off, release 1.2 has not been made, and the head's verdict is unknown: no layout built
 by the head's flow has run to its verdict. The head's `make signoff` (runs/rev2_sixth_pass.rst) ran its layout stage
 from a clean checkout in 2 h 58 min on 14 threads: detailed routing ended with no violation at its 13th iteration and
-no antenna round. Its closure stage, at 192309c's flow (the head's), was in its reroute, with the antenna rounds,
-GDS, hand-off views, the sign-off command and the own checks still to run, when this was written. On the routed
+no antenna round. Its closure stage, at 192309c's flow (the head's), was in its second antenna round, with GDS,
+hand-off views, the sign-off command and the own checks still to run, when this was written. On the routed
 input the closure stage's judge read func setup -0.691 ns at slow, func hold -0.064 ns at fast, shift hold
 -0.203 ns at fast and capture hold -0.091 ns at fast; its repair sessions estimated func setup -0.098 ns at slow and
 hold +0.120 ns worst before the reroute, with one delay cell on `mir_sync`'s first register (-0.064 to
@@ -366,8 +366,10 @@ Open for the revision (`pxr_chip_rev2`), and why:
 - Detailed routing leaves nets over the antenna ratio that the repair at global route, with its 30% margin, does not
   foresee: 156 on the sixth pass's routed database (check_antennas), 158 of their 194 violations on Metal4's
   cumulative area ratio. The route stage has no rounds for them, so the closure stage's antenna rounds take them
-  (159 nets after its reroute, 151 of them the same); at 72238f2 the first round stood at 1,523 router violations
-  when it was stopped, and how the rounds end on this layout is not known.
+  (159 nets after its reroute, 151 of them the same). At 192309c the first round routed to 0 violations
+  (from 7,874) and left 7 nets over the ratio, and the second round was running when this was written; how the
+  rounds end, and whether they leave shorts as the route stage's rounds did on the fourth and fifth passes, is not
+  known.
 - On the sixth pass's global-route database at typical (estimate), four clock gates' clock pins read 122 to 202 ps
   of slew against the 150 ps of the clock-pin slew item, each a load of a clk_core leaf net whose other loads lie up
   to about 800 um away; no mend aims at them, and the routed layout's figure is not known.
